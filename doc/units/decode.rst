@@ -1,0 +1,374 @@
+Decoder and canceller
+~~~~~~~~~~~~~~~~~~~~~
+
+``aisrx_decoder`` takes one candidate of one stream a call, demodulates the
+burst from the ring, checks the frame and, for a new good frame, has
+``aisrx_canceller`` re-modulate the burst and subtract it from the ring before
+it pushes the record and pulses ``dec_done``. Both units are idle, with their
+clocks gated, between calls. All arithmetic is integer, and the model
+(``model/aisrx/decoder.py`` and ``model/aisrx/canceller.py``) follows the RTL
+bit for bit, so this section gives the algorithm once for both.
+
+Phases are 16-bit words in units of 2^-16 cycle throughout. The carrier step
+of hypothesis h is 512 h a sample (300 Hz is 1/128 cycle a sample at
+38.4 kS/s), and a residual step of 64 is 37.5 Hz.
+
+Candidate choice
+^^^^^^^^^^^^^^^^
+
+The decoder reads the 2 span + 1 words of stream s from the candidate table,
+one at a time, and keeps the largest metric among the valid words that are not
+residues of a burst taken earlier in the block, with ties to the lowest index.
+A taken burst is remembered by its candidate lag and index (two slots a
+stream, cleared at pass 1), so the residue test compares candidate lags
+(within 2, which is 4 samples) and indices (within 1). The second candidate
+word and the candidate's polarity bit are not used, because the decoder finds
+the start level itself.
+
+Demodulation
+^^^^^^^^^^^^
+
+The burst is read through a one-word cache, one sample at a time in the order
+each step needs, and every sample passes a three-stage derotator. The origin is
+T0 = B + 2 lag, and sample m = n - T0 is derotated by the phase step x m.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Step
+     - Samples (m)
+     - Computation
+   * - Carrier
+     - 8..87
+     - sum of x(m + 16) x*(m) for m = 8..71, without derotation. The training
+       sequence repeats every four symbols, so the angle of the sum (CORDIC,
+       inputs shifted right by 6) is 16 samples of carrier. The residual
+       (angle - 8192 h, as signed 16 bits, + 8) >> 4 is added to 512 h to give
+       the step.
+   * - Timing and start level
+     - 4k + d, k = 0..32, d = -2..2
+     - for each d and each start level, the sum of the derotated samples at
+       the 33 symbol boundaries of training and start flag, each turned back by
+       its known lattice point (a multiple of 90 degrees). The largest
+       magnitude wins (earlier d first, level 0 before level 1, ties keep the
+       first). The time stamp is T = T0 + d and the phase reference starts at
+       that sum >> 5.
+   * - Detector
+     - 4k + d + 1 .. 4k + d + 4
+     - for symbol k, the four samples are summed, turned back by the lattice
+       point reached so far, and the level is 1 when Im(sum x conj(ref)) >= 0.
+       The lattice point then moves by +1 or -1, and the reference follows the
+       boundary sample 4k + d + 4, turned back by the new point, as
+       ref += (u - ref) >> 3.
+   * - Carrier refinement
+     - none
+     - the angle of ref(k = 151) x conj(ref(k = 23)), 512 samples apart
+       (products >> 11, saturated to 16 bits), adds (angle + 256) >> 9 to the
+       step that the canceller and the record use.
+
+Magnitudes are max(M, M - M/8 + m/2) of the larger (M) and smaller (m)
+absolute component, with truncating shifts. The CORDIC runs 14 vectoring
+rounds on 18-bit values after turning the input by 180 degrees when its real
+part is negative. Its angle table is 8192, 4836, 2555, 1297, 651, 326, 163, 81,
+41, 20, 10, 5, 3, 1.
+
+The derotator takes its cosine and sine from a quarter-wave table of 33
+entries, round(256 sin(2 pi r / 128)) for r = 0..32, addressed by the 7-bit
+index ((phase + 256) >> 9) mod 128. The entries span -256..256 (10 bits
+signed), and a derotated sample is (x c + ...) >> 4. For the carrier step the
+same multipliers form x(m + 16) x*(m), with the earlier sample in place of the
+table.
+
+Frame checks
+^^^^^^^^^^^^
+
+Bits are NRZI-decoded from the levels (a bit is 1 when the level repeats, with
+the start level before symbol 0). Symbols 24 to 31 must give the start flag.
+From symbol 32 the bits are destuffed (a bit after five ones is dropped and
+must be 0) and run through the HDLC CRC until 112 bits are collected. A stuffed
+zero after the last of them is dropped, then eight bits must give the end flag,
+and the CRC residue must be 0xF0B8. Any failure (flag, stuffing, CRC, or no end
+flag by symbol 173) ends the call with a ``crc_fail`` pulse, no record and no
+cancellation. The channel levels of a good frame (152 to 174 symbols) go to
+the canceller.
+
+Amplitude estimate and cancellation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The canceller re-modulates the burst from its levels with unit amplitude. The
+phase at burst sample m = 4q + r is ::
+
+  pi/2 (a(0) + ... + a(q - 2)) + a(q - 1) P(r + 4) + a(q) P(r) + a(q + 1) P(r - 4) + step m
+
+where a(j) is +1 or -1 for level 1 or 0 (0 outside the burst) and P is the
+phase pulse of GMSK BT 0.4 at sample offsets -4..7 from the start of its
+symbol, in units of 2^-16 cycle (pi/2 = 16384):
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - -4
+     - -3
+     - -2
+     - -1
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - P
+     - 2
+     - 22
+     - 156
+     - 706
+     - 2163
+     - 4780
+     - 8192
+     - 11604
+     - 14221
+     - 15678
+     - 16228
+     - 16362
+
+P is 0 before the table and 16384 after it (the error is 2 units at most), so
+only three symbols need the table and the older ones add a quarter turn each.
+The unit burst u(m) comes from the same sine table as the decoder's.
+
+The estimate correlates the first 512 samples of the burst with u. Each
+product x conj(u) is scaled by 2^-(g(n) - g(T)), where g(n) is the gain history
+slot of sample n and the difference is limited to -7..7, so a burst that
+crosses a gain step is measured at the gain of its first sample. The sum >> 13
+is the complex amplitude A in 1/16 ring LSB (saturated at +-8191 a component),
+and its magnitude (limited to 4095) is the record's mantissa.
+
+The subtraction rewrites every word from T to T + 4K (K symbols), reading the
+word, replacing the halves that lie in the burst and writing it back with the
+matching byte mask. Each sample becomes
+
+  clamp(x - round(A u 2^(g(n) - g(T)) / 2^12), -127, 127)
+
+with the rounding done as ((v >> (s - 1)) + 1) >> 1 for s = 12 - (g(n) - g(T)).
+
+Residues and duplicates
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The duplicate check keeps the last six records of each stream (FCS and the low
+16 bits of the time stamp), which covers three passes in this hop and three in
+the previous one. A good frame matches an entry when the FCS is equal and the
+16-bit time difference lies within -8..8. An entry older than the previous
+hop cannot meet the time condition unless its start aliases by a multiple of
+65,536 samples (1.7 s), which we accept. The history is cleared only by reset.
+A flush abandons the call but keeps both the history and the taken bursts.
+
+Record
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - [31:30]
+     - stream
+   * - 0
+     - [29:28]
+     - pass
+   * - 0
+     - [27]
+     - NRZI start level found by the decoder (the level before the first
+       training bit)
+   * - 0
+     - [23:19]
+     - hypothesis h, signed
+   * - 0
+     - [18:16]
+     - fine offset, clamp((step - 512 h + 32) >> 6, -4, 3), in 37.5 Hz units
+   * - 0
+     - [15:12]
+     - 15 - g(T)
+   * - 0
+     - [11:0]
+     - amplitude in 1/16 ring LSB. The input-referred amplitude in raw
+       channelizer units is about mantissa x 2^(exponent - 3).
+   * - 1
+     - [31:0]
+     - T, absolute index of the first training sample
+   * - 2..4
+     - [31:0]
+     - the 96 data bits, first bit in word 2 bit 31
+
+Interface between the two units
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The decoder holds every ``cancel_`` signal from ``cancel_start`` until
+``cancel_done`` and beyond, up to its next call.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``cancel_start``
+     - 1
+     - one-cycle pulse
+   * - ``cancel_stream``
+     - 2
+     - ring bank
+   * - ``cancel_time``
+     - 32
+     - T
+   * - ``cancel_step``
+     - 16
+     - refined carrier step
+   * - ``cancel_symbols``
+     - 8
+     - K, 152..174
+   * - ``cancel_levels``
+     - 174
+     - channel level of symbol k in bit k
+   * - ``cancel_done``
+     - 1
+     - one-cycle pulse after the last write
+   * - ``cancel_amplitude``
+     - 12
+     - mantissa, valid from ``cancel_done``
+
+Both units keep one ring read outstanding and take the data with ``rvalid``.
+Each gates its own clock with a register that is set by the start pulse, by
+its busy flag and by any request still in flight, so a read granted just
+before the end of a call still comes home.
+
+Cycle counts
+^^^^^^^^^^^^
+
+Measured in the unit testbench with every request granted at once, ring data
+two cycles after the grant.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Call
+     - Cycles
+     - Ring port cycles
+   * - no candidate left (27 words)
+     - 111
+     - 0
+   * - start flag wrong
+     - 1,741 to 1,828
+     - 281 to 294
+   * - good frame, duplicate
+     - 3,534 to 3,565
+     - 537 to 542
+   * - good frame, recorded and cancelled
+     - 8,542 to 8,618
+     - 1,410 to 1,422
+
+A hop with twelve cancelled bursts uses about 17,000 ring port cycles for
+decoding and cancellation, 6.7% of the 256,000. The decode and cancellation
+of the last pass take about 8,600 of the 10,000 cycles that the hop budget
+gives to the first FFT, that decode and the gaps, which leaves almost no
+margin. Most of the cancellation time is the drain of the subtraction pipeline
+before each word is written back. Both derotators spend two cycles a sample on
+two multipliers, and the detector forms its two products on one multiplier,
+which costs about 700 cycles a burst against four multipliers each.
+
+Size and timing
+^^^^^^^^^^^^^^^
+
+Yosys with ABC on the sky130hd ss, 1.60 V, 100 C library, before placement:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Module
+     - Cells
+     - Flip-flops
+     - Area (um2)
+   * - ``aisrx_decoder``
+     - 12,876
+     - 2,508
+     - 141,851
+   * - ``aisrx_canceller``
+     - 6,343
+     - 718
+     - 58,728
+
+Neither module meets 13.02 ns yet. Without buffering, the deepest
+register-to-register paths are 24 to 29 cells (the single-stage multipliers
+with their sums, the magnitude and compare of the candidate scan, the gain
+shift of the canceller's first stage). The record history (six entries of
+33 bits a stream, 792 flip-flops) and the 174-bit level register are the
+largest stores.
+
+Verification
+^^^^^^^^^^^^
+
+``model/test_decoder.py`` builds bursts with the floating-point modulator of
+``model/aisrx/ais.py``, passes them through the capture path (gain, 12-bit
+channelizer output, rounding to 8 bits) into a ring, and checks bits, CRC,
+time stamp, start level, hypothesis, the channel levels, the residue after
+cancellation, the residue exclusion, the duplicate rule and a corrupted FCS.
+With ``--wrong-input`` it moves the candidate lag by 20 samples and must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Burst
+     - Estimated residual
+     - Residue
+   * - start level 1, h = 0, on grid
+     - 0.6 Hz
+     - -32.0 dB
+   * - h = +5, +150 Hz
+     - 150.0 Hz
+     - -35.4 dB
+   * - h = -7, -150 Hz
+     - -150.6 Hz
+     - -32.4 dB
+   * - h = +13, +80 Hz, candidate 2 samples late
+     - 80.3 Hz
+     - -34.8 dB
+   * - gain step of -6 dB inside the burst
+     - 60.4 Hz
+     - -33.7 dB
+   * - gain step of +6 dB inside the burst
+     - -39.8 Hz
+     - -35.2 dB
+   * - start half a sample off the grid
+     - 21.7 Hz
+     - -15.9 dB
+   * - noise at 23 dB SNR
+     - -100.2 Hz
+     - -23.0 dB
+
+The test requires -15 dB for bursts on the sample grid without noise and
+-10 dB otherwise. A start between samples is the weak case, because the
+canceller has no fractional timing.
+
+``tests/unit/decoder_tb.sv`` runs both units against vectors written by
+``tests/unit/decoder_vectors.py`` (seven bursts on four streams, each
+decoded at passes 1, 2 and 3 and then again as a duplicate). Grants stall at
+random. Every call must match the model in ``dec_next``, ``crc_fail``, the
+record and the whole ring bank afterwards::
+
+  python3 tests/unit/decoder_vectors.py build/decode/decoder_vectors.hex
+  verilator --binary --timing -Wno-fatal --top-module decoder_tb \
+      tests/unit/decoder_tb.sv rtl/aisrx_decoder.sv rtl/aisrx_canceller.sv CLOCK_GATE_MODEL
+  obj_dir/Vdecoder_tb +vectors=build/decode/decoder_vectors.hex
+
+Here ``CLOCK_GATE_MODEL`` is a behavioural latch-and-AND model of
+``aisrx_clock_gate``, because the kit's clock-gate cell has no model that
+Verilator reads.

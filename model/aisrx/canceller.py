@@ -1,0 +1,149 @@
+"""Canceller model, bit-exact with rtl/aisrx_canceller.sv.
+
+estimate(ring, burst, gain_hist, gain_delay) -> (amplitude_i, amplitude_q, mantissa)
+cancel(ring_words, burst, gain_hist, gain_delay) -> new ring_words (only burst["stream"] changes)
+
+The burst is re-modulated from its NRZI levels with unit amplitude: the GMSK phase is the sum of a
+phase-pulse table over the three symbols around each sample plus pi/2 for every symbol before them, and
+the carrier adds step * m. The complex amplitude is the correlation of the ring with that unit burst
+over its first 512 samples, each 128-sample gain segment referred to the gain at the burst's start,
+in 1/16 ring LSB and saturated at +-8191 a component.
+The burst is then subtracted from the ring with each segment scaled back by its own gain.
+"""
+
+import math
+
+# Quarter sine wave, 256 full scale
+QUARTER = [int(math.floor(256.0 * math.sin(2.0 * math.pi * r / 128.0) + 0.5)) for r in range(33)]
+
+# GMSK BT 0.4 phase pulse at sample offsets -4..7 from the symbol start, 16384 = pi/2
+PHASE_PULSE = [2, 22, 156, 706, 2163, 4780, 8192, 11604, 14221, 15678, 16228, 16362]
+
+ESTIMATE_SAMPLES = 512
+
+
+def sine(index):
+    quadrant = (index >> 5) & 3
+    r = index & 31
+    value = QUARTER[r] if quadrant in (0, 2) else QUARTER[32 - r]
+    return -value if quadrant >= 2 else value
+
+
+def cosine(index):
+    return sine((index + 32) & 127)
+
+
+def phase_index(phase):
+    return ((phase + 256) >> 9) & 127
+
+
+def rotate(value, quarter_turns):
+    i, q = value
+    turns = quarter_turns & 3
+    if turns == 0:
+        return (i, q)
+    if turns == 1:
+        return (-q, i)
+    if turns == 2:
+        return (-i, -q)
+    return (q, -i)
+
+
+def magnitude(i, q):
+    big = max(abs(i), abs(q))
+    small = min(abs(i), abs(q))
+    return max(big, big - (big >> 3) + (small >> 1))
+
+
+def byte(value):
+    value &= 0xFF
+    return value - 256 if value & 0x80 else value
+
+
+def sample(ring, n):
+    word = ring[(n & 1023) >> 1]
+    half = (word >> 16) if n & 1 else word
+    return (byte(half), byte(half >> 8))
+
+
+def gain_at(gain_hist, stream, gain_delay, n):
+    slot = (((n - gain_delay) & 0xFFFFFFFF) >> 7) & 15
+    return (gain_hist >> ((stream * 16 + slot) * 4)) & 15
+
+
+def gain_shift(gain_hist, stream, gain_delay, n, start_gain):
+    difference = gain_at(gain_hist, stream, gain_delay, n) - start_gain
+    return max(-7, min(7, difference))
+
+
+def unit_burst(burst, m):
+    """Unit burst at sample m of the burst (256 full scale)."""
+    levels = burst["levels"]
+    symbols = burst["symbols"]
+    q = m >> 2
+    r = m & 3
+
+    def symbol(j):
+        if j < 0 or j >= symbols:
+            return 0
+        return 1 if levels[j] else -1
+
+    base = sum(symbol(j) for j in range(0, q - 1))
+    phase = 16384 * base
+    phase += symbol(q - 1) * PHASE_PULSE[r + 8]
+    phase += symbol(q) * PHASE_PULSE[r + 4]
+    phase += symbol(q + 1) * PHASE_PULSE[r]
+    phase += burst["step"] * m
+    index = phase_index(phase & 0xFFFF)
+    return (cosine(index), sine(index))
+
+
+def estimate(ring, burst, gain_hist, gain_delay):
+    stream = burst["stream"]
+    time = burst["time"]
+    start_gain = gain_at(gain_hist, stream, gain_delay, time)
+    acc_i = acc_q = 0
+    for m in range(ESTIMATE_SAMPLES):
+        n = time + m
+        x = sample(ring, n)
+        u = unit_burst(burst, m)
+        product_i = x[0] * u[0] + x[1] * u[1]
+        product_q = x[1] * u[0] - x[0] * u[1]
+        shift = gain_shift(gain_hist, stream, gain_delay, n, start_gain)
+        if shift >= 0:
+            acc_i += product_i >> shift
+            acc_q += product_q >> shift
+        else:
+            acc_i += product_i << -shift
+            acc_q += product_q << -shift
+    amplitude_i = max(-8191, min(8191, acc_i >> 13))
+    amplitude_q = max(-8191, min(8191, acc_q >> 13))
+    mantissa = min(4095, magnitude(amplitude_i, amplitude_q))
+    return amplitude_i, amplitude_q, mantissa
+
+
+def cancel(ring_words, burst, gain_hist, gain_delay):
+    stream = burst["stream"]
+    ring = list(ring_words[stream])
+    time = burst["time"]
+    amplitude_i, amplitude_q, _ = estimate(ring, burst, gain_hist, gain_delay)
+    start_gain = gain_at(gain_hist, stream, gain_delay, time)
+    for m in range(4 * burst["symbols"] + 1):
+        n = time + m
+        x = sample(ring, n)
+        u = unit_burst(burst, m)
+        value_i = amplitude_i * u[0] - amplitude_q * u[1]
+        value_q = amplitude_i * u[1] + amplitude_q * u[0]
+        shift = 12 - gain_shift(gain_hist, stream, gain_delay, n, start_gain)
+        rounding = 1 << (shift - 1)
+        new_i = max(-127, min(127, x[0] - ((value_i + rounding) >> shift)))
+        new_q = max(-127, min(127, x[1] - ((value_q + rounding) >> shift)))
+        half = ((new_q & 0xFF) << 8) | (new_i & 0xFF)
+        address = (n & 1023) >> 1
+        if n & 1:
+            ring[address] = (ring[address] & 0x0000FFFF) | (half << 16)
+        else:
+            ring[address] = (ring[address] & 0xFFFF0000) | half
+    result = list(ring_words)
+    result[stream] = ring
+    return result

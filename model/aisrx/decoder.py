@@ -1,0 +1,259 @@
+"""Decoder model, bit-exact with rtl/aisrx_decoder.sv.
+
+decode(ring_words, candidates, stream, pass_, block_start, span, gain_hist, gain_delay, history)
+    -> (record, burst, history, crc_fail, next_)
+record is five 32-bit words or None; burst is the description cancel() takes, or None when nothing is
+cancelled. ring_words holds 512 words a stream, candidates the 256 words of the candidate half, gain_hist
+the 256-bit gain history bus and history the decoder state that carries over between calls (None at first).
+
+We pick the strongest candidate that is not the residue of a burst already taken in this block, estimate
+the residual carrier from the lag-16 autocorrelation of the training sequence, and find the start level
+and timing (-2..+2 samples) by correlating the known training and start flag with the symbol-boundary
+lattice. The burst is then detected coherently against a decision-directed phase reference, NRZI
+decoded, destuffed and checked. A second carrier estimate from the reference's rotation over 512
+samples refines the step that the canceller uses.
+"""
+
+from . import ais
+from . import canceller
+from .canceller import sine, cosine, phase_index, rotate, magnitude, sample, gain_at
+
+TRAINING_FLAG = ais.TRAINING_BITS + ais.FLAG_BITS
+MAX_SYMBOLS = 174
+HISTORY_DEPTH = 6
+TAKEN_DEPTH = 2
+
+# atan(2^-i) in units of 2^-16 cycle
+CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def clamp(value, low, high):
+    return low if value < low else high if value > high else value
+
+
+def cordic_angle(x, y):
+    """Angle of (x, y) in units of 2^-16 cycle, signed 16 bits; inputs must fit 16 bits signed."""
+    angle = 0
+    if x < 0:
+        x, y = -x, -y
+        angle = 32768
+    for i, step in enumerate(CORDIC_ANGLES):
+        if y >= 0:
+            x, y, angle = x + (y >> i), y - (x >> i), angle + step
+        else:
+            x, y, angle = x - (y >> i), y + (x >> i), angle - step
+    return signed(angle, 16)
+
+
+def derotate(x, phase):
+    index = phase_index(phase)
+    c = cosine(index)
+    s = sine(index)
+    return ((x[0] * c + x[1] * s) >> 4, (x[1] * c - x[0] * s) >> 4)
+
+
+def known_lattice(start_level):
+    """Lattice index (multiples of pi/2) at boundaries 0..32 of training and start flag."""
+    levels = ais.nrzi(TRAINING_FLAG, start_level)
+    lattice = [0]
+    for level in levels:
+        lattice.append((lattice[-1] + (1 if level else -1)) & 3)
+    return lattice
+
+
+LATTICE = [known_lattice(0), known_lattice(1)]
+
+
+def crc_step(crc, bit):
+    mix = (crc ^ bit) & 1
+    crc >>= 1
+    return crc ^ 0x8408 if mix else crc
+
+
+def new_history():
+    return {"taken": [[] for _ in range(4)], "records": [[] for _ in range(4)]}
+
+
+def copy_history(history):
+    if history is None:
+        return new_history()
+    return {"taken": [list(t) for t in history["taken"]], "records": [list(r) for r in history["records"]]}
+
+
+def pick_candidate(candidates, stream, span, taken):
+    best = None
+    for i in range(13 - span, 14 + span):
+        word = candidates[64 * stream + i]
+        if not word >> 31:
+            continue
+        lag = (word >> 24) & 63
+        metric = word & 0xFFFFFF
+        near = any(abs(lag - t_lag) <= 2 and abs(i - t_i) <= 1 for t_lag, t_i in taken)
+        if near:
+            continue
+        if best is None or metric > best[2]:
+            best = (i, lag, metric)
+    return best
+
+
+def demodulate(ring, origin, step, offset, start_level, reference):
+    """Symbol decisions and frame checks; returns (ok, levels, data bits, fcs, (early, late))."""
+    lattice = 0
+    levels = []
+    bits = []
+    previous = start_level
+    ones = 0
+    crc = 0xFFFF
+    state = "flag"
+    count = 0
+    early = late = None
+    ref_i, ref_q = reference
+    for k in range(MAX_SYMBOLS):
+        total_i = total_q = 0
+        for i in range(1, 5):
+            m = 4 * k + i + offset
+            y = derotate(sample(ring, origin + m), step * m)
+            total_i += y[0]
+            total_q += y[1]
+        z_i, z_q = rotate((total_i, total_q), -lattice)
+        decision = z_q * ref_i - z_i * ref_q
+        level = 1 if decision >= 0 else 0
+        levels.append(level)
+        lattice = (lattice + (1 if level else -1)) & 3
+
+        m = 4 * k + 4 + offset
+        u_i, u_q = rotate(derotate(sample(ring, origin + m), step * m), -lattice)
+        ref_i += (u_i - ref_i) >> 3
+        ref_q += (u_q - ref_q) >> 3
+        if k == 23:
+            early = (ref_i, ref_q)
+        if k == 151:
+            late = (ref_i, ref_q)
+
+        bit = 1 if level == previous else 0
+        previous = level
+        if k < 24:
+            continue
+        if state == "flag":
+            if bit != ais.FLAG_BITS[k - 24]:
+                return False, levels, None, None, None
+            if k == 31:
+                state = "data"
+        elif state == "data":
+            if ones == 5:
+                if bit:
+                    return False, levels, None, None, None
+                ones = 0
+                continue
+            bits.append(bit)
+            crc = crc_step(crc, bit)
+            ones = ones + 1 if bit else 0
+            if len(bits) == 112:
+                state = "stuff" if ones == 5 else "end"
+        elif state == "stuff":
+            if bit:
+                return False, levels, None, None, None
+            state = "end"
+        else:
+            if bit != ais.FLAG_BITS[count]:
+                return False, levels, None, None, None
+            count += 1
+            if count == 8:
+                if crc != 0xF0B8:
+                    return False, levels, None, None, None
+                fcs = sum(b << j for j, b in enumerate(bits[96:]))
+                return True, levels, bits[:96], fcs, (early, late)
+    return False, levels, None, None, None
+
+
+def decode(ring_words, candidates, stream, pass_, block_start, span, gain_hist, gain_delay, history):
+    history = copy_history(history)
+    ring = ring_words[stream]
+    if pass_ == 1:
+        history["taken"][stream] = []
+
+    # candidate choice
+    taken = history["taken"][stream]
+    best = pick_candidate(candidates, stream, span, taken)
+    if best is None:
+        return None, None, history, 0, 0
+    index, lag, _ = best
+    if len(taken) < TAKEN_DEPTH:
+        taken.append((lag, index))
+    hypothesis = index - 13
+    origin = (block_start + 2 * lag) & 0xFFFFFFFF
+
+    # carrier from the training autocorrelation
+    auto_i = auto_q = 0
+    for m in range(8, 72):
+        a = sample(ring, origin + m + 16)
+        b = sample(ring, origin + m)
+        auto_i += a[0] * b[0] + a[1] * b[1]
+        auto_q += a[1] * b[0] - a[0] * b[1]
+    angle = cordic_angle(auto_i >> 6, auto_q >> 6)
+    residual = (signed(angle - hypothesis * 8192, 16) + 8) >> 4
+    step = hypothesis * 512 + residual
+
+    # start level and timing
+    best_metric = -1
+    for offset in range(-2, 3):
+        for start_level in (0, 1):
+            acc_i = acc_q = 0
+            for k in range(33):
+                m = 4 * k + offset
+                y = derotate(sample(ring, origin + m), step * m)
+                r = rotate(y, -LATTICE[start_level][k])
+                acc_i += r[0]
+                acc_q += r[1]
+            metric = magnitude(acc_i, acc_q)
+            if metric > best_metric:
+                best_metric = metric
+                chosen = (offset, start_level, acc_i >> 5, acc_q >> 5)
+    offset, start_level, ref_i, ref_q = chosen
+    time = (origin + offset) & 0xFFFFFFFF
+
+    ok, levels, data, fcs, references = demodulate(ring, origin, step, offset, start_level, (ref_i, ref_q))
+    if not ok:
+        return None, None, history, 1, 1
+
+    # duplicate rule
+    for old_fcs, old_time in history["records"][stream]:
+        if old_fcs == fcs and abs(signed(time - old_time, 16)) <= 8:
+            return None, None, history, 0, 1
+
+    # carrier refinement over 512 samples
+    (early_i, early_q), (late_i, late_q) = references
+    turn_i = clamp((late_i * early_i + late_q * early_q) >> 11, -32768, 32767)
+    turn_q = clamp((late_q * early_i - late_i * early_q) >> 11, -32768, 32767)
+    step = signed(step + ((cordic_angle(turn_i, turn_q) + 256) >> 9), 16)
+
+    burst = {
+        "stream": stream,
+        "time": time,
+        "step": step,
+        "symbols": len(levels),
+        "levels": levels,
+        "start_level": start_level,
+        "hypothesis": hypothesis,
+    }
+    amplitude = canceller.estimate(ring, burst, gain_hist, gain_delay)[2]
+    exponent = 15 - gain_at(gain_hist, stream, gain_delay, time)
+    fine = clamp((step - hypothesis * 512 + 32) >> 6, -4, 3)
+    word0 = (stream << 30) | (pass_ << 28) | (start_level << 27) | ((hypothesis & 31) << 19)
+    word0 |= ((fine & 7) << 16) | (exponent << 12) | amplitude
+    record = [word0, time]
+    for w in range(3):
+        value = 0
+        for bit in data[32 * w:32 * w + 32]:
+            value = (value << 1) | bit
+        record.append(value)
+
+    records = history["records"][stream]
+    records.append((fcs, time & 0xFFFF))
+    del records[:-HISTORY_DEPTH]
+    return record, burst, history, 0, 1

@@ -1,0 +1,571 @@
+// Burst canceller: re-modulates a decoded burst and subtracts it from its ring bank. A first pass
+// correlates the first 512 samples with the unit burst to get the complex amplitude, and a second pass
+// rewrites every word of the burst (read, subtract, write back). The GMSK phase comes from a 12-entry
+// phase-pulse table over a three-symbol window plus a quarter turn for each older symbol, and every
+// 128-sample gain segment is scaled by its gain relative to the gain at the burst's start.
+module aisrx_canceller (
+    input  logic         clk,
+    input  logic         core_rst_n,
+    input  logic         test_enable,
+    input  logic         flush,
+
+    input  logic         cancel_start,
+    input  logic [1:0]   cancel_stream,
+    input  logic [31:0]  cancel_time,
+    input  logic [15:0]  cancel_step,
+    input  logic [7:0]   cancel_symbols,
+    input  logic [173:0] cancel_levels,
+    input  logic [255:0] gain_hist,
+    input  logic [6:0]   gain_delay,
+    output logic         cancel_done,
+    output logic [11:0]  cancel_amplitude,
+
+    output logic         can_req,
+    output logic         can_we,
+    output logic [1:0]   can_stream,
+    output logic [8:0]   can_addr,
+    output logic [31:0]  can_wdata,
+    output logic [3:0]   can_wmask,
+    input  logic         can_gnt,
+    input  logic [31:0]  can_rdata,
+    input  logic         can_rvalid
+);
+
+    localparam int ESTIMATE_SAMPLES = 512;
+
+    typedef enum logic [2:0] {
+        IDLE,
+        ESTIMATE,
+        AMPLITUDE,
+        SUBTRACT,
+        DRAIN,
+        WRITE,
+        FINISH
+    } state_t;
+
+    function automatic logic signed [9:0] quarter_sine(input logic [5:0] r);
+        case (r)
+            6'd0: quarter_sine = 10'sd0;
+            6'd1: quarter_sine = 10'sd13;
+            6'd2: quarter_sine = 10'sd25;
+            6'd3: quarter_sine = 10'sd38;
+            6'd4: quarter_sine = 10'sd50;
+            6'd5: quarter_sine = 10'sd62;
+            6'd6: quarter_sine = 10'sd74;
+            6'd7: quarter_sine = 10'sd86;
+            6'd8: quarter_sine = 10'sd98;
+            6'd9: quarter_sine = 10'sd109;
+            6'd10: quarter_sine = 10'sd121;
+            6'd11: quarter_sine = 10'sd132;
+            6'd12: quarter_sine = 10'sd142;
+            6'd13: quarter_sine = 10'sd152;
+            6'd14: quarter_sine = 10'sd162;
+            6'd15: quarter_sine = 10'sd172;
+            6'd16: quarter_sine = 10'sd181;
+            6'd17: quarter_sine = 10'sd190;
+            6'd18: quarter_sine = 10'sd198;
+            6'd19: quarter_sine = 10'sd206;
+            6'd20: quarter_sine = 10'sd213;
+            6'd21: quarter_sine = 10'sd220;
+            6'd22: quarter_sine = 10'sd226;
+            6'd23: quarter_sine = 10'sd231;
+            6'd24: quarter_sine = 10'sd237;
+            6'd25: quarter_sine = 10'sd241;
+            6'd26: quarter_sine = 10'sd245;
+            6'd27: quarter_sine = 10'sd248;
+            6'd28: quarter_sine = 10'sd251;
+            6'd29: quarter_sine = 10'sd253;
+            6'd30: quarter_sine = 10'sd255;
+            default: quarter_sine = 10'sd256;
+        endcase
+    endfunction
+
+    function automatic logic signed [9:0] sine(input logic [6:0] index);
+        logic [5:0] r;
+        logic signed [9:0] value;
+        r = index[5] ? 6'd32 - {1'b0, index[4:0]} : {1'b0, index[4:0]};
+        value = quarter_sine(r);
+        sine = index[6] ? -value : value;
+    endfunction
+
+    // GMSK BT 0.4 phase pulse at sample offsets -4..7, 16384 = pi/2
+    function automatic logic [13:0] phase_pulse(input logic [3:0] offset);
+        case (offset)
+            4'd0: phase_pulse = 14'd2;
+            4'd1: phase_pulse = 14'd22;
+            4'd2: phase_pulse = 14'd156;
+            4'd3: phase_pulse = 14'd706;
+            4'd4: phase_pulse = 14'd2163;
+            4'd5: phase_pulse = 14'd4780;
+            4'd6: phase_pulse = 14'd8192;
+            4'd7: phase_pulse = 14'd11604;
+            4'd8: phase_pulse = 14'd14221;
+            4'd9: phase_pulse = 14'd15678;
+            4'd10: phase_pulse = 14'd16228;
+            default: phase_pulse = 14'd16362;
+        endcase
+    endfunction
+
+    function automatic logic [15:0] pulse_term(input logic [1:0] symbol, input logic [3:0] offset);
+        logic [15:0] value;
+        value = {2'b00, phase_pulse(offset)};
+        case (symbol)
+            2'b01: pulse_term = value;
+            2'b11: pulse_term = -value;
+            default: pulse_term = 16'd0;
+        endcase
+    endfunction
+
+    function automatic logic [3:0] gain_at(input logic [255:0] hist, input logic [1:0] stream,
+                                           input logic [6:0] delay, input logic [10:0] n);
+        logic [10:0] shifted;
+        shifted = n - {4'd0, delay};
+        gain_at = hist[{stream, shifted[10:7], 2'b00} +: 4];
+    endfunction
+
+    // Wake-up and clock gate
+    logic wake;
+    logic gate_enable;
+    logic busy;
+    logic read_pending;
+    logic gclk;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            wake <= 1'b0;
+            gate_enable <= 1'b1;
+        end else begin
+            wake <= cancel_start && !flush;
+            gate_enable <= cancel_start || wake || busy || can_req || read_pending;
+        end
+    end
+
+    aisrx_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(gate_enable),
+        .test_enable(test_enable),
+        .gclk(gclk)
+    );
+
+    state_t state;
+
+    // Modulator: sample m, its symbol window and the carrier
+    logic [9:0]  mod_m;
+    logic [9:0]  mod_last;
+    logic [1:0]  mod_r;
+    logic [1:0]  window [3];
+    logic [1:0]  base;
+    logic [7:0]  incoming;
+    logic [15:0] carrier_phase;
+    logic [15:0] mod_phase;
+    logic [15:0] mod_rounded;
+    logic [6:0]  mod_index;
+    logic [1:0]  incoming_symbol;
+
+    assign incoming_symbol = incoming >= cancel_symbols ? 2'b00 : (cancel_levels[incoming] ? 2'b01 : 2'b11);
+    assign mod_phase = {base, 14'd0}
+                       + pulse_term(window[0], {2'b10, mod_r})
+                       + pulse_term(window[1], {2'b01, mod_r})
+                       + pulse_term(window[2], {2'b00, mod_r})
+                       + carrier_phase;
+    assign mod_rounded = mod_phase + 16'd256;
+    assign mod_index = mod_rounded[15:9];
+
+    // Word cache, also the write-back buffer, and the next word read ahead
+    logic        cache_valid;
+    logic [8:0]  cache_address;
+    logic [31:0] cache_data;
+    logic [3:0]  cache_mask;
+    logic        ahead_valid;
+    logic [8:0]  ahead_address;
+    logic [31:0] ahead_data;
+    logic [8:0]  read_address;
+    logic [8:0]  wanted_address;
+    logic        active;
+    logic        drained;
+    logic        p1_valid;
+    logic        p1_imag;
+
+    // Held until the estimate pipeline has drained, so the last products still correlate.
+    logic        estimating;
+    logic [10:0] job_sample;
+    logic        job_hit;
+    logic        job_emit;
+    logic [15:0] job_half;
+    logic [3:0]  start_gain;
+    logic [3:0]  job_gain;
+    logic signed [4:0] job_shift;
+
+    assign job_sample = cancel_time[10:0] + {1'b0, mod_m};
+    assign job_hit = cache_valid && cache_address == job_sample[9:1];
+    assign job_half = job_sample[0] ? cache_data[31:16] : cache_data[15:0];
+    assign job_emit = (state == ESTIMATE || state == SUBTRACT) && job_hit && !(p1_valid && !p1_imag);
+    assign active = state == ESTIMATE || state == SUBTRACT || (state == DRAIN && !drained);
+    assign wanted_address = job_hit ? cache_address + 9'd1 : job_sample[9:1];
+    assign start_gain = gain_at(gain_hist, cancel_stream, gain_delay, cancel_time[10:0]);
+    assign job_gain = gain_at(gain_hist, cancel_stream, gain_delay, job_sample);
+
+    always_comb begin
+        logic signed [5:0] difference;
+        difference = $signed({2'b00, job_gain}) - $signed({2'b00, start_gain});
+        job_shift = difference > 6'sd7 ? 5'sd7 : difference < -6'sd7 ? -5'sd7 : 5'(difference);
+    end
+
+    // Pipeline
+    logic               p1_half;
+    logic signed [7:0]  p1_i;
+    logic signed [7:0]  p1_q;
+    logic signed [9:0]  p1_cos;
+    logic signed [9:0]  p1_sin;
+    logic signed [4:0]  p1_shift;
+    logic               p2_real_valid;
+    logic               p2_imag_valid;
+    logic               p2_half;
+    logic signed [7:0]  p2_i;
+    logic signed [7:0]  p2_q;
+    logic signed [4:0]  p2_shift;
+    logic signed [23:0] p2_cos_product;
+    logic signed [23:0] p2_sin_product;
+    logic signed [13:0] cos_operand;
+    logic signed [13:0] sin_operand;
+    logic               p3_valid;
+    logic               p3_half;
+    logic signed [7:0]  p3_i;
+    logic signed [7:0]  p3_q;
+    logic signed [4:0]  p3_shift;
+    logic signed [24:0] p3_real;
+    logic signed [24:0] p3_imag;
+    logic signed [13:0] operand_real;
+    logic signed [13:0] operand_imag;
+    logic signed [13:0] amplitude_real;
+    logic signed [13:0] amplitude_imag;
+
+    logic               p4_valid;
+    logic               p4_half;
+    logic signed [7:0]  p4_i;
+    logic signed [7:0]  p4_q;
+    logic signed [35:0] p4_real;
+    logic signed [35:0] p4_imag;
+    logic               p5_valid;
+    logic               p5_half;
+    logic signed [7:0]  p5_i;
+    logic signed [7:0]  p5_q;
+    logic signed [17:0] p5_high_real;
+    logic signed [17:0] p5_high_imag;
+    logic signed [9:0]  p5_model_real;
+    logic signed [9:0]  p5_model_imag;
+    logic               p6_valid;
+
+    // The last stage only finishes the estimate sums, so a subtraction write need not wait for it.
+    assign drained = !p1_valid && !p2_real_valid && !p2_imag_valid && !p3_valid && !p4_valid && !p5_valid
+                     && !(p6_valid && estimating);
+
+
+    assign operand_real = estimating ? 14'(p1_i) : amplitude_real;
+    assign operand_imag = estimating ? 14'(p1_q) : amplitude_imag;
+    assign cos_operand = p1_imag ? operand_imag : operand_real;
+    assign sin_operand = p1_imag ? operand_real : operand_imag;
+
+    // Estimate accumulation, split at bit 18 with the carry one stage behind
+    logic [17:0]        sum_low_real;
+    logic [17:0]        sum_low_imag;
+    logic               carry_real;
+    logic               carry_imag;
+    logic signed [17:0] sum_high_real;
+    logic signed [17:0] sum_high_imag;
+    logic signed [35:0] sum_real;
+    logic signed [35:0] sum_imag;
+    logic signed [35:0] scaled_real;
+    logic signed [35:0] scaled_imag;
+    logic signed [22:0] estimate_real;
+    logic signed [22:0] estimate_imag;
+
+    always_comb begin
+        if (p3_shift >= 0) begin
+            scaled_real = 36'(p3_real) >>> p3_shift;
+            scaled_imag = 36'(p3_imag) >>> p3_shift;
+        end else begin
+            scaled_real = 36'(p3_real) <<< (-p3_shift);
+            scaled_imag = 36'(p3_imag) <<< (-p3_shift);
+        end
+    end
+
+    assign sum_real = {sum_high_real, sum_low_real};
+    assign sum_imag = {sum_high_imag, sum_low_imag};
+    assign estimate_real = 23'(sum_real >>> 13);
+    assign estimate_imag = 23'(sum_imag >>> 13);
+
+    // Subtraction. We round as ((v >>> (s - 1)) + 1) >>> 1, which equals (v + 2^(s-1)) >>> s and keeps
+    // the adder out of the shift stage. The model is clamped to +-255 first, which leaves the
+    // saturated result unchanged.
+    logic [4:0]         subtract_shift;
+    logic signed [35:0] halved_real;
+    logic signed [35:0] halved_imag;
+    logic signed [35:0] model_real;
+    logic signed [35:0] model_imag;
+    logic signed [10:0] new_real;
+    logic signed [10:0] new_imag;
+    logic [7:0]         out_real;
+    logic [7:0]         out_imag;
+
+    assign subtract_shift = 5'(5'sd11 - p3_shift);
+    assign halved_real = 36'(p3_real) >>> subtract_shift;
+    assign halved_imag = 36'(p3_imag) >>> subtract_shift;
+    assign model_real = (p4_real + 36'sd1) >>> 1;
+    assign model_imag = (p4_imag + 36'sd1) >>> 1;
+    assign new_real = 11'(p5_i) - 11'(p5_model_real);
+    assign new_imag = 11'(p5_q) - 11'(p5_model_imag);
+    assign out_real = new_real > 11'sd127 ? 8'sd127 : new_real < -11'sd127 ? -8'sd127 : 8'(new_real);
+    assign out_imag = new_imag > 11'sd127 ? 8'sd127 : new_imag < -11'sd127 ? -8'sd127 : 8'(new_imag);
+
+    // Amplitude magnitude in two steps from the held estimate
+    logic [13:0] amplitude_major;
+    logic [13:0] amplitude_minor;
+    logic [14:0] amplitude_blend;
+    logic [11:0] amplitude_mantissa;
+    logic [13:0] abs_real;
+    logic [13:0] abs_imag;
+
+    assign abs_real = amplitude_real[13] ? 14'(-amplitude_real) : 14'(amplitude_real);
+    assign abs_imag = amplitude_imag[13] ? 14'(-amplitude_imag) : 14'(amplitude_imag);
+    assign amplitude_blend = 15'(amplitude_major) - 15'(amplitude_major >> 3) + 15'(amplitude_minor >> 1);
+
+    logic word_end;
+    assign word_end = job_sample[0] || mod_m == mod_last;
+
+    // Sequence
+    always_ff @(posedge gclk) begin
+        if (!core_rst_n || flush) begin
+            state <= IDLE;
+            busy <= 1'b0;
+            estimating <= 1'b0;
+            cancel_done <= 1'b0;
+            can_req <= 1'b0;
+            can_we <= 1'b0;
+            cache_valid <= 1'b0;
+            ahead_valid <= 1'b0;
+            read_pending <= 1'b0;
+            p1_valid <= 1'b0;
+            p1_imag <= 1'b0;
+            p2_real_valid <= 1'b0;
+            p2_imag_valid <= 1'b0;
+            p3_valid <= 1'b0;
+            p4_valid <= 1'b0;
+            p5_valid <= 1'b0;
+            p6_valid <= 1'b0;
+        end else begin
+            cancel_done <= 1'b0;
+
+            amplitude_major <= abs_real > abs_imag ? abs_real : abs_imag;
+            amplitude_minor <= abs_real > abs_imag ? abs_imag : abs_real;
+            if (amplitude_blend > 15'd4095) begin
+                amplitude_mantissa <= 12'd4095;
+            end else if (amplitude_blend > 15'(amplitude_major)) begin
+                amplitude_mantissa <= 12'(amplitude_blend);
+            end else begin
+                amplitude_mantissa <= amplitude_major > 14'd4095 ? 12'd4095 : 12'(amplitude_major);
+            end
+
+            // Ring port
+            if (can_req && can_gnt) begin
+                can_req <= 1'b0;
+                can_we <= 1'b0;
+            end
+            if (can_rvalid && read_pending) begin
+                read_pending <= 1'b0;
+                ahead_valid <= 1'b1;
+                ahead_address <= read_address;
+                ahead_data <= can_rdata;
+            end
+
+            // The cache is reloaded only after its word has been written back.
+            if ((state == ESTIMATE || state == SUBTRACT) && !job_hit && ahead_valid) begin
+                if (ahead_address == job_sample[9:1]) begin
+                    cache_valid <= 1'b1;
+                    cache_address <= ahead_address;
+                    cache_data <= ahead_data;
+                    cache_mask <= 4'b0000;
+                end
+                ahead_valid <= 1'b0;
+            end
+            if (active && !ahead_valid && !read_pending && !can_req) begin
+                can_req <= 1'b1;
+                can_we <= 1'b0;
+                can_addr <= wanted_address;
+                read_address <= wanted_address;
+                read_pending <= 1'b1;
+            end
+
+            // Modulator steps with every sample sent down the pipeline. A sample spends two cycles in the
+            // first stage, real part then imaginary part, so two multipliers serve.
+            if (p1_valid && !p1_imag) begin
+                p1_imag <= 1'b1;
+            end else begin
+                p1_valid <= job_emit;
+                p1_imag <= 1'b0;
+            end
+            if (job_emit) begin
+                p1_half <= job_sample[0];
+                p1_i <= job_half[7:0];
+                p1_q <= job_half[15:8];
+                p1_cos <= sine(mod_index + 7'd32);
+                p1_sin <= sine(mod_index);
+                p1_shift <= job_shift;
+                mod_m <= mod_m + 10'd1;
+                mod_r <= mod_r + 2'd1;
+                carrier_phase <= carrier_phase + cancel_step;
+                if (mod_r == 2'd3) begin
+                    base <= base + window[0];
+                    window[0] <= window[1];
+                    window[1] <= window[2];
+                    window[2] <= incoming_symbol;
+                    incoming <= incoming + 8'd1;
+                end
+            end
+
+            p2_real_valid <= p1_valid && !p1_imag;
+            p2_imag_valid <= p1_valid && p1_imag;
+            p2_half <= p1_half;
+            p2_i <= p1_i;
+            p2_q <= p1_q;
+            p2_shift <= p1_shift;
+            p2_cos_product <= cos_operand * p1_cos;
+            p2_sin_product <= sin_operand * p1_sin;
+
+            p3_valid <= p2_imag_valid;
+            p3_half <= p2_half;
+            p3_i <= p2_i;
+            p3_q <= p2_q;
+            p3_shift <= p2_shift;
+            if (p2_real_valid) begin
+                p3_real <= estimating ? 25'(p2_cos_product) + 25'(p2_sin_product) : 25'(p2_cos_product) - 25'(p2_sin_product);
+            end
+            if (p2_imag_valid) begin
+                p3_imag <= estimating ? 25'(p2_cos_product) - 25'(p2_sin_product) : 25'(p2_cos_product) + 25'(p2_sin_product);
+            end
+
+            p4_valid <= p3_valid;
+            p4_half <= p3_half;
+            p4_i <= p3_i;
+            p4_q <= p3_q;
+            p4_real <= estimating ? scaled_real : halved_real;
+            p4_imag <= estimating ? scaled_imag : halved_imag;
+
+            p5_valid <= p4_valid;
+            p5_half <= p4_half;
+            p5_i <= p4_i;
+            p5_q <= p4_q;
+            p5_high_real <= p4_real[35:18];
+            p5_high_imag <= p4_imag[35:18];
+            p5_model_real <= model_real > 36'sd255 ? 10'sd255 : model_real < -36'sd255 ? -10'sd255 : 10'(model_real);
+            p5_model_imag <= model_imag > 36'sd255 ? 10'sd255 : model_imag < -36'sd255 ? -10'sd255 : 10'(model_imag);
+            if (p4_valid && estimating) begin
+                {carry_real, sum_low_real} <= {1'b0, sum_low_real} + {1'b0, p4_real[17:0]};
+                {carry_imag, sum_low_imag} <= {1'b0, sum_low_imag} + {1'b0, p4_imag[17:0]};
+            end
+
+            p6_valid <= p5_valid;
+            if (p5_valid && estimating) begin
+                sum_high_real <= sum_high_real + p5_high_real + 18'(carry_real);
+                sum_high_imag <= sum_high_imag + p5_high_imag + 18'(carry_imag);
+            end
+            if (p5_valid && !estimating) begin
+                if (p5_half) begin
+                    cache_data[31:16] <= {out_imag, out_real};
+                    cache_mask[3:2] <= 2'b11;
+                end else begin
+                    cache_data[15:0] <= {out_imag, out_real};
+                    cache_mask[1:0] <= 2'b11;
+                end
+            end
+
+            case (state)
+                IDLE: begin
+                    if (wake) begin
+                        busy <= 1'b1;
+                        estimating <= 1'b1;
+                        can_stream <= cancel_stream;
+                        cache_valid <= 1'b0;
+                        ahead_valid <= 1'b0;
+                        sum_low_real <= '0;
+                        sum_low_imag <= '0;
+                        sum_high_real <= '0;
+                        sum_high_imag <= '0;
+                        mod_m <= 10'd0;
+                        mod_last <= 10'(ESTIMATE_SAMPLES - 1);
+                        mod_r <= 2'd0;
+                        base <= 2'd0;
+                        window[0] <= 2'b00;
+                        window[1] <= cancel_levels[0] ? 2'b01 : 2'b11;
+                        window[2] <= cancel_levels[1] ? 2'b01 : 2'b11;
+                        incoming <= 8'd2;
+                        carrier_phase <= 16'd0;
+                        state <= ESTIMATE;
+                    end
+                end
+
+                ESTIMATE: begin
+                    if (job_emit && mod_m == mod_last) begin
+                        state <= AMPLITUDE;
+                    end
+                end
+
+                // Wait for the last products, then restart the modulator for the subtraction.
+                AMPLITUDE: begin
+                    if (drained) begin
+                        estimating <= 1'b0;
+                        cache_valid <= 1'b0;
+                        amplitude_real <= estimate_real > 23'sd8191 ? 14'sd8191 : estimate_real < -23'sd8191 ? -14'sd8191 : 14'(estimate_real);
+                        amplitude_imag <= estimate_imag > 23'sd8191 ? 14'sd8191 : estimate_imag < -23'sd8191 ? -14'sd8191 : 14'(estimate_imag);
+                        mod_m <= 10'd0;
+                        mod_last <= {cancel_symbols, 2'b00};
+                        mod_r <= 2'd0;
+                        base <= 2'd0;
+                        window[0] <= 2'b00;
+                        window[1] <= cancel_levels[0] ? 2'b01 : 2'b11;
+                        window[2] <= cancel_levels[1] ? 2'b01 : 2'b11;
+                        incoming <= 8'd2;
+                        carrier_phase <= 16'd0;
+                        state <= SUBTRACT;
+                    end
+                end
+
+                SUBTRACT: begin
+                    if (job_emit && word_end) begin
+                        state <= DRAIN;
+                    end
+                end
+
+                DRAIN: begin
+                    if (drained && !can_req) begin
+                        can_req <= 1'b1;
+                        can_we <= 1'b1;
+                        can_addr <= cache_address;
+                        can_wdata <= cache_data;
+                        can_wmask <= cache_mask;
+                        state <= WRITE;
+                    end
+                end
+
+                WRITE: begin
+                    if (can_req && can_gnt) begin
+                        cache_valid <= 1'b0;
+                        state <= mod_m == mod_last + 10'd1 ? FINISH : SUBTRACT;
+                    end
+                end
+
+                FINISH: begin
+                    cancel_done <= 1'b1;
+                    cancel_amplitude <= amplitude_mantissa;
+                    busy <= 1'b0;
+                    state <= IDLE;
+                end
+
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+endmodule

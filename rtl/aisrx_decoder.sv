@@ -1,0 +1,1112 @@
+// Burst decoder: takes the best candidate of one stream, demodulates it coherently from the ring and
+// checks the frame. We read the ring one word at a time into a one-word cache, derotate each sample
+// through a three-stage pipeline, and feed it to the step in progress: the lag-16 autocorrelation that
+// gives the carrier, the timing and start-level search over the training and start flag, and the
+// decision-directed detector. A good frame that is not a duplicate is handed to aisrx_canceller, and its
+// record is pushed once the canceller has returned the amplitude.
+module aisrx_decoder (
+    input  logic         clk,
+    input  logic         core_rst_n,
+    input  logic         test_enable,
+    input  logic         flush,
+
+    input  logic         dec_start,
+    input  logic [1:0]   dec_stream,
+    input  logic [1:0]   dec_pass,
+    input  logic [31:0]  dec_block_start,
+    input  logic [3:0]   dec_span,
+    output logic         dec_done,
+    output logic         dec_next,
+
+    output logic         ring_req,
+    output logic [1:0]   ring_stream,
+    output logic [8:0]   ring_addr,
+    input  logic         ring_gnt,
+    input  logic [31:0]  ring_rdata,
+    input  logic         ring_rvalid,
+
+    output logic         cand_req,
+    output logic [7:0]   cand_addr,
+    input  logic         cand_gnt,
+    input  logic [31:0]  cand_rdata,
+    input  logic         cand_rvalid,
+
+    input  logic [255:0] gain_hist,
+    input  logic [6:0]   gain_delay,
+
+    output logic         rec_push,
+    output logic [159:0] rec_data,
+    output logic         crc_fail,
+
+    output logic         cancel_start,
+    output logic [1:0]   cancel_stream,
+    output logic [31:0]  cancel_time,
+    output logic [15:0]  cancel_step,
+    output logic [7:0]   cancel_symbols,
+    output logic [173:0] cancel_levels,
+    input  logic         cancel_done,
+    input  logic [11:0]  cancel_amplitude
+);
+
+    localparam int MAX_SYMBOLS = 174;
+    localparam int HISTORY_DEPTH = 6;
+    localparam logic [15:0] CRC_RESIDUE = 16'hF0B8;
+
+    // Lattice of training and start flag for start level 1, boundary k in bits 2k+1:2k
+    localparam logic [65:0] LATTICE = {2'd2, 2'd1, 2'd2, 2'd3, 2'd0, 2'd1, 2'd2, 2'd3, 2'd0,
+                                       2'd3, 2'd2, 2'd3, 2'd0, 2'd3, 2'd2, 2'd3, 2'd0,
+                                       2'd3, 2'd2, 2'd3, 2'd0, 2'd3, 2'd2, 2'd3, 2'd0,
+                                       2'd3, 2'd2, 2'd3, 2'd0, 2'd3, 2'd2, 2'd3, 2'd0};
+
+    typedef enum logic [4:0] {
+        IDLE,
+        CANDIDATES,
+        CHOOSE,
+        CARRIER,
+        CARRIER_LOAD,
+        CARRIER_ANGLE,
+        SEARCH_SETUP,
+        SEARCH,
+        DEMODULATE_SETUP,
+        DEMODULATE,
+        DUPLICATE,
+        TURN_REAL_1,
+        TURN_REAL_2,
+        TURN_IMAG_1,
+        TURN_IMAG_2,
+        TURN_WAIT,
+        TURN_SUM,
+        TURN_LOAD,
+        TURN_ANGLE,
+        CANCEL,
+        CANCEL_WAIT,
+        FINISH
+    } state_t;
+
+    typedef enum logic [1:0] {
+        JOBS_NONE,
+        JOBS_CARRIER,
+        JOBS_SEARCH,
+        JOBS_DEMODULATE
+    } jobs_t;
+
+    function automatic logic signed [9:0] quarter_sine(input logic [5:0] r);
+        case (r)
+            6'd0: quarter_sine = 10'sd0;
+            6'd1: quarter_sine = 10'sd13;
+            6'd2: quarter_sine = 10'sd25;
+            6'd3: quarter_sine = 10'sd38;
+            6'd4: quarter_sine = 10'sd50;
+            6'd5: quarter_sine = 10'sd62;
+            6'd6: quarter_sine = 10'sd74;
+            6'd7: quarter_sine = 10'sd86;
+            6'd8: quarter_sine = 10'sd98;
+            6'd9: quarter_sine = 10'sd109;
+            6'd10: quarter_sine = 10'sd121;
+            6'd11: quarter_sine = 10'sd132;
+            6'd12: quarter_sine = 10'sd142;
+            6'd13: quarter_sine = 10'sd152;
+            6'd14: quarter_sine = 10'sd162;
+            6'd15: quarter_sine = 10'sd172;
+            6'd16: quarter_sine = 10'sd181;
+            6'd17: quarter_sine = 10'sd190;
+            6'd18: quarter_sine = 10'sd198;
+            6'd19: quarter_sine = 10'sd206;
+            6'd20: quarter_sine = 10'sd213;
+            6'd21: quarter_sine = 10'sd220;
+            6'd22: quarter_sine = 10'sd226;
+            6'd23: quarter_sine = 10'sd231;
+            6'd24: quarter_sine = 10'sd237;
+            6'd25: quarter_sine = 10'sd241;
+            6'd26: quarter_sine = 10'sd245;
+            6'd27: quarter_sine = 10'sd248;
+            6'd28: quarter_sine = 10'sd251;
+            6'd29: quarter_sine = 10'sd253;
+            6'd30: quarter_sine = 10'sd255;
+            default: quarter_sine = 10'sd256;
+        endcase
+    endfunction
+
+    function automatic logic signed [9:0] sine(input logic [6:0] index);
+        logic [5:0] r;
+        logic signed [9:0] value;
+        r = index[5] ? 6'd32 - {1'b0, index[4:0]} : {1'b0, index[4:0]};
+        value = quarter_sine(r);
+        sine = index[6] ? -value : value;
+    endfunction
+
+    function automatic logic [6:0] phase_index(input logic [15:0] phase);
+        logic [15:0] rounded;
+        rounded = phase + 16'd256;
+        phase_index = rounded[15:9];
+    endfunction
+
+    function automatic logic [31:0] rotate(input logic signed [15:0] re, input logic signed [15:0] im,
+                                           input logic [1:0] turns);
+        case (turns)
+            2'd0: rotate = {im, re};
+            2'd1: rotate = {re, -im};
+            2'd2: rotate = {-im, -re};
+            default: rotate = {-re, im};
+        endcase
+    endfunction
+
+    function automatic logic [39:0] order(input logic signed [19:0] re, input logic signed [19:0] im);
+        logic [19:0] abs_re;
+        logic [19:0] abs_im;
+        abs_re = re[19] ? 20'(-re) : 20'(re);
+        abs_im = im[19] ? 20'(-im) : 20'(im);
+        order = abs_re > abs_im ? {abs_re, abs_im} : {abs_im, abs_re};
+    endfunction
+
+    function automatic logic [20:0] magnitude(input logic [39:0] ordered);
+        logic [20:0] major;
+        logic [20:0] blend;
+        major = 21'(ordered[39:20]);
+        blend = major - (major >> 3) + 21'(ordered[19:0] >> 1);
+        magnitude = blend > major ? blend : major;
+    endfunction
+
+    function automatic logic [3:0] gain_at(input logic [255:0] hist, input logic [1:0] stream,
+                                           input logic [6:0] delay, input logic [31:0] n);
+        logic [10:0] shifted;
+        shifted = n[10:0] - {4'd0, delay};
+        gain_at = hist[{stream, shifted[10:7], 2'b00} +: 4];
+    endfunction
+
+    function automatic logic flag_bit(input logic [2:0] position);
+        flag_bit = position != 3'd0 && position != 3'd7;
+    endfunction
+
+    // Wake-up and clock gate
+    logic        wake;
+    logic        gate_enable;
+    logic        busy;
+    logic        read_pending;
+    logic        cand_pending;
+    logic        gclk;
+    logic [1:0]  start_stream;
+    logic [1:0]  start_pass;
+    logic [31:0] start_block;
+    logic [3:0]  start_span;
+
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            wake <= 1'b0;
+            gate_enable <= 1'b1;
+        end else begin
+            wake <= dec_start && !flush;
+            gate_enable <= dec_start || wake || busy || ring_req || read_pending || cand_req || cand_pending;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (dec_start) begin
+            start_stream <= dec_stream;
+            start_pass <= dec_pass;
+            start_block <= dec_block_start;
+            start_span <= dec_span > 4'd13 ? 4'd13 : dec_span;
+        end
+    end
+
+    aisrx_clock_gate u_clock_gate (
+        .clk(clk),
+        .enable(gate_enable),
+        .test_enable(test_enable),
+        .gclk(gclk)
+    );
+
+    state_t state;
+    jobs_t  jobs;
+
+    // Burst under decode
+    logic [1:0]         stream;
+    logic [1:0]         pass;
+    logic [31:0]        origin;
+    logic signed [4:0]  hypothesis;
+    logic [15:0]        step;
+    logic [15:0]        hypothesis_step;
+
+    assign hypothesis_step = 16'($signed({hypothesis, 9'd0}));
+
+    // Taken candidates and record history, per stream
+    logic        taken_valid [4][2];
+    logic [5:0]  taken_lag [4][2];
+    logic [4:0]  taken_index [4][2];
+    logic        history_valid [4][HISTORY_DEPTH];
+    logic [15:0] history_fcs [4][HISTORY_DEPTH];
+    logic [15:0] history_time [4][HISTORY_DEPTH];
+
+    // Candidate scan
+    logic [4:0]  cand_index;
+    logic [4:0]  cand_last;
+    logic        best_found;
+    logic [4:0]  best_index;
+    logic [5:0]  best_lag;
+    logic [23:0] best_metric;
+    logic        excluded;
+
+    always_comb begin
+        excluded = 1'b0;
+        for (int e = 0; e < 2; e++) begin
+            logic signed [6:0] lag_difference;
+            logic signed [5:0] index_difference;
+            lag_difference = $signed({1'b0, cand_rdata[29:24]}) - $signed({1'b0, taken_lag[stream][e]});
+            index_difference = $signed({1'b0, cand_index}) - $signed({1'b0, taken_index[stream][e]});
+            if (taken_valid[stream][e] && lag_difference >= -7'sd2 && lag_difference <= 7'sd2
+                && index_difference >= -6'sd1 && index_difference <= 6'sd1) begin
+                excluded = 1'b1;
+            end
+        end
+    end
+
+    // Sample jobs and the word cache
+    logic               cache_valid;
+    logic [8:0]         cache_address;
+    logic [31:0]        cache_data;
+    logic signed [10:0] job_m;
+    logic [15:0]        job_phase;
+    logic [15:0]        offset_phase;
+    logic [7:0]         job_count;
+    logic [2:0]         job_offset;
+    logic [5:0]         job_boundary;
+    logic [9:0]         job_sample;
+    logic               job_hit;
+    logic               job_emit;
+    logic               job_last;
+    logic [15:0]        job_half;
+    logic signed [7:0]  job_i;
+    logic signed [7:0]  job_q;
+    logic [6:0]         job_index;
+    logic signed [7:0]  late_i [2];
+    logic signed [7:0]  late_q [2];
+    logic               p1_valid;
+    logic               p1_imag;
+
+    assign job_sample = origin[9:0] + job_m[9:0];
+    assign job_hit = cache_valid && cache_address == job_sample[9:1];
+    assign job_half = job_sample[0] ? cache_data[31:16] : cache_data[15:0];
+    assign job_i = job_half[7:0];
+    assign job_q = job_half[15:8];
+    assign job_emit = jobs != JOBS_NONE && job_hit && !(p1_valid && !p1_imag);
+    assign job_index = phase_index(job_phase);
+
+    always_comb begin
+        case (jobs)
+            JOBS_CARRIER: job_last = job_count == 8'd127;
+            JOBS_SEARCH: job_last = job_offset == 3'd4 && job_boundary == 6'd32;
+            JOBS_DEMODULATE: job_last = job_count == 8'(MAX_SYMBOLS - 1) && job_boundary[1:0] == 2'd3;
+            default: job_last = 1'b0;
+        endcase
+    end
+
+    // Derotation pipeline
+    logic signed [7:0]  p1_i;
+    logic signed [7:0]  p1_q;
+    logic signed [9:0]  p1_cos;
+    logic signed [9:0]  p1_sin;
+    logic signed [7:0]  cos_operand;
+    logic signed [7:0]  sin_operand;
+    logic               p2_real_valid;
+    logic               p2_imag_valid;
+    logic signed [17:0] p2_cos_product;
+    logic signed [17:0] p2_sin_product;
+    logic               p3_valid;
+    logic signed [18:0] p3_real;
+    logic signed [18:0] p3_imag;
+    logic signed [14:0] y_real;
+    logic signed [14:0] y_imag;
+
+    assign cos_operand = p1_imag ? p1_q : p1_i;
+    assign sin_operand = p1_imag ? p1_i : p1_q;
+    assign y_real = 15'(p3_real >>> 4);
+    assign y_imag = 15'(p3_imag >>> 4);
+
+    // Carrier autocorrelation
+    logic signed [21:0] auto_real;
+    logic signed [21:0] auto_imag;
+    logic [6:0]         auto_count;
+
+    // Timing and start-level search
+    logic signed [19:0] level0_real;
+    logic signed [19:0] level0_imag;
+    logic signed [19:0] level1_real;
+    logic signed [19:0] level1_imag;
+    logic signed [19:0] final0_real;
+    logic signed [19:0] final0_imag;
+    logic signed [19:0] final1_real;
+    logic signed [19:0] final1_imag;
+    logic               final_valid;
+    logic               order_valid;
+    logic [39:0]        ordered0;
+    logic [39:0]        ordered1;
+    logic [20:0]        magnitude0;
+    logic [20:0]        magnitude1;
+    logic               compare_valid;
+    logic [2:0]         compare_offset;
+    logic [20:0]        best_magnitude;
+    logic               best_any;
+    logic [2:0]         best_offset;
+    logic               best_level;
+    logic signed [19:0] best_real;
+    logic signed [19:0] best_imag;
+    logic [5:0]         search_boundary;
+    logic [1:0]         lattice_turns;
+    logic [31:0]        turned0;
+    logic [31:0]        turned1;
+
+    assign lattice_turns = LATTICE[2 * search_boundary +: 2];
+    assign turned0 = rotate(16'(y_real), 16'(y_imag), lattice_turns);
+    assign turned1 = rotate(16'(y_real), 16'(y_imag), 2'd0 - lattice_turns);
+
+    // Detector
+    logic signed [15:0] sum_real;
+    logic signed [15:0] sum_imag;
+    logic signed [15:0] symbol_real;
+    logic signed [15:0] symbol_imag;
+    logic signed [14:0] last_real;
+    logic signed [14:0] last_imag;
+    logic [1:0]         symbol_sample;
+    logic               symbol_valid;
+    logic               d1_valid;
+    logic               d1b_valid;
+    logic               product_valid;
+    logic               d2_valid;
+    logic               d3_valid;
+    logic               level;
+    logic [1:0]         lattice;
+    logic [1:0]         lattice_next;
+    logic signed [13:0] reference_real;
+    logic signed [13:0] reference_imag;
+    logic signed [13:0] early_real;
+    logic signed [13:0] early_imag;
+    logic signed [13:0] late_real;
+    logic signed [13:0] late_imag;
+    logic [7:0]         symbol_count;
+    logic [31:0]        symbol_turned;
+    logic [31:0]        last_turned;
+    logic signed [15:0] reference_step_real;
+    logic signed [15:0] reference_step_imag;
+    logic               previous_level;
+    logic [173:0]       levels;
+
+    assign symbol_turned = rotate(symbol_real, symbol_imag, 2'd0 - lattice);
+    assign lattice_next = level ? lattice + 2'd1 : lattice - 2'd1;
+    assign last_turned = rotate(16'(last_real), 16'(last_imag), 2'd0 - lattice_next);
+    assign reference_step_real = ($signed(last_turned[15:0]) - 16'(reference_real)) >>> 3;
+    assign reference_step_imag = ($signed(last_turned[31:16]) - 16'(reference_imag)) >>> 3;
+
+    // One multiplier, two operand pairs a symbol (a then b), then the four products of the carrier turn
+    logic signed [15:0] multiply_wide;
+    logic signed [13:0] multiply_narrow;
+    logic signed [22:0] partial_high;
+    logic signed [23:0] partial_low;
+    logic signed [29:0] product;
+    logic signed [29:0] product_first;
+    logic signed [30:0] decision;
+    logic signed [30:0] turn_sum;
+    logic signed [19:0] turn_real;
+    logic signed [19:0] turn_imag;
+
+    assign turn_sum = state == TURN_SUM ? 31'(product_first) - 31'(product) : 31'(product_first) + 31'(product);
+
+    always_comb begin
+        case (state)
+            TURN_REAL_1: begin
+                multiply_wide = 16'(late_real);
+                multiply_narrow = early_real;
+            end
+            TURN_REAL_2: begin
+                multiply_wide = 16'(late_imag);
+                multiply_narrow = early_imag;
+            end
+            TURN_IMAG_1: begin
+                multiply_wide = 16'(late_imag);
+                multiply_narrow = early_real;
+            end
+            TURN_IMAG_2: begin
+                multiply_wide = 16'(late_real);
+                multiply_narrow = early_imag;
+            end
+            default: begin
+                multiply_wide = d1_valid ? $signed(symbol_turned[15:0]) : $signed(symbol_turned[31:16]);
+                multiply_narrow = d1_valid ? reference_imag : reference_real;
+            end
+        endcase
+    end
+
+    // Frame checks
+    typedef enum logic [2:0] {
+        FRAME_TRAINING,
+        FRAME_FLAG,
+        FRAME_DATA,
+        FRAME_STUFF,
+        FRAME_END
+    } frame_t;
+
+    frame_t       frame;
+    logic         bit_value;
+    logic [2:0]   ones;
+    logic [2:0]   ones_next;
+    logic [6:0]   data_count;
+    logic [2:0]   flag_count;
+    logic [15:0]  crc;
+    logic [15:0]  crc_next;
+    logic [111:0] data;
+    logic         frame_good;
+    logic         frame_bad;
+
+    assign bit_value = level == previous_level;
+    assign crc_next = (crc[0] ^ bit_value) ? ((crc >> 1) ^ 16'h8408) : (crc >> 1);
+    assign ones_next = bit_value ? ones + 3'd1 : 3'd0;
+
+    always_comb begin
+        frame_good = 1'b0;
+        frame_bad = 1'b0;
+        case (frame)
+            FRAME_FLAG: frame_bad = bit_value != flag_bit(symbol_count[2:0]);
+            FRAME_DATA: frame_bad = ones == 3'd5 && bit_value;
+            FRAME_STUFF: frame_bad = bit_value;
+            FRAME_END: begin
+                frame_bad = bit_value != flag_bit(flag_count) || (flag_count == 3'd7 && crc != CRC_RESIDUE);
+                frame_good = !frame_bad && flag_count == 3'd7;
+            end
+            default: ;
+        endcase
+        if (!frame_good && symbol_count == 8'(MAX_SYMBOLS - 1)) begin
+            frame_bad = 1'b1;
+        end
+    end
+
+    // CORDIC angle, 2^16 units a cycle
+    logic               cordic_load;
+    logic               cordic_busy;
+    logic [3:0]         cordic_round;
+    logic signed [17:0] cordic_x;
+    logic signed [17:0] cordic_y;
+    logic [15:0]        cordic_angle;
+    logic signed [15:0] cordic_in_x;
+    logic signed [15:0] cordic_in_y;
+    logic [15:0]        cordic_step;
+
+    assign cordic_load = state == CARRIER_LOAD || state == TURN_LOAD;
+
+    always_comb begin
+        case (cordic_round)
+            4'd0: cordic_step = 16'd8192;
+            4'd1: cordic_step = 16'd4836;
+            4'd2: cordic_step = 16'd2555;
+            4'd3: cordic_step = 16'd1297;
+            4'd4: cordic_step = 16'd651;
+            4'd5: cordic_step = 16'd326;
+            4'd6: cordic_step = 16'd163;
+            4'd7: cordic_step = 16'd81;
+            4'd8: cordic_step = 16'd41;
+            4'd9: cordic_step = 16'd20;
+            4'd10: cordic_step = 16'd10;
+            4'd11: cordic_step = 16'd5;
+            4'd12: cordic_step = 16'd3;
+            default: cordic_step = 16'd1;
+        endcase
+    end
+
+    always_comb begin
+        if (state == CARRIER_LOAD) begin
+            cordic_in_x = 16'(auto_real >>> 6);
+            cordic_in_y = 16'(auto_imag >>> 6);
+        end else begin
+            cordic_in_x = turn_real > 20'sd32767 ? 16'sh7fff : turn_real < -20'sd32768 ? 16'sh8000 : 16'(turn_real);
+            cordic_in_y = turn_imag > 20'sd32767 ? 16'sh7fff : turn_imag < -20'sd32768 ? 16'sh8000 : 16'(turn_imag);
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (!core_rst_n || flush) begin
+            cordic_busy <= 1'b0;
+            cordic_round <= 4'd0;
+        end else if (cordic_load) begin
+            cordic_busy <= 1'b1;
+            cordic_round <= 4'd0;
+            cordic_x <= cordic_in_x[15] ? -18'(cordic_in_x) : 18'(cordic_in_x);
+            cordic_y <= cordic_in_x[15] ? -18'(cordic_in_y) : 18'(cordic_in_y);
+            cordic_angle <= cordic_in_x[15] ? 16'h8000 : 16'h0000;
+        end else if (cordic_busy) begin
+            if (cordic_y >= 0) begin
+                cordic_x <= cordic_x + (cordic_y >>> cordic_round);
+                cordic_y <= cordic_y - (cordic_x >>> cordic_round);
+                cordic_angle <= cordic_angle + cordic_step;
+            end else begin
+                cordic_x <= cordic_x - (cordic_y >>> cordic_round);
+                cordic_y <= cordic_y + (cordic_x >>> cordic_round);
+                cordic_angle <= cordic_angle - cordic_step;
+            end
+            cordic_round <= cordic_round + 4'd1;
+            if (cordic_round == 4'd13) begin
+                cordic_busy <= 1'b0;
+            end
+        end
+    end
+
+    // Duplicate check
+    logic        duplicate;
+    logic [15:0] frame_fcs;
+
+    always_comb begin
+        for (int b = 0; b < 16; b++) begin
+            frame_fcs[b] = data[15 - b];
+        end
+    end
+
+    always_comb begin
+        duplicate = 1'b0;
+        for (int e = 0; e < HISTORY_DEPTH; e++) begin
+            logic signed [15:0] time_difference;
+            time_difference = $signed(cancel_time[15:0] - history_time[stream][e]);
+            if (history_valid[stream][e] && history_fcs[stream][e] == frame_fcs
+                && time_difference >= -16'sd8 && time_difference <= 16'sd8) begin
+                duplicate = 1'b1;
+            end
+        end
+    end
+
+    // Carrier steps and record fields
+    logic signed [16:0] carrier_residual;
+    logic signed [16:0] turn_correction;
+    logic signed [16:0] fine_offset;
+    logic signed [10:0] fine_rounded;
+    logic [2:0]         fine;
+    logic [3:0]         start_gain;
+    logic [15:0]        demodulate_phase;
+
+    assign carrier_residual = (17'($signed(cordic_angle - {hypothesis[2:0], 13'd0})) + 17'sd8) >>> 4;
+    assign turn_correction = (17'($signed(cordic_angle)) + 17'sd256) >>> 9;
+    assign fine_offset = 17'($signed(step)) - 17'($signed(hypothesis_step)) + 17'sd32;
+    assign fine_rounded = 11'(fine_offset >>> 6);
+    assign fine = fine_rounded > 11'sd3 ? 3'd3 : fine_rounded < -11'sd4 ? 3'b100 : fine_rounded[2:0];
+    assign start_gain = gain_at(gain_hist, stream, gain_delay, cancel_time);
+
+    always_comb begin
+        case (best_offset)
+            3'd0: demodulate_phase = -step;
+            3'd1: demodulate_phase = 16'd0;
+            3'd2: demodulate_phase = step;
+            3'd3: demodulate_phase = {step[14:0], 1'b0};
+            default: demodulate_phase = {step[14:0], 1'b0} + step;
+        endcase
+    end
+
+    // The burst's registers and the canceller's amplitude hold until the next decode starts.
+    assign cancel_stream = stream;
+    assign cancel_step = step;
+    assign cancel_levels = levels;
+    assign rec_data[31:0] = {stream, pass, best_level, 3'b000, hypothesis, fine, 4'd15 - start_gain, cancel_amplitude};
+    assign rec_data[63:32] = cancel_time;
+    assign rec_data[95:64] = data[111:80];
+    assign rec_data[127:96] = data[79:48];
+    assign rec_data[159:128] = data[47:16];
+
+    // Sequence
+    always_ff @(posedge gclk) begin
+        if (!core_rst_n || flush) begin
+            state <= IDLE;
+            jobs <= JOBS_NONE;
+            busy <= 1'b0;
+            dec_done <= 1'b0;
+            dec_next <= 1'b0;
+            ring_req <= 1'b0;
+            cand_req <= 1'b0;
+            rec_push <= 1'b0;
+            crc_fail <= 1'b0;
+            cancel_start <= 1'b0;
+            cache_valid <= 1'b0;
+            read_pending <= 1'b0;
+            cand_pending <= 1'b0;
+            p1_valid <= 1'b0;
+            p1_imag <= 1'b0;
+            p2_real_valid <= 1'b0;
+            p2_imag_valid <= 1'b0;
+            p3_valid <= 1'b0;
+            final_valid <= 1'b0;
+            order_valid <= 1'b0;
+            compare_valid <= 1'b0;
+            symbol_valid <= 1'b0;
+            d1_valid <= 1'b0;
+            d1b_valid <= 1'b0;
+            product_valid <= 1'b0;
+            d2_valid <= 1'b0;
+            d3_valid <= 1'b0;
+            if (!core_rst_n) begin
+                for (int s = 0; s < 4; s++) begin
+                    for (int e = 0; e < 2; e++) begin
+                        taken_valid[s][e] <= 1'b0;
+                    end
+                    for (int e = 0; e < HISTORY_DEPTH; e++) begin
+                        history_valid[s][e] <= 1'b0;
+                    end
+                end
+            end
+        end else begin
+            dec_done <= 1'b0;
+            rec_push <= 1'b0;
+            crc_fail <= 1'b0;
+            cancel_start <= 1'b0;
+
+            // Ring reads into the cache
+            if (ring_req && ring_gnt) begin
+                ring_req <= 1'b0;
+            end
+            if (ring_rvalid && read_pending) begin
+                read_pending <= 1'b0;
+                cache_valid <= 1'b1;
+                cache_address <= ring_addr;
+                cache_data <= ring_rdata;
+            end
+            if (jobs != JOBS_NONE && !job_hit && !read_pending) begin
+                ring_req <= 1'b1;
+                ring_addr <= job_sample[9:1];
+                read_pending <= 1'b1;
+            end
+
+            // Sample jobs. A sample spends two cycles in the first stage, real part then imaginary part,
+            // so the derotator needs only two multipliers.
+            if (p1_valid && !p1_imag) begin
+                p1_imag <= 1'b1;
+            end else begin
+                p1_valid <= 1'b0;
+                p1_imag <= 1'b0;
+            end
+            if (job_emit) begin
+                case (jobs)
+                    JOBS_CARRIER: begin
+                        if (!job_count[1]) begin
+                            late_i[job_count[0]] <= job_i;
+                            late_q[job_count[0]] <= job_q;
+                        end else begin
+                            p1_valid <= 1'b1;
+                            p1_i <= late_i[job_count[0]];
+                            p1_q <= late_q[job_count[0]];
+                            p1_cos <= 10'(job_i);
+                            p1_sin <= 10'(job_q);
+                        end
+                        job_count <= job_count + 8'd1;
+                        case (job_count[1:0])
+                            2'd0: job_m <= job_m + 11'sd1;
+                            2'd1: job_m <= job_m - 11'sd17;
+                            2'd2: job_m <= job_m + 11'sd1;
+                            default: job_m <= job_m + 11'sd17;
+                        endcase
+                    end
+                    JOBS_SEARCH: begin
+                        p1_valid <= 1'b1;
+                        p1_i <= job_i;
+                        p1_q <= job_q;
+                        p1_cos <= sine(job_index + 7'd32);
+                        p1_sin <= sine(job_index);
+                        if (job_boundary == 6'd32) begin
+                            job_boundary <= 6'd0;
+                            job_offset <= job_offset + 3'd1;
+                            job_m <= job_m - 11'sd127;
+                            offset_phase <= offset_phase + step;
+                            job_phase <= offset_phase + step;
+                        end else begin
+                            job_boundary <= job_boundary + 6'd1;
+                            job_m <= job_m + 11'sd4;
+                            job_phase <= job_phase + {step[13:0], 2'b00};
+                        end
+                    end
+                    default: begin
+                        p1_valid <= 1'b1;
+                        p1_i <= job_i;
+                        p1_q <= job_q;
+                        p1_cos <= sine(job_index + 7'd32);
+                        p1_sin <= sine(job_index);
+                        job_m <= job_m + 11'sd1;
+                        job_phase <= job_phase + step;
+                        job_boundary <= job_boundary + 6'd1;
+                        if (job_boundary[1:0] == 2'd3) begin
+                            job_count <= job_count + 8'd1;
+                        end
+                    end
+                endcase
+                if (job_last) begin
+                    jobs <= JOBS_NONE;
+                end
+            end
+
+            p2_real_valid <= p1_valid && !p1_imag;
+            p2_imag_valid <= p1_valid && p1_imag;
+            p2_cos_product <= cos_operand * p1_cos;
+            p2_sin_product <= sin_operand * p1_sin;
+
+            p3_valid <= p2_imag_valid;
+            if (p2_real_valid) begin
+                p3_real <= 19'(p2_cos_product) + 19'(p2_sin_product);
+            end
+            if (p2_imag_valid) begin
+                p3_imag <= 19'(p2_cos_product) - 19'(p2_sin_product);
+            end
+
+            // Carrier autocorrelation
+            if (p3_valid && state == CARRIER) begin
+                auto_real <= auto_real + 22'(p3_real);
+                auto_imag <= auto_imag + 22'(p3_imag);
+                auto_count <= auto_count + 7'd1;
+            end
+
+            // Search sums over the 33 boundaries of each offset
+            final_valid <= 1'b0;
+            if (p3_valid && state == SEARCH) begin
+                if (search_boundary == 6'd32) begin
+                    final0_real <= level0_real + 20'($signed(turned0[15:0]));
+                    final0_imag <= level0_imag + 20'($signed(turned0[31:16]));
+                    final1_real <= level1_real + 20'($signed(turned1[15:0]));
+                    final1_imag <= level1_imag + 20'($signed(turned1[31:16]));
+                    final_valid <= 1'b1;
+                    level0_real <= '0;
+                    level0_imag <= '0;
+                    level1_real <= '0;
+                    level1_imag <= '0;
+                    search_boundary <= 6'd0;
+                end else begin
+                    level0_real <= level0_real + 20'($signed(turned0[15:0]));
+                    level0_imag <= level0_imag + 20'($signed(turned0[31:16]));
+                    level1_real <= level1_real + 20'($signed(turned1[15:0]));
+                    level1_imag <= level1_imag + 20'($signed(turned1[31:16]));
+                    search_boundary <= search_boundary + 6'd1;
+                end
+            end
+
+            order_valid <= final_valid;
+            ordered0 <= order(final0_real, final0_imag);
+            ordered1 <= order(final1_real, final1_imag);
+            compare_valid <= order_valid;
+            magnitude0 <= magnitude(ordered0);
+            magnitude1 <= magnitude(ordered1);
+
+            // Ties keep the earlier offset, and start level 0 before 1 within an offset.
+            if (compare_valid) begin
+                compare_offset <= compare_offset + 3'd1;
+                if (magnitude1 > magnitude0 && (!best_any || magnitude1 > best_magnitude)) begin
+                    best_any <= 1'b1;
+                    best_magnitude <= magnitude1;
+                    best_level <= 1'b1;
+                    best_real <= final1_real;
+                    best_imag <= final1_imag;
+                    best_offset <= compare_offset;
+                end else if (!best_any || magnitude0 > best_magnitude) begin
+                    best_any <= 1'b1;
+                    best_magnitude <= magnitude0;
+                    best_level <= 1'b0;
+                    best_real <= final0_real;
+                    best_imag <= final0_imag;
+                    best_offset <= compare_offset;
+                end
+            end
+
+            // Detector: symbol sums, decision, then reference and frame update
+            symbol_valid <= 1'b0;
+            if (p3_valid && state == DEMODULATE) begin
+                symbol_sample <= symbol_sample + 2'd1;
+                if (symbol_sample == 2'd3) begin
+                    symbol_real <= sum_real + 16'(y_real);
+                    symbol_imag <= sum_imag + 16'(y_imag);
+                    last_real <= y_real;
+                    last_imag <= y_imag;
+                    sum_real <= '0;
+                    sum_imag <= '0;
+                    symbol_valid <= 1'b1;
+                end else begin
+                    sum_real <= sum_real + 16'(y_real);
+                    sum_imag <= sum_imag + 16'(y_imag);
+                end
+            end
+
+            // Products in two steps: upper seven bits (signed) and lower seven bits of the second operand
+            d1_valid <= symbol_valid;
+            d1b_valid <= d1_valid;
+            partial_high <= multiply_wide * $signed(multiply_narrow[13:7]);
+            partial_low <= multiply_wide * $signed({1'b0, multiply_narrow[6:0]});
+            product <= (30'(partial_high) <<< 7) + 30'(partial_low);
+            product_first <= product;
+            product_valid <= d1b_valid;
+            d2_valid <= product_valid;
+            decision <= 31'(product_first) - 31'(product);
+            d3_valid <= d2_valid;
+            if (d2_valid) begin
+                level <= decision >= 0;
+            end
+
+            case (state)
+                IDLE: begin
+                    if (wake) begin
+                        busy <= 1'b1;
+                        stream <= start_stream;
+                        pass <= start_pass;
+                        ring_stream <= start_stream;
+                        cache_valid <= 1'b0;
+                        cand_index <= 5'd13 - {1'b0, start_span};
+                        cand_last <= 5'd13 + {1'b0, start_span};
+                        best_found <= 1'b0;
+                        if (start_pass == 2'd1) begin
+                            taken_valid[start_stream][0] <= 1'b0;
+                            taken_valid[start_stream][1] <= 1'b0;
+                        end
+                        state <= CANDIDATES;
+                    end
+                end
+
+                CANDIDATES: begin
+                    if (!cand_pending && !cand_req) begin
+                        cand_req <= 1'b1;
+                        cand_addr <= {stream, 1'b0, cand_index};
+                        cand_pending <= 1'b1;
+                    end
+                    if (cand_req && cand_gnt) begin
+                        cand_req <= 1'b0;
+                    end
+                    if (cand_pending && cand_rvalid) begin
+                        cand_pending <= 1'b0;
+                        if (cand_rdata[31] && !excluded && (!best_found || cand_rdata[23:0] > best_metric)) begin
+                            best_found <= 1'b1;
+                            best_index <= cand_index;
+                            best_lag <= cand_rdata[29:24];
+                            best_metric <= cand_rdata[23:0];
+                        end
+                        cand_index <= cand_index + 5'd1;
+                        if (cand_index == cand_last) begin
+                            state <= CHOOSE;
+                        end
+                    end
+                end
+
+                CHOOSE: begin
+                    dec_next <= best_found;
+                    if (!best_found) begin
+                        state <= FINISH;
+                    end else begin
+                        if (!taken_valid[stream][0]) begin
+                            taken_valid[stream][0] <= 1'b1;
+                            taken_lag[stream][0] <= best_lag;
+                            taken_index[stream][0] <= best_index;
+                        end else if (!taken_valid[stream][1]) begin
+                            taken_valid[stream][1] <= 1'b1;
+                            taken_lag[stream][1] <= best_lag;
+                            taken_index[stream][1] <= best_index;
+                        end
+                        hypothesis <= 5'(best_index - 5'd13);
+                        origin <= start_block + {25'd0, best_lag, 1'b0};
+                        jobs <= JOBS_CARRIER;
+                        job_m <= 11'sd24;
+                        job_count <= 8'd0;
+                        auto_real <= '0;
+                        auto_imag <= '0;
+                        auto_count <= 7'd0;
+                        state <= CARRIER;
+                    end
+                end
+
+                CARRIER: begin
+                    if (p3_valid && auto_count == 7'd63) begin
+                        state <= CARRIER_LOAD;
+                    end
+                end
+
+                CARRIER_LOAD: begin
+                    state <= CARRIER_ANGLE;
+                end
+
+                CARRIER_ANGLE: begin
+                    if (!cordic_busy) begin
+                        step <= hypothesis_step + 16'(carrier_residual);
+                        state <= SEARCH_SETUP;
+                    end
+                end
+
+                SEARCH_SETUP: begin
+                    jobs <= JOBS_SEARCH;
+                    job_m <= -11'sd2;
+                    job_offset <= 3'd0;
+                    job_boundary <= 6'd0;
+                    job_phase <= -{step[14:0], 1'b0};
+                    offset_phase <= -{step[14:0], 1'b0};
+                    search_boundary <= 6'd0;
+                    level0_real <= '0;
+                    level0_imag <= '0;
+                    level1_real <= '0;
+                    level1_imag <= '0;
+                    compare_offset <= 3'd0;
+                    best_any <= 1'b0;
+                    state <= SEARCH;
+                end
+
+                SEARCH: begin
+                    if (compare_valid && compare_offset == 3'd4) begin
+                        state <= DEMODULATE_SETUP;
+                    end
+                end
+
+                DEMODULATE_SETUP: begin
+                    jobs <= JOBS_DEMODULATE;
+                    job_m <= 11'($signed({1'b0, best_offset})) - 11'sd1;
+                    job_phase <= demodulate_phase;
+                    job_boundary <= 6'd0;
+                    job_count <= 8'd0;
+                    cancel_time <= origin + 32'(best_offset) - 32'd2;
+                    reference_real <= 14'(best_real >>> 5);
+                    reference_imag <= 14'(best_imag >>> 5);
+                    lattice <= 2'd0;
+                    previous_level <= best_level;
+                    symbol_sample <= 2'd0;
+                    sum_real <= '0;
+                    sum_imag <= '0;
+                    symbol_count <= 8'd0;
+                    frame <= FRAME_TRAINING;
+                    levels <= '0;
+                    state <= DEMODULATE;
+                end
+
+                DEMODULATE: begin
+                    if (d3_valid) begin
+                        levels[symbol_count] <= level;
+                        lattice <= lattice_next;
+                        reference_real <= reference_real + 14'(reference_step_real);
+                        reference_imag <= reference_imag + 14'(reference_step_imag);
+                        if (symbol_count == 8'd23) begin
+                            early_real <= reference_real + 14'(reference_step_real);
+                            early_imag <= reference_imag + 14'(reference_step_imag);
+                        end
+                        if (symbol_count == 8'd151) begin
+                            late_real <= reference_real + 14'(reference_step_real);
+                            late_imag <= reference_imag + 14'(reference_step_imag);
+                        end
+                        previous_level <= level;
+                        symbol_count <= symbol_count + 8'd1;
+                        case (frame)
+                            FRAME_TRAINING: begin
+                                if (symbol_count == 8'd23) begin
+                                    frame <= FRAME_FLAG;
+                                end
+                            end
+                            FRAME_FLAG: begin
+                                if (symbol_count == 8'd31) begin
+                                    frame <= FRAME_DATA;
+                                    ones <= 3'd0;
+                                    data_count <= 7'd0;
+                                    crc <= 16'hFFFF;
+                                end
+                            end
+                            FRAME_DATA: begin
+                                if (ones == 3'd5) begin
+                                    ones <= 3'd0;
+                                end else begin
+                                    data <= {data[110:0], bit_value};
+                                    crc <= crc_next;
+                                    ones <= ones_next;
+                                    data_count <= data_count + 7'd1;
+                                    if (data_count == 7'd111) begin
+                                        frame <= ones_next == 3'd5 ? FRAME_STUFF : FRAME_END;
+                                        flag_count <= 3'd0;
+                                    end
+                                end
+                            end
+                            FRAME_STUFF: begin
+                                frame <= FRAME_END;
+                            end
+                            default: begin
+                                flag_count <= flag_count + 3'd1;
+                            end
+                        endcase
+                        if (frame_bad) begin
+                            jobs <= JOBS_NONE;
+                            crc_fail <= 1'b1;
+                            state <= FINISH;
+                        end else if (frame_good) begin
+                            jobs <= JOBS_NONE;
+                            cancel_symbols <= symbol_count + 8'd1;
+                            state <= DUPLICATE;
+                        end
+                    end
+                end
+
+                DUPLICATE: begin
+                    state <= duplicate ? FINISH : TURN_REAL_1;
+                end
+
+                TURN_REAL_1: begin
+                    state <= TURN_REAL_2;
+                end
+
+                TURN_REAL_2: begin
+                    state <= TURN_IMAG_1;
+                end
+
+                TURN_IMAG_1: begin
+                    state <= TURN_IMAG_2;
+                end
+
+                TURN_IMAG_2: begin
+                    turn_real <= 20'(turn_sum >>> 11);
+                    state <= TURN_WAIT;
+                end
+
+                TURN_WAIT: begin
+                    state <= TURN_SUM;
+                end
+
+                TURN_SUM: begin
+                    turn_imag <= 20'(turn_sum >>> 11);
+                    state <= TURN_LOAD;
+                end
+
+                TURN_LOAD: begin
+                    state <= TURN_ANGLE;
+                end
+
+                TURN_ANGLE: begin
+                    if (!cordic_busy) begin
+                        step <= step + 16'(turn_correction);
+                        state <= CANCEL;
+                    end
+                end
+
+                CANCEL: begin
+                    cancel_start <= 1'b1;
+                    state <= CANCEL_WAIT;
+                end
+
+                CANCEL_WAIT: begin
+                    if (cancel_done) begin
+                        rec_push <= 1'b1;
+                        for (int e = HISTORY_DEPTH - 1; e > 0; e--) begin
+                            history_valid[stream][e] <= history_valid[stream][e - 1];
+                            history_fcs[stream][e] <= history_fcs[stream][e - 1];
+                            history_time[stream][e] <= history_time[stream][e - 1];
+                        end
+                        history_valid[stream][0] <= 1'b1;
+                        history_fcs[stream][0] <= frame_fcs;
+                        history_time[stream][0] <= cancel_time[15:0];
+                        state <= FINISH;
+                    end
+                end
+
+                FINISH: begin
+                    dec_done <= 1'b1;
+                    busy <= 1'b0;
+                    state <= IDLE;
+                end
+
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    always_ff @(posedge gclk) begin
+        if (core_rst_n && !flush && state == DEMODULATE && p3_valid && symbol_sample == 2'd3) begin
+            assert (!symbol_valid && !d1_valid && !d1b_valid && !product_valid && !d2_valid && !d3_valid)
+                else $error("decoder: symbol arrived before the previous decision finished");
+        end
+    end
+
+endmodule
