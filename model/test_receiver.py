@@ -1,0 +1,159 @@
+#!/usr/bin/env python3
+"""Run the receiver model on every test case and check its records against what was transmitted."""
+
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import make_cases  # noqa: E402
+from aisrx import reference, sched  # noqa: E402
+
+HYPOTHESIS_HZ = 300.0
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def record_fields(record):
+    bits = []
+    for word in record[2:5]:
+        bits.extend((word >> (31 - b)) & 1 for b in range(32))
+    return {
+        "stream": record[0] >> 30,
+        "pass": (record[0] >> 28) & 3,
+        "hypothesis": signed(record[0] >> 19, 5),
+        "time": record[1],
+        "data": bits,
+    }
+
+
+def read_records(path):
+    words = []
+    with open(path) as f:
+        for line in f:
+            line = line.strip()
+            if line and not line.startswith("//"):
+                words.append(int(line, 16))
+    count = words[0]
+    return [words[1 + 5 * r:6 + 5 * r] for r in range(count)]
+
+
+def check_case(case, result, errors):
+    name = case.name
+    found = [False] * len(case.bursts)
+
+    for hop in result["hops"]:
+        start = hop["block_start"]
+        for record in hop["records"]:
+            fields = record_fields(record)
+            # nearest burst with these data bits (a second path carries the same frame)
+            match = None
+            for index, burst in enumerate(case.bursts):
+                if burst["stream"] != fields["stream"] or burst["data"] != fields["data"]:
+                    continue
+                distance = abs(burst["start"] - fields["time"])
+                if match is None or distance < abs(case.bursts[match]["start"] - fields["time"]):
+                    match = index
+            if match is None:
+                errors.append("%s: record on stream %d at %d matches no transmitted burst"
+                              % (name, fields["stream"], fields["time"]))
+                continue
+            burst = case.bursts[match]
+            found[match] = True
+            if abs(fields["time"] - burst["start"]) > 1.0:
+                errors.append("%s: time %d for a burst at %.1f" % (name, fields["time"], burst["start"]))
+            if abs(fields["hypothesis"] * HYPOTHESIS_HZ - burst["freq_hz"]) > HYPOTHESIS_HZ:
+                errors.append("%s: hypothesis %d for %.0f Hz" % (name, fields["hypothesis"], burst["freq_hz"]))
+            if not start <= fields["time"] <= start + 130:
+                errors.append("%s: record at %d outside block %d" % (name, fields["time"], start))
+            if burst["corrupt"]:
+                errors.append("%s: a frame with a bad FCS gave a record" % name)
+
+    for burst, seen in zip(case.bursts, found):
+        if burst["decodable"] and not seen:
+            errors.append("%s: burst on stream %d at %.1f (%.0f Hz) not decoded"
+                          % (name, burst["stream"], burst["start"], burst["freq_hz"]))
+
+    committed = os.path.join(make_cases.CASES, name, "records.hex")
+    if not os.path.exists(committed):
+        errors.append("%s: %s is missing" % (name, committed))
+    elif read_records(committed) != result["records"]:
+        errors.append("%s: records.hex differs from the model, run model/make_cases.py" % name)
+
+
+def check_features(case, result, errors):
+    """What each case is there to show."""
+    name = case.name
+    first = result["hops"][0] if result["hops"] else None
+    if first is None:
+        errors.append("%s: no hop ran" % name)
+        return
+    streams = [[record_fields(r) for r in result["records"] if r[0] >> 30 == s] for s in range(4)]
+
+    if name == "workload":
+        if len(result["hops"]) != 1 or first["passes"] != [3, 3, 3, 3]:
+            errors.append("workload: want one hop with three passes a stream, got %s"
+                          % [h["passes"] for h in result["hops"]])
+    elif name == "lags":
+        passes = sorted(f["pass"] for f in streams[3])
+        if passes != [1, 2, 3]:
+            errors.append("lags: stream 3 records in passes %s, want 1, 2, 3" % passes)
+    elif name == "cancel":
+        if len(streams[0]) != 1:
+            errors.append("cancel: %d records for the strong burst on stream 0" % len(streams[0]))
+        if len(streams[1]) != 1 or len(streams[3]) != 1 or streams[1][0]["data"] != streams[3][0]["data"]:
+            errors.append("cancel: the burst on both antennas should give one record a stream")
+        if len(streams[2]) != 1 or result["duplicates"] < 1:
+            errors.append("cancel: stream 2 should give one record and drop one duplicate (%d records, %d dropped)"
+                          % (len(streams[2]), result["duplicates"]))
+    elif name == "gain":
+        words = result["gain_words"][:, 1].tolist()
+        if 7 not in words or words[2] != 7:
+            errors.append("gain: stream 1 gain words %s, want a step to 7 at boundary 2" % words)
+    elif name == "doppler":
+        # A failed frame is not cancelled, so passes 2 and 3 may take its sidelobes and fail again
+        if result["crc_fails"] < 1:
+            errors.append("doppler: no CRC failure")
+        edges = sorted(f["hypothesis"] for s in (0, 1) for f in streams[s])
+        if edges != [-13, 13]:
+            errors.append("doppler: hypotheses %s at the span's ends, want -13 and 13" % edges)
+
+
+def check_threshold(errors):
+    path = os.path.join(make_cases.ROOT, "rtl", "aisrx.sv")
+    with open(path) as f:
+        text = f.read()
+    found = re.search(r"THRESHOLD_RESET\s*=\s*24'h([0-9a-fA-F_]+)", text)
+    if found is None or int(found.group(1).replace("_", ""), 16) != reference.THRESHOLD:
+        errors.append("THRESHOLD_RESET in rtl/aisrx.sv differs from the model's %06x" % reference.THRESHOLD)
+
+
+def main():
+    errors = []
+    check_threshold(errors)
+    names = sys.argv[1:]
+    for build in make_cases.BUILDERS:
+        if names and build.__name__ not in names:
+            continue
+        case = build()
+        result = make_cases.simulate(case)
+        before = len(errors)
+        check_case(case, result, errors)
+        check_features(case, result, errors)
+        print("%-9s %s" % (case.name, "ok" if len(errors) == before else "FAIL"))
+        print(make_cases.summary(case, result))
+    for error in errors:
+        print("error: " + error)
+    if errors:
+        print("FAIL: %d errors" % len(errors))
+        return 1
+    print("PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
