@@ -103,7 +103,6 @@ module aisrx_fft (
     logic [7:0] read_position;
     logic       read_half;
     logic [7:0] read_exponent;
-    logic [7:0] exponent_delay [2];
     logic [1:0] read_delay;
     logic [1:0] half_delay;
     logic [7:0] write_count;
@@ -187,8 +186,6 @@ module aisrx_fft (
         else
             read_delay <= {read_delay[0], read_step && stage != 2'd0};
         half_delay <= {half_delay[0], read_half};
-        exponent_delay[0] <= read_exponent;
-        exponent_delay[1] <= exponent_delay[0];
     end
 
     assign sample = half_delay[1] ? ring_rdata[31:16] : ring_rdata[15:0];
@@ -209,7 +206,7 @@ module aisrx_fft (
         .external    (1'b0),
         .in_valid    (operand_valid),
         .in_data     (operand),
-        .in_exponent (stage == 2'd0 ? 8'd0 : exponent_delay[1]),
+        .in_exponent (read_exponent),
         .in_coef     (32'd0),
         .out_valid   (result_valid),
         .out_data    (result)

@@ -34,7 +34,7 @@ module aisrx_lane (
 );
 
     localparam int COMBINE_READS = 148;
-    localparam int COMBINE_END = 163;
+    localparam int COMBINE_END = 165;
     localparam int JOB_LIMIT = 1100;
 
     // Job registers and clock gate
@@ -208,7 +208,6 @@ module aisrx_lane (
 
     // Operands
     logic [1:0]  read_delay;
-    logic [7:0]  exponent_delay [2];
     logic [31:0] scratch_rdata;
     logic [31:0] operand;
     logic        operand_valid;
@@ -218,8 +217,6 @@ module aisrx_lane (
             read_delay <= 2'b00;
         else
             read_delay <= {read_delay[0], reading && stage != 2'd3};
-        exponent_delay[0] <= read_exponent;
-        exponent_delay[1] <= exponent_delay[0];
     end
 
     assign operand_valid = read_delay[1];
@@ -236,7 +233,7 @@ module aisrx_lane (
         .external    (stage == 2'd0),
         .in_valid    (operand_valid),
         .in_data     (operand),
-        .in_exponent (exponent_delay[1]),
+        .in_exponent (read_exponent),
         .in_coef     (ref_rdata),
         .out_valid   (result_valid),
         .out_data    (result)
@@ -317,30 +314,28 @@ module aisrx_lane (
     // Combining, operands
     // Four cycles a lag: (c0, c1), (c1, c2), (c2, c3) and (c2, c3 two lags back),
     // at the full lag u and at the half lag u - 1/2, where u is two lags behind
-    // the newest lag in the window.
-    logic [1:0]  product_phase;
-    logic [23:0] full_x;
-    logic [23:0] full_y;
-    logic [23:0] half_x;
-    logic [23:0] half_y;
-    logic [23:0] x_taps [4];
-    logic [23:0] y_taps [4];
-    logic signed [11:0] op_full_x_re;
-    logic signed [11:0] op_full_x_im;
-    logic signed [11:0] op_full_y_re;
-    logic signed [11:0] op_full_y_im;
-    logic signed [11:0] op_half_x_re;
-    logic signed [11:0] op_half_x_im;
-    logic signed [11:0] op_half_y_re;
-    logic signed [11:0] op_half_y_im;
+    // the newest lag in the window. Parts are numbered x re, x im, y re, y im.
+    // The half-lag interpolation takes two cycles: the inner and outer tap
+    // sums first, then 9 inner - outer with rounding and saturation.
+    logic [1:0]         product_phase;
+    logic [23:0]        x_taps [4];
+    logic [23:0]        y_taps [4];
+    logic [11:0]        taps [4][4];
+    logic signed [11:0] tap_full [4];
+    logic signed [12:0] tap_inner [4];
+    logic signed [12:0] tap_outer [4];
+    logic signed [11:0] op_full [4];
+    logic signed [11:0] op_half [4];
 
-    assign product_phase = combine_time[1:0] + 2'd2;
+    // The phase selects hundreds of mux bits, so it comes from its own flops
+    // rather than from an adder on combine_time.
+    always_ff @(posedge gclk)
+        product_phase <= combine_time[1:0] + 2'd3;
 
-    function automatic logic [11:0] interpolate(input logic [11:0] a, input logic [11:0] b,
-                                                input logic [11:0] c, input logic [11:0] d);
+    function automatic logic [11:0] interpolate(input logic signed [12:0] inner, input logic signed [12:0] outer);
         logic signed [17:0] sum;
         logic signed [17:0] scaled;
-        sum = 18'sd9 * (18'(signed'(b)) + 18'(signed'(c))) - 18'(signed'(a)) - 18'(signed'(d)) + 18'sd8;
+        sum = (18'(inner) <<< 3) + 18'(inner) - 18'(outer) + 18'sd8;
         scaled = sum >>> 4;
         if (scaled > 18'sd2047)
             return 12'h7FF;
@@ -369,85 +364,100 @@ module aisrx_lane (
                     y_taps[e] = window3[e];
                 end
             endcase
+            taps[0][e] = x_taps[e][11:0];
+            taps[1][e] = x_taps[e][23:12];
+            taps[2][e] = y_taps[e][11:0];
+            taps[3][e] = y_taps[e][23:12];
         end
-        full_x = x_taps[2];
-        full_y = y_taps[2];
-        half_x = {interpolate(x_taps[0][23:12], x_taps[1][23:12], x_taps[2][23:12], x_taps[3][23:12]),
-                  interpolate(x_taps[0][11:0], x_taps[1][11:0], x_taps[2][11:0], x_taps[3][11:0])};
-        half_y = {interpolate(y_taps[0][23:12], y_taps[1][23:12], y_taps[2][23:12], y_taps[3][23:12]),
-                  interpolate(y_taps[0][11:0], y_taps[1][11:0], y_taps[2][11:0], y_taps[3][11:0])};
     end
 
     always_ff @(posedge gclk) begin
-        op_full_x_re <= signed'(full_x[11:0]);
-        op_full_x_im <= signed'(full_x[23:12]);
-        op_full_y_re <= signed'(full_y[11:0]);
-        op_full_y_im <= signed'(full_y[23:12]);
-        op_half_x_re <= signed'(half_x[11:0]);
-        op_half_x_im <= signed'(half_x[23:12]);
-        op_half_y_re <= signed'(half_y[11:0]);
-        op_half_y_im <= signed'(half_y[23:12]);
+        for (int n = 0; n < 4; n++) begin
+            tap_full[n] <= signed'(taps[n][2]);
+            tap_inner[n] <= 13'(signed'(taps[n][1])) + 13'(signed'(taps[n][2]));
+            tap_outer[n] <= 13'(signed'(taps[n][0])) + 13'(signed'(taps[n][3]));
+            op_full[n] <= tap_full[n];
+            op_half[n] <= signed'(interpolate(tap_inner[n], tap_outer[n]));
+        end
+    end
+
+    // Combining, operand sums
+    // x y* takes three multipliers:
+    //   re = xr (yr - yi) + yi (xr + xi)
+    //   im = xi (yr + yi) - yi (xr + xi)
+    logic signed [11:0] sum_x_re [2];
+    logic signed [11:0] sum_x_im [2];
+    logic signed [11:0] sum_y_im [2];
+    logic signed [12:0] x_sum [2];
+    logic signed [12:0] y_diff [2];
+    logic signed [12:0] y_plus [2];
+
+    always_ff @(posedge gclk) begin
+        sum_x_re[0] <= op_full[0];
+        sum_x_im[0] <= op_full[1];
+        sum_y_im[0] <= op_full[3];
+        x_sum[0] <= 13'(op_full[0]) + 13'(op_full[1]);
+        y_diff[0] <= 13'(op_full[2]) - 13'(op_full[3]);
+        y_plus[0] <= 13'(op_full[2]) + 13'(op_full[3]);
+        sum_x_re[1] <= op_half[0];
+        sum_x_im[1] <= op_half[1];
+        sum_y_im[1] <= op_half[3];
+        x_sum[1] <= 13'(op_half[0]) + 13'(op_half[1]);
+        y_diff[1] <= 13'(op_half[2]) - 13'(op_half[3]);
+        y_plus[1] <= 13'(op_half[2]) + 13'(op_half[3]);
     end
 
     // Combining, products x y*
-    // Each 12x12 product is split on y into a signed high and an unsigned low
-    // half of six bits, summed in the second cycle.
-    logic signed [17:0] part [2][8];
-    logic signed [25:0] product_re [2];
-    logic signed [25:0] product_im [2];
+    // Each 12x13 product is split on its 13-bit factor into a signed high
+    // part of seven bits and an unsigned low part of six, summed in the
+    // second cycle.
+    logic signed [18:0] part [2][6];
+    logic signed [24:0] product_re [2];
+    logic signed [24:0] product_im [2];
 
     always_ff @(posedge gclk) begin
-        part[0][0] <= op_full_x_re * signed'(op_full_y_re[11:6]);
-        part[0][1] <= op_full_x_re * signed'({1'b0, op_full_y_re[5:0]});
-        part[0][2] <= op_full_x_im * signed'(op_full_y_im[11:6]);
-        part[0][3] <= op_full_x_im * signed'({1'b0, op_full_y_im[5:0]});
-        part[0][4] <= op_full_x_im * signed'(op_full_y_re[11:6]);
-        part[0][5] <= op_full_x_im * signed'({1'b0, op_full_y_re[5:0]});
-        part[0][6] <= op_full_x_re * signed'(op_full_y_im[11:6]);
-        part[0][7] <= op_full_x_re * signed'({1'b0, op_full_y_im[5:0]});
-        part[1][0] <= op_half_x_re * signed'(op_half_y_re[11:6]);
-        part[1][1] <= op_half_x_re * signed'({1'b0, op_half_y_re[5:0]});
-        part[1][2] <= op_half_x_im * signed'(op_half_y_im[11:6]);
-        part[1][3] <= op_half_x_im * signed'({1'b0, op_half_y_im[5:0]});
-        part[1][4] <= op_half_x_im * signed'(op_half_y_re[11:6]);
-        part[1][5] <= op_half_x_im * signed'({1'b0, op_half_y_re[5:0]});
-        part[1][6] <= op_half_x_re * signed'(op_half_y_im[11:6]);
-        part[1][7] <= op_half_x_re * signed'({1'b0, op_half_y_im[5:0]});
         for (int h = 0; h < 2; h++) begin
-            product_re[h] <= (26'(part[h][0]) <<< 6) + 26'(part[h][1]) + (26'(part[h][2]) <<< 6) + 26'(part[h][3]);
-            product_im[h] <= (26'(part[h][4]) <<< 6) + 26'(part[h][5]) - (26'(part[h][6]) <<< 6) - 26'(part[h][7]);
+            part[h][0] <= sum_x_re[h] * signed'(y_diff[h][12:6]);
+            part[h][1] <= sum_x_re[h] * signed'({1'b0, y_diff[h][5:0]});
+            part[h][2] <= sum_x_im[h] * signed'(y_plus[h][12:6]);
+            part[h][3] <= sum_x_im[h] * signed'({1'b0, y_plus[h][5:0]});
+            part[h][4] <= sum_y_im[h] * signed'(x_sum[h][12:6]);
+            part[h][5] <= sum_y_im[h] * signed'({1'b0, x_sum[h][5:0]});
+            product_re[h] <= (25'(part[h][0]) <<< 6) + 25'(part[h][1]) + (25'(part[h][4]) <<< 6) + 25'(part[h][5]);
+            product_im[h] <= (25'(part[h][2]) <<< 6) + 25'(part[h][3]) - (25'(part[h][4]) <<< 6) - 25'(part[h][5]);
         end
     end
 
     // Combining, sums
-    // Products of phase k come out three cycles after it; the training sum
-    // P0 + P1 is finished by the flag term of either polarity.
+    // Products of phase k come out five cycles after it; the training sum
+    // P0 + P1 is finished by the flag term of either polarity. A product is
+    // at most 2^23 in magnitude, so a sum of three fits 26 bits.
     logic [1:0]         sum_phase;
-    logic signed [26:0] training_re [2];
-    logic signed [26:0] training_im [2];
-    logic signed [26:0] total_re [2][2];
-    logic signed [26:0] total_im [2][2];
+    logic signed [25:0] training_re [2];
+    logic signed [25:0] training_im [2];
+    logic signed [25:0] total_re [2][2];
+    logic signed [25:0] total_im [2][2];
 
-    assign sum_phase = combine_time[1:0] + 2'd3;
+    assign sum_phase = combine_time[1:0] + 2'd1;
 
     always_ff @(posedge gclk) begin
         for (int h = 0; h < 2; h++) begin
             case (sum_phase)
                 2'd0: begin
-                    training_re[h] <= 27'(product_re[h]);
-                    training_im[h] <= 27'(product_im[h]);
+                    training_re[h] <= 26'(product_re[h]);
+                    training_im[h] <= 26'(product_im[h]);
                 end
                 2'd1: begin
-                    training_re[h] <= training_re[h] + 27'(product_re[h]);
-                    training_im[h] <= training_im[h] + 27'(product_im[h]);
+                    training_re[h] <= training_re[h] + 26'(product_re[h]);
+                    training_im[h] <= training_im[h] + 26'(product_im[h]);
                 end
                 2'd2: begin
-                    total_re[0][h] <= training_re[h] + 27'(product_re[h]);
-                    total_im[0][h] <= training_im[h] + 27'(product_im[h]);
+                    total_re[0][h] <= training_re[h] + 26'(product_re[h]);
+                    total_im[0][h] <= training_im[h] + 26'(product_im[h]);
                 end
                 default: begin
-                    total_re[1][h] <= training_re[h] + 27'(product_re[h]);
-                    total_im[1][h] <= training_im[h] + 27'(product_im[h]);
+                    total_re[1][h] <= training_re[h] + 26'(product_re[h]);
+                    total_im[1][h] <= training_im[h] + 26'(product_im[h]);
                 end
             endcase
         end
@@ -461,12 +471,14 @@ module aisrx_lane (
     logic               point_valid;
     logic               point_polarity;
     logic [5:0]         point_lag;
-    logic signed [26:0] point_re;
-    logic signed [26:0] point_im;
+    logic signed [25:0] point_re;
+    logic signed [25:0] point_im;
     logic [7:0]         lag_base;
 
-    assign point_kind = combine_time[1:0];
-    assign point_step = (combine_time - 8'd12) >> 2;
+    always_ff @(posedge gclk)
+        point_kind <= combine_time[1:0] - 2'd1;
+
+    assign point_step = (combine_time - 8'd14) >> 2;
     assign lag_base = {point_step[6:0], 1'b0};
 
     always_comb begin
@@ -491,7 +503,7 @@ module aisrx_lane (
                 point_lag = 6'(lag_base - 8'd9);
             end
         endcase
-        if (stage != 2'd3 || combine_time < 8'd12)
+        if (stage != 2'd3 || combine_time < 8'd14)
             point_valid = 1'b0;
     end
 
@@ -500,13 +512,13 @@ module aisrx_lane (
     logic               m1_valid;
     logic [6:0]         m1_key;
     logic [31:0]        m1_phase;
-    logic [26:0]        m1_abs_re;
-    logic [26:0]        m1_abs_im;
+    logic [24:0]        m1_abs_re;
+    logic [24:0]        m1_abs_im;
     logic               m2_valid;
     logic [6:0]         m2_key;
     logic [31:0]        m2_phase;
-    logic [26:0]        m2_big;
-    logic [26:0]        m2_small;
+    logic [24:0]        m2_big;
+    logic [24:0]        m2_small;
     logic               m3_valid;
     logic [6:0]         m3_key;
     logic [31:0]        m3_phase;
@@ -514,9 +526,9 @@ module aisrx_lane (
     logic [23:0]        best_metric;
     logic [6:0]         best_key;
     logic [31:0]        best_phase;
-    logic [27:0]        magnitude;
+    logic [25:0]        magnitude;
 
-    assign magnitude = 28'(m2_big) + 28'(m2_small >> 1);
+    assign magnitude = 26'(m2_big) + 26'(m2_small >> 1);
 
     always_ff @(posedge gclk) begin
         if (!core_rst_n || flush) begin
@@ -531,8 +543,8 @@ module aisrx_lane (
 
         m1_key <= {point_polarity, point_lag};
         m1_phase <= {point_im[25:10], point_re[25:10]};
-        m1_abs_re <= point_re < 0 ? 27'(-point_re) : 27'(point_re);
-        m1_abs_im <= point_im < 0 ? 27'(-point_im) : 27'(point_im);
+        m1_abs_re <= 25'(point_re < 0 ? -point_re : point_re);
+        m1_abs_im <= 25'(point_im < 0 ? -point_im : point_im);
 
         m2_key <= m1_key;
         m2_phase <= m1_phase;

@@ -1,8 +1,8 @@
 // Radix-4 butterfly datapath of the FFT and the lanes. Operands arrive one a cycle and
-// pass the one complex multiplier, whose coefficient is a twiddle from the ROM or, in a
-// lane's first stage, the reference word. Each product is rotated into four accumulators,
-// one per output, and when the last multiplied operand of a group arrives the four
-// results are rounded, saturated and sent out one a cycle.
+// pass one complex multiplier built from three real ones, whose coefficient is a twiddle
+// from the ROM or, in a lane's first stage, the reference word. Each product is rotated
+// into four accumulators, one per output, and when the last multiplied operand of a
+// group arrives the four results are rounded, saturated and sent out one a cycle.
 module aisrx_radix4 (
     input  logic        clk,
     input  logic        core_rst_n,
@@ -13,7 +13,7 @@ module aisrx_radix4 (
     input  logic        external,
     input  logic        in_valid,
     input  logic [31:0] in_data,
-    input  logic [7:0]  in_exponent,
+    input  logic [7:0]  in_exponent,   // two cycles ahead of its operand
     input  logic [31:0] in_coef,
     output logic        out_valid,
     output logic [31:0] out_data
@@ -117,42 +117,46 @@ module aisrx_radix4 (
         endcase
     end
 
-    logic [16:0] cos_part;
-    logic [16:0] sin_part;
-    logic [16:0] mag_re;
-    logic [16:0] mag_im;
-    logic        neg_re;
-    logic        neg_im;
-    logic signed [16:0] coef_re;
-    logic signed [16:0] coef_im;
+    // Coefficient, rotation and sign
+    // The exponent comes two cycles ahead of its operand, so the ROM and the
+    // negation each get a cycle of their own.
+    logic [14:0]        mag_re;
+    logic [14:0]        mag_im;
+    logic               neg_re;
+    logic               neg_im;
+    logic signed [16:0] turned_re;
+    logic signed [16:0] turned_im;
 
-    assign cos_part = {2'b00, rom[29:15]};
-    assign sin_part = {2'b00, rom[14:0]};
-
-    always_comb begin
-        mag_re = in_exponent[6] ? sin_part : cos_part;
-        mag_im = in_exponent[6] ? cos_part : sin_part;
-        neg_re = in_exponent[7] ^ in_exponent[6];
-        neg_im = !in_exponent[7] ^ inverse;
-        if (external) begin
-            coef_re = 17'(signed'(in_coef[15:0]));
-            coef_im = inverse ? -17'(signed'(in_coef[31:16])) : 17'(signed'(in_coef[31:16]));
-        end else begin
-            coef_re = neg_re ? -signed'(mag_re) : signed'(mag_re);
-            coef_im = neg_im ? -signed'(mag_im) : signed'(mag_im);
-        end
+    always_ff @(posedge clk) begin
+        mag_re <= in_exponent[6] ? rom[14:0] : rom[29:15];
+        mag_im <= in_exponent[6] ? rom[29:15] : rom[14:0];
+        neg_re <= in_exponent[7] ^ in_exponent[6];
+        neg_im <= !in_exponent[7] ^ inverse;
+        turned_re <= neg_re ? -17'(mag_re) : 17'(mag_re);
+        turned_im <= neg_im ? -17'(mag_im) : 17'(mag_im);
     end
 
-    // Input register
+    // Coefficient sums and operand sum
+    // The product takes three multipliers: with the coefficient (cr, ci),
+    //   re = ar (cr + ci) - ci (ar + ai)
+    //   im = ai (cr - ci) + ci (ar + ai)
+    // which is exactly ar cr - ai ci and ai cr + ar ci before rounding.
+    logic signed [15:0] ext_re;
+    logic signed [15:0] ext_im;
     logic               valid_in;
     logic               close_in;
     logic               first_in;
     logic [1:0]         q_in;
+    logic               bypass_in;
     logic signed [15:0] a_re;
     logic signed [15:0] a_im;
-    logic signed [16:0] c_re;
+    logic signed [16:0] a_sum;
     logic signed [16:0] c_im;
-    logic               bypass_in;
+    logic signed [17:0] c_sum;
+    logic signed [17:0] c_diff;
+
+    assign ext_re = signed'(in_coef[15:0]);
+    assign ext_im = signed'(in_coef[31:16]);
 
     always_ff @(posedge clk) begin
         if (!core_rst_n || clear) begin
@@ -162,41 +166,36 @@ module aisrx_radix4 (
             valid_in <= in_valid && !in_bypass;
             bypass_in <= in_valid && in_bypass;
         end
-        if (in_valid) begin
-            close_in <= in_close;
-            first_in <= count == 2'd0;
-            q_in <= in_q;
-            a_re <= signed'(in_data[15:0]);
-            a_im <= signed'(in_data[31:16]);
-            c_re <= coef_re;
-            c_im <= coef_im;
+        close_in <= in_close;
+        first_in <= count == 2'd0;
+        q_in <= in_q;
+        a_re <= signed'(in_data[15:0]);
+        a_im <= signed'(in_data[31:16]);
+        a_sum <= 17'(signed'(in_data[15:0])) + 17'(signed'(in_data[31:16]));
+        if (external) begin
+            c_im <= inverse ? -17'(ext_im) : 17'(ext_im);
+            c_sum <= inverse ? 18'(ext_re) - 18'(ext_im) : 18'(ext_re) + 18'(ext_im);
+            c_diff <= inverse ? 18'(ext_re) + 18'(ext_im) : 18'(ext_re) - 18'(ext_im);
+        end else begin
+            c_im <= turned_im;
+            c_sum <= 18'(turned_re) + 18'(turned_im);
+            c_diff <= 18'(turned_re) - 18'(turned_im);
         end
     end
 
     // Multiplier, partial products
-    // Each real product is split on the coefficient into a 16x9 and a 16x8 part.
-    logic signed [8:0]  c_re_low;
-    logic signed [8:0]  c_im_low;
+    // Each product is split on its coefficient into a signed high and an
+    // unsigned low part of nine or eight bits.
     logic               valid_m1;
     logic               close_m1;
     logic               first_m1;
     logic [1:0]         q_m1;
-    logic signed [24:0] rr_high;
-    logic signed [24:0] rr_low;
-    logic signed [24:0] ii_high;
-    logic signed [24:0] ii_low;
-    logic signed [24:0] ir_high;
-    logic signed [24:0] ir_low;
-    logic signed [24:0] ri_high;
-    logic signed [24:0] ri_low;
-
-    logic signed [8:0]  c_re_high;
-    logic signed [8:0]  c_im_high;
-
-    assign c_re_high = signed'(c_re[16:8]);
-    assign c_im_high = signed'(c_im[16:8]);
-    assign c_re_low = signed'({1'b0, c_re[7:0]});
-    assign c_im_low = signed'({1'b0, c_im[7:0]});
+    logic signed [25:0] sum_high;
+    logic signed [25:0] sum_low;
+    logic signed [25:0] diff_high;
+    logic signed [25:0] diff_low;
+    logic signed [25:0] im_high;
+    logic signed [25:0] im_low;
 
     always_ff @(posedge clk) begin
         if (!core_rst_n || clear)
@@ -206,14 +205,12 @@ module aisrx_radix4 (
         close_m1 <= close_in;
         first_m1 <= first_in;
         q_m1 <= q_in;
-        rr_high <= a_re * c_re_high;
-        rr_low <= a_re * c_re_low;
-        ii_high <= a_im * c_im_high;
-        ii_low <= a_im * c_im_low;
-        ir_high <= a_im * c_re_high;
-        ir_low <= a_im * c_re_low;
-        ri_high <= a_re * c_im_high;
-        ri_low <= a_re * c_im_low;
+        sum_high <= a_re * signed'(c_sum[17:9]);
+        sum_low <= a_re * signed'({1'b0, c_sum[8:0]});
+        diff_high <= a_im * signed'(c_diff[17:9]);
+        diff_low <= a_im * signed'({1'b0, c_diff[8:0]});
+        im_high <= a_sum * signed'(c_im[16:8]);
+        im_low <= a_sum * signed'({1'b0, c_im[7:0]});
     end
 
     // Multiplier, sum and rounding
@@ -222,12 +219,20 @@ module aisrx_radix4 (
     logic               valid_p;
     logic               close_p;
     logic               first_p;
-    logic [1:0]         q_p;
+    logic [1:0]         turn_p [4];
     logic signed [PW-1:0] p_re;
     logic signed [PW-1:0] p_im;
 
-    assign sum_re = (33'(rr_high) <<< 8) + 33'(rr_low) - (33'(ii_high) <<< 8) - 33'(ii_low) + 33'sd8192;
-    assign sum_im = (33'(ir_high) <<< 8) + 33'(ir_low) + (33'(ri_high) <<< 8) + 33'(ri_low) + 33'sd8192;
+    assign sum_re = (33'(sum_high) <<< 9) + 33'(sum_low) - (33'(im_high) <<< 8) - 33'(im_low) + 33'sd8192;
+    assign sum_im = (33'(diff_high) <<< 9) + 33'(diff_low) + (33'(im_high) <<< 8) + 33'(im_low) + 33'sd8192;
+
+    function automatic logic [1:0] turn_of(input logic [1:0] k, input logic [1:0] q);
+        logic [1:0] turn;
+        turn = k * q;
+        if (inverse && turn[0])
+            turn = turn ^ 2'b10;
+        return turn;
+    endfunction
 
     always_ff @(posedge clk) begin
         if (!core_rst_n || clear)
@@ -236,7 +241,8 @@ module aisrx_radix4 (
             valid_p <= valid_m1;
         close_p <= close_m1;
         first_p <= first_m1;
-        q_p <= q_m1;
+        for (int k = 0; k < 4; k++)
+            turn_p[k] <= turn_of(2'(k), q_m1);
         p_re <= sum_re[14 +: PW];
         p_im <= sum_im[14 +: PW];
     end
@@ -268,18 +274,14 @@ module aisrx_radix4 (
 
     always_comb begin
         for (int k = 0; k < 4; k++) begin
-            logic [1:0] turn;
             logic signed [AW-1:0] wide_re;
             logic signed [AW-1:0] wide_im;
             logic signed [AW-1:0] shifted_re;
             logic signed [AW-1:0] shifted_im;
 
-            turn = 2'(k) * q_p;
-            if (inverse && turn[0])
-                turn = turn ^ 2'b10;
             wide_re = AW'(p_re);
             wide_im = AW'(p_im);
-            case (turn)
+            case (turn_p[k])
                 2'd0: begin
                     term_re[k] = wide_re;
                     carry_re[k] = 1'b0;

@@ -12,13 +12,27 @@ Radix-4 datapath
 ^^^^^^^^^^^^^^^^
 
 The controller reads one operand a cycle and the data comes back two cycles
-later from the SRAM's read register. The datapath registers the operand and
-its coefficient, splits each of the four real products on the coefficient
-into a 16x9 and a 16x8 part, and adds the parts with the rounding constant in
-the next cycle. Each product is then turned by (-j)\ :sup:`kq` into the
-accumulator of output k, and when the group's last multiplied operand arrives
-the four sums are shifted, saturated and written out one a cycle. The table
-counts cycles from a group's first read.
+later from the SRAM's read register. The twiddle exponent is issued with the
+read, so the coefficient is ready before its operand: the ROM lookup and the
+quarter turn take one cycle and the negation the next. The complex product
+uses three real multipliers. With the coefficient (cr, ci) and the operand
+(ar, ai) we form
+
+  re = ar (cr + ci) - ci (ar + ai)
+
+  im = ai (cr - ci) + ci (ar + ai)
+
+which equals ar cr - ai ci and ai cr + ar ci exactly, so the rounding that
+follows sees the same integers as the four-multiplier form. The input
+register takes the operand, its sum ar + ai and the coefficient terms ci,
+cr + ci and cr - ci. In a lane's first stage these terms come straight from
+the reference word (conjugated) in the same cycle. Each product is split on
+its coefficient term into a signed high and an unsigned low part, and the
+parts are added with the rounding constant in the next cycle. Each product
+is then turned by (-j)\ :sup:`kq` into the accumulator of output k. When
+the group's last multiplied operand arrives, the four sums are shifted,
+saturated and written out one a cycle. The table counts cycles from a
+group's first read.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +150,7 @@ The combining pass reads lags m = -1 to 35, the four sub-segments of one lag
 in four cycles, and keeps the last four lags of each sub-segment (six of
 sub-segment 3) in registers. Each value is first reduced to
 sat12(c >> 2). For every lag u it then forms, in four cycles and on two
-12x12 multipliers at once, the products at lag u and at the half lag u - 1/2:
+complex multipliers at once, the products at lag u and at the half lag u - 1/2:
 
 .. list-table::
    :header-rows: 1
@@ -159,16 +173,21 @@ sat12(c >> 2). For every lag u it then forms, in four cycles and on two
      - polarity 1 at u - 2
 
 A half-lag value is (9 (c(m) + c(m+1)) - c(m-1) - c(m+2) + 8) >> 4,
-saturated to 12 bits. The four sums A are passed one a cycle to the metric
+saturated to 12 bits. The inner and outer tap sums are registered first and
+the interpolation finishes in the next cycle. Each product x y* uses three
+12x13 multipliers, as in the radix-4 datapath:
+re = xr (yr - yi) + yi (xr + xi) and im = xi (yr + yi) - yi (xr + xi), with
+the operand sums registered a cycle ahead. A product of phase k therefore
+reaches the sums five cycles after the phase begins. The four sums A are passed one a cycle to the metric
 
   metric = (max(\|Re A\|, \|Im A\|) + (min(\|Re A\|, \|Im A\|) >> 1)) >> 4
 
 and the peak register keeps the largest, ties to the lowest
 {polarity, ``lag_half``}. Points outside lags 0 to 31.5 are skipped.
 
-A job takes 962 cycles from the start pulse to ``done`` when both candidate
+A job takes 964 cycles from the start pulse to ``done`` when both candidate
 writes are granted at once: 2 cycles to open the clock gate and start, 265,
-264 and 264 for the transform stages, 164 for the combining pass and 3 for the
+264 and 264 for the transform stages, 166 for the combining pass and 3 for the
 two writes and ``done``. Every
 job is asserted to end within 1,100 cycles. Lane starts 300 cycles apart put
 the spectrum and reference reads of two lanes (256 cycles each) in different
@@ -223,3 +242,61 @@ the model under ``build/unit/lane/`` and runs ``tests/unit/lane_tb.sv`` in
 Verilator: one FFT and five or six lane jobs on each of two blocks, with
 capture stalls on the ring and random candidate grants. The spectrum and every
 candidate word must equal the model.
+
+Timing
+^^^^^^
+
+At the slow corner (ss, 1.60 V, 100 C) the 13.02 ns clock leaves about
+9.5 ns of register-to-register logic once the clock uncertainty, the 5%
+derate and an allowance of about 25% for wires and buffering are taken off.
+We check the search path by synthesizing ``aisrx_fft`` and ``aisrx_lane`` on
+their own (yosys ``synth``, ``dfflibmap`` and ``abc`` to the ss Liberty),
+buffering the high-fanout nets in OpenROAD without placement and timing the
+netlist in OpenSTA with an ideal clock. The SRAM cells are derated by 1.3.
+
+The stock yosys mapping builds every adder as a ripple chain of ``maj3``
+cells, about 0.9 ns a bit at this corner, so neither the 16-bit multipliers
+nor the 22-bit accumulators fit. Mapping the carry logic with the
+Kogge-Stone file of yosys (``choices/kogge-stone.v``) shortens most of them
+by a third to a half. Worst data paths, excluding the high-fanout enables, which placement
+buffers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Module
+     - Path
+     - Stock adders (ns)
+     - Kogge-Stone (ns)
+   * - FFT
+     - product turn and accumulate into ``held[0]``
+     - 24.4
+     - 13.7
+   * - FFT
+     - partial products (17 x 9)
+     - 13.2
+     - 13.2
+   * - FFT
+     - product sum and rounding
+     - 13.3
+     - 9.4
+   * - lane
+     - phase select, window mux and tap sums
+     - 17.2
+     - 15.4
+   * - lane
+     - radix-4 accumulate into ``held[0]``
+     - 16.4
+     - 12.3
+   * - lane
+     - metric
+     - 15.2
+     - 10.8
+
+In FFT stages 2 to 4 the datapath cannot take another stage. The writes of
+group t must fall on the reads of group t + 2, eight cycles after its first
+read, and the next free slot (group t + 6) breaks the 13-cycle butterfly
+limit. The FFT therefore depends on the adder mapping and on gate sizing in
+placement to close, while the lane still has spare cycles for more pipelining.
+
