@@ -116,19 +116,14 @@ module aisrx_canceller (
         endcase
     endfunction
 
-    function automatic logic [3:0] gain_at(input logic [255:0] hist, input logic [1:0] stream,
-                                           input logic [6:0] delay, input logic [10:0] n);
-        logic [10:0] shifted;
-        shifted = n - {4'd0, delay};
-        gain_at = hist[{stream, shifted[10:7], 2'b00} +: 4];
-    endfunction
-
     // Wake-up and clock gate
     logic wake;
     logic gate_enable;
     logic busy;
     logic read_pending;
     logic gclk;
+    logic [10:0] start_sample;
+    logic [3:0]  start_gain;
 
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
@@ -138,6 +133,13 @@ module aisrx_canceller (
             wake <= cancel_start && !flush;
             gate_enable <= cancel_start || wake || busy || can_req || read_pending;
         end
+    end
+
+    // Start gain on the free-running clock. The decoder holds cancel_time from well before
+    // cancel_start, so both registers have settled by the first sample.
+    always_ff @(posedge clk) begin
+        start_sample <= cancel_time[10:0] - {4'd0, gain_delay};
+        start_gain <= gain_hist[{cancel_stream, start_sample[10:7], 2'b00} +: 4];
     end
 
     aisrx_clock_gate u_clock_gate (
@@ -189,21 +191,19 @@ module aisrx_canceller (
     // Held until the estimate pipeline has drained, so the last products still correlate.
     logic        estimating;
     logic [10:0] job_sample;
+    logic [10:0] gain_sample;
     logic        job_hit;
     logic        job_emit;
     logic [15:0] job_half;
-    logic [3:0]  start_gain;
     logic [3:0]  job_gain;
     logic signed [4:0] job_shift;
 
-    assign job_sample = cancel_time[10:0] + {1'b0, mod_m};
     assign job_hit = cache_valid && cache_address == job_sample[9:1];
     assign job_half = job_sample[0] ? cache_data[31:16] : cache_data[15:0];
     assign job_emit = (state == ESTIMATE || state == SUBTRACT) && job_hit && !(p1_valid && !p1_imag);
     assign active = state == ESTIMATE || state == SUBTRACT || (state == DRAIN && !drained);
     assign wanted_address = job_hit ? cache_address + 9'd1 : job_sample[9:1];
-    assign start_gain = gain_at(gain_hist, cancel_stream, gain_delay, cancel_time[10:0]);
-    assign job_gain = gain_at(gain_hist, cancel_stream, gain_delay, job_sample);
+    assign job_gain = gain_hist[{cancel_stream, gain_sample[10:7], 2'b00} +: 4];
 
     always_comb begin
         logic signed [5:0] difference;
@@ -236,6 +236,8 @@ module aisrx_canceller (
     logic signed [24:0] p3_real;
     logic signed [24:0] p3_imag;
     logic signed [13:0] operand_real;
+    logic signed [13:0] p1_operand_real;
+    logic signed [13:0] p1_operand_imag;
     logic signed [13:0] operand_imag;
     logic signed [13:0] amplitude_real;
     logic signed [13:0] amplitude_imag;
@@ -250,29 +252,32 @@ module aisrx_canceller (
     logic               p5_half;
     logic signed [7:0]  p5_i;
     logic signed [7:0]  p5_q;
-    logic signed [17:0] p5_high_real;
-    logic signed [17:0] p5_high_imag;
+    logic [26:0]        p5_rest_real;
+    logic [26:0]        p5_rest_imag;
     logic signed [9:0]  p5_model_real;
     logic signed [9:0]  p5_model_imag;
     logic               p6_valid;
+    logic [17:0]        p6_rest_real;
+    logic [17:0]        p6_rest_imag;
+    logic               p7_valid;
+    logic [8:0]         p7_rest_real;
+    logic [8:0]         p7_rest_imag;
 
     // The last stage only finishes the estimate sums, so a subtraction write need not wait for it.
     assign drained = !p1_valid && !p2_real_valid && !p2_imag_valid && !p3_valid && !p4_valid && !p5_valid
-                     && !(p6_valid && estimating);
+                     && !((p6_valid || p7_valid) && estimating);
 
 
-    assign operand_real = estimating ? 14'(p1_i) : amplitude_real;
-    assign operand_imag = estimating ? 14'(p1_q) : amplitude_imag;
-    assign cos_operand = p1_imag ? operand_imag : operand_real;
-    assign sin_operand = p1_imag ? operand_real : operand_imag;
+    assign operand_real = estimating ? 14'($signed(job_half[7:0])) : amplitude_real;
+    assign operand_imag = estimating ? 14'($signed(job_half[15:8])) : amplitude_imag;
+    assign cos_operand = p1_imag ? p1_operand_imag : p1_operand_real;
+    assign sin_operand = p1_imag ? p1_operand_real : p1_operand_imag;
 
-    // Estimate accumulation, split at bit 18 with the carry one stage behind
-    logic [17:0]        sum_low_real;
-    logic [17:0]        sum_low_imag;
-    logic               carry_real;
-    logic               carry_imag;
-    logic signed [17:0] sum_high_real;
-    logic signed [17:0] sum_high_imag;
+    // Estimate accumulation in four 9-bit slices, each carry one stage behind
+    logic [8:0]         sum_slice_real [4];
+    logic [8:0]         sum_slice_imag [4];
+    logic [2:0]         carry_real;
+    logic [2:0]         carry_imag;
     logic signed [35:0] sum_real;
     logic signed [35:0] sum_imag;
     logic signed [35:0] scaled_real;
@@ -290,8 +295,8 @@ module aisrx_canceller (
         end
     end
 
-    assign sum_real = {sum_high_real, sum_low_real};
-    assign sum_imag = {sum_high_imag, sum_low_imag};
+    assign sum_real = {sum_slice_real[3], sum_slice_real[2], sum_slice_real[1], sum_slice_real[0]};
+    assign sum_imag = {sum_slice_imag[3], sum_slice_imag[2], sum_slice_imag[1], sum_slice_imag[0]};
     assign estimate_real = 23'(sum_real >>> 13);
     assign estimate_imag = 23'(sum_imag >>> 13);
 
@@ -321,6 +326,7 @@ module aisrx_canceller (
     // Amplitude magnitude in two steps from the held estimate
     logic [13:0] amplitude_major;
     logic [13:0] amplitude_minor;
+    logic [13:0] amplitude_top;
     logic [14:0] amplitude_blend;
     logic [11:0] amplitude_mantissa;
     logic [13:0] abs_real;
@@ -328,7 +334,6 @@ module aisrx_canceller (
 
     assign abs_real = amplitude_real[13] ? 14'(-amplitude_real) : 14'(amplitude_real);
     assign abs_imag = amplitude_imag[13] ? 14'(-amplitude_imag) : 14'(amplitude_imag);
-    assign amplitude_blend = 15'(amplitude_major) - 15'(amplitude_major >> 3) + 15'(amplitude_minor >> 1);
 
     logic word_end;
     assign word_end = job_sample[0] || mod_m == mod_last;
@@ -353,17 +358,20 @@ module aisrx_canceller (
             p4_valid <= 1'b0;
             p5_valid <= 1'b0;
             p6_valid <= 1'b0;
+            p7_valid <= 1'b0;
         end else begin
             cancel_done <= 1'b0;
 
             amplitude_major <= abs_real > abs_imag ? abs_real : abs_imag;
             amplitude_minor <= abs_real > abs_imag ? abs_imag : abs_real;
+            amplitude_blend <= 15'(amplitude_major) - 15'(amplitude_major >> 3) + 15'(amplitude_minor >> 1);
+            amplitude_top <= amplitude_major;
             if (amplitude_blend > 15'd4095) begin
                 amplitude_mantissa <= 12'd4095;
-            end else if (amplitude_blend > 15'(amplitude_major)) begin
+            end else if (amplitude_blend > 15'(amplitude_top)) begin
                 amplitude_mantissa <= 12'(amplitude_blend);
             end else begin
-                amplitude_mantissa <= amplitude_major > 14'd4095 ? 12'd4095 : 12'(amplitude_major);
+                amplitude_mantissa <= amplitude_top > 14'd4095 ? 12'd4095 : 12'(amplitude_top);
             end
 
             // Ring port
@@ -408,10 +416,14 @@ module aisrx_canceller (
                 p1_half <= job_sample[0];
                 p1_i <= job_half[7:0];
                 p1_q <= job_half[15:8];
+                p1_operand_real <= operand_real;
+                p1_operand_imag <= operand_imag;
                 p1_cos <= sine(mod_index + 7'd32);
                 p1_sin <= sine(mod_index);
                 p1_shift <= job_shift;
                 mod_m <= mod_m + 10'd1;
+                job_sample <= job_sample + 11'd1;
+                gain_sample <= gain_sample + 11'd1;
                 mod_r <= mod_r + 2'd1;
                 carrier_phase <= carrier_phase + cancel_step;
                 if (mod_r == 2'd3) begin
@@ -455,19 +467,37 @@ module aisrx_canceller (
             p5_half <= p4_half;
             p5_i <= p4_i;
             p5_q <= p4_q;
-            p5_high_real <= p4_real[35:18];
-            p5_high_imag <= p4_imag[35:18];
+            p5_rest_real <= p4_real[35:9];
+            p5_rest_imag <= p4_imag[35:9];
             p5_model_real <= model_real > 36'sd255 ? 10'sd255 : model_real < -36'sd255 ? -10'sd255 : 10'(model_real);
             p5_model_imag <= model_imag > 36'sd255 ? 10'sd255 : model_imag < -36'sd255 ? -10'sd255 : 10'(model_imag);
             if (p4_valid && estimating) begin
-                {carry_real, sum_low_real} <= {1'b0, sum_low_real} + {1'b0, p4_real[17:0]};
-                {carry_imag, sum_low_imag} <= {1'b0, sum_low_imag} + {1'b0, p4_imag[17:0]};
+                {carry_real[0], sum_slice_real[0]} <= {1'b0, sum_slice_real[0]} + {1'b0, p4_real[8:0]};
+                {carry_imag[0], sum_slice_imag[0]} <= {1'b0, sum_slice_imag[0]} + {1'b0, p4_imag[8:0]};
             end
 
             p6_valid <= p5_valid;
+            p6_rest_real <= p5_rest_real[26:9];
+            p6_rest_imag <= p5_rest_imag[26:9];
             if (p5_valid && estimating) begin
-                sum_high_real <= sum_high_real + p5_high_real + 18'(carry_real);
-                sum_high_imag <= sum_high_imag + p5_high_imag + 18'(carry_imag);
+                {carry_real[1], sum_slice_real[1]} <= {1'b0, sum_slice_real[1]} + {1'b0, p5_rest_real[8:0]}
+                                                      + 10'(carry_real[0]);
+                {carry_imag[1], sum_slice_imag[1]} <= {1'b0, sum_slice_imag[1]} + {1'b0, p5_rest_imag[8:0]}
+                                                      + 10'(carry_imag[0]);
+            end
+
+            p7_valid <= p6_valid;
+            p7_rest_real <= p6_rest_real[17:9];
+            p7_rest_imag <= p6_rest_imag[17:9];
+            if (p6_valid && estimating) begin
+                {carry_real[2], sum_slice_real[2]} <= {1'b0, sum_slice_real[2]} + {1'b0, p6_rest_real[8:0]}
+                                                      + 10'(carry_real[1]);
+                {carry_imag[2], sum_slice_imag[2]} <= {1'b0, sum_slice_imag[2]} + {1'b0, p6_rest_imag[8:0]}
+                                                      + 10'(carry_imag[1]);
+            end
+            if (p7_valid && estimating) begin
+                sum_slice_real[3] <= sum_slice_real[3] + p7_rest_real + 9'(carry_real[2]);
+                sum_slice_imag[3] <= sum_slice_imag[3] + p7_rest_imag + 9'(carry_imag[2]);
             end
             if (p5_valid && !estimating) begin
                 if (p5_half) begin
@@ -487,11 +517,13 @@ module aisrx_canceller (
                         can_stream <= cancel_stream;
                         cache_valid <= 1'b0;
                         ahead_valid <= 1'b0;
-                        sum_low_real <= '0;
-                        sum_low_imag <= '0;
-                        sum_high_real <= '0;
-                        sum_high_imag <= '0;
+                        for (int k = 0; k < 4; k++) begin
+                            sum_slice_real[k] <= '0;
+                            sum_slice_imag[k] <= '0;
+                        end
                         mod_m <= 10'd0;
+                        job_sample <= cancel_time[10:0];
+                        gain_sample <= start_sample;
                         mod_last <= 10'(ESTIMATE_SAMPLES - 1);
                         mod_r <= 2'd0;
                         base <= 2'd0;
@@ -518,6 +550,8 @@ module aisrx_canceller (
                         amplitude_real <= estimate_real > 23'sd8191 ? 14'sd8191 : estimate_real < -23'sd8191 ? -14'sd8191 : 14'(estimate_real);
                         amplitude_imag <= estimate_imag > 23'sd8191 ? 14'sd8191 : estimate_imag < -23'sd8191 ? -14'sd8191 : 14'(estimate_imag);
                         mod_m <= 10'd0;
+                        job_sample <= cancel_time[10:0];
+                        gain_sample <= start_sample;
                         mod_last <= {cancel_symbols, 2'b00};
                         mod_r <= 2'd0;
                         base <= 2'd0;

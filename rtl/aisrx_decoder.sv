@@ -245,14 +245,18 @@ module aisrx_decoder (
     logic [5:0]  best_lag;
     logic [23:0] best_metric;
     logic        excluded;
+    logic [31:0] cand_word;
+    logic [4:0]  cand_word_index;
+    logic        cand_check;
+    logic        cand_final;
 
     always_comb begin
         excluded = 1'b0;
         for (int e = 0; e < 2; e++) begin
             logic signed [6:0] lag_difference;
             logic signed [5:0] index_difference;
-            lag_difference = $signed({1'b0, cand_rdata[29:24]}) - $signed({1'b0, taken_lag[stream][e]});
-            index_difference = $signed({1'b0, cand_index}) - $signed({1'b0, taken_index[stream][e]});
+            lag_difference = $signed({1'b0, cand_word[29:24]}) - $signed({1'b0, taken_lag[stream][e]});
+            index_difference = $signed({1'b0, cand_word_index}) - $signed({1'b0, taken_index[stream][e]});
             if (taken_valid[stream][e] && lag_difference >= -7'sd2 && lag_difference <= 7'sd2
                 && index_difference >= -6'sd1 && index_difference <= 6'sd1) begin
                 excluded = 1'b1;
@@ -389,6 +393,7 @@ module aisrx_decoder (
     logic signed [15:0] reference_step_imag;
     logic               previous_level;
     logic [173:0]       levels;
+    logic [7:0]         level_fill;
 
     assign symbol_turned = rotate(symbol_real, symbol_imag, 2'd0 - lattice);
     assign lattice_next = level ? lattice + 2'd1 : lattice - 2'd1;
@@ -621,6 +626,7 @@ module aisrx_decoder (
             cache_valid <= 1'b0;
             read_pending <= 1'b0;
             cand_pending <= 1'b0;
+            cand_check <= 1'b0;
             p1_valid <= 1'b0;
             p1_imag <= 1'b0;
             p2_real_valid <= 1'b0;
@@ -803,6 +809,13 @@ module aisrx_decoder (
                 end
             end
 
+            // Levels enter at the top. We shift zeros in after the frame until symbol k sits in bit k,
+            // which takes at most 22 cycles and ends during the carrier turn.
+            if (state != DEMODULATE && level_fill != 8'(MAX_SYMBOLS)) begin
+                levels <= {1'b0, levels[173:1]};
+                level_fill <= level_fill + 8'd1;
+            end
+
             // Detector: symbol sums, decision, then reference and frame update
             symbol_valid <= 1'b0;
             if (p3_valid && state == DEMODULATE) begin
@@ -847,6 +860,7 @@ module aisrx_decoder (
                         cand_index <= 5'd13 - {1'b0, start_span};
                         cand_last <= 5'd13 + {1'b0, start_span};
                         best_found <= 1'b0;
+                        cand_final <= 1'b0;
                         if (start_pass == 2'd1) begin
                             taken_valid[start_stream][0] <= 1'b0;
                             taken_valid[start_stream][1] <= 1'b0;
@@ -855,8 +869,10 @@ module aisrx_decoder (
                     end
                 end
 
+                // The word is registered before the compare to keep the memory's read data off the
+                // metric comparator.
                 CANDIDATES: begin
-                    if (!cand_pending && !cand_req) begin
+                    if (!cand_pending && !cand_req && !cand_final) begin
                         cand_req <= 1'b1;
                         cand_addr <= {stream, 1'b0, cand_index};
                         cand_pending <= 1'b1;
@@ -864,16 +880,25 @@ module aisrx_decoder (
                     if (cand_req && cand_gnt) begin
                         cand_req <= 1'b0;
                     end
+                    cand_check <= 1'b0;
                     if (cand_pending && cand_rvalid) begin
                         cand_pending <= 1'b0;
-                        if (cand_rdata[31] && !excluded && (!best_found || cand_rdata[23:0] > best_metric)) begin
-                            best_found <= 1'b1;
-                            best_index <= cand_index;
-                            best_lag <= cand_rdata[29:24];
-                            best_metric <= cand_rdata[23:0];
-                        end
+                        cand_word <= cand_rdata;
+                        cand_word_index <= cand_index;
+                        cand_check <= 1'b1;
                         cand_index <= cand_index + 5'd1;
                         if (cand_index == cand_last) begin
+                            cand_final <= 1'b1;
+                        end
+                    end
+                    if (cand_check) begin
+                        if (cand_word[31] && !excluded && (!best_found || cand_word[23:0] > best_metric)) begin
+                            best_found <= 1'b1;
+                            best_index <= cand_word_index;
+                            best_lag <= cand_word[29:24];
+                            best_metric <= cand_word[23:0];
+                        end
+                        if (cand_final) begin
                             state <= CHOOSE;
                         end
                     end
@@ -961,13 +986,14 @@ module aisrx_decoder (
                     sum_imag <= '0;
                     symbol_count <= 8'd0;
                     frame <= FRAME_TRAINING;
-                    levels <= '0;
+                    level_fill <= 8'd0;
                     state <= DEMODULATE;
                 end
 
                 DEMODULATE: begin
                     if (d3_valid) begin
-                        levels[symbol_count] <= level;
+                        levels <= {level, levels[173:1]};
+                        level_fill <= level_fill + 8'd1;
                         lattice <= lattice_next;
                         reference_real <= reference_real + 14'(reference_step_real);
                         reference_imag <= reference_imag + 14'(reference_step_imag);
@@ -1070,8 +1096,10 @@ module aisrx_decoder (
                 end
 
                 CANCEL: begin
-                    cancel_start <= 1'b1;
-                    state <= CANCEL_WAIT;
+                    if (level_fill == 8'(MAX_SYMBOLS)) begin
+                        cancel_start <= 1'b1;
+                        state <= CANCEL_WAIT;
+                    end
                 end
 
                 CANCEL_WAIT: begin

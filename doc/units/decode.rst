@@ -262,7 +262,7 @@ two cycles after the grant.
      - Cycles
      - Ring port cycles
    * - no candidate left (27 words)
-     - 111
+     - 112
      - 0
    * - start flag wrong
      - 1,741 to 1,828
@@ -297,20 +297,73 @@ Yosys with ABC on the sky130hd ss, 1.60 V, 100 C library, before placement:
      - Flip-flops
      - Area (um2)
    * - ``aisrx_decoder``
-     - 12,876
-     - 2,508
-     - 141,851
+     - 12,563
+     - 2,554
+     - 143,351
    * - ``aisrx_canceller``
-     - 6,343
-     - 718
-     - 58,728
+     - 6,592
+     - 888
+     - 64,471
 
-Neither module meets 13.02 ns yet. Without buffering, the deepest
-register-to-register paths are 24 to 29 cells (the single-stage multipliers
-with their sums, the magnitude and compare of the candidate scan, the gain
-shift of the canceller's first stage). The record history (six entries of
-33 bits a stream, 792 flip-flops) and the 174-bit level register are the
-largest stores.
+We time the netlists in OpenSTA with an ideal 13.02 ns clock, 0.4 ns of
+uncertainty and a 5% late derate, after buffering every net above a fanout of
+12 as placement would. A data path should take at most 9.5 ns, which leaves
+room for wires and the buffers that placement adds. Note that Yosys maps every
+adder as a ripple chain of about 0.9 ns a bit at this corner, so an adder
+wider than about 9 bits does not fit in one cycle.
+
+The canceller takes its gain slot and ring address from running counters
+rather than from sums on the sample index, and reads the start gain from two
+registers on the free-running clock (its own clock is still stopped when the
+decoder sets ``cancel_time``). The estimate sums are kept in four 9-bit
+slices with each carry one stage behind, so the amplitude is ready three
+cycles after the last product. Its multiplier operands are chosen when a
+sample enters the pipeline. The decoder registers each candidate word before
+the metric compare, which adds one cycle to the scan.
+
+.. list-table:: Worst register-to-register paths
+   :header-rows: 1
+   :widths: 22 40 19 19
+
+   * - Module
+     - Path
+     - Before (ns)
+     - Now (ns)
+   * - ``aisrx_canceller``
+     - products to their sum (``p2_*_product`` to ``p3_real``)
+     - 21.0
+     - 21.1
+   * - ``aisrx_canceller``
+     - sample index to gain shift (``mod_m`` to ``p1_shift``)
+     - 14.2
+     - under 9
+   * - ``aisrx_canceller``
+     - estimate sums (``p4_imag`` to ``carry_imag``)
+     - 14.5
+     - under 9
+   * - ``aisrx_decoder``
+     - detector products to decision and turn (``product`` to ``turn_imag``)
+     - 19.6
+     - 20.0
+   * - ``aisrx_decoder``
+     - search sums (``p3_real`` to ``level0_real``)
+     - 18.4
+     - 18.4
+
+Neither module meets the 9.5 ns limit yet. The remaining paths are the wide
+sums after the multipliers, the 20-bit search sums, the magnitude
+(``ordered0`` to ``magnitude0``), the detector reference update, the 16-bit
+phase accumulators and the lag-16 sums. Each of these needs its adder cut
+into 9-bit slices. In the subtraction every added canceller stage costs
+about 350 cycles, because the pipeline drains before each word is written
+back, and every added detector stage costs 174 cycles. Both must come out of
+the drain (a separate write-back register) before the budget of about 9,000
+cycles a cancelled burst allows more stages.
+
+The decoder shifts each level in at bit 173 and pads with zeros during the
+carrier turn until symbol k sits in bit k, which removes the indexed write
+of the 174-bit level register. The record history (six entries of 33 bits a
+stream, 792 flip-flops) is the largest store left.
 
 Verification
 ^^^^^^^^^^^^
@@ -362,7 +415,10 @@ canceller has no fractional timing.
 ``tests/unit/decoder_vectors.py`` (seven bursts on four streams, each
 decoded at passes 1, 2 and 3 and then again as a duplicate). Grants stall at
 random. Every call must match the model in ``dec_next``, ``crc_fail``, the
-record and the whole ring bank afterwards::
+record and the whole ring bank afterwards. After the vectors the testbench
+flushes a decode in progress and then resets the core in the middle of
+another. In both cases every request and pulse must stop within 16 cycles and
+stay low for 200 more, and a decode started afterwards must finish::
 
   python3 tests/unit/decoder_vectors.py build/decode/decoder_vectors.hex
   verilator --binary --timing -Wno-fatal --top-module decoder_tb \

@@ -246,6 +246,53 @@ module decoder_tb;
                      fails_seen - fails_before);
         end
 
+        // Flush while busy, then a core reset in mid-decode. Both units must go quiet within 16
+        // cycles, and a decode started afterwards must still finish.
+        for (int trial = 0; trial < 2; trial++) begin
+            int cycles;
+            @(posedge clk);
+            dec_start <= 1'b1;
+            @(posedge clk);
+            dec_start <= 1'b0;
+            repeat (trial == 0 ? 3000 : 1500) @(posedge clk);
+            if (trial == 0) begin
+                flush <= 1'b1;
+                @(posedge clk);
+                flush <= 1'b0;
+            end else begin
+                core_rst_n <= 1'b0;
+                repeat (8) @(posedge clk);
+                core_rst_n <= 1'b1;
+            end
+            repeat (16) @(posedge clk);
+            cycles = 0;
+            while (cycles < 200) begin
+                @(posedge clk);
+                if (ring_req || can_req || cand_req || dec_done || cancel_start || cancel_done || rec_push) begin
+                    $display("%s: activity %0d cycles after the return to idle",
+                             trial == 0 ? "flush" : "reset", cycles + 16);
+                    failures++;
+                    break;
+                end
+                cycles++;
+            end
+            @(posedge clk);
+            dec_start <= 1'b1;
+            @(posedge clk);
+            dec_start <= 1'b0;
+            cycles = 0;
+            while (!dec_done && cycles < 40000) begin
+                @(posedge clk);
+                cycles++;
+            end
+            if (cycles >= 40000) begin
+                $display("%s: no dec_done from the decode that followed", trial == 0 ? "flush" : "reset");
+                failures++;
+            end else begin
+                $display("%s: units idle, next decode done in %0d cycles", trial == 0 ? "flush" : "reset", cycles);
+            end
+        end
+
         if (failures != 0) begin
             $display("FAILED: %0d mismatches", failures);
             $fatal(1);
