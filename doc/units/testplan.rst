@@ -1,0 +1,155 @@
+Test plan
+~~~~~~~~~
+
+The top-level testbench ``tb/aisrx_tb.sv`` drives ``aisrx`` only through its
+ports and checks it against the interface and the cases that the model
+writes. It was written from the specification, not from the RTL. Sign-off
+builds it with Verilator and runs it once per entry of ``bench.plusargs`` in
+``design.json``, selected by ``+test=NAME`` (``+seed=N`` seeds the random
+choices, default 1).
+
+Bench
+^^^^^
+
+``clk`` takes its period from ``+period_ns`` and ``aclk`` toggles in the same
+time step as every rising edge of ``clk``, so the two rising edges are
+aligned as the interface requires. Every bench process samples the ports at
+the edge and drives its inputs 1 ns later. Verilator lets a process resumed
+at an edge update signals before the design's flops have sampled them, and
+a drive at the edge itself would race the design.
+
+The channelizer model reads ``raw.hex`` and applies the gain that it sees on
+``ch_gain`` at each strobe from D samples later on, with D the value written
+to ``GAIN_DELAY`` (16 after reset). Each field becomes
+x = clamp(floor(raw 2\ :sup:`g` / 2\ :sup:`12`), -2048, 2047). Between strobes
+``ch_i`` and ``ch_q`` carry random values, so a sample taken at the wrong
+cycle shows in the records.
+
+Samples come every 64 cycles. Before the strobe that ends a hop, the bench
+waits until ``STATUS.busy`` reads 0, so a case never meets an overrun however
+long its hops take. During priming it checks instead that ``STATUS`` reads 0.
+Only the measured hop of ``workload`` runs at the nominal 2,000 cycles a
+sample.
+
+Monitors
+^^^^^^^^
+
+The monitors run on every rising edge of ``clk`` and model both reset
+synchronizers, three flops each, so they know which edges the design's logic
+sees in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port
+     - Checked
+   * - message stream
+     - ``msg_valid``, ``msg_data`` and ``msg_last`` hold until the word
+       moves, ``msg_last`` exactly on word 4, ``msg_valid`` low from edge 4
+       of ``rst_n``, and every record against ``records.hex``
+   * - AXI4-Lite
+     - no ready and no response while ``aresetn`` is seen, no access taken
+       while the core reset is seen for more than one ``aclk`` cycle,
+       responses held until taken, no response without an access, and SLVERR
+       (``rdata`` 0) for an answer first given three ``aclk`` cycles into a
+       core reset
+   * - channelizer
+     - the samples counted by the bench (from edge 3 after a release) equal
+       ``TIME`` after each case and each reset
+
+Records of one stream must arrive in the order of ``records.hex``. Across
+streams the order within a hop is free, but every record of a hop must come
+before any of the next. The bench finds the hops in ``records.hex`` where the
+order of (stream, pass) steps back or where a time stamp lies more than 192
+samples from the first of its hop (a block spans 256 samples). At the end of
+a case every expected record must have arrived, ``DROPPED`` must be 0, and
+every register listed in ``expect.hex`` must read the model's value.
+
+Runs
+^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 34 20
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - case ``workload``: three colliding bursts in every stream, so the hop
+       runs all 324 jobs, at 2,000 cycles a sample while busy
+     - 12 records, ``expect.hex``, prints ``FIGURE hop_cycles`` from
+       ``HOP_MAX``
+     - review rows 1 and 6, the hop budget, power activity
+   * - ``lags``
+     - case ``lags``: stream 3 with bursts at lag 0, lag 127 and a half lag,
+       three passes
+     - records, ``expect.hex``
+     - review rows 3 and 18
+   * - ``cancel``
+     - case ``cancel``: a strong burst with a residue, one burst on two
+       streams, a second path 6 samples late
+     - records, ``CRC_FAILS`` from ``expect.hex``
+     - review rows 4 and 17
+   * - ``gain``
+     - case ``gain``: automatic gain steps from 8 to 7 inside a burst
+     - records (level), ``GAIN``
+     - review row 5
+   * - ``doppler``
+     - case ``doppler``: both ends of the span, both start levels, 150 Hz
+       residual offset, a CRC failure
+     - records, ``CRC_FAILS``
+     - review rows 2 and 15
+   * - ``flow``
+     - case ``workload`` with ``msg_ready`` low, then 128 samples 64 cycles
+       apart while a full-span hop runs
+     - 4 records kept, ``DROPPED`` = 8, ``IRQ_STATUS`` bits 0 and 2, ``irq``;
+       ``OVERRUNS`` = 1, bit 1, ``HOP_MAX`` untouched by the abandoned hop,
+       the next hop runs to its end
+     - review row 7
+   * - ``axi``
+     - every register, unmapped addresses, both windows, a write and a read
+       in one cycle, an overrun at ``SPAN`` = 4, run cleared while busy
+     - reset values, access types and clamps, SLVERR cases, byte strobes to
+       the reference, the read seeing the write, ``IRQ_ENABLE``,
+       ``IRQ_STATUS`` w1c and ``irq``, reference writes refused until busy
+       falls, ``HOP_LAST``, ``HOP_MAX`` and ``GAIN``
+     - review rows 10 and 19
+   * - ``resets``
+     - see below
+     - see below
+     - review rows 8, 9, 10 and 16
+
+The ``resets`` run has four parts:
+
+#. ``rst_n`` for 100 cycles in mid-traffic (case ``lags`` from sample 64) with
+   a record waiting in the FIFO and a strobe inside the reset. ``TIME`` is
+   read in the first cycle after the release and must be 0, and every
+   register must show its reset value.
+#. Case ``lags`` in full after that reset, with ``aresetn`` alone for 12
+   ``aclk`` cycles once during priming and once while the hop decodes, each
+   followed by a read of ``SPAN`` in the first cycle after it. The records
+   must all match, so neither the samples left in the ring nor ``aresetn``
+   may change them.
+#. Six rounds from a random start state (random register values, run bit,
+   ``msg_ready``, strobes and an access in flight), each ending in one of:
+   ``rst_n`` for 8 ``clk`` cycles, ``aresetn`` for 8 ``aclk`` cycles, or
+   both with a random overlap. The access in flight must be answered or
+   abandoned as the interface says, a read in the first cycle after the
+   reset must succeed, and the registers must read their reset values (core
+   reset) or the values written before (``aresetn`` alone).
+#. A sweep of each reset, and of both together, at their minimum lengths over
+   32 successive ``clk`` cycles from the start of a write and of a read of
+   ``GAIN_MANUAL``, and over every second cycle of a reference write. A write
+   answered SLVERR must not land, one answered OKAY under ``aresetn`` alone
+   must, and after the sweep no reference word but the one written may have
+   changed.
+
+Not covered
+^^^^^^^^^^^
+
+The bench does not reach saturation of the 32-bit counters, and it runs no
+scan shift, which has its own simulation. The case ``traffic`` is generated
+but run by no entry, because the twelve runs share 40 seconds.
