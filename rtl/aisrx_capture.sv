@@ -160,7 +160,8 @@ module aisrx_capture (
     end
 
     // The word chosen after sample 128k-1 governs samples 128k+D onward,
-    // which is history slot k mod 16.
+    // which is history slot k mod 16. Each slot is written under a constant
+    // index, because Yosys read a variable part-select write here wrongly.
     assign slot = hop_newest[10:7] + 4'd1;
 
     always_ff @(posedge clk) begin
@@ -172,7 +173,10 @@ module aisrx_capture (
             gain_delay <= cfg_gain_delay;
             for (int s = 0; s < 4; s++) begin
                 ch_gain[4*s +: 4] <= gain_next[s];
-                gain_hist[(16*s + 32'(slot))*4 +: 4] <= gain_next[s];
+                for (int t = 0; t < 16; t++) begin
+                    if (slot == 4'(t))
+                        gain_hist[(16*s + t)*4 +: 4] <= gain_next[s];
+                end
             end
         end
     end
