@@ -39,7 +39,6 @@ module aisrx_canceller (
         AMPLITUDE,
         SUBTRACT,
         DRAIN,
-        WRITE,
         FINISH
     } state_t;
 
@@ -160,6 +159,7 @@ module aisrx_canceller (
     logic [7:0]  incoming;
     logic [15:0] carrier_phase;
     logic [15:0] mod_phase;
+    logic [15:0] mod_phase_held;
     logic [15:0] mod_rounded;
     logic [6:0]  mod_index;
     logic [1:0]  incoming_symbol;
@@ -170,14 +170,13 @@ module aisrx_canceller (
                        + pulse_term(window[1], {2'b01, mod_r})
                        + pulse_term(window[2], {2'b00, mod_r})
                        + carrier_phase;
-    assign mod_rounded = mod_phase + 16'd256;
+    assign mod_rounded = mod_phase_held + 16'd256;
     assign mod_index = mod_rounded[15:9];
 
-    // Word cache, also the write-back buffer, and the next word read ahead
+    // Word cache and the next word read ahead
     logic        cache_valid;
     logic [8:0]  cache_address;
     logic [31:0] cache_data;
-    logic [3:0]  cache_mask;
     logic        ahead_valid;
     logic [8:0]  ahead_address;
     logic [31:0] ahead_data;
@@ -197,11 +196,15 @@ module aisrx_canceller (
     logic [15:0] job_half;
     logic [3:0]  job_gain;
     logic signed [4:0] job_shift;
+    logic        word_begin;
+    logic        word_end;
+    logic [1:0]  pending_words;
 
     assign job_hit = cache_valid && cache_address == job_sample[9:1];
     assign job_half = job_sample[0] ? cache_data[31:16] : cache_data[15:0];
-    assign job_emit = (state == ESTIMATE || state == SUBTRACT) && job_hit && !(p1_valid && !p1_imag);
-    assign active = state == ESTIMATE || state == SUBTRACT || (state == DRAIN && !drained);
+    assign job_emit = (state == ESTIMATE || state == SUBTRACT) && job_hit && !(p1_valid && !p1_imag)
+                      && !(state == SUBTRACT && word_begin && pending_words == 2'd3);
+    assign active = state == ESTIMATE || state == SUBTRACT;
     assign wanted_address = job_hit ? cache_address + 9'd1 : job_sample[9:1];
     assign job_gain = gain_hist[{cancel_stream, gain_sample[10:7], 2'b00} +: 4];
 
@@ -213,6 +216,11 @@ module aisrx_canceller (
 
     // Pipeline
     logic               p1_half;
+    logic               p1_last;
+    logic               p2_last;
+    logic               p3_last;
+    logic               p4_last;
+    logic               p5_last;
     logic signed [7:0]  p1_i;
     logic signed [7:0]  p1_q;
     logic signed [9:0]  p1_cos;
@@ -228,6 +236,19 @@ module aisrx_canceller (
     logic signed [23:0] p2_sin_product;
     logic signed [13:0] cos_operand;
     logic signed [13:0] sin_operand;
+    logic               split_real_valid;
+    logic               split_imag_valid;
+    logic               split_half;
+    logic               split_last;
+    logic signed [7:0]  split_i;
+    logic signed [7:0]  split_q;
+    logic signed [4:0]  split_shift;
+    logic [12:0]        split_low;
+    logic [11:0]        split_cos_high;
+    logic [11:0]        split_sin_high;
+    logic               subtract_sin;
+    logic [23:0]        sin_term;
+    logic [12:0]        high_sum;
     logic               p3_valid;
     logic               p3_half;
     logic signed [7:0]  p3_i;
@@ -263,9 +284,16 @@ module aisrx_canceller (
     logic [8:0]         p7_rest_real;
     logic [8:0]         p7_rest_imag;
 
-    // The last stage only finishes the estimate sums, so a subtraction write need not wait for it.
-    assign drained = !p1_valid && !p2_real_valid && !p2_imag_valid && !p3_valid && !p4_valid && !p5_valid
-                     && !((p6_valid || p7_valid) && estimating);
+    assign drained = !p1_valid && !p2_real_valid && !p2_imag_valid && !split_real_valid && !split_imag_valid
+                     && !p3_valid && !p4_valid && !p5_valid && !p6_valid && !p7_valid;
+
+    // Product sum in two 12-bit halves, the high half one stage later. The estimate takes x conj(u) and
+    // the subtraction x u, so the sine product is subtracted in the real part of one and the imaginary
+    // part of the other.
+    assign subtract_sin = p2_real_valid ? !estimating : estimating;
+    assign sin_term = subtract_sin ? ~p2_sin_product : p2_sin_product;
+    assign high_sum = {split_cos_high[11], split_cos_high} + {split_sin_high[11], split_sin_high}
+                      + 13'(split_low[12]);
 
 
     assign operand_real = estimating ? 14'($signed(job_half[7:0])) : amplitude_real;
@@ -335,8 +363,26 @@ module aisrx_canceller (
     assign abs_real = amplitude_real[13] ? 14'(-amplitude_real) : 14'(amplitude_real);
     assign abs_imag = amplitude_imag[13] ? 14'(-amplitude_imag) : 14'(amplitude_imag);
 
-    logic word_end;
+    assign word_begin = !job_sample[0] || mod_m == 10'd0;
     assign word_end = job_sample[0] || mod_m == mod_last;
+
+    // Write-back. A finished word goes to the write-back register, or waits in the result register while
+    // that is still full. The pipeline cannot stall, so at most three words (result, write-back and the
+    // request on the port) may be under way between their first sample and their write grant.
+    logic        result_full;
+    logic [8:0]  result_address;
+    logic [31:0] result_data;
+    logic [3:0]  result_mask;
+    logic [31:0] finished_data;
+    logic [3:0]  finished_mask;
+    logic        writeback_valid;
+    logic [8:0]  writeback_address;
+    logic [31:0] writeback_data;
+    logic [3:0]  writeback_mask;
+
+    assign finished_data = p5_half ? {out_imag, out_real, result_data[15:0]}
+                                   : {result_data[31:16], out_imag, out_real};
+    assign finished_mask = p5_half ? {2'b11, result_mask[1:0]} : {result_mask[3:2], 2'b11};
 
     // Sequence
     always_ff @(posedge gclk) begin
@@ -354,13 +400,22 @@ module aisrx_canceller (
             p1_imag <= 1'b0;
             p2_real_valid <= 1'b0;
             p2_imag_valid <= 1'b0;
+            split_real_valid <= 1'b0;
+            split_imag_valid <= 1'b0;
             p3_valid <= 1'b0;
             p4_valid <= 1'b0;
             p5_valid <= 1'b0;
             p6_valid <= 1'b0;
             p7_valid <= 1'b0;
+            pending_words <= 2'd0;
+            result_full <= 1'b0;
+            writeback_valid <= 1'b0;
         end else begin
             cancel_done <= 1'b0;
+
+            // The phase sum is taken from a register. This is exact because a sample is sent at most every
+            // second cycle, so the modulator has always settled for a cycle before it is used.
+            mod_phase_held <= mod_phase;
 
             amplitude_major <= abs_real > abs_imag ? abs_real : abs_imag;
             amplitude_minor <= abs_real > abs_imag ? abs_imag : abs_real;
@@ -386,17 +441,23 @@ module aisrx_canceller (
                 ahead_data <= can_rdata;
             end
 
-            // The cache is reloaded only after its word has been written back.
+            // Cache reload
             if ((state == ESTIMATE || state == SUBTRACT) && !job_hit && ahead_valid) begin
                 if (ahead_address == job_sample[9:1]) begin
                     cache_valid <= 1'b1;
                     cache_address <= ahead_address;
                     cache_data <= ahead_data;
-                    cache_mask <= 4'b0000;
-                end
+                    end
                 ahead_valid <= 1'b0;
             end
-            if (active && !ahead_valid && !read_pending && !can_req) begin
+            if (writeback_valid && !can_req) begin
+                can_req <= 1'b1;
+                can_we <= 1'b1;
+                can_addr <= writeback_address;
+                can_wdata <= writeback_data;
+                can_wmask <= writeback_mask;
+                writeback_valid <= 1'b0;
+            end else if (active && !ahead_valid && !read_pending && !can_req) begin
                 can_req <= 1'b1;
                 can_we <= 1'b0;
                 can_addr <= wanted_address;
@@ -414,6 +475,7 @@ module aisrx_canceller (
             end
             if (job_emit) begin
                 p1_half <= job_sample[0];
+                p1_last <= word_end;
                 p1_i <= job_half[7:0];
                 p1_q <= job_half[15:8];
                 p1_operand_real <= operand_real;
@@ -438,26 +500,40 @@ module aisrx_canceller (
             p2_real_valid <= p1_valid && !p1_imag;
             p2_imag_valid <= p1_valid && p1_imag;
             p2_half <= p1_half;
+            p2_last <= p1_last;
             p2_i <= p1_i;
             p2_q <= p1_q;
             p2_shift <= p1_shift;
             p2_cos_product <= cos_operand * p1_cos;
             p2_sin_product <= sin_operand * p1_sin;
 
-            p3_valid <= p2_imag_valid;
-            p3_half <= p2_half;
-            p3_i <= p2_i;
-            p3_q <= p2_q;
-            p3_shift <= p2_shift;
-            if (p2_real_valid) begin
-                p3_real <= estimating ? 25'(p2_cos_product) + 25'(p2_sin_product) : 25'(p2_cos_product) - 25'(p2_sin_product);
+            split_real_valid <= p2_real_valid;
+            split_imag_valid <= p2_imag_valid;
+            split_half <= p2_half;
+            split_last <= p2_last;
+            split_i <= p2_i;
+            split_q <= p2_q;
+            split_shift <= p2_shift;
+            split_low <= {1'b0, p2_cos_product[11:0]} + {1'b0, sin_term[11:0]} + 13'(subtract_sin);
+            split_cos_high <= p2_cos_product[23:12];
+            split_sin_high <= sin_term[23:12];
+
+            p3_valid <= split_imag_valid;
+            p3_half <= split_half;
+            p3_last <= split_last;
+            p3_i <= split_i;
+            p3_q <= split_q;
+            p3_shift <= split_shift;
+            if (split_real_valid) begin
+                p3_real <= {high_sum, split_low[11:0]};
             end
-            if (p2_imag_valid) begin
-                p3_imag <= estimating ? 25'(p2_cos_product) - 25'(p2_sin_product) : 25'(p2_cos_product) + 25'(p2_sin_product);
+            if (split_imag_valid) begin
+                p3_imag <= {high_sum, split_low[11:0]};
             end
 
             p4_valid <= p3_valid;
             p4_half <= p3_half;
+            p4_last <= p3_last;
             p4_i <= p3_i;
             p4_q <= p3_q;
             p4_real <= estimating ? scaled_real : halved_real;
@@ -465,6 +541,7 @@ module aisrx_canceller (
 
             p5_valid <= p4_valid;
             p5_half <= p4_half;
+            p5_last <= p4_last;
             p5_i <= p4_i;
             p5_q <= p4_q;
             p5_rest_real <= p4_real[35:9];
@@ -499,13 +576,37 @@ module aisrx_canceller (
                 sum_slice_real[3] <= sum_slice_real[3] + p7_rest_real + 9'(carry_real[2]);
                 sum_slice_imag[3] <= sum_slice_imag[3] + p7_rest_imag + 9'(carry_imag[2]);
             end
+
+            // Word accounting
+            pending_words <= pending_words + 2'(job_emit && state == SUBTRACT && word_begin)
+                             - 2'(can_req && can_gnt && can_we);
+
+            // Finished words
+            if (result_full && !writeback_valid) begin
+                writeback_valid <= 1'b1;
+                writeback_address <= result_address;
+                writeback_data <= result_data;
+                writeback_mask <= result_mask;
+                result_full <= 1'b0;
+                result_mask <= 4'b0000;
+                result_address <= result_address + 9'd1;
+            end
             if (p5_valid && !estimating) begin
-                if (p5_half) begin
-                    cache_data[31:16] <= {out_imag, out_real};
-                    cache_mask[3:2] <= 2'b11;
+                assert (!result_full) else $error("canceller result register overrun");
+                if (!p5_last) begin
+                    result_data <= finished_data;
+                    result_mask <= finished_mask;
+                end else if (writeback_valid && can_req) begin
+                    result_data <= finished_data;
+                    result_mask <= finished_mask;
+                    result_full <= 1'b1;
                 end else begin
-                    cache_data[15:0] <= {out_imag, out_real};
-                    cache_mask[1:0] <= 2'b11;
+                    writeback_valid <= 1'b1;
+                    writeback_address <= result_address;
+                    writeback_data <= finished_data;
+                    writeback_mask <= finished_mask;
+                    result_mask <= 4'b0000;
+                    result_address <= result_address + 9'd1;
                 end
             end
 
@@ -547,6 +648,8 @@ module aisrx_canceller (
                     if (drained) begin
                         estimating <= 1'b0;
                         cache_valid <= 1'b0;
+                        result_address <= cancel_time[9:1];
+                        result_mask <= 4'b0000;
                         amplitude_real <= estimate_real > 23'sd8191 ? 14'sd8191 : estimate_real < -23'sd8191 ? -14'sd8191 : 14'(estimate_real);
                         amplitude_imag <= estimate_imag > 23'sd8191 ? 14'sd8191 : estimate_imag < -23'sd8191 ? -14'sd8191 : 14'(estimate_imag);
                         mod_m <= 10'd0;
@@ -565,26 +668,15 @@ module aisrx_canceller (
                 end
 
                 SUBTRACT: begin
-                    if (job_emit && word_end) begin
+                    if (job_emit && mod_m == mod_last) begin
                         state <= DRAIN;
                     end
                 end
 
+                // Wait for the last write grant and any read still in flight.
                 DRAIN: begin
-                    if (drained && !can_req) begin
-                        can_req <= 1'b1;
-                        can_we <= 1'b1;
-                        can_addr <= cache_address;
-                        can_wdata <= cache_data;
-                        can_wmask <= cache_mask;
-                        state <= WRITE;
-                    end
-                end
-
-                WRITE: begin
-                    if (can_req && can_gnt) begin
-                        cache_valid <= 1'b0;
-                        state <= mod_m == mod_last + 10'd1 ? FINISH : SUBTRACT;
+                    if (pending_words == 2'd0 && !read_pending && !can_req) begin
+                        state <= FINISH;
                     end
                 end
 

@@ -154,6 +154,15 @@ matching byte mask. Each sample becomes
 
 with the rounding done as ((v >> (s - 1)) + 1) >> 1 for s = 12 - (g(n) - g(T)).
 
+The subtraction does not wait for a word to leave the pipeline. A finished
+word is copied into a write-back register, and the modulator goes on with the
+next word while the write request waits for its grant. If the write-back
+register is still full when the next word finishes, that word waits in a
+result register. The pipeline has no stall, so the modulator starts a new word
+only while fewer than three words lie between their first sample and their
+write grant (one in the result register, one in the write-back register and
+one on the port).
+
 Residues and duplicates
 ^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -271,22 +280,27 @@ two cycles after the grant.
      - 3,534 to 3,565
      - 537 to 542
    * - good frame, recorded and cancelled
-     - 8,542 to 8,618
+     - 6,609 to 6,661
      - 1,410 to 1,422
 
-A hop with twelve cancelled bursts uses about 17,000 ring port cycles for
-decoding and cancellation, 6.7% of the 256,000. The decode and cancellation
-of the last pass take about 8,600 of the 10,000 cycles that the hop budget
-gives to the first FFT, that decode and the gaps, which leaves almost no
-margin. Most of the cancellation time is the drain of the subtraction pipeline
-before each word is written back. Both derotators spend two cycles a sample on
-two multipliers, and the detector forms its two products on one multiplier,
-which costs about 700 cycles a burst against four multipliers each.
+With the random grant stalls of the unit testbench a recorded and cancelled
+burst takes 6,771 to 6,882 cycles. A hop with twelve cancelled bursts uses
+about 17,000 ring port cycles for decoding and cancellation, 6.7% of the
+256,000. The decode and cancellation of the last pass take about 6,700 of the
+10,000 cycles that the hop budget gives to the first FFT, that decode and the
+gaps. Both derotators spend two cycles a sample on two multipliers, and the
+detector forms its two products on one multiplier, which costs about 700
+cycles a burst against four multipliers each. Every added detector stage
+costs 174 cycles a burst, while an added canceller stage now costs only a few
+cycles, because the write-back register hides the pipeline depth.
 
 Size and timing
 ^^^^^^^^^^^^^^^
 
-Yosys with ABC on the sky130hd ss, 1.60 V, 100 C library, before placement:
+Yosys on the sky130hd ss, 1.60 V, 100 C library, before placement. As in the
+flow, ``$lcu`` cells are mapped with Yosys's Kogge-Stone file
+(``+/choices/kogge-stone.v``), ``synth`` runs with ``-noabc`` and ABC maps to
+the library once at the end:
 
 .. list-table::
    :header-rows: 1
@@ -297,20 +311,23 @@ Yosys with ABC on the sky130hd ss, 1.60 V, 100 C library, before placement:
      - Flip-flops
      - Area (um2)
    * - ``aisrx_decoder``
-     - 12,563
-     - 2,554
-     - 143,351
+     - 13,428
+     - 2,585
+     - 148,377
    * - ``aisrx_canceller``
-     - 6,592
-     - 888
-     - 64,471
+     - 7,064
+     - 1,052
+     - 70,702
 
 We time the netlists in OpenSTA with an ideal 13.02 ns clock, 0.4 ns of
 uncertainty and a 5% late derate, after buffering every net above a fanout of
 12 as placement would. A data path should take at most 9.5 ns, which leaves
-room for wires and the buffers that placement adds. Note that Yosys maps every
-adder as a ripple chain of about 0.9 ns a bit at this corner, so an adder
-wider than about 9 bits does not fit in one cycle.
+room for wires and the buffers that placement adds. Note that the adder map
+does not guarantee a prefix adder in the netlist. ABC still rebuilds many
+adders as ``maj3`` ripple chains (about 0.9 ns a bit at this corner) because
+its own delay estimate says they fit the clock. If ``synth`` runs its internal
+ABC pass, it undoes the Kogge-Stone structure entirely. We therefore still cut
+every sum wider than about 12 bits into registered slices.
 
 The canceller takes its gain slot and ring address from running counters
 rather than from sums on the sample index, and reads the start gain from two
@@ -320,6 +337,12 @@ slices with each carry one stage behind, so the amplitude is ready three
 cycles after the last product. Its multiplier operands are chosen when a
 sample enters the pipeline. The decoder registers each candidate word before
 the metric compare, which adds one cycle to the scan.
+
+The canceller adds its two products in 12-bit halves. The high half, with the
+carry of the low half, is formed one stage later. It also registers the
+modulator phase sum before the sine table. This is exact because a sample
+enters the pipeline at most every second cycle, so the modulator state has
+settled for one cycle before its phase is used.
 
 .. list-table:: Worst register-to-register paths
    :header-rows: 1
@@ -331,34 +354,50 @@ the metric compare, which adds one cycle to the scan.
      - Now (ns)
    * - ``aisrx_canceller``
      - products to their sum (``p2_*_product`` to ``p3_real``)
-     - 21.0
-     - 21.1
+     - 15.7
+     - 8.3
    * - ``aisrx_canceller``
-     - sample index to gain shift (``mod_m`` to ``p1_shift``)
-     - 14.2
-     - under 9
+     - phase to sine table (``mod_r`` to ``p1_cos``)
+     - 11.6
+     - 8.6
    * - ``aisrx_canceller``
-     - estimate sums (``p4_imag`` to ``carry_imag``)
-     - 14.5
-     - under 9
+     - multipliers (``p2_real_valid`` to ``p2_sin_product``)
+     - 11.5
+     - 12.1
+   * - ``aisrx_canceller``
+     - carrier phase (``carrier_phase``)
+     - 9.0
+     - 9.4
    * - ``aisrx_decoder``
-     - detector products to decision and turn (``product`` to ``turn_imag``)
-     - 19.6
-     - 20.0
+     - detector partial products (``symbol_real`` to ``partial_high``)
+     - 14.3
+     - 14.3
+   * - ``aisrx_decoder``
+     - CORDIC step (``cordic_round`` to ``cordic_y``)
+     - 14.2
+     - 14.2
    * - ``aisrx_decoder``
      - search sums (``p3_real`` to ``level0_real``)
-     - 18.4
-     - 18.4
+     - 14.1
+     - 14.1
+   * - ``aisrx_decoder``
+     - detector products to turn and decision (``product`` to ``turn_imag``)
+     - 13.1
+     - 13.1
 
-Neither module meets the 9.5 ns limit yet. The remaining paths are the wide
-sums after the multipliers, the 20-bit search sums, the magnitude
-(``ordered0`` to ``magnitude0``), the detector reference update, the 16-bit
-phase accumulators and the lag-16 sums. Each of these needs its adder cut
-into 9-bit slices. In the subtraction every added canceller stage costs
-about 350 cycles, because the pipeline drains before each word is written
-back, and every added detector stage costs 174 cycles. Both must come out of
-the drain (a separate write-back register) before the budget of about 9,000
-cycles a cancelled burst allows more stages.
+Both columns use the Kogge-Stone map. Without it the same netlists gave
+21.1 ns (canceller) and 20.0 ns (decoder). The run-to-run spread of ABC is
+about 0.5 ns on these paths.
+
+Neither module meets the 9.5 ns limit yet. In the canceller only the two
+14 by 10 bit multipliers are left. They need their partial products
+registered and summed in slices, as the decoder's detector already does with
+``partial_high`` and ``partial_low``. In the decoder the remaining paths are
+the detector partial products, the CORDIC step, the 20-bit search sums, the
+detector product sum, the reference update (``last_imag`` to
+``reference_imag``), the magnitude (``final1_real`` to ``ordered1``), the
+job counter (``job_m``) and the lag-16 sums. Each of these needs its adder cut
+into slices of about 12 bits.
 
 The decoder shifts each level in at bit 173 and pads with zeros during the
 carrier turn until symbol k sits in bit k, which removes the indexed write
@@ -418,13 +457,15 @@ random. Every call must match the model in ``dec_next``, ``crc_fail``, the
 record and the whole ring bank afterwards. After the vectors the testbench
 flushes a decode in progress and then resets the core in the middle of
 another. In both cases every request and pulse must stop within 16 cycles and
-stay low for 200 more, and a decode started afterwards must finish::
+stay low for 200 more, and a decode started afterwards must finish.
 
-  python3 tests/unit/decoder_vectors.py build/decode/decoder_vectors.hex
-  verilator --binary --timing -Wno-fatal --top-module decoder_tb \
-      tests/unit/decoder_tb.sv rtl/aisrx_decoder.sv rtl/aisrx_canceller.sv CLOCK_GATE_MODEL
-  obj_dir/Vdecoder_tb +vectors=build/decode/decoder_vectors.hex
+The testbench runs twice. The second run (``+slow_port``) also refuses the
+canceller's port for 8 cycles in every 64, which fills the write-back and
+result registers. Only this run reaches the result register, and an assertion
+in the canceller stops the simulation if a finished word would overwrite it.
+The runner writes the vectors under ``build/unit/decoder/``, builds the
+testbench in Verilator with a behavioural model of the clock-gate cell
+(the kit's cell has no model that Verilator reads) and exits with 1 on any
+failure::
 
-Here ``CLOCK_GATE_MODEL`` is a behavioural latch-and-AND model of
-``aisrx_clock_gate``, because the kit's clock-gate cell has no model that
-Verilator reads.
+  python3 tests/unit/run_decoder_tb.py

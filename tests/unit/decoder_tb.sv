@@ -86,10 +86,16 @@ module decoder_tb;
     logic [1:0]  can_valid_pipe;
     logic [1:0]  cand_valid_pipe;
     logic [2:0]  stall;
+    logic [5:0]  blackout_phase = '0;
+    logic        slow_port;
     int          port_cycles;
 
+    // With +slow_port the canceller's port is also refused for 8 cycles in every 64, long enough to
+    // fill its write-back and result registers.
+    initial slow_port = $test$plusargs("slow_port");
+
     assign ring_gnt = ring_req && stall != 3'd0 && !(can_req && can_stream == ring_stream);
-    assign can_gnt = can_req && stall != 3'd1;
+    assign can_gnt = can_req && stall != 3'd1 && !(slow_port && blackout_phase[5:3] == 3'd0);
     assign cand_gnt = cand_req && stall[0];
     assign ring_rvalid = ring_valid_pipe[1];
     assign ring_rdata = ring_pipe[1];
@@ -100,6 +106,7 @@ module decoder_tb;
 
     always_ff @(posedge clk) begin
         stall <= 3'($urandom);
+        blackout_phase <= blackout_phase + 6'd1;
         ring_valid_pipe <= {ring_valid_pipe[0], ring_gnt};
         can_valid_pipe <= {can_valid_pipe[0], can_gnt && !can_we};
         cand_valid_pipe <= {cand_valid_pipe[0], cand_gnt};
