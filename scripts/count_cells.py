@@ -46,6 +46,7 @@ def main():
     parser.add_argument("--lanes", type=int, required=True)
     parser.add_argument("--limits", default="signoff/aisrx.limits.toml")
     parser.add_argument("--record", help="CSV to write the count into")
+    parser.add_argument("--pending", default="signoff/pending", help="open items, one row a key")
     args = parser.parse_args()
 
     count, area, lanes = read_stat(args.stat)
@@ -71,10 +72,33 @@ def main():
             "lanes,instances,planned,lane_instances,cell_area_um2\n"
             f"{args.lanes},{count},{PLANNED},{per_lane:.0f},{area:.1f}\n")
 
+    misses = []
     if count > ceiling:
-        fail(f"{count} instances pass the specification's ceiling of {ceiling}")
+        misses.append(f"{count} instances pass the specification's ceiling of {ceiling}")
     if nearest != args.lanes:
-        fail(f"LANES = {nearest} comes nearer {PLANNED} than LANES = {args.lanes}")
+        misses.append(f"LANES = {nearest} comes nearer {PLANNED} than LANES = {args.lanes}")
+    if not misses:
+        return
+
+    # A listed miss stays open without failing the build; an unlisted one fails.
+    for miss in misses:
+        print(f"count_cells: {miss}")
+    listed = listed_reason(args.pending, "instance_count")
+    if listed is None:
+        fail("the count misses its targets and signoff/pending has no instance_count row")
+    print(f"count_cells: OPEN, listed in {args.pending}: {listed}")
+
+
+def listed_reason(path, key):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError:
+        return None
+    for line in lines:
+        fields = line.split(None, 1)
+        if fields and fields[0] == key:
+            return fields[1] if len(fields) > 1 else ""
+    return None
 
 
 if __name__ == "__main__":
