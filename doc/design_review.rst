@@ -151,8 +151,9 @@ test or run covers yet says "open".
      - low
      - Inter-clock uncertainty between ``clk`` and ``aclk`` that covers the
        150 ps of port skew the integration notes allow.
-     - open (``signoff run --early`` and hold at the fast corner on the first
-       placed run)
+     - ``signoff run --early`` on the placed database (sdc and constrained
+       pass with the inter-clock uncertainty in). Hold at the fast corner
+       after the clock tree is open.
    * - 15
      - The search held one NRZI polarity. A burst sent from the other
        starting level matches the training reference two symbols away and

@@ -35,7 +35,7 @@ class Settings:
         if address == CTRL:
             self.run = data & 1
         elif address == SPAN:
-            self.span = min(data & 15, sched.SPAN_MAX)
+            self.span = min(data & 0xFFFFFFFF, sched.SPAN_MAX)
         elif address == PASSES:
             self.pass_limit = max(data & 3, 1)
         elif address == THRESHOLD:
