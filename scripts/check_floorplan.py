@@ -190,9 +190,9 @@ def check_pins(findings, block):
             wrong.append(f"{name} on {side_of(pin, die)}, not {wanted}")
         elif name.startswith("ch_") and channel and not channel[0] <= pin[1] <= channel[1]:
             wrong.append(f"{name} at y {pin[1]:.1f}, outside channel A")
-    findings.result(not wrong and not unplaced and count > 0, "pin sides",
-                    "; ".join((wrong + [f"{len(unplaced)} unplaced, first {unplaced[0]}"] * bool(unplaced))[:5])
-                    or f"{count} pins on their interfaces' edges")
+    if unplaced:
+        wrong.append(f"{len(unplaced)} unplaced, first {unplaced[0]}")
+    findings.result(not wrong and count > 0, "pin sides", "; ".join(wrong[:5]) or f"{count} pins on their interfaces' edges")
 
 
 def channel_a(block):
