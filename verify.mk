@@ -32,4 +32,4 @@ ci-function: function model-test unit
 ci-flow: place count check-floorplan early
 
 ci:
-	$(MAKE) -k -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) -k -j4 --output-sync=target ci-function ci-flow
