@@ -40,7 +40,9 @@
       "+test=lags",
       "+test=cancel",
       "+test=gain",
-      "+test=doppler"
+      "+test=doppler",
+      "+test=margins",
+      "+test=repeat"
     ]
   },
   "spec": "doc/plan.rst",

@@ -9,7 +9,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from aisrx import ais, receiver, reference  # noqa: E402
+from aisrx import ais, canceller, capture, fft, lane, receiver, reference  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -146,7 +146,48 @@ def traffic():
     return case
 
 
-BUILDERS = [workload, lags, cancel, gain, doppler, traffic]
+def lane_metrics(case, newest=1023):
+    """Lane metric of every hypothesis and stream for the hop at `newest`, at manual gain 8."""
+    capture_result = capture.capture(case.raw(), delay=16, auto=False, manual=0x8888)
+    ring = capture.ring_words(capture_result["v8"], newest)
+    ref_words = reference.reference_words()
+    start = newest - 895
+    metrics = []
+    for stream in range(4):
+        block = [canceller.sample(ring[stream], start + m) for m in range(256)]
+        spectrum = fft.fft256(block)
+        metrics.append([lane.lane_job(spectrum, ref_words, index, 0)[0] & 0xFFFFFF for index in range(27)])
+    return metrics
+
+
+def margins():
+    # Lane metrics on the threshold. Stream 1's burst sits exactly on it and must be recorded, the bursts
+    # of streams 2 and 3 sit a few steps under it and must not be. Stream 0 holds one strong burst.
+    def build(amplitudes, threshold):
+        case = Case("margins", 1024, 17, MANUAL_GAIN + [(THRESHOLD, threshold)])
+        case.burst(0, 252.0, 120, 1200.0)
+        for stream, (freq_hz, start) in enumerate([(0.0, 150.0), (300.0, 201.0), (-600.0, 233.0)], 1):
+            case.burst(stream, start, amplitudes[stream - 1], freq_hz, start_level=stream & 1,
+                       decodable=stream == 1)
+        case.noise(0.7)
+        return case
+
+    # The metric grows about as the square of the amplitude. Streams 2 and 3 are scaled until their best
+    # metric lands in a window just under the threshold.
+    amplitudes = [10.0, 10.0, 10.0]
+    threshold = None
+    for _ in range(12):
+        metrics = lane_metrics(build(amplitudes, 0))
+        best = [max(metrics[stream]) for stream in (1, 2, 3)]
+        threshold = int(best[0])
+        targets = [threshold, threshold - 4, threshold - 4]
+        if all(threshold - 8 <= b < threshold for b in best[1:]):
+            break
+        amplitudes = [amplitudes[0]] + [a * (t / b) ** 0.5 for a, t, b in zip(amplitudes[1:], targets[1:], best[1:])]
+    return build(amplitudes, threshold)
+
+
+BUILDERS = [workload, lags, cancel, gain, doppler, traffic, margins]
 
 
 def simulate(case):

@@ -121,6 +121,10 @@ def check_features(case, result, errors):
         edges = sorted(f["hypothesis"] for s in (0, 1) for f in streams[s])
         if edges != [-13, 13]:
             errors.append("doppler: hypotheses %s at the span's ends, want -13 and 13" % edges)
+    elif name == "margins":
+        counts = [len(streams[s]) for s in range(4)]
+        if counts != [1, 1, 0, 0]:
+            errors.append("margins: records a stream %s, want 1, 1, 0, 0" % counts)
 
 
 def check_threshold(errors):

@@ -957,6 +957,15 @@ module aisrx_tb;
         $display("FIGURE hop_cycles %0d", worst);
     endtask
 
+    // The same case twice, each after a core reset. The reset clears the decoder's record history, so
+    // the second pass must give every record again even though the time stamps repeat exactly.
+    task automatic run_repeat(input string name);
+        run_case(name);
+        wait_clk(8);
+        feed_stop = 1'b0;
+        run_case(name);
+    endtask
+
     // Noise for runs that need traffic but no bursts
     task automatic make_noise(input int count);
         raw_count = count;
@@ -1115,6 +1124,8 @@ module aisrx_tb;
         if (!busy || !primed) begin
             fail($sformatf("STATUS busy %0d primed %0d after priming", busy, primed));
         end
+        // The hop in progress keeps span 4, and the hop that restarts after the overrun must take span 0.
+        reg_write(SPAN, 32'd0);
         feed(HOP, 64, 1'b0);
         wait_clk(64);
         expect_read(OVERRUNS, 32'd1, "overrun counted");
@@ -1168,6 +1179,12 @@ module aisrx_tb;
         reg_read(HOP_MAX, word);
         if (data == 0 || word != data) begin
             fail($sformatf("HOP_LAST %0d HOP_MAX %0d after the hop that followed the overrun", data, word));
+        end
+
+        // Span 0 at one pass is four FFTs, four jobs and four empty decodes, under 12,000 cycles even with
+        // every unit in series. A hop that kept span 4 runs 36 jobs on two lanes, at least 17,352 cycles.
+        if (data < 32'd4236 || data > 32'd12000) begin
+            fail($sformatf("HOP_LAST %0d after the overrun, span 0 should give 4,236 to 12,000", data));
         end
         check_ro(HOP_LAST, data, "HOP_LAST after write");
         reg_write(HOP_MAX, 32'h0000_0001);
@@ -1684,7 +1701,8 @@ module aisrx_tb;
             "resets":   run_resets();
             "flow":     run_flow();
             "axi":      run_axi();
-            "lags", "cancel", "gain", "doppler", "traffic": run_case(test_name);
+            "repeat":   run_repeat("doppler");
+            "lags", "cancel", "gain", "doppler", "traffic", "margins": run_case(test_name);
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
         finish_bench();

@@ -102,6 +102,16 @@ Runs
        residual offset, a CRC failure
      - records, ``CRC_FAILS``
      - review rows 2 and 15
+   * - ``margins``
+     - case ``margins``: ``THRESHOLD`` set to the lane metric of a weak burst
+       on stream 1, weak bursts on streams 2 and 3 whose metrics are 1 to 8
+       below it, and a strong burst on stream 0
+     - records (stream 1 recorded at equality, streams 2 and 3 not at all)
+     - the detection threshold, both lanes' metric arithmetic
+   * - ``repeat``
+     - case ``doppler`` twice, each after a reset of both domains
+     - the same records both times
+     - the record history cleared by ``rst_n``
    * - ``flow``
      - case ``workload`` with ``msg_ready`` low, then 128 samples 64 cycles
        apart while a full-span hop runs
@@ -111,11 +121,14 @@ Runs
      - review row 7
    * - ``axi``
      - every register, unmapped addresses, both windows, a write and a read
-       in one cycle, an overrun at ``SPAN`` = 4, run cleared while busy
+       in one cycle, an overrun of a hop at ``SPAN`` = 4 after ``SPAN`` is
+       written to 0, run cleared while busy
      - reset values, access types and clamps, SLVERR cases, byte strobes to
        the reference, the read seeing the write, ``IRQ_ENABLE``,
        ``IRQ_STATUS`` w1c and ``irq``, reference writes refused until busy
-       falls, ``HOP_LAST``, ``HOP_MAX`` and ``GAIN``
+       falls, ``HOP_LAST``, ``HOP_MAX`` and ``GAIN``, and a ``HOP_LAST``
+       of 4,236 to 12,000 cycles for the restarted hop, which must latch
+       span 0 (span 4 would need at least 17,352)
      - review rows 10 and 19
    * - ``resets``
      - see below
@@ -153,3 +166,10 @@ Not covered
 The bench does not reach saturation of the 32-bit counters, and it runs no
 scan shift, which has its own simulation. The case ``traffic`` is generated
 but run by no entry, because the twelve runs share 40 seconds.
+
+``best_magnitude`` in the decoder's timing search cannot reach bit 17 on any
+input, because 33 derotated ring samples of at most 181 LSB each sum to
+about 96,000. The canceller's read address changes while ``can_req`` is low
+only, which the ring ignores. Neither can be seen at the ports. The 300-cycle
+gap between lane starts shifts lane 1 against lane 0 but seldom moves the end
+of a hop, so ``HOP_LAST`` has no bound tight enough to show it.
