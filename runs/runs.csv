@@ -2,3 +2,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 001,working copy before 315c8cf,synth,,,,,,967767,170088 instances against 36000; standard-cell area
 002,working copy before 315c8cf,place (resize),0.24,0.00,0.04,,,3681160,DPL-0033 taps inside keep-outs; core undersized (49.6%); ideal clocks; area with macros
 003,working copy before 315c8cf,place,0.78,0.00,0.04,,,3694219,check_floorplan passes; early PARTIAL with sdc passing; ideal clocks; area with macros
+004,2f688ae,place,0.06,0.00,0.04,,,3634963,CI dry run in a clean clone; worst paths are channelizer inputs into capture registers; ideal clocks; area with macros

@@ -8,27 +8,28 @@ and subtracted from the ring, and the block is searched again, up to three passe
 spectra and the counters sit behind an AXI4-Lite slave. The block is one flat level on sky130hd at 76.8 MHz with nine
 SRAM macros, built with OpenROAD-flow-scripts.
 
-![aisrx after global placement and repair: ring banks in the top row, ring bank 0 and the spectrum banks in the middle row, the reference bank and the two lane scratch banks in the bottom row, logic in the channels](doc/img/aisrx_placed.png)
+![aisrx after detailed placement: ring banks in the top row, ring bank 0 and the spectrum banks in the middle row, the reference bank and the two lane scratch banks in the bottom row, logic in the channels](doc/img/aisrx_placed.png)
 
-The picture is the placed design of run 003 (`runs/003_placement.rst`), drawn by `scripts/layout_png.py`.
+The picture is the placed design of run 004 (`runs/004_ci_placement.rst`), drawn by `scripts/layout_png.py`.
 
 ## Targets and results
 
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
 | Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 164,710 cycles | sign-off bench, commit 1ee2ecb |
-| Bench on the RTL, 8 runs | all pass | all pass | sign-off bench, commit 1ee2ecb |
-| Mutants caught | 85% of 30, 70% of 20 in control | 70% of 30 (21), control met | sign-off mutants, commit cb82dcb |
-| Synthesized instances | planned 36,000, ceiling 72,000 | 164,484 at `LANES` = 2 | `make count`, commit 38758da |
-| Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.78 ns, TNS 0 | run 003 (RTL before 315c8cf) |
-| Utilization of the placeable area | 46% | 45.9% | run 003 |
-| Core outline | 1.4:1 | 2,581.98 x 1,844.16 um | run 003 |
+| Bench on the RTL, 10 runs | all pass | all pass | sign-off bench, commit 4c995be |
+| Mutants caught | 85% of 30, 70% of 20 in control | 76.7% of 30 (23), control met | sign-off mutants, commit 4c995be |
+| Synthesized instances | planned 36,000, ceiling 72,000 | 164,484 at `LANES` = 2 | run 004, commit 2f688ae |
+| Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.06 ns, TNS 0 | run 004, commit 2f688ae |
+| Placed hold WNS, fast corner, ideal clocks | 0 or better | +0.04 ns | run 004 |
+| Utilization of the placeable area | 46% | 46.1% | run 004 |
+| Core outline | 1.4:1 | 2,581.98 x 1,844.16 um | run 004 |
 | Macro area | at least 2,373,000 um2 | 2,373,194 um2 | LEF sizes, nine macros |
 | Static IR drop a rail | at most 3% | estimate 0.8% (typical-only SRAM power) | doc/units/physical.rst |
 | Clock tree, routing, GDS, full sign-off | SIGNOFF PASS | not run yet | |
 
-Run 003 placed the RTL as it stood before the search, decode and capture changes of commits 315c8cf to 1ee2ecb,
-so its slack is not yet the figure of the current RTL. Every number that rests on the SRAMs' typical-only models
+Run 004 is CI's command on a clean clone, and its RTL is the RTL of the later commits. Its worst setup paths are
+the channelizer inputs into their capture registers. Every number that rests on the SRAMs' typical-only models
 (their timing, with a 30% derate, and their power) is an estimate.
 
 ## What is closed and what is open
@@ -49,9 +50,10 @@ Closed:
 Open (each listed in `signoff/pending` or below):
 - The size: 164,484 instances against 36,000 planned and the ceiling of 72,000. The radix-4 datapath (three copies)
   and the decoder hold most of it, and the flow's synthesis settings split the logic into small cells.
-- Mutants: 21 of 30 caught; the survivors need port-level tests.
-- Register paths in the decoder and canceller that measured above 9.5 ns in unit timing runs at the slow corner;
-  placement repair met timing with ideal clocks, but the clock tree and routed wires are still to come.
+- Mutants: 23 of 30 caught. Three survivors are not visible at the ports (the test plan gives the reasons) and four
+  still need port-level tests.
+- Register paths in the decoder and canceller that measured above 9.5 ns in unit timing runs at the slow corner.
+  Placement repair met timing with ideal clocks (+0.06 ns), but the clock tree and routed wires are still to come.
 - Scan stitching, clock tree, global and detailed routing, GDS, the full sign-off in both modes, coverage, the RC
   fit and the stage margins have not been run.
 
