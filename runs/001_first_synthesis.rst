@@ -40,5 +40,5 @@ run 002 and fixed there.
 
 The RTL placed in runs 002 and 003 (a copy taken a few minutes later, still
 before commit 315c8cf) maps to 170,673 instances and 0.970 mm\ :sup:`2`, which
-is the figure in ``runs/instance_count.csv``. The size was reported to the RTL
-owners and the lead. ``LANES`` stays at 2, the nearest value to 36,000.
+is the figure in ``runs/instance_count.csv``. ``LANES`` stays at 2, the
+nearest value to 36,000, and the size stays an open item.
