@@ -42,7 +42,9 @@
       "+test=gain",
       "+test=doppler",
       "+test=margins",
-      "+test=repeat"
+      "+test=repeat",
+      "+test=lanes",
+      "+test=history"
     ]
   },
   "spec": "doc/plan.rst",

@@ -16,10 +16,10 @@ unit:
 	python3 tests/unit/run_lane_tb.py
 	python3 tests/unit/run_decoder_tb.py
 
-# Sign-off's function checks on the RTL: lock, design.json, the bench and mutants
+# Sign-off's function checks on the RTL: lock, design.json, the bench, coverage and mutants
 .PHONY: function
 function:
-	signoff run signoff/aisrx.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run signoff/aisrx.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 .PHONY: bench
 bench:

@@ -245,6 +245,7 @@ module aisrx_tb;
     logic [31:0] assembly [0:4];
     int          word_count = 0;
     int          records_received = 0;
+    logic [31:0] arrived [0:RECORD_LIMIT-1][0:4];
     int          words_received = 0;
 
     // AXI monitor state
@@ -287,6 +288,11 @@ module aisrx_tb;
         int index;
         bit same;
         logic [31:0] wanted [0:4];
+        if (records_received < RECORD_LIMIT) begin
+            for (int w = 0; w < 5; w++) begin
+                arrived[records_received][w] = words[w];
+            end
+        end
         records_received++;
         if (record_mode == RECORDS_OFF) begin
             return;
@@ -1681,6 +1687,260 @@ module aisrx_tb;
         end
     endtask
 
+    // Lane comparison: peak words in 0..26 and peak values in 27..53 of each stream
+    logic [31:0] table_first [0:3][0:53];
+    logic [31:0] table_second [0:3][0:53];
+
+    task automatic read_table(input bit second);
+        logic [31:0] peak;
+        logic [31:0] value;
+        for (int s = 0; s < 4; s++) begin
+            for (int i = 0; i < 27; i++) begin
+                reg_read(CAND_BASE + 12'(4 * (64*s + i)), peak);
+                reg_read(CAND_BASE + 12'(4 * (64*s + 32 + i)), value);
+                if (second) begin
+                    table_second[s][i] = peak;
+                    table_second[s][27 + i] = value;
+                end else begin
+                    table_first[s][i] = peak;
+                    table_first[s][27 + i] = value;
+                end
+            end
+        end
+    endtask
+
+    // clk cycles from the acceptance of a read to its response; the caller keeps random_ready low
+    task automatic timed_read(input logic [11:0] address, output int latency);
+        logic [31:0] data;
+        int response;
+        axi_read(address, data, response);
+        latency = int'(cycle - last_accept_cycle);
+        expect_response(response, OKAY, $sformatf("timed read of %03h", address));
+    endtask
+
+    // A noise input with a period of 128 samples gives every hop the same block, so two hops must write the
+    // same candidate words. Going from span 13 to span 12 moves every job to the other lane.
+    task automatic run_lanes();
+        logic [31:0] last;
+        logic [31:0] worst;
+        int idle_latency;
+        int latency;
+        int longest;
+
+        // Reference from case margins
+        load_case("margins");
+        random_ready = 1'b0;
+        reset_both(16);
+        write_reference();
+        msg_ready <= 1'b1;
+        make_noise(HOP);
+        restart_channelizer(0);
+        record_mode = RECORDS_OFF;
+        reg_write(GAIN_CTRL, 32'h0);
+        reg_write(THRESHOLD, 32'h00FF_FFFF);
+        reg_write(PASSES, 32'd1);
+        reg_write(CTRL, 32'h1);
+        timed_read(REF_BASE, idle_latency);
+
+        // Span 13
+        feed(PRIMING + HOP - 1, 64, 1'b1);
+        wait_idle();
+        read_table(1'b0);
+        reg_write(SPAN, 32'd12);
+
+        // Span 12, with window reads while the lanes run
+        feed(1, 64, 1'b1);
+        longest = 0;
+        for (int n = 0; n < 24; n++) begin
+            wait_clk(1500);
+            timed_read(CAND_BASE + 12'(4 * ((37 * n) % 256)), latency);
+            longest = (latency > longest) ? latency : longest;
+        end
+        if (longest > idle_latency + 287) begin
+            fail($sformatf("candidate read answered after %0d cycles during a hop, %0d when idle", longest, idle_latency));
+        end
+        $display("window reads: %0d cycles idle, at most %0d during the hop", idle_latency, longest);
+        wait_idle();
+        read_table(1'b1);
+        for (int s = 0; s < 4; s++) begin
+            for (int w = 0; w < 54; w++) begin
+                if (table_second[s][w] !== table_first[s][w]) begin
+                    fail($sformatf("stream %0d h %0d: %s %08h at span 12, %08h at span 13 on the same block", s,
+                                   w % 27 - 13, (w < 27) ? "peak word" : "peak value", table_second[s][w],
+                                   table_first[s][w]));
+                end
+            end
+        end
+
+        // Overrun with run cleared: the hop is dropped and no other starts
+        reg_read(HOP_LAST, last);
+        reg_read(HOP_MAX, worst);
+        reg_write(SPAN, 32'd13);
+        reg_write(IRQ_STATUS, 32'hF);
+        feed(HOP, 64, 1'b1);
+        reg_write(CTRL, 32'h0);
+        feed(HOP, 64, 1'b0);
+        wait_clk(64);
+        expect_read(OVERRUNS, 32'd1, "overrun with run cleared");
+        expect_read(STATUS, 32'h0, "STATUS after an overrun with run cleared");
+        expect_read(HOP_LAST, last, "HOP_LAST after the dropped hop");
+        expect_read(HOP_MAX, worst, "HOP_MAX after the dropped hop");
+        expect_read(IRQ_STATUS, 32'h2, "IRQ_STATUS after the dropped hop");
+        feed(HOP, 64, 1'b0);
+        wait_clk(64);
+        expect_read(STATUS, 32'h0, "STATUS at the next boundary with run cleared");
+        expect_read(TIME, 32'(dut_count), "TIME");
+    endtask
+
+    // Exchange the fields of two streams in the case's samples
+    task automatic swap_streams(input int first, input int second);
+        logic [47:0] held;
+        for (int n = 0; n < raw_count; n++) begin
+            held = raw_mem[n][191 - 48*first -: 48];
+            raw_mem[n][191 - 48*first -: 48] = raw_mem[n][191 - 48*second -: 48];
+            raw_mem[n][191 - 48*second -: 48] = held;
+        end
+    endtask
+
+    logic [31:0] history_first [0:3][0:4];
+    logic [191:0] other_raw [0:RAW_LIMIT-1];
+    localparam int LATE = 801;
+
+    task automatic run_history();
+        logic [31:0] with_burst;
+        logic [31:0] without;
+        logic [31:0] hop_cycles;
+        logic [31:0] wanted [0:4];
+        longint hop_edge;
+        int first;
+        int split [0:1];
+        int count [0:1][0:1];
+        logic [23:0] part;
+
+        // Decode and cancellation of one burst against an empty decode. The burst goes to stream 3, whose
+        // decode ends a one-pass hop, so the difference of the two hops is the tail that the hop budget
+        // holds to 10,000 cycles less the first FFT (1,059).
+        load_case("gain");
+        swap_streams(1, 3);
+        random_ready = 1'b1;
+        reset_both(16);
+        apply_config();
+        write_reference();
+        reg_write(SPAN, 32'd6);
+        reg_write(PASSES, 32'd1);
+        restart_channelizer(0);
+        record_mode = RECORDS_OFF;
+        msg_ready <= 1'b1;
+        first = records_received;
+        reg_write(CTRL, 32'h1);
+        feed(PRIMING + HOP - 1, 64, 1'b1);
+        wait_idle();
+        reg_read(HOP_LAST, with_burst);
+        wait_quiet();
+        if (records_received - first != 1 || expected_count != 1) begin
+            fail($sformatf("%0d records from the moved burst, expected 1", records_received - first));
+        end else begin
+            wanted = expected[0];
+            wanted[0][31:30] = 2'd3;
+            for (int w = 0; w < 5; w++) begin
+                arrived_word_check(first, w, wanted[w]);
+            end
+        end
+        feed(HOP, 64, 1'b1);
+        wait_idle();
+        reg_read(HOP_LAST, without);
+        $display("hop with a decoded burst %0d cycles, without %0d", with_burst, without);
+        if (with_burst <= without || with_burst - without > 32'd8941) begin
+            fail($sformatf("decode and cancellation took %0d cycles more than an empty decode, at most 8,941 allowed",
+                           int'(with_burst) - int'(without)));
+        end
+        if (records_received - first != 1) begin
+            fail("a record came from the hop after the burst");
+        end
+
+        // Record history across an overrun. Stream 3 carries the burst of stream 0 of case lags (at 200, h = 0)
+        // and, 801 samples late, stream 0 of case workload (bursts at 941, 977 and 1,023). Hop 1 records the
+        // first, hop 7 the other three in passes 1 to 3, and the burst at 1,023 lies where the blocks of hops 7
+        // and 8 meet. The first attempt runs all hops. The second, after a core reset, overruns hop 7 while it
+        // decodes the burst at 1,023, before its cancellation, so hop 8 must record that burst: the history
+        // holds only the three records made since the reset.
+        load_case("lags");
+        $readmemh({case_root, "/workload/raw.hex"}, other_raw);
+        raw_count = PRIMING + 7 * HOP;
+        for (int n = 0; n < raw_count; n++) begin
+            for (int f = 0; f < 2; f++) begin
+                part = (n < PRIMING) ? raw_mem[n][191 - 24*f -: 24] : '0;
+                part += (n >= LATE) ? other_raw[n - LATE][191 - 24*f -: 24] : '0;
+                raw_mem[n][47 - 24*f -: 24] = part;
+            end
+            raw_mem[n][191:48] = '0;
+        end
+        for (int attempt = 0; attempt < 2; attempt++) begin
+            reset_both(16);
+            apply_config();
+            write_reference();
+            reg_write(SPAN, 32'd0);
+            restart_channelizer(0);
+            first = records_received;
+            reg_write(CTRL, 32'h1);
+            feed(PRIMING + 6 * HOP - 1, 64, 1'b1);
+            wait_idle();
+            reg_write(SPAN, 32'd10);
+            feed(1, 64, 1'b0);
+            hop_edge = cycle;
+            feed(HOP - 1, 64, 1'b0);
+            reg_write(SPAN, 32'd2);
+            if (attempt == 0) begin
+                wait_idle();
+                reg_read(HOP_LAST, hop_cycles);
+            end else begin
+                if (cycle + 2 >= hop_edge + longint'(hop_cycles) - 5000) begin
+                    fail("hop 7 too short to overrun during its last decode");
+                end
+                while (cycle < hop_edge + longint'(hop_cycles) - 5001) begin
+                    next_clk();
+                end
+            end
+            split[attempt] = records_received;
+            send_sample();
+            wait_idle();
+            wait_quiet();
+            expect_read(OVERRUNS, 32'(attempt), "overruns of the history check");
+            count[attempt][0] = split[attempt] - first;
+            count[attempt][1] = records_received - split[attempt];
+            $display("history attempt %0d: %0d records up to hop 7 (%0d cycles), %0d in hop 8", attempt,
+                     count[attempt][0], hop_cycles, count[attempt][1]);
+            if (attempt == 0) begin
+                if (count[0][0] != 4 || count[0][1] != 0) begin
+                    fail("the bursts on stream 3 should give four records up to hop 7 and none in hop 8");
+                end
+                for (int r = 0; r < 4; r++) begin
+                    history_first[r] = arrived[first + r];
+                end
+            end else if (count[1][0] != 3 || count[1][1] != 1) begin
+                fail("after the overrun, three records should come up to hop 7 and one in hop 8");
+            end else begin
+                for (int w = 0; w < 5; w++) begin
+                    for (int r = 0; r < 3; r++) begin
+                        arrived_word_check(first + r, w, history_first[r][w]);
+                    end
+                    if (w > 0) begin
+                        arrived_word_check(first + 3, w, history_first[3][w]);
+                    end
+                end
+                if (arrived[first + 3][0][31:30] != 2'd3) begin
+                    fail("the burst at 1,023 recorded on another stream");
+                end
+            end
+        end
+    endtask
+
+    task automatic arrived_word_check(input int index, input int word, input logic [31:0] value);
+        if (arrived[index][word] !== value) begin
+            fail($sformatf("record %0d word %0d is %08h, expected %08h", index, word, arrived[index][word], value));
+        end
+    endtask
+
     // Test selection
     initial begin
         void'($value$plusargs("test=%s", test_name));
@@ -1692,6 +1952,7 @@ module aisrx_tb;
             "workload": cycle_limit = 1_500_000;
             "resets":   cycle_limit = 1_500_000;
             "flow":     cycle_limit = 1_500_000;
+            "history":  cycle_limit = 1_500_000;
             "axi":      cycle_limit = 600_000;
             default:    cycle_limit = 1_200_000;
         endcase
@@ -1702,6 +1963,8 @@ module aisrx_tb;
             "flow":     run_flow();
             "axi":      run_axi();
             "repeat":   run_repeat("doppler");
+            "lanes":    run_lanes();
+            "history":  run_history();
             "lags", "cancel", "gain", "doppler", "traffic", "margins": run_case(test_name);
             default:    fail($sformatf("unknown test %s", test_name));
         endcase

@@ -130,6 +130,32 @@ Runs
        of 4,236 to 12,000 cycles for the restarted hop, which must latch
        span 0 (span 4 would need at least 17,352)
      - review rows 10 and 19
+   * - ``lanes``
+     - noise that repeats every 128 samples at a fixed gain, so every hop
+       searches the same block, with ``THRESHOLD`` 0xFFFFFF and one pass.
+       One hop runs at ``SPAN`` 13 and the next at 12, with candidate reads
+       while the lanes run. Then ``CTRL.run`` is cleared during a hop that
+       the next boundary overruns
+     - every ``CAND`` word equal after both hops, window reads answered
+       within 287 cycles more than an idle read, then ``OVERRUNS`` = 1,
+       ``STATUS`` 0, ``HOP_LAST`` and ``HOP_MAX`` unchanged, no hop at the
+       following boundary
+     - both lanes' metric arithmetic (27 jobs a stream against 25 moves
+       every job to the other lane), the gap between lane starts, the window
+       wait, an overrun with run cleared
+   * - ``history``
+     - case ``gain`` with streams 1 and 3 exchanged, at ``SPAN`` 6 and one
+       pass, for two hops. Then stream 3 carries the burst of stream 0 of
+       ``lags`` and, 801 samples later, stream 0 of ``workload``, at
+       ``SPAN`` 0 up to hop 6, 10 in hop 7 and 2 in hop 8, twice after a
+       reset. The second time the boundary of hop 8 comes 5,000 cycles
+       before hop 7 would end
+     - the record of case ``gain`` on stream 3, and a hop with that decode
+       and cancellation at most 8,941 cycles longer than the next hop, whose
+       decode is empty (the tail budget of 10,000 less the first FFT). Four
+       records and none in hop 8 the first time. With the overrun, the same
+       first three, then the burst at 1,023 recorded in hop 8
+     - the tail of the hop budget, the record history across an overrun
    * - ``resets``
      - see below
      - see below
@@ -160,6 +186,13 @@ The ``resets`` run has four parts:
    must, and after the sweep no reference word but the one written may have
    changed.
 
+In ``history`` the burst at 1,023 is taken by pass 3 of hop 7. The overrun
+drops that decode before its cancellation, so the burst is still in the ring
+when hop 8 finds it across the block boundary. The first attempt shows that
+without the overrun hop 8 drops it as a duplicate. After the overrun it is not
+one, because only the three records made since the reset are in the history,
+and the model gives the record for this input.
+
 Not covered
 ^^^^^^^^^^^
 
@@ -170,6 +203,8 @@ but run by no entry, because the twelve runs share 40 seconds.
 ``best_magnitude`` in the decoder's timing search cannot reach bit 17 on any
 input, because 33 derotated ring samples of at most 181 LSB each sum to
 about 96,000. The canceller's read address changes while ``can_req`` is low
-only, which the ring ignores. Neither can be seen at the ports. The 300-cycle
-gap between lane starts shifts lane 1 against lane 0 but seldom moves the end
-of a hop, so ``HOP_LAST`` has no bound tight enough to show it.
+only, which the ring ignores. Neither can be seen at the ports. The
+decoder's own end of demodulation after 174 symbols matters only for a frame
+with 22 stuffed bits. The frame check ends such a frame at the same symbol,
+and all that is left is a few ring reads after the decision, which no port
+shows.
