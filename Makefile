@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 LANES ?= 2
 NUM_CORES ?= 8
+ROUTE_CORES ?= 12
 FLOW_VARIANT ?= base
 
 FLOW_WORK := $(CURDIR)/build/flow
@@ -13,12 +14,16 @@ REPORTS := $(FLOW_WORK)/reports/sky130hd/aisrx/$(FLOW_VARIANT)
 STAMPS := build/stamps
 KIT := $(PDK_ROOT)/sky130A
 
+-include build/tech/tech.mk
+
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 # The flow's own steps run one after another, whatever -j the caller gives.
-ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES) LANES=$(LANES) \
+ORFS_CORES = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(1) LANES=$(LANES) \
 	RTL_FILES="$(abspath $(RTL_FILES))"
+ORFS = $(call ORFS_CORES,$(NUM_CORES))
+ORFS_ROUTE = $(call ORFS_CORES,$(ROUTE_CORES))
 
 # A stage runs again when the content of its inputs changes. Each stamp holds the hash of
 # the stage's input files and settings, and is rewritten only when that hash moves.
@@ -66,7 +71,7 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth | build/tech/tech.mk
 synth: $(RESULTS)/1_synth.odb
 
 # Floorplan: macros, keep-outs, scan flops, taps and the power grid
-FLOORPLAN_INPUTS = flow/floorplan.py flow/macros.tcl flow/scan.tcl flow/tapcell.tcl flow/pdn.tcl flow/config.mk
+FLOORPLAN_INPUTS = flow/floorplan.py flow/macros.tcl flow/scan.tcl flow/tapcell.tcl flow/pdn.tcl flow/stages/floorplan.mk
 
 $(STAMPS)/floorplan: FORCE
 	$(call stamp,$(FLOORPLAN_INPUTS),LANES=$(LANES))
@@ -81,7 +86,8 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement through detailed placement
-PLACE_INPUTS = flow/pins.tcl flow/padding.tcl flow/place_report.tcl flow/config.mk
+PLACE_INPUTS = flow/pins.tcl flow/padding.tcl flow/scan_stitch.tcl flow/place_report.tcl flow/stage_report.tcl flow/margins.tcl \
+	flow/stages/place.mk
 
 $(STAMPS)/place: FORCE
 	$(call stamp,$(PLACE_INPUTS),)
@@ -92,6 +98,55 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place
 .PHONY: place
 place: $(RESULTS)/3_place.odb
 
+# Clock trees, with the SRAM clock pins hung on the register tree and repair after it
+CTS_INPUTS = flow/cts_pre.tcl flow/cts.tcl flow/padding.tcl flow/stage_report.tcl flow/margins.tcl scripts/clock_tree.tcl \
+	flow/stages/cts.mk
+
+$(STAMPS)/cts: FORCE
+	$(call stamp,$(CTS_INPUTS),)
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
+	$(ORFS_ROUTE) do-cts
+
+.PHONY: cts
+cts: $(RESULTS)/4_cts.odb
+
+# Global routing with antenna repair
+GRT_INPUTS = flow/global_route.tcl flow/global_route_post.tcl flow/stage_report.tcl flow/margins.tcl flow/endpoints.tcl \
+	flow/stages/route.mk
+
+$(STAMPS)/grt: FORCE
+	$(call stamp,$(GRT_INPUTS),)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt
+	$(ORFS_ROUTE) do-5_1_grt
+
+.PHONY: grt
+grt: $(RESULTS)/5_1_grt.odb
+
+# Detailed routing and filler cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: route
+route: $(RESULTS)/5_route.odb
+
+# Final database, netlist and GDS
+FINISH_INPUTS = flow/stages/finish.mk flow/final_post.tcl flow/stage_report.tcl flow/endpoints.tcl scripts/clock_tree.tcl
+
+$(STAMPS)/finish: FORCE
+	$(call stamp,$(FINISH_INPUTS),)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish
+	$(ORFS_ROUTE) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS_ROUTE) do-gds
+
+.PHONY: final gds
+final: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.gds
+
 # Checks
 .PHONY: count
 count: $(RESULTS)/1_synth.odb
@@ -100,11 +155,37 @@ count: $(RESULTS)/1_synth.odb
 .PHONY: check-floorplan
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_place.odb --synth $(RESULTS)/1_synth.odb \
-		--config flow/config.mk --lanes $(LANES)
+		--config flow/stages/route.mk --lanes $(LANES)
 
 .PHONY: early
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/aisrx.toml --early $(RESULTS)/3_place.odb --out build/signoff/aisrx.early
+
+# Sign-off of the routed block: the netlist simulations, the whole sign-off in both modes and
+# the flow's own results. Each runs even when another fails, and any failure fails the target.
+SIGNOFF_CHECKS = signoff-run scan-flush four-state margins correlation clock-report
+
+.PHONY: signoff $(SIGNOFF_CHECKS)
+signoff: $(RESULTS)/6_final.gds
+	$(MAKE) -k $(SIGNOFF_CHECKS)
+
+signoff-run: $(RESULTS)/6_final.gds
+	openroad -python scripts/power_sources.py $(RESULTS)/6_final.odb signoff/aisrx.toml
+	signoff run signoff/aisrx.toml --out build/signoff/aisrx
+
+$(REPORTS)/stage_synth.txt: $(RESULTS)/1_synth.odb flow/synth_timing.tcl flow/stage_report.tcl flow/margins.tcl
+	SLOW_LIBS="$(TECH_SLOW_LIBS) $(TECH_SRAM_LIBS)" FAST_LIBS="$(TECH_FAST_LIBS) $(TECH_SRAM_LIBS)" \
+	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) AISRX_SDC=constraints/aisrx_func.sdc AISRX_FLOW=$(CURDIR)/flow \
+	openroad -no_init -exit flow/synth_timing.tcl
+
+margins: $(RESULTS)/6_final.odb $(REPORTS)/stage_synth.txt
+	python3 scripts/check_margins.py --reports $(REPORTS)
+
+correlation: $(RESULTS)/6_final.odb
+	python3 scripts/slack_correlation.py --grt $(REPORTS)/grt_endpoints.txt --routed $(REPORTS)/route_endpoints.txt
+
+clock-report: $(RESULTS)/6_final.odb
+	cat $(REPORTS)/4_clock_tree.rpt $(REPORTS)/6_clock_tree.rpt
 
 # Verification
 include verify.mk

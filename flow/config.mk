@@ -7,6 +7,8 @@ export DESIGN_NICKNAME = aisrx
 PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/..)
 BUILD := $(PROJECT)/build
 FLOW := $(PROJECT)/flow
+export AISRX_SCRIPTS = $(PROJECT)/scripts
+export AISRX_FLOW = $(FLOW)
 include $(BUILD)/tech/tech.mk
 
 export NUM_CORES ?= 8
@@ -39,36 +41,9 @@ export ADDER_MAP_FILE =
 # ABC reads this in ps. 13.02 ns less uncertainty, OCV, the scan mux and wires leaves about 9.
 export ABC_CLOCK_PERIOD_IN_PS = 9000
 
-# Floorplan
--include $(BUILD)/floorplan/floorplan.mk
-export AISRX_FLOORPLAN = $(BUILD)/floorplan/floorplan.tcl
-export MACRO_PLACEMENT_TCL = $(FLOW)/macros.tcl
-export POST_FLOORPLAN_TCL = $(FLOW)/scan.tcl
-export PDN_TCL = $(FLOW)/pdn.tcl
-export TAP_CELL_NAME = $(TECH_TAP)
-export TAPCELL_TCL = $(FLOW)/tapcell.tcl
-
-# Pins
-export PRE_IO_PLACEMENT_TCL = $(FLOW)/pins.tcl
-export PLACE_PINS_ARGS = -min_distance $(PIN_SPACING) -min_distance_in_tracks
-PIN_SPACING = 2
-
-# Placement
-export PLACE_DENSITY = 0.55
-export GPL_ROUTABILITY_DRIVEN = 0
-export GPL_TIMING_DRIVEN = 1
-export PRE_DETAIL_PLACE_TCL = $(FLOW)/padding.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW)/place_report.tcl
-
-# Clock tree
-export CTS_BUF_LIST = $(TECH_CTS_BUFFERS)
-export PRE_CTS_TCL = $(FLOW)/padding.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
-
-# Routing
-export MIN_ROUTING_LAYER = met1
-export MAX_ROUTING_LAYER = met4
-export MIN_CLK_ROUTING_LAYER = met3
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/global_route.tcl
+# Settings by stage; each file is also the stage's input for the build's stamps
+include $(FLOW)/stages/floorplan.mk
+include $(FLOW)/stages/place.mk
+include $(FLOW)/stages/cts.mk
+include $(FLOW)/stages/route.mk
+include $(FLOW)/stages/finish.mk

@@ -6,3 +6,7 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 
 source [file join [file dirname [info script]] padding.tcl]
+
+# Repair after global routing aims at the stage margin
+source [file join [file dirname [info script]] stage_report.tcl]
+set ::env(SETUP_SLACK_MARGIN) [stage_margin grt]

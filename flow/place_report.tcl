@@ -11,3 +11,9 @@ report_tns > $::env(REPORTS_DIR)/3_place_tns.rpt
 report_worst_slack -max >> $::env(REPORTS_DIR)/3_place_tns.rpt
 report_worst_slack -min >> $::env(REPORTS_DIR)/3_place_tns.rpt
 utl::info FLW 931 "setup WNS [sta::time_sta_ui [sta::worst_slack_cmd max]] ns, TNS [sta::time_sta_ui [sta::total_negative_slack_cmd max]] ns"
+
+source [file join [file dirname [info script]] stage_report.tcl]
+stage_report place
+
+# Placed netlist for the netlist simulations
+write_verilog $::env(RESULTS_DIR)/3_place.v

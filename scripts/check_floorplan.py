@@ -339,7 +339,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--placed", required=True, help="placed database (3_place.odb)")
     parser.add_argument("--synth", required=True, help="synthesized database (1_synth.odb)")
-    parser.add_argument("--config", required=True, help="flow settings (flow/config.mk)")
+    parser.add_argument("--config", required=True, help="flow settings with the routing layers (flow/stages/route.mk)")
     parser.add_argument("--lanes", type=int, required=True)
     args = parser.parse_args()
 
