@@ -45,10 +45,16 @@ module aisrx_msgout (
     assign release_slot = take && read_word == 3'd4;
 
     always_ff @(posedge clk) begin
-        if (take) begin
+        if (take)
             msg_data <= slot_data[read_slot][32*read_word +: 32];
+    end
+
+    // msg_last is a control output, so it is reset with msg_valid.
+    always_ff @(posedge clk) begin
+        if (!core_rst_n)
+            msg_last <= 1'b0;
+        else if (take)
             msg_last <= read_word == 3'd4;
-        end
     end
 
     // Pointers and count

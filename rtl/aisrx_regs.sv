@@ -210,15 +210,24 @@ module aisrx_regs #(
     // Response fields
     always_ff @(posedge aclk) begin
         if (axi_state == AXI_ACCEPT && !core_rst_n) begin
-            axi_resp <= SLVERR;
             s_axi_rdata <= '0;
         end else if (axi_state == AXI_WAIT && !core_rst_n) begin
-            axi_resp <= SLVERR;
             s_axi_rdata <= '0;
         end else if (axi_state == AXI_WAIT && resp_toggle != resp_seen) begin
-            axi_resp <= resp_error ? SLVERR : OKAY;
             s_axi_rdata <= resp_rdata;
         end
+    end
+
+    // The response code drives bresp and rresp, which must be known from reset.
+    always_ff @(posedge aclk) begin
+        if (!axi_rst_n)
+            axi_resp <= OKAY;
+        else if (axi_state == AXI_ACCEPT && !core_rst_n)
+            axi_resp <= SLVERR;
+        else if (axi_state == AXI_WAIT && !core_rst_n)
+            axi_resp <= SLVERR;
+        else if (axi_state == AXI_WAIT && resp_toggle != resp_seen)
+            axi_resp <= resp_error ? SLVERR : OKAY;
     end
 
     // Handshake outputs drop in the very cycle axi_rst_n falls, rather than

@@ -1118,7 +1118,10 @@ module aisrx_tb;
         end
         reg_write(GAIN_MANUAL, 32'h8888);
 
-        // A hop with enough jobs to overrun when the next 128 samples come every 64 cycles
+        // A hop with enough jobs to overrun when the next 128 samples come every 64 cycles.
+        // The reference words have no reset value, so a real reference is loaded first.
+        $readmemh({case_root, "/lags/ref.hex"}, ref_words);
+        write_reference();
         make_noise(2048);
         restart_channelizer(0);
         reg_write(SPAN, 32'd4);
