@@ -157,13 +157,21 @@ check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_place.odb --synth $(RESULTS)/1_synth.odb \
 		--config flow/stages/route.mk --lanes $(LANES)
 
+# Netlist simulations: the chains of the placed netlist and the reset of the synthesized one
+.PHONY: scan-flush four-state
+scan-flush: $(RESULTS)/3_place.odb
+	python3 tests/netlist/run_scan_flush.py --netlist $(RESULTS)/3_place.v --chains $(RESULTS)/scan_chains.txt
+
+four-state: $(RESULTS)/1_synth.odb
+	python3 tests/netlist/run_four_state.py --netlist $(RESULTS)/1_2_yosys.v
+
 .PHONY: early
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/aisrx.toml --early $(RESULTS)/3_place.odb --out build/signoff/aisrx.early
 
 # Sign-off of the routed block: the netlist simulations, the whole sign-off in both modes and
 # the flow's own results. Each runs even when another fails, and any failure fails the target.
-SIGNOFF_CHECKS = signoff-run scan-flush four-state margins correlation clock-report
+SIGNOFF_CHECKS = signoff-run scan-flush-final four-state-final margins correlation clock-report
 
 .PHONY: signoff $(SIGNOFF_CHECKS)
 signoff: $(RESULTS)/6_final.gds
@@ -177,6 +185,12 @@ $(REPORTS)/stage_synth.txt: $(RESULTS)/1_synth.odb flow/synth_timing.tcl flow/st
 	SLOW_LIBS="$(TECH_SLOW_LIBS) $(TECH_SRAM_LIBS)" FAST_LIBS="$(TECH_FAST_LIBS) $(TECH_SRAM_LIBS)" \
 	RESULTS_DIR=$(RESULTS) REPORTS_DIR=$(REPORTS) AISRX_SDC=constraints/aisrx_func.sdc AISRX_FLOW=$(CURDIR)/flow \
 	openroad -no_init -exit flow/synth_timing.tcl
+
+scan-flush-final: $(RESULTS)/6_final.odb
+	python3 tests/netlist/run_scan_flush.py --netlist $(RESULTS)/6_final.v --chains $(RESULTS)/scan_chains.txt
+
+four-state-final: $(RESULTS)/6_final.odb
+	python3 tests/netlist/run_four_state.py --netlist $(RESULTS)/6_final.v
 
 margins: $(RESULTS)/6_final.odb $(REPORTS)/stage_synth.txt
 	python3 scripts/check_margins.py --reports $(REPORTS)
