@@ -244,6 +244,9 @@ foreach pin $pins {
 }
 utl::info FLW 948 "scan enable tree of $level levels, [llength $pins] buffers on the port"
 
+# Supplies of the new cells
+global_connect
+
 # Every scan pin is now driven
 set open 0
 foreach inst [$block getInsts] {

@@ -232,6 +232,36 @@ def check_orientation(findings, block, lanes):
     findings.result(seen == expected, "macros", f"{seen} found, {expected} expected at {lanes} lanes")
 
 
+def signal_pins(inst):
+    return sum(1 for iterm in inst.getITerms() if iterm.getSigType() not in ("POWER", "GROUND"))
+
+
+def next_link(net, port, depth=40):
+    """The next scan flop (its SCD on this net or behind buffers, delay cells and the lockup
+    latch), "end" at the chain's scan_out port, or None."""
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            if current is None:
+                continue
+            if any(other.getName() == port for other in current.getBTerms()):
+                return "end"
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                if iterm.getMTerm().getName() == "SCD":
+                    return iterm.getInst()
+                master = iterm.getInst().getMaster().getName()
+                if re.search(r"__(buf|clkbuf|dlygate|dlymetal)", master) or \
+                        (re.search(r"__dlxtn", master) and iterm.getMTerm().getName() == "D"):
+                    output = next((other for other in iterm.getInst().getITerms() if other.isOutputSignal()), None)
+                    if output is not None:
+                        following.append(output.getNet())
+        frontier = following
+    return None
+
+
 def check_scan(findings, block):
     scan, plain = [], []
     for inst in block.getInsts():
@@ -255,24 +285,15 @@ def check_scan(findings, block):
     for index, bterm in enumerate(inputs):
         length, net, ended = 0, bterm.getNet(), False
         for _ in range(len(scan) + 1000):
-            if net is None:
+            found = next_link(net, f"scan_out[{index}]")
+            if found is None:
                 break
-            if any(other.getName() == f"scan_out[{index}]" for other in net.getBTerms()):
+            if found == "end":
                 ended = True
                 break
-            following = [iterm for iterm in net.getITerms() if iterm.isInputSignal()
-                         and (iterm.getMTerm().getName() == "SCD" or len(list(iterm.getInst().getITerms())) <= 5
-                              and not iterm.getInst().getMaster().getName().startswith("sky130_fd_sc_hd__sdf"))]
-            step = next((iterm for iterm in following if iterm.getMTerm().getName() == "SCD"), None) or \
-                next((iterm for iterm in following if re.search(r"__(buf|clkbuf|dlygate|dlxtn)", iterm.getInst().getMaster().getName())), None)
-            if step is None:
-                break
-            inst = step.getInst()
-            if step.getMTerm().getName() == "SCD":
-                length += 1
-                covered.add(inst.getName())
-            output = next((iterm for iterm in inst.getITerms() if iterm.isOutputSignal()), None)
-            net = output.getNet() if output else None
+            length += 1
+            covered.add(found.getName())
+            net = next((iterm.getNet() for iterm in found.getITerms() if iterm.getMTerm().getName() == "Q"), None)
         if not ended:
             problems.append(f"chain {index} breaks after {length} flops")
         lengths.append(length)
