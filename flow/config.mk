@@ -38,7 +38,8 @@ export ABC_AREA = 1
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 
-# ABC reads this in ps. 13.02 ns less uncertainty, OCV, the scan mux and wires leaves about 9.
+# The flow's ABC scripts take no delay target, so this period leaves the netlist as it is
+# (6,000, 9,000 and 13,020 ps gave identical netlists).
 export ABC_CLOCK_PERIOD_IN_PS = 9000
 
 # Settings by stage; each file is also the stage's input for the build's stamps

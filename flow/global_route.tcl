@@ -10,3 +10,15 @@ source [file join [file dirname [info script]] padding.tcl]
 # Repair after global routing aims at the stage margin
 source [file join [file dirname [info script]] stage_report.tcl]
 set ::env(SETUP_SLACK_MARGIN) [stage_margin grt]
+
+# Clock nets route without the tree's non-default rules
+# With overflow, the router drops one clock net's rule at a time and repeats all its
+# overflow rounds after each, which never ended here.
+set dropped 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr dropped
+    }
+}
+utl::info FLW 981 "non-default rules taken off $dropped nets"

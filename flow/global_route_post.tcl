@@ -1,6 +1,6 @@
 # Antennas
 # The SRAM inputs carry a gate area in the run-time LEF copies, so their nets are repaired too.
-repair_antennas -iterations 5 -ratio_margin 30
+repair_antennas -iterations 1 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 

@@ -13,6 +13,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # every remaining miss of the first pass is known. Detailed routing stops after four
 # rounds, and antennas are not repaired again after it, because each round takes most of
 # an hour at this size.
-export ALLOW_CONGESTION = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# Each incremental reroute after repair at global routing runs the overflow rounds again,
+# which took over half an hour a round here, so repair stops at the clock tree stage.
+export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 4
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
