@@ -74,6 +74,14 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports msg_ready]
 set_output_delay {*}$core_edge -max 5.9 [get_ports {msg_data[*] msg_valid msg_last}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {msg_data[*] msg_valid msg_last}]
 
+# Scan chains, south edge
+# The chains reach the ports in this mode too: scan_out follows the last flop of its chain,
+# and scan_in meets the first flop's scan pin. Half a period each way, as in shift.
+set_input_delay {*}$core_edge -max 6.5 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max 6.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+
 # Resets
 # rst_n and aresetn are asynchronous and enter three-flop synchronizers, which take any
 # arrival. Half a clk period keeps each first stage close to its pin.

@@ -507,9 +507,31 @@ The first synthesis at ``LANES`` = 2 measured 1.036 mm\ :sup:`2` of cells
 ceiling of 72,000 cells. ABC's stock speed script gives 86,901 instances,
 still above the ceiling. Most of it is in the three radix-4 datapaths (about
 58,000 cells together) and the decoder (about 31,000). The same rule then gives
-a core of 2,582 by 1,844 um, which the physical section below uses. The units
-have to shrink toward the planned 36,000 instances before RTL freeze, and the
-outline is fixed only from the frozen area.
+a core of 2,582 by 1,844 um, which the physical section below uses.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 8cae3dd, the last change being the resets of
+``msg_last`` and the AXI response code that the four-state simulation asked
+for. A later RTL change needs a reason from a report, a review or a failing
+test. The outline is fixed from the cell area measured in run 005 after the
+clock tree, 1.299 mm\ :sup:`2` of standard cells with the tree, hold and
+repair buffers, by the same rule as above with that run's 0.125 mm\ :sup:`2`
+of hard keep-outs (``scripts/outline.py``):
+
+* placeable area = 1.299 / 0.46 = 2.825 mm\ :sup:`2`
+* core = 2.825 + 2.373 + 0.125 = 5.323 mm\ :sup:`2`
+* height = sqrt(5.323 / 1.4) = 1,950.24 um (717 rows), width = 2,730.56 um
+* die = 2,750.56 x 1,970.24 um with the 10 um margin, 5,419,263 um\ :sup:`2`
+
+The frozen RTL synthesizes to 164,506 instances, still more than twice the
+ceiling, so this outline belongs to the present synthesis settings. A
+synthesis study on the frozen RTL found 114,343 instances and 20% less cell
+area with ``SYNTH_ARGS`` empty, ``SYNTH_OPERATIONS_ARGS`` = ``-booth`` and
+``SYNTH_OPT_HIER`` = 1, at +2.18 ns of slack after synthesis (run 005 gives the
+table). Reaching 72,000 needs smaller units, which is an RTL change with the
+size report as its reason.
 
 Channel widths
 ~~~~~~~~~~~~~~
@@ -630,6 +652,39 @@ multiplier takes 2 to 3 stages.
 
 ``aisrx`` is one flat level, so timing across a hierarchy does not apply,
 and the whole block is timed in one run per mode and corner.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each stage of the flow ends with its setup WNS at the slow corner, and repair
+at the clock tree and global routing aims at that stage's margin
+(``flow/margins.tcl``). A margin is right when the stage's WNS less the margin
+is no more optimistic than the routed, extracted WNS, which
+``scripts/check_margins.py`` checks after routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Run 005 WNS
+   * - synthesis (ideal clocks, no wires)
+     - 1.20 ns
+     - +3.23 ns
+   * - placement (ideal clocks)
+     - 0.50 ns
+     - +0.01 ns
+   * - clock tree (placement RC)
+     - 0.30 ns
+     - +0.38 ns
+   * - global routing (no repair)
+     - 0.10 ns
+     - -3.70 ns
+
+Run 005 shows that the synthesis margin is far too small: the same netlist
+lost 3.2 ns between synthesis and placement, where the channelizer inputs
+became the worst paths once the capture flops sat at the west pins. Until a
+routed run calibrates them, the margins are the first guesses above.
 
 Verification
 ------------

@@ -1,11 +1,16 @@
 # Setup slack by endpoint, slow corner, for the slack correlation between stages
 
+# Path slack is in ns already. Each path group gives its own worst, so the list is cut to
+# the worst count over all groups.
 proc write_worst_endpoints {file count} {
-    set out [open $file w]
+    set found {}
     foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $count \
                           -endpoint_path_count 1 -sort_by_slack] {
-        set pin [get_property $path_end endpoint]
-        puts $out "[get_full_name $pin] [format %.4f [sta::time_sta_ui [get_property $path_end slack]]]"
+        lappend found [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+    }
+    set out [open $file w]
+    foreach entry [lrange [lsort -real -index 1 $found] 0 [expr {$count - 1}]] {
+        puts $out "[lindex $entry 0] [format %.4f [lindex $entry 1]]"
     }
     close $out
 }
@@ -28,7 +33,7 @@ proc write_endpoint_slacks {names_file file} {
             puts $out "$name unconstrained"
             continue
         }
-        puts $out "$name [format %.4f [sta::time_sta_ui [get_property [lindex $paths 0] slack]]]"
+        puts $out "$name [format %.4f [get_property [lindex $paths 0] slack]]"
     }
     close $in
     close $out

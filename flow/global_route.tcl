@@ -11,6 +11,19 @@ source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 set ::env(SETUP_SLACK_MARGIN) [stage_margin grt]
 
+# Overflow is allowed in every global route of this stage
+# The stock step reroutes after repair without -allow_congestion, which stops the first
+# pass, so every call of this stage gets the flag.
+if {[info commands ::global_route_stock] eq ""} {
+    rename ::global_route ::global_route_stock
+    proc ::global_route {args} {
+        if {"-allow_congestion" ni $args} {
+            lappend args -allow_congestion
+        }
+        ::global_route_stock {*}$args
+    }
+}
+
 # Clock nets route without the tree's non-default rules
 # With overflow, the router drops one clock net's rule at a time and repeats all its
 # overflow rounds after each, which never ended here.

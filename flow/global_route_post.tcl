@@ -1,7 +1,6 @@
 # Antennas
-# The SRAM inputs carry a gate area in the run-time LEF copies, so their nets are repaired too.
-repair_antennas -iterations 1 -ratio_margin 30
-check_placement -verbose
+# Repair inserted about 1,400 diodes that detailed placement could not fit into the full channels
+# (DPL-0036), so this pass only reports the violations.
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # Global-route timing for the stage margins

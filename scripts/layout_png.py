@@ -1,8 +1,10 @@
 """Draws a placed or routed database as a small PNG: macros, standard cells, pins.
 
-Run with openroad -python scripts/layout_png.py DB OUT.png [WIDTH].
+Run with openroad -python scripts/layout_png.py DB OUT.png [WIDTH] [CONGESTION.rpt]. With a
+global-route congestion report, each overflowing gcell is marked in red.
 """
 
+import re
 import struct
 import sys
 import zlib
@@ -29,6 +31,7 @@ def write_png(path, image):
 
 db_path, png_path = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 700
+congestion = sys.argv[4] if len(sys.argv) > 4 else None
 
 db = odb.dbDatabase.create()
 odb.read_db(db, db_path)
@@ -82,6 +85,18 @@ for term in block.getBTerms():
     for pin in term.getBPins():
         for shape in pin.getBoxes():
             box(shape, (200, 30, 30))
+
+# overflowing gcells
+if congestion:
+    unit = block.getDbUnitsPerMicron()
+    marked = 0
+    for x0, y0, x1, y1 in re.findall(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", open(congestion).read()):
+        column = min(width - 1, int((float(x0) + float(x1)) / 2 * unit * scale))
+        row = min(height - 1, height - 1 - int((float(y0) + float(y1)) / 2 * unit * scale))
+        image[row, column] = (220, 20, 20)
+        marked += 1
+    if not marked:
+        sys.exit(f"layout_png: no gcell boxes in {congestion}")
 
 write_png(png_path, image)
 print(f"{png_path}: {width} x {height}")
