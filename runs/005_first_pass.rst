@@ -110,6 +110,35 @@ Antenna repair after global routing (30% ratio margin) inserted about 1,400
 diodes, and the detailed placement that follows it could not fit them into the
 full channels (``DPL-0036``). The stage now only reports antennas.
 
+Detailed routing
+----------------
+
+Detailed routing started from the overflowing global route at 14 threads.
+Pin access took 10 minutes and the first round 30, and it ended with 139,251
+violations, most of them shorts where the global route had put more wires
+than tracks::
+
+    [INFO DRT-0199]   Number of violations = 139251.
+    Viol/Layer         li1   mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0      0  17695      0   3250      0   7266      0   2336
+    Short                0     40  51126    216   9211    883  26381    508   4041
+    Total wire length = 6404714 um.
+    Total number of vias = 1248709.
+
+The second round (26 minutes) brought that down to 84,071, still mostly shorts
+on met1::
+
+    [INFO DRT-0199]   Number of violations = 84071.
+    Viol/Layer        mcon   met1    via   met2   via2   met3   via3   met4
+    Metal Spacing        0  13840      0   2067      0   5006      0   2172
+    Short                0  42212      3   7447     44   8780     46   2361
+
+The router went on into a third round, which this pass stopped before it
+ended, so no routed database was written. Rounds that remove about 40% of the
+violations each will not clear a route whose global plan has 23,000 gcells of
+overflow. The fix is upstream: fewer cells (the synthesis study below) and
+channels that let channel A reach channel B through row M.
+
 Netlist checks and the RTL
 --------------------------
 
@@ -200,10 +229,14 @@ Summary
 Not run or unchecked
 --------------------
 
-* Detailed routing did not complete within this pass (DRT_NOTE), so there is
-  no GDS, and sign-off has not run on a routed block in either mode. The RC
-  fit, the slack correlation of the 500 worst endpoints and the check of the
-  stage margins against routed slack wait for that.
+* Detailed routing did not complete within this pass (84,071 violations
+  after two rounds, stopped in the third), so there is no GDS, and sign-off
+  has not run on a routed block in either mode. The RC fit, the slack
+  correlation of the 500 worst endpoints and the check of the stage margins
+  against routed slack wait for that. ``make signoff`` and these three
+  scripts have not run to their end on this design.
+* The scripts for the routed stages (``flow/final_post.tcl``,
+  ``scripts/fit_rc.py``) were not reached in this run.
 * The placement and clock tree of this run used ``improve_placement``, which the
   committed flow no longer runs, and the stitching stage of this run did not
   yet run ``global_connect`` on its new cells.

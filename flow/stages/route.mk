@@ -10,9 +10,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # The channels overflow in global routing at this size (about 22,000 gcells of overflow
 # after ten rounds, mostly vertical, over the macro rows). The route goes on, so that
-# every remaining miss of the first pass is known. Detailed routing stops after two
-# rounds, and antennas are not repaired again after it, because each round takes most of
-# an hour at this size.
+# every remaining miss of the first pass is known. Detailed routing ends with round 2 (the
+# router counts from 0), and antennas are not repaired again after it, because each round
+# takes about half an hour at this size.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # Each incremental reroute after repair at global routing runs the overflow rounds again,

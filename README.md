@@ -34,11 +34,11 @@ the frozen RTL with the present synthesis settings. `doc/plan.rst` (Floorplan, R
 | Target (specification) | Limit | Result | Run |
 |---|---|---|---|
 | Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 164,710 cycles | sign-off bench, commit 8cae3dd |
-| Bench on the RTL, 12 runs | all pass | all pass | sign-off bench, CI run of commit ee555cb |
+| Bench on the RTL, 12 runs | all pass | all pass | sign-off bench, CI run of commit 1d1f1c2 |
 | Coverage, lines and branches | 90% each | 98.9% and 97.6% | sign-off coverage, commit fd5cc35 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | sign-off mutants, CI run of commit ee555cb |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | sign-off mutants, CI run of commit 1d1f1c2 |
 | Gate-level runs from random starts, synthesized netlist | all pass | all 12 pass | sign-off gatesim on a synthesis of commit 8cae3dd |
-| Four-state run, no unknown control output after reset | none | none (11 outputs, 600 cycles) | `make four-state`, CI run of commit ee555cb |
+| Four-state run, no unknown control output after reset | none | none (11 outputs, 600 cycles) | `make four-state`, CI run of commit 1d1f1c2 |
 | Scan flush, 8 chains | every chain returns the pattern | pass, 12,061 flops | `make scan-flush`, run 005 placed netlist |
 | Synthesized instances | planned 36,000, ceiling 72,000 | 164,506 at `LANES` = 2 | synthesis of commit 8cae3dd |
 | Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.014 ns, TNS 0 | run 005 |
@@ -46,7 +46,8 @@ the frozen RTL with the present synthesis settings. `doc/plan.rst` (Floorplan, R
 | `clk` insertion delay and skew, slow corner | within 3% of the period or 500 ps at port registers | mean 6.05 ns, spread 4.62 to 6.89 ns | run 005, `scripts/clock_tree.tcl` |
 | Global routing | no overflow | 23,304 gcells of overflow | run 005 |
 | Setup and hold at global routing (no repair) | 0 or better | -3.70 ns (TNS -251.8 ns), hold -1.19 ns | run 005 |
-| Detailed routing, GDS, full sign-off in both modes | SIGNOFF PASS | not reached | run 005 |
+| Detailed routing | no violation | 84,071 after two rounds, stopped in the third | run 005 |
+| GDS, full sign-off in both modes | SIGNOFF PASS | not reached | run 005 |
 | Macro area | at least 2,373,000 um2 | 2,373,194 um2 | LEF sizes, nine macros |
 | Static IR drop a rail | at most 3% | estimate 0.8% (typical-only SRAM power) | doc/units/physical.rst |
 
@@ -75,8 +76,8 @@ Open (each listed in `signoff/pending` or below):
 - The size: 164,506 instances against 36,000 planned and the ceiling of 72,000. With synthesis settings alone the
   best found is 114,343 (run 005's synthesis study); the rest needs smaller units.
 - Routing: global routing overflows in the channels (23,304 gcells) because 1.30 mm2 of cells sit in channels
-  sized for 0.40 mm2. Antenna repair could not place its diodes. Detailed routing, GDS and the whole sign-off in
-  both modes have not completed on this design, so the RC fit, the slack correlation and the stage margins are
+  sized for 0.40 mm2. Antenna repair could not place its diodes. Detailed routing left 84,071 violations after two
+  rounds and was stopped in the third, so GDS and the whole sign-off in both modes have not run on this design, so the RC fit, the slack correlation and the stage margins are
   not measured against a routed result yet.
 - The `clk` tree is 6 ns deep and 4 ns longer than the `aclk` tree. Hold repair paid for the skew between the two
   with 1,272 buffers; the port registers' distance from the mean is for sign-off's clocks check to judge.
@@ -100,7 +101,8 @@ synthesized one.
 
 `make signoff` builds from a clean checkout to GDS and runs the whole sign-off (`signoff run signoff/aisrx.toml`,
 both modes, every corner) with the scan flush and four-state runs on the final netlist, the stage-margin check, the
-slack correlation and the clock report. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+slack correlation and the clock report. It has not yet run to its end on this design, because detailed routing of
+run 005 did not finish in that pass. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make final`, `make gds`, `make count`, `make check-floorplan`, `make early`,
 `make bench`, `make model-test`, `make unit`. `python3 model/make_cases.py` regenerates the test cases.
 
