@@ -71,13 +71,16 @@ $(RESULTS)/1_synth.odb: $(STAMPS)/synth | build/tech/tech.mk
 synth: $(RESULTS)/1_synth.odb
 
 # Floorplan: macros, keep-outs, scan flops, taps and the power grid
+# The outline declared at RTL freeze (README, RTL freeze): core width and height in um
+CORE_SIZE = 2730.56 1950.24
+
 FLOORPLAN_INPUTS = flow/floorplan.py flow/macros.tcl flow/scan.tcl flow/tapcell.tcl flow/pdn.tcl flow/stages/floorplan.mk
 
 $(STAMPS)/floorplan: FORCE
-	$(call stamp,$(FLOORPLAN_INPUTS),LANES=$(LANES))
+	$(call stamp,$(FLOORPLAN_INPUTS),LANES=$(LANES) CORE_SIZE=$(CORE_SIZE))
 
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
-	python3 flow/floorplan.py --lanes $(LANES) --out build/floorplan \
+	python3 flow/floorplan.py --lanes $(LANES) --core $(CORE_SIZE) --out build/floorplan \
 		--lef build/tech/sram/*.lef --tech-lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 		--stat $(REPORTS)/synth_stat.txt --netlist $(RESULTS)/1_2_yosys.v --liberty $(KIT)/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 	$(ORFS) do-floorplan
@@ -155,7 +158,7 @@ count: $(RESULTS)/1_synth.odb
 .PHONY: check-floorplan
 check-floorplan: $(RESULTS)/3_place.odb
 	python3 scripts/check_floorplan.py --placed $(RESULTS)/3_place.odb --synth $(RESULTS)/1_synth.odb \
-		--config flow/stages/route.mk --lanes $(LANES)
+		--config flow/stages/route.mk --lanes $(LANES) --outline $(CORE_SIZE)
 
 # Netlist simulations: the chains of the placed netlist and the reset of the synthesized one
 .PHONY: scan-flush four-state

@@ -35,8 +35,14 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
-export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
+# Run 005 synthesized with -noabc to 164,506 instances and 0.946 mm2, more than twice the
+# specification's ceiling of 72,000, and its channels overflowed in global routing. A study of
+# synthesis settings on the frozen RTL (runs/006_*.rst) found that ABC's mapping with Booth
+# multipliers gives 119,741 instances and 0.783 mm2 with the same 12,261 flops, at +2.71 ns of
+# synthesis slack against +3.23 ns.
+export SYNTH_ARGS =
+export SYNTH_OPERATIONS_ARGS = -booth
 
 # The flow's ABC scripts take no delay target, so this period leaves the netlist as it is
 # (6,000, 9,000 and 13,020 ps gave identical netlists).

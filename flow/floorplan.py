@@ -14,6 +14,14 @@ REGION_DENSITY_MAX = 0.55
 KEEPOUT = 8.0
 GAP_MIN = 40.0
 GAP = 60.0
+# Row M separates channel A from channel B, and every wire between them crosses it. Run 005
+# (60 um gaps) overflowed 23,304 gcells in global routing, most of them on vertical wires over
+# row M, so its gaps are wider and carry those wires.
+GAP_M = 150.0
+# Channel A runs the width of the core between rows N and M, and carries the ring banks' buses
+# to the FFT and the canceller. At 171 um in run 005 its horizontal wires spilled over both
+# rows in global routing, so it is never shorter than this.
+CHANNEL_A_MIN = 320.0
 SOUTH_MIN = 40.0
 POCKET_MIN = 40.0
 MARGIN = 10.0
@@ -160,7 +168,7 @@ def pin_span(ports, pattern, pitch):
     return count, count * PIN_PITCH_TRACKS * pitch
 
 
-def plan(macros, lanes, units, site_size, ports):
+def plan(macros, lanes, units, site_size, ports, core_size=None):
     site_width, row_height = site_size
     rows = rows_of(lanes)
     cells = sum(units.values())
@@ -171,16 +179,21 @@ def plan(macros, lanes, units, site_size, ports):
 
     heights = {row: max(placed_size(macros[master], orient)[1] for _, master, _, orient in rows[row]) for row in rows}
 
-    # Core area from the utilization target, with the hard keep-outs found by iteration
-    hard = 0.0
-    for _ in range(20):
-        core = cells / UTILIZATION + macro_area + hard
-        height = snap(math.sqrt(core / ASPECT), row_height, up=True)
-        width = snap(height * ASPECT, site_width, up=True)
+    if core_size:
+        # The outline declared at RTL freeze
+        width, height = snap(core_size[0], site_width, up=True), snap(core_size[1], row_height, up=True)
         layout = arrange(macros, rows, heights, width, height, area_of, site_size, ports)
-        if abs(layout["hard_area"] - hard) < 1.0:
-            break
-        hard = layout["hard_area"]
+    else:
+        # Core area from the utilization target, with the hard keep-outs found by iteration
+        hard = 0.0
+        for _ in range(20):
+            core = cells / UTILIZATION + macro_area + hard
+            height = snap(math.sqrt(core / ASPECT), row_height, up=True)
+            width = snap(height * ASPECT, site_width, up=True)
+            layout = arrange(macros, rows, heights, width, height, area_of, site_size, ports)
+            if abs(layout["hard_area"] - hard) < 1.0:
+                break
+            hard = layout["hard_area"]
 
     # Row M ends in a keep-out strip at the east edge, row S in the east region
     for row, limit in (("N", width), ("M", width - KEEPOUT), ("S", width - KEEPOUT - GAP_MIN)):
@@ -198,10 +211,10 @@ def plan(macros, lanes, units, site_size, ports):
     return layout
 
 
-def row_gaps(macros, members, width, edge):
-    """Gap between the macros of a row, at most GAP, and the pocket left at its east end."""
+def row_gaps(macros, members, width, edge, most=GAP):
+    """Gap between the macros of a row, at most MOST, and the pocket left at its east end."""
     used = sum(placed_size(macros[master], orient)[0] for _, master, _, orient in members)
-    gap = min(GAP, (width - edge - used) / (len(members) - 1))
+    gap = min(most, (width - edge - used) / (len(members) - 1))
     return gap, width - used - gap * (len(members) - 1)
 
 
@@ -209,10 +222,10 @@ def arrange(macros, rows, heights, width, height, area_of, site_size, ports):
     site_width, row_height = site_size
     channels = height - sum(heights.values())
 
-    # Rows N and M keep their gaps at GAP; what is left of the width is a pocket at the east end,
+    # Row N keeps its gaps at GAP and row M at GAP_M; what is left of the width is a pocket at the east end,
     # which joins channel A when it is wide enough to hold a strap pair, else it is blocked.
     gap_n, pocket_n = row_gaps(macros, rows["N"], width, 0.0)
-    gap_m, pocket_m = row_gaps(macros, rows["M"], width, KEEPOUT)
+    gap_m, pocket_m = row_gaps(macros, rows["M"], width, KEEPOUT, GAP_M)
     def pocket_free(row, pocket):
         return max(pocket - KEEPOUT, 0.0) * heights[row] if pocket >= POCKET_MIN else 0.0
 
@@ -232,7 +245,7 @@ def arrange(macros, rows, heights, width, height, area_of, site_size, ports):
     open_a = (area_of["A"] * (width * share + east_free + pocket_a) / total - pocket_a) / width
     # The channelizer pins enter channel A from the west, and it is never shorter than they need.
     _, west_span = pin_span(ports, r"ch_", MET3_PITCH)
-    open_a = max(open_a, west_span)
+    open_a = max(open_a, west_span, CHANNEL_A_MIN - keepout_rows)
     channel_a = snap(keepout_rows + min(open_a, share), row_height, up=True)
     channel_b = snap(keepout_rows + share - (channel_a - keepout_rows), row_height)
     south = height - sum(heights.values()) - channel_a - channel_b
@@ -397,6 +410,8 @@ def main():
     parser.add_argument("--liberty", required=True, help="standard-cell Liberty for the scan flop areas")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the port widths")
     parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="fixed core size in um (the outline declared at RTL freeze); without it the core follows UTILIZATION")
     parser.add_argument("--out", type=Path, required=True, help="folder for floorplan.tcl, floorplan.mk and floorplan.json")
     args = parser.parse_args()
 
@@ -406,7 +421,7 @@ def main():
         if missing:
             raise Failure(f"no LEF for {', '.join(sorted(missing))}")
         units = unit_areas(args.stat, args.liberty)
-        layout = plan(macros, args.lanes, units, site(args.tech_lef), port_bits(args.netlist))
+        layout = plan(macros, args.lanes, units, site(args.tech_lef), port_bits(args.netlist), args.core)
     except (Failure, OSError) as error:
         sys.exit(f"floorplan: {error}")
 

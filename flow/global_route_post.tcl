@@ -1,6 +1,4 @@
-# Antennas
-# Repair inserted about 1,400 diodes that detailed placement could not fit into the full channels
-# (DPL-0036), so this pass only reports the violations.
+# Antennas left after the flow's repair (MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # Global-route timing for the stage margins

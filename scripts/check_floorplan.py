@@ -101,9 +101,15 @@ def read_settings(path):
     return settings
 
 
-def check_utilization(findings, placed, synthesized):
+def check_utilization(findings, placed, synthesized, outline=None):
+    """Before RTL freeze the core follows the starting utilization. From the freeze on, the
+    outline is fixed, so the core must be that outline and the utilization is only reported."""
     core = box_um(placed, placed.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
+    if outline:
+        size = (core[2] - core[0], core[3] - core[1])
+        findings.result(all(abs(have - want) < 0.01 for have, want in zip(size, outline)), "outline",
+                        f"core {size[0]:.2f} x {size[1]:.2f} um, declared at RTL freeze {outline[0]:.2f} x {outline[1]:.2f} um")
     macros = [box_um(placed, inst.getBBox()) for inst in placed.getInsts() if is_macro(inst)]
     hard = [box_um(placed, blockage.getBBox()) for blockage in placed.getBlockages() if not blockage.isSoft()]
     placeable = core_area - union_area(macros + hard)
@@ -129,9 +135,12 @@ def check_utilization(findings, placed, synthesized):
         findings.result(False, "utilization", "no cells or no placeable area found")
         return
     share = 100 * planned / placeable
-    findings.result(abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
-                    f"{share:.1f}% of {placeable / 1e6:.3f} mm2 placeable (synthesized cells with scan flops); "
-                    f"{100 * now / placeable:.1f}% once placed and repaired")
+    detail = (f"{share:.1f}% of {placeable / 1e6:.3f} mm2 placeable (synthesized cells with scan flops); "
+              f"{100 * now / placeable:.1f}% once placed and repaired")
+    if outline:
+        print(f"INFO utilization: {detail}; the outline is fixed, the starting target of {UTILIZATION:.0f}% applied before freeze")
+        return
+    findings.result(abs(share - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization", detail)
 
 
 def check_keepouts(findings, block):
@@ -362,6 +371,8 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized database (1_synth.odb)")
     parser.add_argument("--config", required=True, help="flow settings with the routing layers (flow/stages/route.mk)")
     parser.add_argument("--lanes", type=int, required=True)
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="core size in um declared at RTL freeze; replaces the starting utilization check")
     args = parser.parse_args()
 
     if not Path(args.config).is_file():
@@ -370,7 +381,7 @@ def main():
     placed, synthesized = load(args.placed), load(args.synth)
 
     findings = Findings()
-    check_utilization(findings, placed, synthesized)
+    check_utilization(findings, placed, synthesized, args.outline)
     check_keepouts(findings, placed)
     check_pins(findings, placed)
     check_orientation(findings, placed, args.lanes)

@@ -5,18 +5,19 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW)/global_route_post.tcl
 
-# Antenna repair after global routing runs in the hook, with a margin on the ratio
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
-
-# The channels overflow in global routing at this size (about 22,000 gcells of overflow
-# after ten rounds, mostly vertical, over the macro rows). The route goes on, so that
-# every remaining miss of the first pass is known. Detailed routing ends with round 2 (the
-# router counts from 0), and antennas are not repaired again after it, because each round
-# takes about half an hour at this size.
+# Overflow is allowed, so that a route with congestion goes on and every remaining miss is
+# known; run 005's channels overflowed by 23,304 gcells after ten rounds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Each incremental reroute after repair at global routing runs the overflow rounds again,
-# which took over half an hour a round here, so repair stops at the clock tree stage.
-export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 2
+# Repair at global routing with its parasitics, aiming at the stage margin. Run 005 skipped it
+# because each incremental reroute repeated the overflow rounds (over half an hour a round).
+export SKIP_INCREMENTAL_REPAIR = 0
+
+# Antenna repair after global routing. In run 005 its diodes did not fit into the channels
+# (DPL-0036, cells at 56% of the placeable area); run 006's cells fill about 30%.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed routing stops after round 20 (the router counts from 0). Antennas are not repaired
+# again after it, since each repair costs another detailed route.
+export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
