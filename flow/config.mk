@@ -37,12 +37,12 @@ export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 # Run 005 synthesized with -noabc to 164,506 instances and 0.946 mm2, more than twice the
-# specification's ceiling of 72,000, and its channels overflowed in global routing. A study of
-# synthesis settings on the frozen RTL (runs/006_*.rst) found that ABC's mapping with Booth
-# multipliers gives 119,741 instances and 0.783 mm2 with the same 12,261 flops, at +2.71 ns of
-# synthesis slack against +3.23 ns.
+# specification's ceiling of 72,000, and its channels overflowed in global routing. ABC's
+# mapping with Booth multipliers gave 119,741 instances (run 006), but its ripple-carry adders
+# missed setup by 0.79 ns at placement in the lanes' radix-4 datapath; with the Kogge-Stone
+# carry map as well, 128,631 instances met it by +0.48 ns (run 007, runs/006_007_synthesis.rst).
 export SYNTH_ARGS =
-export SYNTH_OPERATIONS_ARGS = -booth
+export SYNTH_OPERATIONS_ARGS = -booth -extra-map $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
 # The flow's ABC scripts take no delay target, so this period leaves the netlist as it is
 # (6,000, 9,000 and 13,020 ps gave identical netlists).

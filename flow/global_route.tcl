@@ -35,3 +35,18 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 utl::info FLW 981 "non-default rules taken off $dropped nets"
+
+# Legalization after repair may move a cell far
+# repair_design places wire buffers on the Steiner tree, which can cross a macro; in run 006
+# four of them lay so deep inside ring bank 3 that detailed placement could not reach a row
+# within its default reach of 500 sites and 100 rows (DPL-0036). Every legalization of this
+# stage may move a cell up to 700 um across and 450 um up or down, a macro's size.
+if {[info commands ::detailed_placement_stock] eq ""} {
+    rename ::detailed_placement ::detailed_placement_stock
+    proc ::detailed_placement {args} {
+        if {"-max_displacement" ni $args} {
+            lappend args -max_displacement {700 450}
+        }
+        ::detailed_placement_stock {*}$args
+    }
+}
