@@ -533,6 +533,13 @@ area with ``SYNTH_ARGS`` empty, ``SYNTH_OPERATIONS_ARGS`` = ``-booth`` and
 table). Reaching 72,000 needs smaller units, which is an RTL change with the
 size report as its reason.
 
+From commit 58e3435 the flow synthesizes with ABC and Booth multipliers, and
+from commit d934c44 with the Kogge-Stone carry map as well: 128,631 instances,
+placed at +0.48 ns (run 007, ``runs/006_007_synthesis.rst``). The outline
+stays as declared at the freeze, so the synthesized cells with scan flops
+now fill 31.2% of its placeable area. The floorplan generator takes the
+outline as given, and the floorplan check holds the placed core to it.
+
 Channel widths
 ~~~~~~~~~~~~~~
 
@@ -669,7 +676,7 @@ is no more optimistic than the routed, extracted WNS, which
      - Margin
      - Run 005 WNS
    * - synthesis (ideal clocks, no wires)
-     - 1.20 ns
+     - 3.30 ns (1.20 ns before commit 58e3435)
      - +3.23 ns
    * - placement (ideal clocks)
      - 0.50 ns
@@ -681,10 +688,13 @@ is no more optimistic than the routed, extracted WNS, which
      - 0.10 ns
      - -3.70 ns
 
-Run 005 shows that the synthesis margin is far too small: the same netlist
-lost 3.2 ns between synthesis and placement, where the channelizer inputs
-became the worst paths once the capture flops sat at the west pins. Until a
-routed run calibrates them, the margins are the first guesses above.
+Run 005 showed that a synthesis margin of 1.20 ns was far too small: the same
+netlist lost 3.2 ns between synthesis and placement, where the channelizer
+inputs became the worst paths once the capture flops sat at the west pins, so
+the margin is now 3.30 ns. Run 007 lost 2.4 ns between the clock tree
+(+0.12 ns) and global routing (-2.30 ns before repair), so the clock-tree
+margin of 0.30 ns is too small as well. Until a routed run calibrates them,
+the margins are guesses from these two runs.
 
 Verification
 ------------

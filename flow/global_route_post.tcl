@@ -1,4 +1,4 @@
-# Antennas left after the flow's repair (MAX_REPAIR_ANTENNAS_ITER_GRT)
+# Antennas (no repair in this stage; flow/stages/route.mk says why)
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 
 # Global-route timing for the stage margins

@@ -241,3 +241,59 @@ Not run or unchecked
   committed flow no longer runs, and the stitching stage of this run did not
   yet run ``global_connect`` on its new cells.
 * The netlist of this run is from the RTL before commit 8cae3dd.
+
+One round of detailed routing and a sign-off run on it
+------------------------------------------------------
+
+After run 005's record above, its global-route database was routed again in a
+separate work tree of commit 340360d with ``DETAILED_ROUTE_END_ITERATION`` = 0
+at 6 threads (pin access, then 49 minutes for round 0, 139,251 violations as
+before), filled, finished and streamed to GDS by the committed finishing stage.
+Sign-off then ran on that GDS with every check but the function group
+(``--only`` with the logic, layout, decks and timing checks, ``gatesim`` and
+``goals``). Its netlist is that of RTL commit 9099b0a, from before the freeze,
+and the checks ran against the RTL of commit 340360d, so ``rtl`` compares two
+versions and its failure (``msg_last``, ``s_axi_bresp``, 3,143 registers) is
+that difference, not a finding on the frozen RTL. Figures from sign-off's
+report of that run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - gatesim
+     - pass, 24 of 24 (synthesized and final netlist, three random starts and all ones)
+   * - equiv
+     - pass, 6 of 6 (with ``scan_en`` = 0 and ``test_mode`` = 0)
+   * - crossings, grid, macros, placement, corners, parasitics
+     - pass
+   * - power
+     - pass: 152.5 mW on ``test=workload`` at tt (macros 83.8 mW, clock 23.6 mW); an estimate, since the SRAMs have typical-only models
+   * - ir
+     - pass: 0.35% on VSS, 0.34% on VDD (limit 3%), fed at the met5 strap ends
+   * - size
+     - fail: 159,190 cells, buffers and ties aside, against at most 108,000
+   * - structure
+     - fail: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant (the slave answers only OKAY and SLVERR), and 28 inputs are unread (among them ``ch_i[0]``, ``ch_i[1]``, ``ch_i[12]`` to ``ch_i[14]``: rounding 12 bits to 8 at bit 4 reads no bit below bit 3)
+   * - routing
+     - fail: 38,254 shorts; 52,274 router violations in all
+   * - antenna
+     - fail: 944 nets (no repair in this run)
+   * - drc
+     - fail: 35,189 (m1.2 16,680, m2.2 10,335, m3.2 5,027 and others)
+   * - lvs
+     - fail: 9,206 shorts, and wires touching the SRAMs' inner met1 (70,160 and 8,163 faults at their edges)
+   * - slack
+     - fail: setup -2.59 ns func and -2.76 ns shift (``aresetn`` to ``s_axi_awready``) at ss; hold -1.21 ns (decoder), output hold -1.50 ns at ``scan_out[7]``
+   * - clocks
+     - fail: port registers up to 0.81 ns from the mean arrival (limit 0.5 ns); clock slew 472 ps at tt on 93 pins (limit 150 ps)
+   * - electrical
+     - fail: 5,919 slew and 80 capacitance misses at ss
+   * - goals
+     - error: the run measures no ``bench_hop_cycles`` without the bench
+
+The whole run took 85 minutes, at low priority beside other runs. It is a
+sign-off run on a routed GDS of the full design, but not of the frozen RTL and
+not in one run with the function checks, so it does not stand for the full
+sign-off that the first pass asks for.

@@ -4,3 +4,6 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 003,working copy before 315c8cf,place,0.78,0.00,0.04,,,3694219,check_floorplan passes; early PARTIAL with sdc passing; ideal clocks; area with macros
 004,2f688ae,place,0.06,0.00,0.04,,,3634963,CI dry run in a clean clone; worst paths are channelizer inputs into capture registers; ideal clocks; area with macros
 005,9099b0a RTL; scripts 2547dbe to 1d1f1c2,detailed route (stopped in round 2),-3.70,-251.76,-1.19,23304,84071,3672684,scan stitched; CTS +0.376 ns setup and +0.048 ns hold after repair; clk insertion 6.05 ns mean; WNS at global routing without repair; 84071 router violations after two rounds; area is standard cells after the tree plus macros
+005b,9099b0a RTL; 340360d,detailed route round 0 and GDS,-2.59,,-1.50,23304,35189,3672684,run 005 routed to one round in a separate work tree and signed off without the function checks: 52274 router violations and 35189 DRC in sign-off; setup -2.76 ns in shift; power 152.5 mW estimate; IR 0.35%
+006,58e3435,global route (stopped at DPL-0036),-1.75,-20.64,0.04,837,,,ABC with Booth multipliers: 119741 instances; freeze outline with channel A 321 um and row M gaps 150 um; WNS and hold after the tree; placement -0.79 ns on ripple-carry adders
+007,d934c44,global route (stopped at GRT-0232),-1.33,,0.05,745,,,Kogge-Stone carry map: 128631 instances; placement +0.48 ns; tree +0.12 ns; global-route WNS after 63 minutes of repair; antenna repair reroute stopped the stage

@@ -11,11 +11,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 
 # Repair at global routing with its parasitics, aiming at the stage margin. Run 005 skipped it
 # because each incremental reroute repeated the overflow rounds (over half an hour a round).
+# In run 007 repair_timing took 63 minutes and left -1.33 ns from -2.30 ns.
 export SKIP_INCREMENTAL_REPAIR = 0
 
-# Antenna repair after global routing. In run 005 its diodes did not fit into the channels
-# (DPL-0036, cells at 56% of the placeable area); run 006's cells fill about 30%.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# No antenna repair after global routing: in run 005 its diodes did not fit into the channels
+# (DPL-0036), and in run 007 (745 gcells of overflow) its own reroute, which does not allow
+# congestion, stopped the stage with GRT-0232 after an hour of repair. Antennas are reported.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Detailed routing stops after round 20 (the router counts from 0). Antennas are not repaired
 # again after it, since each repair costs another detailed route.

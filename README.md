@@ -11,7 +11,8 @@ SRAM macros, built with OpenROAD-flow-scripts.
 ![aisrx after the clock tree: ring banks in the top row, ring bank 0 and the spectrum banks in the middle row, the reference bank and the two lane scratch banks in the bottom row, logic in the channels, overflowing global-route gcells in red](doc/img/aisrx_grt.png)
 
 The picture is run 005 (`runs/005_first_pass.rst`) after global routing, drawn by `scripts/layout_png.py` with the
-router's congestion report. Detailed routing has not produced a routed block yet, so there is no routed picture.
+router's congestion report; it shows the floorplan before commit 58e3435 widened channel A and row M's gaps. No run of
+the frozen RTL has a routed block yet, so there is no routed picture.
 
 ## RTL freeze
 
@@ -25,9 +26,11 @@ the tree and repair buffers), at 46% of the placeable area and 1.4:1, by `script
 | die | 2,750.56 x 1,970.24 um |
 | `die_area_um2` | 5,419,263 |
 
-That outline is larger than run 005's core (2,581.98 x 1,844.16 um), which was sized from the synthesized area before
-the tree and repair. The size is still more than twice the specification's ceiling, so this outline holds only for
-the frozen RTL with the present synthesis settings. `doc/plan.rst` (Floorplan, RTL freeze) gives the derivation.
+That outline is larger than run 005's core (2,570.48 x 1,836.00 um), which was sized from the synthesized area before
+the tree and repair. From commit 58e3435 on, the floorplan takes this outline as given (`CORE_SIZE` in the Makefile)
+and the floorplan check holds the placed core to it. With the synthesis settings of commit d934c44 the synthesized
+cells with scan flops fill 31.2% of its placeable area (run 007), against 46% for the netlist of run 005.
+`doc/plan.rst` (Floorplan, RTL freeze) gives the derivation.
 
 ## Targets and results
 
@@ -40,16 +43,17 @@ the frozen RTL with the present synthesis settings. `doc/plan.rst` (Floorplan, R
 | Gate-level runs from random starts, synthesized netlist | all pass | all 12 pass | sign-off gatesim on a synthesis of commit 8cae3dd |
 | Four-state run, no unknown control output after reset | none | none (11 outputs, 600 cycles) | `make four-state`, CI run of commit 1d1f1c2 |
 | Scan flush, 8 chains | every chain returns the pattern | pass, 12,061 flops | `make scan-flush`, run 005 placed netlist |
-| Synthesized instances | planned 36,000, ceiling 72,000 | 164,506 at `LANES` = 2 | synthesis of commit 8cae3dd |
-| Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.014 ns, TNS 0 | run 005 |
-| Setup and hold after the clock tree (placement RC) | 0 or better | +0.376 ns, hold +0.048 ns | run 005 |
-| `clk` insertion delay and skew, slow corner | within 3% of the period or 500 ps at port registers | mean 6.05 ns, spread 4.62 to 6.89 ns | run 005, `scripts/clock_tree.tcl` |
-| Global routing | no overflow | 23,304 gcells of overflow | run 005 |
-| Setup and hold at global routing (no repair) | 0 or better | -3.70 ns (TNS -251.8 ns), hold -1.19 ns | run 005 |
-| Detailed routing | no violation | 84,071 after two rounds, stopped in the third | run 005 |
-| GDS, full sign-off in both modes | SIGNOFF PASS | not reached | run 005 |
+| Synthesized instances | planned 36,000, ceiling 72,000 | 128,631 at `LANES` = 2 | run 007, commit d934c44 |
+| Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.483 ns, TNS 0 | run 007 |
+| Setup and hold after the clock tree (placement RC) | 0 or better | +0.118 ns, hold +0.050 ns | run 007 |
+| `clk` insertion delay and skew, slow corner | within 3% of the period or 500 ps at port registers | mean 6.27 ns, spread 5.19 to 7.63 ns | run 007, `scripts/clock_tree.tcl` |
+| Global routing | no overflow | 745 gcells of overflow (run 005: 23,304) | run 007 |
+| Setup and hold at global routing | 0 or better | -1.33 ns after 63 minutes of repair, hold +0.051 ns | run 007 |
+| Detailed routing | no violation | not reached in run 007; run 005: 139,251 after one round | runs 005, 007 |
+| GDS, full sign-off in both modes | SIGNOFF PASS | not reached for the frozen RTL; run 005's one-round GDS failed nine checks | run 005 |
 | Macro area | at least 2,373,000 um2 | 2,373,194 um2 | LEF sizes, nine macros |
-| Static IR drop a rail | at most 3% | estimate 0.8% (typical-only SRAM power) | doc/units/physical.rst |
+| Static IR drop a rail | at most 3% | estimate 0.35% (typical-only SRAM power) | sign-off ir on run 005's one-round GDS |
+| Power on the workload | reported | estimate 152.5 mW at tt (typical-only SRAM power) | sign-off power on run 005's one-round GDS |
 
 Every number that rests on the SRAMs' typical-only models (their timing, with a 30% derate, and their power) is an
 estimate.
@@ -73,14 +77,21 @@ Closed:
   and fit wire RC to the block's extraction (`scripts/fit_rc.py`).
 
 Open (each listed in `signoff/pending` or below):
-- The size: 164,506 instances against 36,000 planned and the ceiling of 72,000. With synthesis settings alone the
-  best found is 114,343 (run 005's synthesis study); the rest needs smaller units.
-- Routing: global routing overflows in the channels (23,304 gcells) because 1.30 mm2 of cells sit in channels
-  sized for 0.40 mm2. Antenna repair could not place its diodes. Detailed routing left 84,071 violations after two
-  rounds and was stopped in the third, so GDS and the whole sign-off in both modes have not run on this design, so the RC fit, the slack correlation and the stage margins are
-  not measured against a routed result yet.
-- The `clk` tree is 6 ns deep and 4 ns longer than the `aclk` tree. Hold repair paid for the skew between the two
-  with 1,272 buffers; the port registers' distance from the mean is for sign-off's clocks check to judge.
+- The size: 128,631 instances (ABC mapping with Booth multipliers and Kogge-Stone carries, commit d934c44) against
+  36,000 planned and the ceiling of 72,000; the rest needs smaller units.
+- Routing: with the freeze outline, a 321 um channel A and 150 um gaps in row M, global routing of run 007 overflows
+  745 gcells (run 005: 23,304). Its repair took 63 minutes and left -1.33 ns, and antenna repair's reroute then
+  stopped the stage (GRT-0232); antenna repair is off again. No routed GDS of the frozen RTL exists, so the whole
+  sign-off in both modes, the RC fit, the slack correlation and the stage margins are not measured on one yet.
+- Run 005's global route, routed to one round of detailed routing in a separate work tree, went to GDS and through
+  sign-off without the function checks (`runs/005_first_pass.rst`, last section): gatesim, equiv, crossings, grid,
+  macros, placement, corners, parasitics, power and IR passed; size, structure, routing, antenna, drc, lvs, slack,
+  clocks and electrical failed. Its netlist predates the freeze, so its rtl result compares two RTL versions.
+- Structure findings of that run, not yet listed under `[[allow]]`: `s_axi_bresp[0]` and `s_axi_rresp[0]` are
+  constant (only OKAY and SLVERR are answered), and 28 inputs are unread (the three bits below the rounding bit of
+  each 12-bit channelizer sample, and four more not yet identified).
+- The `clk` tree is 6 ns deep with 2.4 ns of skew at the slow corner (run 007). Sign-off's clocks check on run 005's
+  GDS found port registers up to 0.81 ns from the mean arrival (limit 0.5 ns) and 472 ps of clock slew at tt.
 
 ## Tools
 
@@ -101,8 +112,8 @@ synthesized one.
 
 `make signoff` builds from a clean checkout to GDS and runs the whole sign-off (`signoff run signoff/aisrx.toml`,
 both modes, every corner) with the scan flush and four-state runs on the final netlist, the stage-margin check, the
-slack correlation and the clock report. It has not yet run to its end on this design, because detailed routing of
-run 005 did not finish in that pass. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+slack correlation and the clock report. It has not yet run to its end on this design, because run 007
+stopped in global routing. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make final`, `make gds`, `make count`, `make check-floorplan`, `make early`,
 `make bench`, `make model-test`, `make unit`. `python3 model/make_cases.py` regenerates the test cases.
 
