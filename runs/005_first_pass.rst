@@ -297,3 +297,69 @@ The whole run took 85 minutes, at low priority beside other runs. It is a
 sign-off run on a routed GDS of the full design, but not of the frozen RTL and
 not in one run with the function checks, so it does not stand for the full
 sign-off that the first pass asks for.
+
+The flow results on that route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's three scripts ran on the same one-round route and its
+extraction (``6_final.spef``). Its wires still hold 52,274 router violations,
+38,254 of them shorts, so these figures measure the scripts on a full-size
+routed block, not a clean route of the frozen RTL.
+
+``scripts/slack_correlation.py`` (500 worst setup endpoints at global
+routing, no repair, against the routed, extracted slack)::
+
+    500 endpoints: routed minus global-route slack from -0.227 to +2.168 ns, median +0.814 ns
+    122 of 500 (24.4%) within 0.4 ns
+    CORRELATION FAIL: under 90% within 0.4 ns
+
+``scripts/check_margins.py`` (routed WNS -1.555 ns, hold -1.337 ns, from the
+finishing stage's report)::
+
+    stage       WNS ns    margin   less margin    routed  verdict
+    synth        3.234     3.300        -0.066    -1.555  OPTIMISTIC
+    place        0.014     0.500        -0.486    -1.555  OPTIMISTIC
+    cts          0.376     0.300         0.076    -1.555  OPTIMISTIC
+    grt         -3.698     0.100        -3.798    -1.555  ok
+    MARGINS FAIL: synth, place, cts predict a better WNS than routing gave
+
+``scripts/fit_rc.py`` (189,192 nets; capacitance error rms 1.92 fF on a mean
+of 6.69 fF, resistance error rms 0.5 ohm on a mean of 73.5 ohm), against the
+generated set-up that the flow uses (``build/tech/setRC.tcl``), in kohm/um,
+pF/um and kohm a cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - R fitted
+     - R set-up
+     - C fitted
+     - C set-up
+   * - met1
+     - 1.214e-3
+     - 1.665e-3
+     - 2.104e-4
+     - 2.003e-4
+   * - met2
+     - 1.224e-3
+     - 1.665e-3
+     - 1.314e-4
+     - 1.747e-4
+   * - met3
+     - 1.662e-4
+     - 2.322e-4
+     - 2.578e-4
+     - 2.168e-4
+   * - met4
+     - 1.686e-4
+     - 2.322e-4
+     - 1.772e-4
+     - 1.750e-4
+
+Vias: mcon 9.44e-3, via 4.72e-3, via2 3.56e-3, via3 3.39e-3 (set-up 9.30e-3,
+4.50e-3, 3.41e-3, 3.41e-3). The fitted values are not in the flow: they come
+from a route full of shorts, whose extraction joins nets, and global routing
+there ran with 23,304 gcells of overflow, so the correlation above says more
+about the detours than about RC. The fit and the correlation are to be
+repeated on a clean route of the frozen RTL.

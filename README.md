@@ -87,6 +87,10 @@ Open (each listed in `signoff/pending` or below):
   sign-off without the function checks (`runs/005_first_pass.rst`, last section): gatesim, equiv, crossings, grid,
   macros, placement, corners, parasitics, power and IR passed; size, structure, routing, antenna, drc, lvs, slack,
   clocks and electrical failed. Its netlist predates the freeze, so its rtl result compares two RTL versions.
+- On that same route the project's scripts ran: 24.4% of the 500 worst endpoints within 0.4 ns between global-route
+  and routed slack (target 90%), the synthesis, placement and tree margins optimistic against the routed -1.555 ns,
+  and an RC fit over 189,192 nets (capacitance rms error 1.92 fF), all on a route full of shorts and not yet
+  applied to the flow.
 - Structure findings of that run, not yet listed under `[[allow]]`: `s_axi_bresp[0]` and `s_axi_rresp[0]` are
   constant (only OKAY and SLVERR are answered), and 28 inputs are unread (the three bits below the rounding bit of
   each 12-bit channelizer sample, and four more not yet identified).
