@@ -275,7 +275,7 @@ report of that run:
    * - size
      - fail: 159,190 cells, buffers and ties aside, against at most 108,000
    * - structure
-     - fail: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant (the slave answers only OKAY and SLVERR), and 28 inputs are unread (among them ``ch_i[0]``, ``ch_i[1]``, ``ch_i[12]`` to ``ch_i[14]``: rounding 12 bits to 8 at bit 4 reads no bit below bit 3)
+     - fail: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant (the slave answers only OKAY and SLVERR), and 28 inputs are unread (among them ``ch_i[0]``, ``ch_i[1]``, ``ch_i[12]`` to ``ch_i[14]``: rounding 12 bits to 8 at bit 4 reads no bit below bit 3, which makes 24; by the RTL the other four are the two low bits of each AXI address, which the word-addressed registers never read; the report lists only five names)
    * - routing
      - fail: 38,254 shorts; 52,274 router violations in all
    * - antenna

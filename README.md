@@ -93,7 +93,8 @@ Open (each listed in `signoff/pending` or below):
   applied to the flow.
 - Structure findings of that run, not yet listed under `[[allow]]`: `s_axi_bresp[0]` and `s_axi_rresp[0]` are
   constant (only OKAY and SLVERR are answered), and 28 inputs are unread (the three bits below the rounding bit of
-  each 12-bit channelizer sample, and four more not yet identified).
+  each 12-bit channelizer sample, 24 bits, and by the RTL the two low bits of `s_axi_awaddr` and `s_axi_araddr`, which
+  the word-addressed registers never read; the report names only the first five).
 - The `clk` tree is 6 ns deep with 2.4 ns of skew at the slow corner (run 007). Sign-off's clocks check on run 005's
   GDS found port registers up to 0.81 ns from the mean arrival (limit 0.5 ns) and 472 ps of clock slew at tt.
 
