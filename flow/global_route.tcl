@@ -11,6 +11,20 @@ source [file join [file dirname [info script]] padding.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 set ::env(SETUP_SLACK_MARGIN) [stage_margin grt]
 
+# Setup repair at this stage stops after 600 moves
+# In run 007 repair_timing reached -1.357 ns within about 200 moves (some four minutes)
+# and gained 0.03 ns more over the next 3,100 (63 minutes), trading one path for another.
+# Hold repair, which the same command runs afterwards, is not limited.
+if {[info commands ::repair_timing_stock] eq ""} {
+    rename ::repair_timing ::repair_timing_stock
+    proc ::repair_timing {args} {
+        if {"-max_iterations" ni $args} {
+            lappend args -max_iterations 600
+        }
+        ::repair_timing_stock {*}$args
+    }
+}
+
 # Overflow is allowed in every global route of this stage
 # The stock step reroutes after repair without -allow_congestion, which stops the first
 # pass, so every call of this stage gets the flag.

@@ -19,7 +19,8 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # congestion, stopped the stage with GRT-0232 after an hour of repair. Antennas are reported.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# Detailed routing stops after round 20 (the router counts from 0). Antennas are not repaired
-# again after it, since each repair costs another detailed route.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing stops after round 12 (the router counts from 0), which keeps a route of
+# this block within about three hours at ten threads while global routing still overflows.
+# Antennas are not repaired again after it, since each repair costs another detailed route.
+export DETAILED_ROUTE_END_ITERATION = 12
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
