@@ -1,5 +1,18 @@
 set block [ord::get_db_block]
 
+# Clock input buffer
+# The clk pin sits at the core's south-east corner, about 2 mm from the tree's root, and the
+# port's buf_4 drove 0.40 pF there with 1.69 ns of slew at the slow corner (run 007). A
+# clkbuf_16 beside the pin takes over that wire. It goes in after the tree, because the
+# tree builder rebalanced against it and came out 0.8 ns later.
+set clock_port [$block findBTerm clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max([$pin_box xMin], [$core xMin] + 5000), [$core xMax] - 20000) / 1000.0}]
+set y [expr {min(max([$pin_box yMin], [$core yMin] + 5000), [$core yMax] - 20000) / 1000.0}]
+insert_buffer -net [[$clock_port getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
+    -buffer_name clk_input_buffer -net_name clk_input
+
 # SRAM clock pins on the nearest register leaf of their own net
 # A leaf is a tree net that reaches flops, found by walking down from the SRAM's original
 # net through the tree's buffers, never past a clock gate.
@@ -35,6 +48,11 @@ proc leaf_nets {root} {
     return $leaves
 }
 
+# A pin far from every pin of its leaf gets a buffer of its own beside it. In run 007 the
+# nearest leaf driver was up to 787 um from an SRAM clock pin, which saw 447 ps of slew at
+# the typical corner.
+set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set buffered 0
 foreach entry $::aisrx_sram_clocks {
     lassign $entry inst_name pin net_name
     set inst [$block findInst $inst_name]
@@ -45,22 +63,51 @@ foreach entry $::aisrx_sram_clocks {
     set best_distance 0
     foreach leaf [leaf_nets [$block findNet $net_name]] {
         foreach iterm [$leaf getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver_box [[$iterm getInst] getBBox]
-                set distance [expr {abs([$driver_box xMin] - $x) + abs([$driver_box yMin] - $y)}]
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $leaf
-                    set best_distance $distance
-                }
+            set other [$iterm getBBox]
+            set distance [expr {abs([$other xMin] - $x) + abs([$other yMin] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
             }
         }
     }
     if {$best eq ""} {
         utl::error FLW 952 "no register leaf below $net_name for $inst_name/$pin"
     }
-    [$inst findITerm $pin] connect $best
-    utl::info FLW 953 "$inst_name/$pin on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+    if {$best_distance > 100000} {
+        # Beside the macro, 5 um out from the nearest edge that lies inside the core
+        set macro [$inst getBBox]
+        set core [$block getCoreArea]
+        set buffer_x ""
+        set buffer_distance 0
+        foreach point [list [list [expr {[$macro xMin] - 10000}] $y] [list [expr {[$macro xMax] + 5000}] $y] \
+                [list $x [expr {[$macro yMin] - 10000}]] [list $x [expr {[$macro yMax] + 5000}]]] {
+            lassign $point px py
+            if {$px < [$core xMin] + 5000 || $px > [$core xMax] - 20000 ||
+                $py < [$core yMin] + 5000 || $py > [$core yMax] - 20000} {
+                continue
+            }
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$buffer_x eq "" || $distance < $buffer_distance} {
+                lassign $point buffer_x buffer_y
+                set buffer_distance $distance
+            }
+        }
+        set buffer [odb::dbInst_create $block $clock_buffer clkbuf_hook_$buffered]
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer setPlacementStatus PLACED
+        set branch [odb::dbNet_create $block clknet_hook_$buffered]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $best
+        [$buffer findITerm X] connect $branch
+        [$inst findITerm $pin] connect $branch
+        incr buffered
+    } else {
+        [$inst findITerm $pin] connect $best
+    }
+    utl::info FLW 953 "$inst_name/$pin on [$best getName], [expr {$best_distance / 1000.0}] um from its nearest pin"
 }
+utl::info FLW 954 "$buffered hooked clock pins buffered"
 
 # Port budgets count from the built tree, so the SDC is read again with propagated clocks
 # before repair. The flow has unset SDC_FILE by now.
@@ -68,6 +115,110 @@ set ::clock_tree_built 1
 source $::env(AISRX_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
+
+# Domain balance
+# The tree builder balances the five gated trees, the free register tree and aclk coarsely.
+# In run 007 the domain means at the slow corner spread from 5.52 ns (decoder) to 6.90 ns
+# (FFT), and aclk arrived 5 ns ahead of clk, which cost 1,304 hold buffers. Each domain
+# gets a chain of small clock buffers at its root until its mean meets the latest clk domain.
+proc clock_domain {net} {
+    global clock_domains
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set name [$net getName]
+    if {[info exists clock_domains($name)]} {
+        return $clock_domains($name)
+    }
+    set domain ""
+    if {[llength [$net getBTerms]]} {
+        set domain [list port [[lindex [$net getBTerms] 0] getName]]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match sky130_fd_sc_hd__sdlclkp* [[$inst getMaster] getName]]} {
+            set domain [list gate [$inst getName]]
+        } elseif {[$inst findITerm A] ne "NULL"} {
+            set domain [clock_domain [[$inst findITerm A] getNet]]
+        }
+    }
+    set clock_domains($name) $domain
+    return $domain
+}
+
+proc domain_means {} {
+    global clock_domains
+    array unset clock_domains
+    set times {}
+    foreach clock {clk aclk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {pin corners} $pins {
+            dict lappend times [clock_domain [[sta::sta_to_db_pin $pin] getNet]] [dict get $corners slow]
+        }
+    }
+    return [dict map {domain values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values] * 1e9}}]
+}
+
+# The gate's clock pin, the free register tree's root buffer or aclk's first buffer
+proc domain_root {domain} {
+    set block [ord::get_db_block]
+    lassign $domain kind name
+    if {$kind eq "gate"} {
+        return [[$block findInst $name] findITerm CLK]
+    }
+    if {$name eq "aclk"} {
+        foreach iterm [[[$block findBTerm aclk] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                return $iterm
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_regs_0_* [$inst getName]]} {
+            return [$inst findITerm A]
+        }
+    }
+    utl::error FLW 955 "no root buffer for $domain"
+}
+
+proc add_delay {root count} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+    lassign [[$root getInst] getLocation] x y
+    for {set i 1} {$i <= $count} {incr i} {
+        set stage [odb::dbInst_create $block $master clkdelay_$::clock_delay_stages]
+        $stage setLocation [expr {$x - 3000 * $i}] $y
+        $stage setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clkdelay_net_$::clock_delay_stages]
+        $net setSigType CLOCK
+        set upstream [$root getNet]
+        $root disconnect
+        [$stage findITerm A] connect $upstream
+        [$stage findITerm X] connect $net
+        $root connect $net
+        incr ::clock_delay_stages
+    }
+}
+
+# A clkbuf_2 stage with its short wire takes about 0.18 ns at the slow corner.
+set ::clock_delay_stages 0
+set means [domain_means]
+for {set pass 0} {$pass < 2} {incr pass} {
+    set target [tcl::mathfunc::max {*}[dict values [dict filter $means key {gate *} {port clk}]]]
+    dict for {domain mean} $means {
+        set count [expr {int(floor(($target - $mean) / 0.18 + 0.5))}]
+        if {$count > 0 && $domain ne ""} {
+            add_delay [domain_root $domain] $count
+        }
+    }
+    estimate_parasitics -placement
+    set means [domain_means]
+    utl::info FLW 956 "clock domain means after balance pass $pass: [dict map {domain mean} $means {format %.3f $mean}]"
+}
+utl::info FLW 957 "$::clock_delay_stages delay stages in the clock domains"
 source [file join $::env(AISRX_SCRIPTS) clock_tree.tcl]
 clock_tree_report $::env(REPORTS_DIR)/4_clock_tree_before_repair.rpt
 

@@ -1,5 +1,11 @@
 # Clock tree
-export CTS_BUF_LIST = $(TECH_CTS_BUFFERS)
+export CTS_BUF_LIST = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 $(TECH_CTS_ROOT)
+# The kit's list stops at clkbuf_8, and the tree builder took it as root and for every level.
+# With clkbuf_16 in the list and as root, and the clock input buffer that flow/cts.tcl adds,
+# a trial on run 007's placement fell from 6.27 to 4.56 ns of mean insertion and from 2.44
+# to 1.48 ns of skew at the slow corner. CTS_ARGS names the root, so it repeats the flow's
+# own flags.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} -root_buf $(TECH_CTS_ROOT)
 export PRE_CTS_TCL = $(FLOW)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW)/cts.tcl
