@@ -19,9 +19,9 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # congestion, stopped the stage with GRT-0232 after an hour of repair. Antennas are reported.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# Detailed routing stops after five rounds while global routing still overflows. In run 008
-# the first two rounds took 19 and 17 minutes at ten threads and left 66,672 and about
-# 42,000 violations, so twelve rounds would have taken over three hours.
+# Detailed routing stops after round 5 (the router counts from 0) while global routing still
+# overflows. In run 008 the first rounds took 17 to 19 minutes at ten and twelve threads, and
+# the six rounds left 524 violations (66,672 after round 0).
 # Antennas are not repaired again after it, since each repair costs another detailed route.
 export DETAILED_ROUTE_END_ITERATION = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
