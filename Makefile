@@ -204,6 +204,11 @@ correlation: $(RESULTS)/6_final.odb
 clock-report: $(RESULTS)/6_final.odb
 	cat $(REPORTS)/4_clock_tree.rpt $(REPORTS)/6_clock_tree.rpt
 
+# The routed block's picture in the README
+.PHONY: picture
+picture: $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_gds_png.py $< $(KIT)/libs.tech/klayout/tech/sky130A.lyp doc/img/aisrx_route.png 900
+
 # Verification
 include verify.mk
 

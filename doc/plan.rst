@@ -675,26 +675,41 @@ is no more optimistic than the routed, extracted WNS, which
    * - Stage
      - Margin
      - Run 005 WNS
+     - Run 008 WNS
    * - synthesis (ideal clocks, no wires)
      - 3.30 ns (1.20 ns before commit 58e3435)
      - +3.23 ns
+     - +3.26 ns
    * - placement (ideal clocks)
      - 0.50 ns
      - +0.01 ns
+     - +0.48 ns
    * - clock tree (placement RC)
      - 0.30 ns
      - +0.38 ns
-   * - global routing (no repair)
+     - +0.12 ns
+   * - global routing
      - 0.10 ns
-     - -3.70 ns
+     - -3.70 ns (no repair)
+     - -1.70 ns (after repair)
+   * - routed, extracted
+     -
+     - -1.56 ns (one round)
+     - -1.15 ns (-0.57 ns on ``clk`` alone)
 
 Run 005 showed that a synthesis margin of 1.20 ns was far too small: the same
 netlist lost 3.2 ns between synthesis and placement, where the channelizer
 inputs became the worst paths once the capture flops sat at the west pins, so
 the margin is now 3.30 ns. Run 007 lost 2.4 ns between the clock tree
 (+0.12 ns) and global routing (-2.30 ns before repair), so the clock-tree
-margin of 0.30 ns is too small as well. Until a routed run calibrates them,
-the margins are guesses from these two runs.
+margin of 0.30 ns is too small as well. Run 008 routed run 007 to GDS, and
+the margin check failed on it for synthesis, placement and the clock tree.
+Its routed WNS is the scan data pin behind the chain 7 lockup latch, which
+the old tree's 5 ns offset between ``clk`` and ``aclk`` set. Global routing in
+run 008 read 1.25 ns worse than routing at the median of the 500 worst
+endpoints (``runs/008_009_route_and_tree.rst``). The margins stay as they are
+until a routed run with the new tree (run 009) and the fitted wire RC sets
+them.
 
 Verification
 ------------

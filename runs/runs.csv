@@ -7,3 +7,5 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 005b,9099b0a RTL; 340360d,detailed route round 0 and GDS,-2.59,,-1.50,23304,35189,3672684,run 005 routed to one round in a separate work tree and signed off without the function checks: 52274 router violations and 35189 DRC in sign-off; setup -2.76 ns in shift; power 152.5 mW estimate; IR 0.35%
 006,58e3435,global route (stopped at DPL-0036),-1.75,-20.64,0.04,837,,,ABC with Booth multipliers: 119741 instances; freeze outline with channel A 321 um and row M gaps 150 um; WNS and hold after the tree; placement -0.79 ns on ripple-carry adders
 007,d934c44,global route (stopped at GRT-0232),-1.33,,0.05,745,,,Kogge-Stone carry map: 128631 instances; placement +0.48 ns; tree +0.12 ns; global-route WNS after 63 minutes of repair; antenna repair reroute stopped the stage
+008,9e83e51 and 9d6c8b4 from run 007's tree database (d934c44),GDS and full sign-off,-1.150,-15.92,-0.013,745,523,5181754,run 007 routed: global-route repair capped (-1.696 ns); six rounds of detailed routing at 12 threads (66672 to 524 violations); WNS is the lockup latch scan pin; sign-off FAIL with 19 checks passing (size rtl routing antenna drc lvs slack clocks electrical record fail); area with macros
+009,1fc8d88 tree on run 007's placement,global route,-0.671,-37.93,0.051,747,,,new clock trees: clk skew 0.59 ns and aclk within 0.05 ns of clk at ss; 377 hold buffers at the tree; tree stage +0.339 ns

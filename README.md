@@ -8,11 +8,10 @@ and subtracted from the ring, and the block is searched again, up to three passe
 spectra and the counters sit behind an AXI4-Lite slave. The block is one flat level on sky130hd at 76.8 MHz with nine
 SRAM macros, built with OpenROAD-flow-scripts.
 
-![aisrx after the clock tree: ring banks in the top row, ring bank 0 and the spectrum banks in the middle row, the reference bank and the two lane scratch banks in the bottom row, logic in the channels, overflowing global-route gcells in red](doc/img/aisrx_grt.png)
+![aisrx after detailed routing (run 008): metal 1 to 5 of the GDS, ring banks in the top row, ring bank 0 and the spectrum banks in the middle row, the reference bank and the two lane scratch banks in the bottom row, logic in the channels](doc/img/aisrx_route.png)
 
-The picture is run 005 (`runs/005_first_pass.rst`) after global routing, drawn by `scripts/layout_png.py` with the
-router's congestion report; it shows the floorplan before commit 58e3435 widened channel A and row M's gaps. No run of
-the frozen RTL has a routed block yet, so there is no routed picture.
+The picture is run 008's GDS (`runs/008_009_route_and_tree.rst`), the frozen RTL routed with six rounds of detailed
+routing, drawn by `scripts/layout_gds_png.py` (`make picture`) with the kit's layer colours, metal and vias only.
 
 ## RTL freeze
 
@@ -40,20 +39,21 @@ cells with scan flops fill 31.2% of its placeable area (run 007), against 46% fo
 | Bench on the RTL, 12 runs | all pass | all pass | sign-off bench, CI run of commit 1d1f1c2 |
 | Coverage, lines and branches | 90% each | 98.9% and 97.6% | sign-off coverage, commit fd5cc35 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | sign-off mutants, CI run of commit 1d1f1c2 |
-| Gate-level runs from random starts, synthesized netlist | all pass | all 12 pass | sign-off gatesim on a synthesis of commit 8cae3dd |
-| Four-state run, no unknown control output after reset | none | none (11 outputs, 600 cycles) | `make four-state`, CI run of commit 1d1f1c2 |
-| Scan flush, 8 chains | every chain returns the pattern | pass, 12,061 flops | `make scan-flush`, run 005 placed netlist |
-| Synthesized instances | planned 36,000, ceiling 72,000 | 128,631 at `LANES` = 2 | run 007, commit d934c44 |
+| Gate-level runs from random starts, synthesized and final netlists | all pass | all 24 pass | sign-off gatesim on run 008 |
+| Four-state run, no unknown control output after reset | none | none (11 outputs, 600 cycles) | `make four-state-final`, run 008 final netlist |
+| Scan flush, 8 chains | every chain returns the pattern | pass, 12,026 flops | `make scan-flush-final`, run 008 final netlist |
+| Synthesized instances | planned 36,000, ceiling 72,000 | 128,631 at `LANES` = 2; sign-off size 123,370 (at most 108,000) | run 007 synthesis, commit d934c44; sign-off on run 008 |
 | Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.483 ns, TNS 0 | run 007 |
-| Setup and hold after the clock tree (placement RC) | 0 or better | +0.118 ns, hold +0.050 ns | run 007 |
-| `clk` insertion delay and skew, slow corner | within 3% of the period or 500 ps at port registers | mean 6.27 ns, spread 5.19 to 7.63 ns | run 007, `scripts/clock_tree.tcl` |
-| Global routing | no overflow | 745 gcells of overflow (run 005: 23,304) | run 007 |
-| Setup and hold at global routing | 0 or better | -1.33 ns after 63 minutes of repair, hold +0.051 ns | run 007 |
-| Detailed routing | no violation | not reached in run 007; run 005: 139,251 after one round | runs 005, 007 |
-| GDS, full sign-off in both modes | SIGNOFF PASS | not reached for the frozen RTL; run 005's one-round GDS failed nine checks | run 005 |
+| Setup and hold after the clock tree (placement RC) | 0 or better | +0.339 ns, hold +0.033 ns (run 007's tree: +0.118 ns) | run 009, commit 1fc8d88 |
+| `clk` insertion delay and skew, slow corner | within 3% of the period or 500 ps at port registers | mean 5.16 ns, 4.87 to 5.46 ns; `aclk` mean 5.11 ns (run 007's tree: 5.19 to 7.63 ns) | run 009, `scripts/clock_tree.tcl` |
+| Global routing | no overflow | 747 gcells of overflow | runs 008 and 009 |
+| Setup and hold at global routing | 0 or better | -0.671 ns, hold +0.051 ns (run 008 on run 007's tree: -1.696 ns) | run 009 |
+| Detailed routing | no violation | 523 rule violations and 66 shorts after six rounds | run 008, commit 9d6c8b4 |
+| Routed setup and hold, flow extraction, slow corner | 0 or better | -1.150 ns (lockup latch scan pin; `clk` paths -0.57 ns), hold -0.013 ns | run 008 |
+| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; size, rtl, routing, antenna, drc, lvs, slack, clocks, electrical and record fail, each in `signoff/pending` | run 008, `make signoff` |
 | Macro area | at least 2,373,000 um2 | 2,373,194 um2 | LEF sizes, nine macros |
-| Static IR drop a rail | at most 3% | estimate 0.35% (typical-only SRAM power) | sign-off ir on run 005's one-round GDS |
-| Power on the workload | reported | estimate 152.5 mW at tt (typical-only SRAM power) | sign-off power on run 005's one-round GDS |
+| Static IR drop a rail | at most 3% | estimate 0.34% (6.2 mV, typical-only SRAM power) | sign-off ir on run 008's GDS |
+| Power on the workload | reported | estimate 149.4 mW at tt, 83.8 mW of it the SRAMs (typical-only SRAM power) | sign-off power on run 008's GDS |
 
 Every number that rests on the SRAMs' typical-only models (their timing, with a 30% derate, and their power) is an
 estimate.
@@ -67,36 +67,41 @@ Closed:
 - The whole RTL at full size with all nine macros, frozen at commit 8cae3dd, and the self-checking testbench
   (`tb/aisrx_tb.sv`), whose 12 runs pass sign-off's bench, coverage and mutant checks. Unit benches compare capture,
   FFT, lanes, decoder and canceller with the model.
-- Scan: eight chains of 1,507 or 1,508 flops stitched by location after global placement, with one lockup latch
+- Scan: eight chains of 1,503 or 1,504 flops stitched by location after global placement, with one lockup latch
   where chain 7 passes to the `aclk` flops, and the scan ports constrained in the `shift` SDC. The scan flush and
-  the four-state netlist simulations (`tests/netlist/`), each seen to fail on a bad netlist.
-- Clock trees with the SRAM clock pins on the register tree, the SDC read again after the tree and repair from
-  there, and the project's own insertion-delay and skew report.
-- Stage margins written in `flow/margins.tcl`, which the flow's repair aims at, and the scripts that hold them and
-  the global-route slack against the routed result (`scripts/check_margins.py`, `scripts/slack_correlation.py`)
-  and fit wire RC to the block's extraction (`scripts/fit_rc.py`).
+  the four-state netlist simulations (`tests/netlist/`), each seen to fail on a bad netlist, pass on run 008's
+  final netlist.
+- Clock trees (commit 1fc8d88): `clkbuf_16` root and levels, a clock input buffer at the `clk` pin, the SRAM clock
+  pins and the lockup latch hooked on the nearest register leaf (with a buffer of their own when far), and every
+  gated domain and `aclk` delayed to the latest domain's mean. The SDC is read again after the tree and repair
+  runs from there. Judged at the tree stage and at global routing (run 009), not yet routed.
+- The whole flow to GDS with every stage saved: run 008 took the frozen RTL through detailed routing, fill and GDS,
+  and `make signoff` ran to its end on it (the whole sign-off in both modes and every corner, the netlist
+  simulations, the stage margins, the slack correlation and the clock report). The RC fit ran on its extraction.
+  `runs/008_009_route_and_tree.rst` has the figures.
+- Sign-off checks that pass on run 008: design, bench, coverage, mutants, gatesim (24 of 24), structure (with the
+  constant and unread bits listed and reasoned in `signoff/aisrx.toml`), equiv, crossings, placement, macros, grid,
+  corners, parasitics, power, IR, sdc, constrained, exceptions and goals.
 
-Open (each listed in `signoff/pending` or below):
-- The size: 128,631 instances (ABC mapping with Booth multipliers and Kogge-Stone carries, commit d934c44) against
-  36,000 planned and the ceiling of 72,000; the rest needs smaller units.
-- Routing: with the freeze outline, a 321 um channel A and 150 um gaps in row M, global routing of run 007 overflows
-  745 gcells (run 005: 23,304). Its repair took 63 minutes and left -1.33 ns, and antenna repair's reroute then
-  stopped the stage (GRT-0232); antenna repair is off again. No routed GDS of the frozen RTL exists, so the whole
-  sign-off in both modes, the RC fit, the slack correlation and the stage margins are not measured on one yet.
-- Run 005's global route, routed to one round of detailed routing in a separate work tree, went to GDS and through
-  sign-off without the function checks (`runs/005_first_pass.rst`, last section): gatesim, equiv, crossings, grid,
-  macros, placement, corners, parasitics, power and IR passed; size, structure, routing, antenna, drc, lvs, slack,
-  clocks and electrical failed. Its netlist predates the freeze, so its rtl result compares two RTL versions.
-- On that same route the project's scripts ran: 24.4% of the 500 worst endpoints within 0.4 ns between global-route
-  and routed slack (target 90%), the synthesis, placement and tree margins optimistic against the routed -1.555 ns,
-  and an RC fit over 189,192 nets (capacitance rms error 1.92 fF), all on a route full of shorts and not yet
-  applied to the flow.
-- Structure findings of that run, not yet listed under `[[allow]]`: `s_axi_bresp[0]` and `s_axi_rresp[0]` are
-  constant (only OKAY and SLVERR are answered), and 28 inputs are unread (the three bits below the rounding bit of
-  each 12-bit channelizer sample, 24 bits, and by the RTL the two low bits of `s_axi_awaddr` and `s_axi_araddr`, which
-  the word-addressed registers never read; the report names only the first five).
-- The `clk` tree is 6 ns deep with 2.4 ns of skew at the slow corner (run 007). Sign-off's clocks check on run 005's
-  GDS found port registers up to 0.81 ns from the mean arrival (limit 0.5 ns) and 472 ps of clock slew at tt.
+Open (each listed in `signoff/pending`):
+- The size: 128,631 synthesized instances (123,370 cells in sign-off's count) against 36,000 planned and the
+  ceiling of 72,000 (sign-off's bar 108,000); it needs smaller units.
+- Routing: global routing overflows by 747 gcells in row M's gap between the spectrum banks and around the
+  scratch banks. Run 008's six rounds of detailed routing left 523 rule violations and 66 shorts, which fail
+  routing, lvs and drc (354 rule violations in the GDS, density not checked), and 820 nets break the antenna
+  rule (antenna repair stays off while routing overflows).
+- rtl: the final netlist is not matched to the RTL register by register (2,685 registers unmatched, 3 differing,
+  `s_axi_awready` unmatched), although the netlist's RTL is the frozen RTL and gatesim passes. Run 005's record put
+  its rtl failure down to two RTL versions, which this run shows was not the whole cause.
+- Timing on run 008 (run 007's tree): func setup -1.37 ns at the lockup latch's scan data pin (+3.97 ns with run
+  009's tree at global routing), `ch_gain` outputs -0.63 ns, shift outputs -2.67 ns from `aresetn` to
+  `s_axi_rvalid` through the reset bypass. Clocks: port registers up to 1.71 ns from the mean and 605 ps of clock
+  slew at tt on the old tree. Electrical: 2,724 slew misses at ss, the worst near the routing shorts.
+- Flow results on run 008: 10% of the 500 worst endpoints within 0.4 ns between global-route and routed slack
+  (target 90%, global routing 1.25 ns pessimistic at the median); the synthesis, placement and tree margins
+  optimistic against the routed -1.150 ns; the fitted wire resistance 27 to 29% under the set-up's. Neither the fit
+  nor new margins are applied yet; that waits for a routed run with the new tree.
+- Run 009 (new tree) has not been routed in detail or signed off.
 
 ## Tools
 
@@ -117,8 +122,8 @@ synthesized one.
 
 `make signoff` builds from a clean checkout to GDS and runs the whole sign-off (`signoff run signoff/aisrx.toml`,
 both modes, every corner) with the scan flush and four-state runs on the final netlist, the stage-margin check, the
-slack correlation and the clock report. It has not yet run to its end on this design, because run 007
-stopped in global routing. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+slack correlation and the clock report. Run 008 ran it from run 007's tree database to its end. `make picture`
+draws the README's layout picture from the GDS. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make final`, `make gds`, `make count`, `make check-floorplan`, `make early`,
 `make bench`, `make model-test`, `make unit`. `python3 model/make_cases.py` regenerates the test cases.
 
