@@ -204,7 +204,10 @@ points of the new floorplan into the configuration. The verdict::
    * - electrical
      - 2,724 slew misses at ss (worst 15.6 ns), 5 capacitance misses
    * - record
-     - no ``runs/signoff.csv`` yet
+     - no ``runs/signoff.csv`` yet. A second run on the same GDS with
+       ``--only`` (every check but mutants, gatesim, equiv, rtl, crossings,
+       drc and lvs) and ``--record`` then wrote its 14 figures there, with
+       the same results for the checks it repeated
 
 The rtl check matched the final netlist to the frozen RTL that it was
 synthesized from, so its failure is not two RTL versions, as run 005's record

@@ -50,7 +50,7 @@ cells with scan flops fill 31.2% of its placeable area (run 007), against 46% fo
 | Setup and hold at global routing | 0 or better | -0.671 ns, hold +0.051 ns (run 008 on run 007's tree: -1.696 ns) | run 009 |
 | Detailed routing | no violation | 523 rule violations and 66 shorts after six rounds | run 008, commit 9d6c8b4 |
 | Routed setup and hold, flow extraction, slow corner | 0 or better | -1.150 ns (lockup latch scan pin; `clk` paths -0.57 ns), hold -0.013 ns | run 008 |
-| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; size, rtl, routing, antenna, drc, lvs, slack, clocks, electrical and record fail, each in `signoff/pending` | run 008, `make signoff` |
+| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; size, rtl, routing, antenna, drc, lvs, slack, clocks and electrical fail, each in `signoff/pending`, and record had no `runs/signoff.csv` yet (written since by `--record`) | run 008, `make signoff` |
 | Macro area | at least 2,373,000 um2 | 2,373,194 um2 | LEF sizes, nine macros |
 | Static IR drop a rail | at most 3% | estimate 0.34% (6.2 mV, typical-only SRAM power) | sign-off ir on run 008's GDS |
 | Power on the workload | reported | estimate 149.4 mW at tt, 83.8 mW of it the SRAMs (typical-only SRAM power) | sign-off power on run 008's GDS |
