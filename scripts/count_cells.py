@@ -83,9 +83,9 @@ def main():
     # A listed miss stays open without failing the build; an unlisted one fails.
     for miss in misses:
         print(f"count_cells: {miss}")
-    listed = listed_reason(args.pending, "instance_count")
+    listed = listed_reason(args.pending, "aisrx:size")
     if listed is None:
-        fail("the count misses its targets and signoff/pending has no instance_count row")
+        fail("the count misses its targets and signoff/pending has no aisrx:size row")
     print(f"count_cells: OPEN, listed in {args.pending}: {listed}")
 
 
