@@ -19,9 +19,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # congestion, stopped the stage with GRT-0232 after an hour of repair. Antennas are reported.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# Detailed routing stops after round 5 (the router counts from 0) while global routing still
-# overflows. In run 008 the first rounds took 17 to 19 minutes at ten and twelve threads, and
-# the six rounds left 524 violations (66,672 after round 0).
+# Detailed routing stops after round 11 (the router counts from 0) while global routing still
+# overflows. In run 008 the first rounds took 17 to 19 minutes at ten and twelve threads, the
+# six rounds to round 5 left 524 violations (66,672 after round 0, 1,202 after round 4), and
+# rounds 3 to 5 took about six minutes each; the six more rounds work on the last shorts.
 # Antennas are not repaired again after it, since each repair costs another detailed route.
-export DETAILED_ROUTE_END_ITERATION = 5
+export DETAILED_ROUTE_END_ITERATION = 11
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
