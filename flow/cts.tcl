@@ -116,6 +116,116 @@ source $::env(AISRX_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 
+# Clock pin slew
+# Sign-off allows 150 ps of clock pin slew at the typical corner. The tree builder sizes its
+# buffers to the Liberty limits, and run 009's tree gave a ring-bank flop 435 ps at typical.
+# A clkbuf_4 reaches 150 ps at typical with the load that gives it 0.24 ns at the slow corner,
+# at which the flow times, so every tree driver whose worst load pin passes 0.24 ns here is
+# taken one size up, pass by pass. The domain balance below then sees the new delays.
+set ::clock_slew_limit 0.24
+set ::clock_sizes {
+    {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+    {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+    {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+}
+
+# Every cell that drives a clock net below the two ports: tree buffers and inverters, the
+# clock input buffer, hook buffers and clock gates
+proc clock_drivers {} {
+    set block [ord::get_db_block]
+    set drivers {}
+    set pending {}
+    foreach port {clk aclk} {
+        lappend pending [[$block findBTerm $port] getNet]
+    }
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set name [[$inst getMaster] getName]
+            if {[string match sky130_fd_sc_hd__sdlclkp* $name]} {
+                if {[[$iterm getMTerm] getName] ne "CLK"} {
+                    continue
+                }
+                set out [$inst findITerm GCLK]
+            } elseif {[string match sky130_fd_sc_hd__clkbuf* $name] || [string match sky130_fd_sc_hd__clkinv* $name]} {
+                set out [$inst findITerm X]
+                if {$out eq "NULL"} {
+                    set out [$inst findITerm Y]
+                }
+            } else {
+                continue
+            }
+            if {$out ne "NULL" && [$out getNet] ne "NULL"} {
+                lappend drivers $inst
+                lappend pending [$out getNet]
+            }
+        }
+    }
+    return $drivers
+}
+
+proc worst_load_slew {inst} {
+    set worst 0.0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+            if {$pin eq "NULL" || $pin eq ""} {
+                utl::error FLW 958 "no timing pin for [[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+proc next_size {master} {
+    foreach sizes $::clock_sizes {
+        set at [lsearch -exact $sizes $master]
+        if {$at >= 0 && $at + 1 < [llength $sizes]} {
+            return [lindex $sizes [expr {$at + 1}]]
+        }
+    }
+    return ""
+}
+
+set drivers [clock_drivers]
+set upsized 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set over 0
+    set changed 0
+    set worst 0.0
+    foreach inst $drivers {
+        set slew [worst_load_slew $inst]
+        set worst [expr {max($worst, $slew)}]
+        if {$slew <= $::clock_slew_limit} {
+            continue
+        }
+        incr over
+        set bigger [next_size [[$inst getMaster] getName]]
+        if {$bigger ne ""} {
+            replace_cell [$inst getName] $bigger
+            incr changed
+        }
+    }
+    utl::info FLW 959 "clock slew pass $pass: [llength $drivers] drivers, worst load slew [format %.3f $worst] ns, $over over $::clock_slew_limit ns, $changed upsized"
+    incr upsized $changed
+    if {!$changed} {
+        break
+    }
+}
+utl::info FLW 960 "$upsized clock drivers upsized for clock pin slew, $over still over"
+
 # Domain balance
 # The tree builder balances the five gated trees, the free register tree and aclk coarsely.
 # In run 007 the domain means at the slow corner spread from 5.52 ns (decoder) to 6.90 ns
