@@ -523,7 +523,11 @@ of hard keep-outs (``scripts/outline.py``):
 * placeable area = 1.299 / 0.46 = 2.825 mm\ :sup:`2`
 * core = 2.825 + 2.373 + 0.125 = 5.323 mm\ :sup:`2`
 * height = sqrt(5.323 / 1.4) = 1,950.24 um (717 rows), width = 2,730.56 um
-* die = 2,750.56 x 1,970.24 um with the 10 um margin, 5,419,263 um\ :sup:`2`
+* die = 2,750.80 x 1,972.00 um with the 10 um margin rounded up to whole
+  sites (10.12 um) and whole rows (10.88 um) as the floorplan places the core,
+  5,424,578 um\ :sup:`2`. The figures first declared, 2,750.56 x 1,970.24 um
+  and 5,419,263 um\ :sup:`2`, left that rounding out; sign-off measured the
+  larger die on run 008
 
 The frozen RTL synthesizes to 164,506 instances, still more than twice the
 ceiling, so this outline belongs to the present synthesis settings. A

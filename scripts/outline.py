@@ -2,7 +2,8 @@
 
 Run with openroad -python scripts/outline.py DB. The cell area counts every placed standard
 cell except taps, fill and decap. The placeable area is the core less the macros and the hard
-keep-outs of that layout; the die adds the floorplan's 10 um margin on each side.
+keep-outs of that layout; the die adds the floorplan's 10 um margin on each side, rounded up
+as flow/floorplan.py rounds it: to whole sites across (10.12 um) and whole rows up (10.88 um).
 """
 
 import math
@@ -44,8 +45,10 @@ if cells <= 0 or macros <= 0:
 core = cells / UTILIZATION + macros + hard
 height = math.ceil(math.sqrt(core / ASPECT) / ROW_HEIGHT) * ROW_HEIGHT
 width = math.ceil(height * ASPECT / SITE_WIDTH) * SITE_WIDTH
-die_width = width + 2 * MARGIN
-die_height = height + 2 * MARGIN
+margin_x = math.ceil(MARGIN / SITE_WIDTH) * SITE_WIDTH
+margin_y = math.ceil(MARGIN / ROW_HEIGHT) * ROW_HEIGHT
+die_width = width + 2 * margin_x
+die_height = height + 2 * margin_y
 print(f"cell area {cells:,.0f} um2, macros {macros:,.0f} um2, hard keep-outs {hard:,.0f} um2")
 print(f"core {width:.2f} x {height:.2f} um ({width * height:,.0f} um2), "
       f"die {die_width:.2f} x {die_height:.2f} um, die_area_um2 {die_width * die_height:,.0f}")

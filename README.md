@@ -22,8 +22,8 @@ the tree and repair buffers), at 46% of the placeable area and 1.4:1, by `script
 | Quantity | Value |
 |---|---|
 | core | 2,730.56 x 1,950.24 um |
-| die | 2,750.56 x 1,970.24 um |
-| `die_area_um2` | 5,419,263 |
+| die | 2,750.80 x 1,972.00 um |
+| `die_area_um2` | 5,424,578 |
 
 That outline is larger than run 005's core (2,570.48 x 1,836.00 um), which was sized from the synthesized area before
 the tree and repair. From commit 58e3435 on, the floorplan takes this outline as given (`CORE_SIZE` in the Makefile)
