@@ -48,10 +48,33 @@ proc leaf_nets {root} {
     return $leaves
 }
 
-# A pin far from every pin of its leaf gets a buffer of its own beside it. In run 007 the
+# A pin far from every pin of its leaf gets a pair of buffers: a clkbuf_8 beside the nearest
+# leaf pin takes the long wire, and a clkbuf_4 beside the pin drives it. In run 007 the
 # nearest leaf driver was up to 787 um from an SRAM clock pin, which saw 447 ps of slew at
-# the typical corner.
-set clock_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+# the typical corner. Run 009 put only the clkbuf_4 beside the pin: the long wire then
+# stretched the leaf net itself (936 um for the lockup latch's leaf), and a pin on an edge
+# that faces the core's edge had its buffer put across the macro, 430 um away.
+set hook_near [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+set hook_far [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+proc clamp_to_core {x y} {
+    set core [[ord::get_db_block] getCoreArea]
+    set x [expr {min(max($x, [$core xMin] + 1000), [$core xMax] - 8000)}]
+    set y [expr {min(max($y, [$core yMin] + 1000), [$core yMax] - 4000)}]
+    return [list $x $y]
+}
+proc clock_buffer {master name x y} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    lassign [clamp_to_core $x $y] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
 set buffered 0
 foreach entry $::aisrx_sram_clocks {
     lassign $entry inst_name pin net_name
@@ -68,6 +91,8 @@ foreach entry $::aisrx_sram_clocks {
             if {$best eq "" || $distance < $best_distance} {
                 set best $leaf
                 set best_distance $distance
+                set best_x [$other xMin]
+                set best_y [$other yMin]
             }
         }
     }
@@ -75,31 +100,32 @@ foreach entry $::aisrx_sram_clocks {
         utl::error FLW 952 "no register leaf below $net_name for $inst_name/$pin"
     }
     if {$best_distance > 100000} {
-        # Beside the macro, 5 um out from the nearest edge that lies inside the core
+        # Beside the macro, 5 um out from the edge nearest the pin (a latch: on the pin)
         set macro [$inst getBBox]
-        set core [$block getCoreArea]
-        set buffer_x ""
-        set buffer_distance 0
-        foreach point [list [list [expr {[$macro xMin] - 10000}] $y] [list [expr {[$macro xMax] + 5000}] $y] \
-                [list $x [expr {[$macro yMin] - 10000}]] [list $x [expr {[$macro yMax] + 5000}]]] {
-            lassign $point px py
-            if {$px < [$core xMin] + 5000 || $px > [$core xMax] - 20000 ||
-                $py < [$core yMin] + 5000 || $py > [$core yMax] - 20000} {
-                continue
-            }
+        if {[[$inst getMaster] isBlock]} {
+            set points [list [list [expr {[$macro xMin] - 10000}] $y] [list [expr {[$macro xMax] + 5000}] $y] \
+                [list $x [expr {[$macro yMin] - 10000}]] [list $x [expr {[$macro yMax] + 5000}]]]
+        } else {
+            set points [list [list $x $y]]
+        }
+        set near_x ""
+        set near_distance 0
+        foreach point $points {
+            lassign [clamp_to_core {*}$point] px py
             set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$buffer_x eq "" || $distance < $buffer_distance} {
-                lassign $point buffer_x buffer_y
-                set buffer_distance $distance
+            if {$near_x eq "" || $distance < $near_distance} {
+                lassign [list $px $py] near_x near_y
+                set near_distance $distance
             }
         }
-        set buffer [odb::dbInst_create $block $clock_buffer clkbuf_hook_$buffered]
-        $buffer setLocation $buffer_x $buffer_y
-        $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block clknet_hook_$buffered]
-        $branch setSigType CLOCK
-        [$buffer findITerm A] connect $best
-        [$buffer findITerm X] connect $branch
+        set far [clock_buffer $hook_far clkbuf_hook_src_$buffered $best_x $best_y]
+        set near [clock_buffer $hook_near clkbuf_hook_$buffered $near_x $near_y]
+        set trunk [clock_net clknet_hook_src_$buffered]
+        set branch [clock_net clknet_hook_$buffered]
+        [$far findITerm A] connect $best
+        [$far findITerm X] connect $trunk
+        [$near findITerm A] connect $trunk
+        [$near findITerm X] connect $branch
         [$inst findITerm $pin] connect $branch
         incr buffered
     } else {
@@ -107,7 +133,7 @@ foreach entry $::aisrx_sram_clocks {
     }
     utl::info FLW 953 "$inst_name/$pin on [$best getName], [expr {$best_distance / 1000.0}] um from its nearest pin"
 }
-utl::info FLW 954 "$buffered hooked clock pins buffered"
+utl::info FLW 954 "$buffered hooked clock pins buffered at both ends"
 
 # Port budgets count from the built tree, so the SDC is read again with propagated clocks
 # before repair. The flow has unset SDC_FILE by now.
@@ -225,6 +251,58 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
 }
 utl::info FLW 960 "$upsized clock drivers upsized for clock pin slew, $over still over"
+
+# A clock pin still over the limit hangs on a net whose driver is at its largest size: a
+# trunk net that the tree builder left a register on, or a long leaf. It gets a clkbuf_4 of
+# its own beside it, which the domain balance below then sees.
+proc clock_sinks {} {
+    set sinks {}
+    foreach inst [clock_drivers] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                set name [[[$load getInst] getMaster] getName]
+                if {[$load isInputSignal] && ![string match sky130_fd_sc_hd__clkbuf* $name] &&
+                        ![string match sky130_fd_sc_hd__clkinv* $name]} {
+                    lappend sinks $load
+                }
+            }
+        }
+    }
+    return $sinks
+}
+proc pin_slew {iterm} {
+    return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+}
+set sink_buffers 0
+set sinks [clock_sinks]
+foreach iterm $sinks {
+    if {[pin_slew $iterm] <= $::clock_slew_limit} {
+        continue
+    }
+    set box [$iterm getBBox]
+    set near [clock_buffer $hook_near clkbuf_sink_$sink_buffers [$box xMin] [$box yMin]]
+    set branch [clock_net clknet_sink_$sink_buffers]
+    set upstream [$iterm getNet]
+    $iterm disconnect
+    [$near findITerm A] connect $upstream
+    [$near findITerm X] connect $branch
+    $iterm connect $branch
+    incr sink_buffers
+}
+estimate_parasitics -placement
+set over 0
+set worst 0.0
+foreach iterm [clock_sinks] {
+    set slew [pin_slew $iterm]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $::clock_slew_limit} {
+        incr over
+    }
+}
+utl::info FLW 964 "$sink_buffers of [llength $sinks] clock pins buffered on their own; worst clock pin slew [format %.3f $worst] ns, $over over $::clock_slew_limit ns"
 
 # Domain balance
 # The tree builder balances the five gated trees, the free register tree and aclk coarsely.
