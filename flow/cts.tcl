@@ -100,11 +100,27 @@ foreach entry $::aisrx_sram_clocks {
         utl::error FLW 952 "no register leaf below $net_name for $inst_name/$pin"
     }
     if {$best_distance > 100000} {
-        # Beside the macro, 5 um out from the edge nearest the pin (a latch: on the pin)
+        # Beside the macro, 5 um out from an edge, level with the pin or at the corner nearest
+        # it; a latch: on the pin. A point that the core's edge pushes back onto the macro is
+        # left out: in run 010 a ring bank's north pin, on the core's edge, had its buffer put
+        # there and legalized 430 um away.
         set macro [$inst getBBox]
         if {[[$inst getMaster] isBlock]} {
-            set points [list [list [expr {[$macro xMin] - 10000}] $y] [list [expr {[$macro xMax] + 5000}] $y] \
-                [list $x [expr {[$macro yMin] - 10000}]] [list $x [expr {[$macro yMax] + 5000}]]]
+            set west [expr {[$macro xMin] - 10000}]
+            set east [expr {[$macro xMax] + 5000}]
+            set south [expr {[$macro yMin] - 10000}]
+            set north [expr {[$macro yMax] + 5000}]
+            set points {}
+            foreach px [list $west $east] {
+                foreach py [list $y [$macro yMin] [expr {[$macro yMax] - 3000}]] {
+                    lappend points [list $px $py]
+                }
+            }
+            foreach py [list $south $north] {
+                foreach px [list $x [$macro xMin] [expr {[$macro xMax] - 3000}]] {
+                    lappend points [list $px $py]
+                }
+            }
         } else {
             set points [list [list $x $y]]
         }
@@ -112,14 +128,27 @@ foreach entry $::aisrx_sram_clocks {
         set near_distance 0
         foreach point $points {
             lassign [clamp_to_core {*}$point] px py
+            if {[[$inst getMaster] isBlock] && $px > [$macro xMin] - 3000 && $px < [$macro xMax] &&
+                    $py > [$macro yMin] - 3000 && $py < [$macro yMax]} {
+                continue
+            }
             set distance [expr {abs($px - $x) + abs($py - $y)}]
             if {$near_x eq "" || $distance < $near_distance} {
                 lassign [list $px $py] near_x near_y
                 set near_distance $distance
             }
         }
+        if {$near_x eq ""} {
+            utl::error FLW 965 "no place beside $inst_name for the buffer of $pin"
+        }
+        # Where no place lies within 100 um of the pin (a macro in a corner of the core, with
+        # its pin on the core's edge), the buffer beside it is a clkbuf_16 for the long wire.
+        set near_master $hook_near
+        if {$near_distance > 100000} {
+            set near_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+        }
         set far [clock_buffer $hook_far clkbuf_hook_src_$buffered $best_x $best_y]
-        set near [clock_buffer $hook_near clkbuf_hook_$buffered $near_x $near_y]
+        set near [clock_buffer $near_master clkbuf_hook_$buffered $near_x $near_y]
         set trunk [clock_net clknet_hook_src_$buffered]
         set branch [clock_net clknet_hook_$buffered]
         [$far findITerm A] connect $best
@@ -146,9 +175,10 @@ estimate_parasitics -placement
 # Sign-off allows 150 ps of clock pin slew at the typical corner. The tree builder sizes its
 # buffers to the Liberty limits, and run 009's tree gave a ring-bank flop 435 ps at typical.
 # A clkbuf_4 reaches 150 ps at typical with the load that gives it 0.24 ns at the slow corner,
-# at which the flow times, so every tree driver whose worst load pin passes 0.24 ns here is
-# taken one size up, pass by pass. The domain balance below then sees the new delays.
-set ::clock_slew_limit 0.24
+# at which the flow times; on long leaf wires run 010 read 150 ps at typical against 0.23 ns
+# here. So every tree driver whose worst load pin passes 0.21 ns is taken one size up, pass
+# by pass, and the domain balance below then sees the new delays.
+set ::clock_slew_limit 0.21
 set ::clock_sizes {
     {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
     {sky130_fd_sc_hd__clkinv_1 sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
@@ -276,12 +306,18 @@ proc clock_sinks {} {
 proc pin_slew {iterm} {
     return [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
 }
+# Every pin is measured before the first buffer goes in: a changed net has no wire until
+# the next estimate, and its other pins then read too little slew (in the first version of
+# this pass, 20 pins were left over the limit that way).
 set sink_buffers 0
 set sinks [clock_sinks]
+set slow_sinks {}
 foreach iterm $sinks {
-    if {[pin_slew $iterm] <= $::clock_slew_limit} {
-        continue
+    if {[pin_slew $iterm] > $::clock_slew_limit} {
+        lappend slow_sinks $iterm
     }
+}
+foreach iterm $slow_sinks {
     set box [$iterm getBBox]
     set near [clock_buffer $hook_near clkbuf_sink_$sink_buffers [$box xMin] [$box yMin]]
     set branch [clock_net clknet_sink_$sink_buffers]
