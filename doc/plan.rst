@@ -680,26 +680,32 @@ is no more optimistic than the routed, extracted WNS, which
      - Margin
      - Run 005 WNS
      - Run 008 WNS
+     - Run 010 WNS
    * - synthesis (ideal clocks, no wires)
      - 3.30 ns (1.20 ns before commit 58e3435)
      - +3.23 ns
+     - +3.26 ns
      - +3.26 ns
    * - placement (ideal clocks)
      - 0.50 ns
      - +0.01 ns
      - +0.48 ns
+     - +0.48 ns
    * - clock tree (placement RC)
      - 0.30 ns
      - +0.38 ns
      - +0.12 ns
+     - +0.34 ns
    * - global routing
      - 0.10 ns
      - -3.70 ns (no repair)
      - -1.70 ns (after repair)
+     - -0.92 ns (after repair)
    * - routed, extracted
      -
      - -1.56 ns (one round)
      - -1.15 ns (-0.57 ns on ``clk`` alone)
+     - +0.14 ns
 
 Run 005 showed that a synthesis margin of 1.20 ns was far too small: the same
 netlist lost 3.2 ns between synthesis and placement, where the channelizer
@@ -711,9 +717,15 @@ the margin check failed on it for synthesis, placement and the clock tree.
 Its routed WNS is the scan data pin behind the chain 7 lockup latch, which
 the old tree's 5 ns offset between ``clk`` and ``aclk`` set. Global routing in
 run 008 read 1.25 ns worse than routing at the median of the 500 worst
-endpoints (``runs/008_009_route_and_tree.rst``). The margins stay as they are
-until a routed run with the new tree (run 009) and the fitted wire RC sets
-them.
+endpoints (``runs/008_009_route_and_tree.rst``).
+
+Run 010 routed the frozen RTL with the new tree from an empty build folder
+(``runs/010_011_clean_build.rst``), and every stage's WNS less its margin lies
+below the routed +0.143 ns, so the margin check passes. Global routing there
+reads 1.23 ns more pessimistic than routing at the median of the 500 worst
+endpoints, and the wire RC fitted to run 010's extraction agrees with run
+008's within 1%. The margins stay as they are until a run with the fitted RC
+at global routing sets the global-route margin anew.
 
 Verification
 ------------

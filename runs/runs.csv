@@ -9,3 +9,5 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 007,d934c44,global route (stopped at GRT-0232),-1.33,,0.05,745,,,Kogge-Stone carry map: 128631 instances; placement +0.48 ns; tree +0.12 ns; global-route WNS after 63 minutes of repair; antenna repair reroute stopped the stage
 008,9e83e51 and 9d6c8b4 from run 007's tree database (d934c44),GDS and full sign-off,-1.150,-15.92,-0.013,745,523,5181754,run 007 routed: global-route repair capped (-1.696 ns); six rounds of detailed routing at 12 threads (66672 to 524 violations); WNS is the lockup latch scan pin; sign-off FAIL with 19 checks passing (size rtl routing antenna drc lvs slack clocks electrical record fail); area with macros
 009,1fc8d88 tree on run 007's placement,global route,-0.671,-37.93,0.051,747,,,new clock trees: clk skew 0.59 ns and aclk within 0.05 ns of clk at ss; 377 hold buffers at the tree; tree stage +0.339 ns
+010,f9aade6 to placement; 183dc0a tree; b588654 routing,GDS and full sign-off,0.143,0.00,-0.048,758,267,5181754,make signoff on an empty build folder; twelve rounds of detailed routing (57629 to 267 violations); flow extraction; sign-off OPEN with 20 checks passing (size rtl routing antenna drc lvs slack clocks electrical open); area with macros
+011,8c22b6d tree on run 010's placement,clock tree,0.339,0.00,0.021,,,,clock pins over 150 ps at typical (flow RC) 33 to 3; 57 pin buffers; clk skew 0.878 ns at ss
