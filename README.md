@@ -39,26 +39,33 @@ cells with scan flops fill 31.2% of its placeable area (run 007), against 46% fo
 | Bench on the RTL, 12 runs | all pass | all pass | sign-off bench, CI run of commit 1d1f1c2 |
 | Coverage, lines and branches | 90% each | 98.9% and 97.6% | sign-off coverage, commit fd5cc35 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 18 of 20 | sign-off mutants, CI run of commit 1d1f1c2 |
-| Gate-level runs from random starts, synthesized and final netlists | all pass | all 24 pass | sign-off gatesim on run 008 |
-| Four-state run, no unknown control output after reset | none | none (11 outputs, 600 cycles) | `make four-state-final`, run 008 final netlist |
-| Scan flush, 8 chains | every chain returns the pattern | pass, 12,026 flops | `make scan-flush-final`, run 008 final netlist |
-| Synthesized instances | planned 36,000, ceiling 72,000 | 128,631 at `LANES` = 2; sign-off size 123,370 (at most 108,000) | run 007 synthesis, commit d934c44; sign-off on run 008 |
-| Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.483 ns, TNS 0 | run 007 |
-| Setup and hold after the clock tree (placement RC) | 0 or better | +0.339 ns, hold +0.033 ns (run 007's tree: +0.118 ns) | run 009, commit 1fc8d88 |
-| `clk` insertion delay and skew, slow corner | within 3% of the period or 500 ps at port registers | mean 5.16 ns, 4.87 to 5.46 ns; `aclk` mean 5.11 ns (run 007's tree: 5.19 to 7.63 ns) | run 009, `scripts/clock_tree.tcl` |
-| Global routing | no overflow | 747 gcells of overflow | runs 008 and 009 |
-| Setup and hold at global routing | 0 or better | -0.671 ns, hold +0.051 ns (run 008 on run 007's tree: -1.696 ns) | run 009 |
-| Detailed routing | no violation | 523 rule violations and 66 shorts after six rounds | run 008, commit 9d6c8b4 |
-| Routed setup and hold, flow extraction, slow corner | 0 or better | -1.150 ns (lockup latch scan pin; `clk` paths -0.57 ns), hold -0.013 ns | run 008 |
-| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; size, rtl, routing, antenna, drc, lvs, slack, clocks and electrical fail, each in `signoff/pending`, and record had no `runs/signoff.csv` yet (written since by `--record`) | run 008, `make signoff` |
+| Gate-level runs from random starts, synthesized and final netlists | all pass | all 24 pass | sign-off gatesim on run 010 |
+| Four-state run, no unknown control output after reset | none | none (11 outputs, 600 cycles) | `four-state-final` command, run 010 final netlist |
+| Scan flush, 8 chains | every chain returns the pattern | pass, 12,026 flops | `scan-flush-final` command, run 010 final netlist |
+| Synthesized instances | planned 36,000, ceiling 72,000 | 128,640 at `LANES` = 2; sign-off size 123,370 (at most 108,000) | run 010 synthesis, commit f9aade6; sign-off on run 010 |
+| Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.483 ns, TNS 0 | runs 007 and 010 |
+| Setup and hold after the clock tree (placement RC) | 0 or better | +0.339 ns, hold +0.024 ns (run 011's tree: +0.339 ns, hold +0.021 ns) | run 010, commit 183dc0a |
+| `clk` insertion delay and skew, slow corner | within 3% of the period or 500 ps at port registers | tree stage: mean 5.14 ns, 4.76 to 5.64 ns, `aclk` mean 5.11 ns; sign-off: 14 of 147 port registers over 0.5 ns (worst 0.581 ns) | run 010, `scripts/clock_tree.tcl` and sign-off clocks |
+| Clock pin slew, typical corner | at most 150 ps | 25 of 12,027 pins over, worst 262 ps (run 011's tree, flow RC: 3 over) | sign-off clocks on run 010 |
+| Global routing | no overflow | 758 gcells of overflow, most at the lane 1 scratch bank's south-east corner | run 010 |
+| Setup and hold at global routing | 0 or better | -0.922 ns, hold +0.045 ns (run 009: -0.671 ns) | run 010 |
+| Detailed routing | no violation | 267 violations (219 shorts, 48 spacing) after twelve rounds | run 010, commit b588654 |
+| Routed setup and hold, flow extraction | 0 or better | +0.143 ns, TNS 0, hold -0.048 ns | run 010 |
+| Routed setup and hold, sign-off | 0 or better | func -0.011 ns at ss on 2 of 24,501 endpoints; hold and shift met | sign-off slack on run 010 |
+| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 20 checks pass; size, rtl, routing, antenna, drc, lvs, slack, clocks and electrical fail and each stands in `signoff/pending`; record wrote its 14 figures to `runs/signoff.csv` | run 010, `signoff run signoff/aisrx.toml --record` |
 | Macro area | at least 2,373,000 um2 | 2,373,194 um2 | LEF sizes, nine macros |
-| Static IR drop a rail | at most 3% | estimate 0.34% (6.2 mV, typical-only SRAM power) | sign-off ir on run 008's GDS |
-| Power on the workload | reported | estimate 149.4 mW at tt, 83.8 mW of it the SRAMs (typical-only SRAM power) | sign-off power on run 008's GDS |
+| Static IR drop a rail | at most 3% | estimate 0.35% (6.2 mV, typical-only SRAM power) | sign-off ir on run 010's GDS |
+| Power on the workload | reported | estimate 151.0 mW at tt, 83.8 mW of it the SRAMs (typical-only SRAM power) | sign-off power on run 010's GDS |
 
 Every number that rests on the SRAMs' typical-only models (their timing, with a 30% derate, and their power) is an
 estimate.
 
 ## What is closed and what is open
+
+Figures below come from run 010 (`runs/010_011_clean_build.rst`): `make signoff` on an empty build folder, with
+synthesis to placement at commit f9aade6, the clock trees of commit 183dc0a and the routing of commit b588654; the
+sign-off and the project's checks ran by their commands on its GDS. HEAD's clock tree step is that of commit
+8c22b6d, judged at the tree stage only (run 011).
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table
@@ -69,39 +76,37 @@ Closed:
   FFT, lanes, decoder and canceller with the model.
 - Scan: eight chains of 1,503 or 1,504 flops stitched by location after global placement, with one lockup latch
   where chain 7 passes to the `aclk` flops, and the scan ports constrained in the `shift` SDC. The scan flush and
-  the four-state netlist simulations (`tests/netlist/`), each seen to fail on a bad netlist, pass on run 008's
+  the four-state netlist simulations (`tests/netlist/`), each seen to fail on a bad netlist, pass on run 010's
   final netlist.
-- Clock trees (commit 1fc8d88): `clkbuf_16` root and levels, a clock input buffer at the `clk` pin, the SRAM clock
-  pins and the lockup latch hooked on the nearest register leaf (with a buffer of their own when far), and every
-  gated domain and `aclk` delayed to the latest domain's mean. The SDC is read again after the tree and repair
-  runs from there. Judged at the tree stage and at global routing (run 009), not yet routed.
-- The whole flow to GDS with every stage saved: run 008 took the frozen RTL through detailed routing, fill and GDS,
-  and `make signoff` ran to its end on it (the whole sign-off in both modes and every corner, the netlist
-  simulations, the stage margins, the slack correlation and the clock report). The RC fit ran on its extraction.
-  `runs/008_009_route_and_tree.rst` has the figures.
-- Sign-off checks that pass on run 008: design, bench, coverage, mutants, gatesim (24 of 24), structure (with the
-  constant and unread bits listed and reasoned in `signoff/aisrx.toml`), equiv, crossings, placement, macros, grid,
-  corners, parasitics, power, IR, sdc, constrained, exceptions and goals.
+- Clock trees: `clkbuf_16` root and levels, a clock input buffer at the `clk` pin, the SRAM clock pins and the
+  lockup latch hooked on the nearest register leaf (far ones through a buffer at each end), clock pins over the
+  slew limit buffered on their own, and every gated domain and `aclk` delayed to the latest domain's mean. The SDC
+  is read again after the tree and repair runs from there.
+- The whole flow to GDS from an empty build folder with every stage saved (run 010), and the stage margins: every
+  stage's WNS less its margin lies below the routed +0.143 ns (flow extraction). The RC fit ran on run 010's
+  extraction and agrees with run 008's within 1%.
+- Sign-off checks that pass on run 010: lock, design, structure, placement, equiv, bench, coverage, crossings, grid, parasitics, corners, gatesim, macros, exceptions, constrained, sdc, mutants, power, ir and goals (gatesim 24 of 24; structure with the listed latch, constant and unread bits).
+- The die as declared now matches the layout (2,750.80 x 1,972.00 um); the first declaration left out the
+  rounding of the margin to whole sites and rows.
 
 Open (each listed in `signoff/pending`):
-- The size: 128,631 synthesized instances (123,370 cells in sign-off's count) against 36,000 planned and the
-  ceiling of 72,000 (sign-off's bar 108,000); it needs smaller units.
-- Routing: global routing overflows by 747 gcells in row M's gap between the spectrum banks and around the
-  scratch banks. Run 008's six rounds of detailed routing left 523 rule violations and 66 shorts, which fail
-  routing, lvs and drc (354 rule violations in the GDS, density not checked), and 820 nets break the antenna
-  rule (antenna repair stays off while routing overflows).
-- rtl: the final netlist is not matched to the RTL register by register (2,685 registers unmatched, 3 differing,
-  `s_axi_awready` unmatched), although the netlist's RTL is the frozen RTL and gatesim passes. Run 005's record put
-  its rtl failure down to two RTL versions, which this run shows was not the whole cause.
-- Timing on run 008 (run 007's tree): func setup -1.37 ns at the lockup latch's scan data pin (+3.97 ns with run
-  009's tree at global routing), `ch_gain` outputs -0.63 ns, shift outputs -2.67 ns from `aresetn` to
-  `s_axi_rvalid` through the reset bypass. Clocks: port registers up to 1.71 ns from the mean and 605 ps of clock
-  slew at tt on the old tree. Electrical: 2,724 slew misses at ss, the worst near the routing shorts.
-- Flow results on run 008: 10% of the 500 worst endpoints within 0.4 ns between global-route and routed slack
-  (target 90%, global routing 1.25 ns pessimistic at the median); the synthesis, placement and tree margins
-  optimistic against the routed -1.150 ns; the fitted wire resistance 27 to 29% under the set-up's. Neither the fit
-  nor new margins are applied yet; that waits for a routed run with the new tree.
-- Run 009 (new tree) has not been routed in detail or signed off.
+- The size: 128,640 synthesized instances (123,370 cells in sign-off's count) against 36,000 planned and the
+  ceiling of 72,000 (sign-off's bar 108,000); it needs smaller units. A flat synthesis trial gave 114,973 cells.
+- Routing: global routing overflows by 758 gcells, most at the south-east corner of the lane 1 scratch bank,
+  whose port 0 pins face a channel of about 46 um along the core's south edge. Twelve rounds of detailed routing
+  leave 267 violations there (219 shorts), which fail routing, lvs (one short, 472 wires touching the scratch
+  bank's inner met1) and drc; 804 nets break the antenna rule (antenna repair stays off while routing overflows).
+  The floorplan around that bank is the next fix.
+- rtl: 2,687 registers' next states differ under sign-off's register correspondence (3 in its random runs) and
+  `s_axi_awready` is unmatched, while gatesim passes. 340 synthesized flops carry an instance name that disagrees
+  with their output net (merged registers, port names) and 183 decoder flops have no RTL name; synthesis has to
+  keep flop names.
+- Timing: func setup -0.011 ns at ss on 2 endpoints in sign-off (+0.143 ns in the flow's extraction). Clocks: 14
+  of 147 `clk` port registers over 0.5 ns from the mean, 25 clock pins over 150 ps at typical (HEAD's tree step
+  gave 3 in the flow's estimate, not yet routed). Electrical: 2,601 slew misses at ss on nets in the overflowing
+  corner, and 4 SRAM output pins a little over their capacitance limit.
+- Flow results: global routing reads 1.23 ns more pessimistic than routing at the median of the 500 worst
+  endpoints (1 of 500 within 0.4 ns, target 90%); the fitted RC is not yet applied at global routing.
 
 ## Tools
 
@@ -122,7 +127,8 @@ synthesized one.
 
 `make signoff` builds from a clean checkout to GDS and runs the whole sign-off (`signoff run signoff/aisrx.toml`,
 both modes, every corner) with the scan flush and four-state runs on the final netlist, the stage-margin check, the
-slack correlation and the clock report. Run 008 ran it from run 007's tree database to its end. `make picture`
+slack correlation and the clock report. Run 010 ran it from an empty build folder; its last step started the tree
+stage again after a later commit changed it, so its checks were run by the target's commands on run 010's GDS. `make picture`
 draws the README's layout picture from the GDS. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make route`, `make final`, `make gds`, `make count`, `make check-floorplan`, `make early`,
 `make bench`, `make model-test`, `make unit`. `python3 model/make_cases.py` regenerates the test cases.
