@@ -188,7 +188,7 @@ signoff: $(RESULTS)/6_final.gds
 
 signoff-run: $(RESULTS)/6_final.gds
 	openroad -python scripts/power_sources.py $(RESULTS)/6_final.odb signoff/aisrx.toml
-	signoff run signoff/aisrx.toml --out build/signoff/aisrx
+	signoff run signoff/aisrx.toml --out build/signoff/aisrx $(if $(RECORD),--record)
 
 $(REPORTS)/stage_synth.txt: $(RESULTS)/1_synth.odb flow/synth_timing.tcl flow/stage_report.tcl flow/margins.tcl
 	SLOW_LIBS="$(TECH_SLOW_LIBS) $(TECH_SRAM_LIBS)" FAST_LIBS="$(TECH_FAST_LIBS) $(TECH_SRAM_LIBS)" \

@@ -1,5 +1,8 @@
 # Timing ECO on the routed block, between detailed routing and the filler cells
-ECO_INPUTS = flow/eco.tcl flow/eco.mk flow/padding.tcl flow/global_route.tcl scripts/router_wires.tcl
+# The kit's extraction rules for the slow (max) and fast (min) corners
+ECO_RCX_DIR = $(KIT)/libs.tech/openlane
+ECO_INPUTS = flow/eco.tcl flow/eco_netlist.tcl flow/eco.mk flow/padding.tcl flow/global_route.tcl flow/rc_fitted.tcl \
+	scripts/router_wires.tcl $(ECO_RCX_DIR)/rules.openrcx.sky130A.max.calibre $(ECO_RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
 $(STAMPS)/eco: FORCE
 	$(call stamp,$(ECO_INPUTS),ROUTE_CORES=$(ROUTE_CORES))
@@ -11,7 +14,7 @@ $(RESULTS)/5_2_drt.odb: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_2_drt.odb $(STAMPS)/eco
 	rm -f $@
-	$(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	AISRX_RCX_DIR=$(ECO_RCX_DIR) $(ORFS_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 
 .PHONY: eco
 eco: $(RESULTS)/5_2_route.odb

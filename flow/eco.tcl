@@ -2,8 +2,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
+source [file join $::env(AISRX_SCRIPTS) router_wires.tcl]
+source [file join $::env(AISRX_FLOW) eco_netlist.tcl]
 
-foreach var {RCX_RULES AISRX_SDC AISRX_FLOW} {
+foreach var {AISRX_RCX_DIR AISRX_SDC AISRX_FLOW} {
     if {![env_var_exists_and_non_empty $var]} {
         utl::error FLW 970 "ECO: $var is not set"
     }
@@ -82,33 +84,103 @@ proc worst_of {timing check} {
 set drc_before [count_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
 set antennas_before [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas_before.log]
 
+# Cells and nets as routed, to find what the ECO changes
+set masters [dict create]
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set signatures [net_signatures $block]
+
+# Global-route capacity as in the global route stage
+# The adjustments are read from that stage's script, so that the incremental route sees the
+# same capacity as the route it extends. The rest of that script must not run here.
+set in [open [file join $::env(AISRX_FLOW) global_route.tcl]]
+foreach line [split [read $in] \n] {
+    if {[string match "set_global_routing_layer_adjustment *" $line]} {
+        log_cmd {*}$line
+    }
+}
+close $in
+# The incremental route follows every edit from here on.
+grt::set_allow_congestion 1
+log_cmd global_route -start_incremental -allow_congestion
+
+# Constant nets
+# The SDC holds test_mode by case analysis, which the timing graph reads as a constant too:
+# it is taken off for the search, so that only the tie cells' constants count, and comes
+# back with the SDC below.
+unset_case_analysis [all_inputs]
+lassign [split_constant_nets $block] ties removed_constant split
+utl::info FLW 987 "ECO: $split constant nets split, $ties tie cells added, $removed_constant cells left without a load removed"
+
 # Extraction and timing before
+# The netlist is read after the constant nets were split, which changes no timing path.
+# Each corner is extracted with the kit's rules for it: the slow corner with the maximum
+# rules, the fast one with the minimum rules, and the cuts with the fitted via resistances,
+# since the technology LEF gives them none. Run 015's ECO extracted both corners with the
+# platform's pattern rules and read the decoder's worst setup at +0.122 ns where sign-off
+# read -0.221 ns.
 # The project SDC is sourced again as in the routed report of the finishing stage, so that the
 # port budgets refer to the extracted tree; the SPEF is read again after it for set_load.
 # Extraction reorders the wires into paths that the router misreads, so the routed wires are
 # kept aside and put back after it.
-source [file join $::env(AISRX_SCRIPTS) router_wires.tcl]
+set in [open [file join $::env(AISRX_FLOW) rc_fitted.tcl]]
+foreach line [split [read $in] \n] {
+    if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kohm]} {
+        [[ord::get_db_tech] findLayer $via] setResistance [expr {$kohm * 1000.0}]
+    }
+}
+close $in
 define_process_corner -ext_model_index 0 X
-set spef_before $::env(OBJECTS_DIR)/5_2_eco_before.spef
-keep_wires $block
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef_before
-utl::info FLW 983 "ECO: [restore_wires $block] routed wires put back after extraction"
+proc extract_corners {block label} {
+    set rules [dict create slow max fast min]
+    set spefs [dict create]
+    foreach corner $::env(CORNERS) {
+        set spef $::env(OBJECTS_DIR)/5_2_eco_${label}_$corner.spef
+        keep_wires $block
+        log_cmd extract_parasitics -ext_model_file \
+            [file join $::env(AISRX_RCX_DIR) rules.openrcx.sky130A.[dict get $rules $corner].calibre]
+        write_spef $spef
+        utl::info FLW 983 "ECO: [restore_wires $block] routed wires put back after extraction"
+        dict set spefs $corner $spef
+    }
+    return $spefs
+}
+proc read_corners {spefs} {
+    dict for {corner spef} $spefs {
+        read_spef -corner $corner $spef
+    }
+}
+set spefs_before [extract_corners $block before]
 set ::clock_tree_built 1
 source $::env(AISRX_SDC)
-read_spef $spef_before
+read_corners $spefs_before
 set timing_before [report_eco_timing before]
+set slew_before [sta::max_slew_violation_count]
+utl::info FLW 986 "ECO: $slew_before pins over their slew limit before"
 
 # Repair set-up
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join $::env(AISRX_FLOW) padding.tcl]
 est::set_parasitics_src detailed_routing
-grt::set_allow_congestion 1
 
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
+# Long clock nets
+# The target of 0.45 ns keeps 10% under the 0.5 ns limit for the wires the router adds.
+set clock_buffers [buffer_clock_nets $block slow 0.45]
+utl::info FLW 988 "ECO: $clock_buffers clock buffers added"
+
+# Macro outputs
+set macro_buffers [buffer_macro_outputs $block]
+utl::info FLW 995 "ECO: $macro_buffers macro outputs buffered at the pin"
+
+# Slew, capacitance and fanout
+# The tree stage's repair judged these on estimates; the routed nets through the south
+# channel and across the lanes came out longer (run 015: 63 scratch-bank read data pins over
+# 27.56 fF). The margins keep 10% under each limit for the ECO's own wires.
+log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+set slew_repaired [sta::max_slew_violation_count]
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_eco_design_rules.rpt
+utl::info FLW 989 "ECO: $slew_repaired pins over their slew limit after the design repair"
 
 # Setup repair, sizing first
 # Run 010's flow extraction read held[0][14] at +0.154 ns where sign-off read -0.011 ns. The
@@ -164,25 +236,17 @@ if {$resized + $added + $removed == 0} {
     exit
 }
 
-# Global-route capacity as in the global route stage
-# The adjustments are read from that stage's script, so that the incremental route sees the
-# same capacity as the route it extends. The rest of that script must not run here.
-set in [open [file join $::env(AISRX_FLOW) global_route.tcl]]
-foreach line [split [read $in] \n] {
-    if {[string match "set_global_routing_layer_adjustment *" $line]} {
-        log_cmd {*}$line
-    }
-}
-close $in
-
 # Legalization of the changed cells
-# Every other cell is held in place, so that only the changed cells' nets lose their wires.
-log_cmd global_route -start_incremental -allow_congestion
-log_cmd detailed_placement
+# Every other cell is held in place. The nets whose pins or cells changed lose their wires,
+# so that the router lays them again. repair_design places wire buffers on the Steiner tree,
+# which can cross a macro, so a cell may move as far as in the global route stage (700 um
+# across, 450 um up or down).
+log_cmd detailed_placement -max_displacement {700 450}
 foreach inst $firm {
     $inst setPlacementStatus PLACED
 }
 log_cmd check_placement -verbose
+utl::info FLW 992 "ECO: [unroute_touched_nets $block $signatures] nets touched by the ECO unrouted"
 log_cmd global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -245,13 +309,12 @@ set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_ante
 utl::info FLW 978 "ECO: DRC violations $drc_before before, $drc_after after; antenna violations $antennas_before before, $antennas_after after"
 
 # Extraction and timing after
-set spef_after $::env(OBJECTS_DIR)/5_2_eco_after.spef
-keep_wires $block
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef_after
-restore_wires $block
-read_spef $spef_after
+set spefs_after [extract_corners $block after]
+read_corners $spefs_after
 set timing_after [report_eco_timing after]
+set slew_after [sta::max_slew_violation_count]
+set cap_after [sta::max_capacitance_violation_count]
+utl::info FLW 993 "ECO: $slew_after pins over their slew limit after ($slew_before before), $cap_after over their capacitance limit"
 
 # Verdict
 # A failed ECO leaves its database beside the stage's output for a look.
