@@ -283,6 +283,40 @@ it are smaller than run 010's; the committed margins are the larger set,
 which holds on both. Global routing reads more pessimistic than routing, so
 its margin only sets the target of its repair.
 
+ECO after routing
+-----------------
+
+``flow/eco.tcl`` runs on the routed database before the filler cells
+(``make eco``). Its parts that carry over to another block:
+
+* Extraction. It extracts each corner with the kit's rules for it, the
+  slow corner with ``rules.openrcx.sky130A.max.calibre`` and the fast one
+  with the minimum rules, and gives the cut layers the fitted via
+  resistances of ``flow/rc_fitted.tcl`` first, since the technology LEF
+  gives them none. These are the rules that sign-off's extraction uses. The
+  platform's pattern rules without via resistance, which the finishing
+  stage's own report and the RC fit still use, read run 015's routed block
+  0.59 ns more optimistic at the worst endpoint (-0.531 against -1.117 ns
+  before repair).
+* Constant nets (``split_constant_nets``). Every load of a net that the
+  timing graph holds constant from a tie cell gets a tie cell of its own,
+  and gates left without a load are removed. The search takes the SDC's
+  case analysis off first, so that ``test_mode`` is not read as a constant.
+* Long clock nets (``buffer_clock_nets``) and macro outputs
+  (``buffer_macro_outputs``), then ``repair_design`` on the extracted
+  parasitics, ahead of the setup and hold repair.
+* After the router's rounds, the nets at any marker left and around it are
+  unrouted and routed again, and antenna repair follows.
+
+Traps met on this block (run 016): ``insert_buffer -location`` stops with a
+floating-point exception when detailed placement has not been set up in the
+session; the fanout repair of ``repair_design`` stops with ODB-1200 when an
+antenna diode counts among an SRAM output's loads over the views' fanout
+limit of 4; and after antenna diodes were removed, ``repair_antennas``
+stopped with a segmentation fault in its diode placement, so the ECO keeps
+every diode. The stage reran the router's rounds for 64 minutes on this
+block after about 3,000 changed cells.
+
 Starting a new block
 --------------------
 

@@ -290,6 +290,24 @@ set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
 log_cmd detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
     -droute_end_iter $end_iter -verbose 1 {*}$route_args
 
+# Markers the rounds left
+# The nets at each marker and around it lose their wires and the router lays them again, at
+# most twice. The first ECO of run 016 ended its 29 rounds with 2 markers, 5 for its last
+# twelve rounds, all within 20 um of one spot by lane 1's scratch bank.
+set cleanups 0
+while {[drt::detailed_route_num_drvs] > $drc_before && $cleanups < 2} {
+    set nets [marker_nets $drc_report $block]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::info FLW 996 "ECO: [drt::detailed_route_num_drvs] markers left; [llength $nets] nets at them unrouted"
+    log_cmd detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+        -droute_end_iter $end_iter -verbose 1 {*}$route_args
+    incr cleanups
+}
+
 # Antenna repair of the rerouted nets, as after the stage's own route: diodes, then the
 # router again, at most three times.
 set antenna_rounds 0

@@ -25,8 +25,7 @@ proc driver_of {net} {
 # 132 inputs across each unit, and repair leaves such nets alone because they never switch:
 # on run 015 they gave pins over 8 ns of slew at ss. Every load of a net that the timing
 # graph holds constant gets a tie cell of its own beside it, as the floorplan's tie repair
-# does for the tie cells of synthesis. Gates and antenna diodes left without a load are
-# removed. Returns {ties added and kept, cells removed, nets split}.
+# does for the tie cells of synthesis. Gates left without a load are removed. Returns {ties added and kept, cells removed, nets split}.
 proc split_constant_nets {block} {
     set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
     set nets {}
@@ -54,13 +53,14 @@ proc split_constant_nets {block} {
     }
 
     set added 0
-    set diodes {}
     foreach entry $nets {
         lassign $entry net value loads
+        set diodes {}
+        set tie_nets {}
         foreach iterm $loads {
             set inst [$iterm getInst]
             if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-                lappend diodes $inst
+                lappend diodes $iterm
                 continue
             }
             # A load that is itself constant is removed below with its output net.
@@ -76,14 +76,36 @@ proc split_constant_nets {block} {
             [$tie findITerm [expr {$value ? "HI" : "LO"}]] connect $tie_net
             $iterm disconnect
             $iterm connect $tie_net
+            lappend tie_nets $tie_net
             incr added
+        }
+        # An antenna diode of the old net goes to the new tie net whose tie lies nearest. It
+        # is not removed: the antenna repair seems to name its diodes by count, so that a
+        # freed number would give a name in use. The first ECO of run 016, which removed 39
+        # diodes here, stopped with a segmentation fault in the antenna repair's diode
+        # placement.
+        foreach iterm $diodes {
+            lassign [$iterm getAvgXY] ok x y
+            set best ""
+            foreach tie_net $tie_nets {
+                foreach other [$tie_net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        lassign [$other getAvgXY] ok tx ty
+                        set d [expr {abs($tx - $x) + abs($ty - $y)}]
+                        if {$best eq "" || $d < $best} {
+                            set best $d
+                            set nearest $tie_net
+                        }
+                    }
+                }
+            }
+            $iterm disconnect
+            if {$best ne ""} {
+                $iterm connect $nearest
+            }
         }
     }
     set removed 0
-    foreach inst $diodes {
-        odb::dbInst_destroy $inst
-        incr removed
-    }
     # Cells that drive nothing now, the tie cells of synthesis among them, one after another,
     # since a removed gate may leave its own driver without a load. Names, not objects, are
     # queued, as a queued cell may be gone by its turn.
@@ -145,15 +167,20 @@ proc split_constant_nets {block} {
     return [list $ties $removed [llength $nets]]
 }
 
-# Whether a point lies on a macro or within 10 um of one
+# Whether a point lies on a macro or within 10 um of one. The macros' boxes are read once.
 proc over_macro {block x y} {
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
+    if {![info exists ::eco_macro_boxes]} {
+        set ::eco_macro_boxes {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::eco_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
         }
-        set box [$inst getBBox]
-        if {$x > [$box xMin] - 10000 && $x < [$box xMax] + 10000 &&
-            $y > [$box yMin] - 10000 && $y < [$box yMax] + 10000} {
+    }
+    foreach box $::eco_macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 10000 && $x < $x1 + 10000 && $y > $y0 - 10000 && $y < $y1 + 10000} {
             return 1
         }
     }
@@ -356,4 +383,42 @@ proc unroute_touched_nets {block before} {
         }
     }
     return $count
+}
+
+# Nets at the router's markers, and the nets of cells within 2 um of a marker
+proc marker_nets {report block} {
+    set found {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    set net [$block findNet $name]
+                    if {$net ne "NULL" && [lsearch -exact $found $net] < 0} {
+                        lappend found $net
+                    }
+                }
+            }
+        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+            set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+            set x0 [expr {round(($x0 - 2) * $dbu)}]
+            set y0 [expr {round(($y0 - 2) * $dbu)}]
+            set x1 [expr {round(($x1 + 2) * $dbu)}]
+            set y1 [expr {round(($y1 + 2) * $dbu)}]
+            foreach inst [$block getInsts] {
+                set box [$inst getBBox]
+                if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+                    continue
+                }
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $found $net] < 0} {
+                        lappend found $net
+                    }
+                }
+            }
+        }
+    }
+    close $in
+    return $found
 }

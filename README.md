@@ -14,7 +14,9 @@ The picture is run 015's GDS (`runs/015_clean_signoff.rst`), drawn by `scripts/l
 picture`) with the kit's layer colours, metal and vias only.
 
 **Status: not signed off.** Sign-off on run 015 passes every check except slack and electrical (open) and record (runs/signoff.csv still holds run 010's figures); its last line read SIGNOFF FAIL only because rows written before the run were still pending for checks that now pass (rtl, routing, antenna, drc, lvs, clocks), and those rows are gone. Run 015 is `make all signoff` on an empty build folder at commit f0d1ee6, with nothing
-edited on the way. Release 1.0 is tagged `v1.0` (see Release below).
+edited on the way. Release 1.0 is tagged `v1.0` (see Release below). Later commits add design-rule repair and
+sign-off's extraction rules to the ECO stage; run 016 (`runs/016_eco_design_rules.rst`) reran that stage on run
+015's route, and no sign-off has run on its result, so every figure below is still run 015's.
 
 ## Targets and results
 
@@ -53,8 +55,8 @@ estimate.
 ## What is closed and what is open
 
 Figures come from run 015 (`runs/015_clean_signoff.rst`, `make all signoff` on an empty build folder at commit
-f0d1ee6) unless the table names another run. Commits after f0d1ee6 change records, documents and the pending list,
-not the flow.
+f0d1ee6) unless the table names another run. Commits after f0d1ee6 up to the v1.0 tag change records, documents
+and the pending list, not the flow; the commits after the tag change the ECO stage (run 016).
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table
@@ -84,6 +86,8 @@ Closed:
 - Detailed routing to 0 violations; sign-off's routing, lvs and drc checks pass on run 015 (drc without density).
 - The timing ECO stage (`flow/eco.tcl`) on the routed database: on run 015 it took the flow's routed setup from
   -0.531 to +0.122 ns and hold from -0.101 to +0.027 ns with 129 cells, with no routing or antenna violation added.
+  It now also carries design-rule repair on the kit's per-corner extraction (`flow/eco_netlist.tcl`), which
+  run 016 has not yet taken to sign-off.
 - Stage margins (`flow/margins.tcl`, from run 010) hold on run 015; `scripts/derive_margins.py` gives each stage's
   margin from a routed run.
 - Hand-off views: `make views` builds the GDS, an abstract LEF with antenna figures, Liberty models at the slow and
@@ -92,13 +96,17 @@ Closed:
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
 Open (each listed in `signoff/pending`):
-- Electrical: 3,186 pins over the 0.5 ns slew limit at ss on 1,337 nets and 63 scratch-bank read data pins over
-  their 27.56 fF. The largest are constant nets in the three radix-4 units (a tie cell driving 125 inputs and an
-  inverter of it driving 133), which synthesis leaves and repair does not buffer; the rest are routed nets that no
-  stage repairs after routing. The fixes (constant propagation in synthesis, `repair_design` on extracted
-  parasitics in the ECO stage) have not been run.
-- Slack: sign-off reads func setup -0.221 ns at ss on 34 decoder endpoints, where the flow's extraction read
-  +0.122 ns; some of these paths run through the nets over the slew limit.
+- Electrical: on run 015, 3,186 pins over the 0.5 ns slew limit at ss and 63 scratch-bank read data pins over
+  their 27.56 fF. The causes, traced against sign-off's own parasitics: 265 constant nets in the radix-4 units
+  (synthesis keeps the units as modules, so the mode inputs their parents tie are not folded, and repair skips
+  nets that never switch) with pins up to 8.6 ns; 15 level-4 `clk` nets routed long on met1 and met2 (up to
+  1.7 ns); and about 1,000 routed nets that no stage repaired after routing. The ECO stage now splits the
+  constant nets, buffers the long clock nets and the SRAM outputs, and runs `repair_design` on the extracted
+  parasitics (run 016); no sign-off has run on its result. Constant folding in synthesis is not done.
+- Slack: sign-off reads func setup -0.221 ns at ss on 34 decoder endpoints of run 015, where the flow's ECO read
+  +0.122 ns on the platform's pattern rules. With the kit's rules, as sign-off uses them, the ECO reads run 015's
+  route at -1.117 ns before repair; its worst path launches through the long level-4 net `clknet_4_12_0_clk`.
+  The ECO stage now extracts that way (run 016); no sign-off has run on its result.
 - Record: runs/signoff.csv still holds run 010's figures; run 015's sign-off ran without `--record`.
 - Global routing still overflows by 130 gcells, most over the spectrum banks' north edge; detailed routing
   clears it.
@@ -142,7 +150,8 @@ synthesized one.
 
 `make signoff` builds from a clean checkout to GDS and runs the whole sign-off (`signoff run signoff/aisrx.toml`,
 both modes, every corner) with the scan flush and four-state runs on the final netlist, the stage-margin check, the
-slack correlation, the clock report and the hand-off views with their checks. Run 015 ran `make all signoff` from an
+slack correlation, the clock report and the hand-off views with their checks. `make signoff RECORD=1` also
+passes `--record`, which writes the run's figures to `runs/signoff.csv`. Run 015 ran `make all signoff` from an
 empty build folder (about 4.5 hours to GDS at the pinned thread counts, and about 80 minutes of sign-off, most of it
 DRC). Detailed routing is followed by the timing ECO stage. `make picture`
 draws the README's layout picture from the GDS. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
