@@ -103,9 +103,9 @@ The five ECO runs
        at most twice.
    * - e
      - still in the router's rounds when the session's runs ended, at
-       round 25 of 29 with 306 markers (21,976 after round 0, then 7,401,
+       round 27 of 29 with 172 markers (21,976 after round 0, then 7,401,
        6,626, 1,742, 838, 721, 668, 593, 552, 548 for four rounds, 430, 285
-       for three, 550, 362, 293, 234, 188 for three, 186, 306)
+       for three, 550, 362, 293, 234, 188 for three, 186, 306, 201, 172)
      - not finished; it converged worse than d, whose netlist differed only
        by the 39 diodes, which e keeps on the new tie nets (each tie net
        then runs from its tie to a diode that stood on the old long net).
