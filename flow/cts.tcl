@@ -124,6 +124,106 @@ proc next_size {master} {
     return ""
 }
 
+# H-tree buffers beside their loads
+# The tree builder puts each H-tree buffer at its branch point, and where that point falls on a
+# macro the buffer is moved to the macro's edge. In run 015 clkbuf_4_3_0_clk stood on the
+# north edge of spectrum bank 0 while all 16 of its loads lay 440 um further south, and the
+# level-4 nets carried 0.3 to 0.7 pF each, 15 of the 16 over sign-off's 0.5 ns slew limit at
+# ss. Each H-tree buffer with more than two loads (the last level), deepest level first, goes
+# to the median of its loads when that shortens the wire to them by a fifth or more; the wire
+# then runs on its input net, which has two loads. Buffers of two loads stay at their branch
+# points: in a trial on run 015's placement, moving those too took the leaf cells' mean from
+# 3.90 to 4.33 ns. Where the median lies on a macro or its keep-out, the buffer goes to the
+# nearest point towards its own driver that doesn't.
+proc over_macro {x y} {
+    if {![info exists ::cts_macro_boxes]} {
+        set ::cts_macro_boxes {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                set box [$inst getBBox]
+                lappend ::cts_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    foreach box $::cts_macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 - 10000 && $x < $x1 + 10000 && $y > $y0 - 10000 && $y < $y1 + 10000} {
+            return 1
+        }
+    }
+    return 0
+}
+proc median {values} {
+    set sorted [lsort -integer $values]
+    return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+proc star_length {x y points} {
+    set sum 0
+    foreach point $points {
+        lassign $point px py
+        set sum [expr {$sum + abs($px - $x) + abs($py - $y)}]
+    }
+    return $sum
+}
+proc place_htree_buffer {inst} {
+    set out [$inst findITerm X]
+    set in [$inst findITerm A]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [$in getNet] eq "NULL"} {
+        return 0
+    }
+    set points {}
+    foreach iterm [[$out getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+            lappend points [list $x $y]
+        }
+    }
+    if {[llength $points] <= 2} {
+        return 0
+    }
+    set sx 0
+    set sy 0
+    foreach iterm [[$in getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [$iterm getAvgXY] ok sx sy
+        }
+    }
+    lassign [$inst getLocation] x0 y0
+    set mx [median [lmap point $points {lindex $point 0}]]
+    set my [median [lmap point $points {lindex $point 1}]]
+    for {set f 0.0} {$f <= 1.0} {set f [expr {$f + 0.05}]} {
+        set x [expr {round($mx + $f * ($sx - $mx))}]
+        set y [expr {round($my + $f * ($sy - $my))}]
+        if {![over_macro $x $y]} {
+            break
+        }
+    }
+    if {[over_macro $x $y]} {
+        return 0
+    }
+    set before [star_length $x0 $y0 $points]
+    set after [star_length $x $y $points]
+    if {$after > 0.8 * $before} {
+        return 0
+    }
+    lassign [clamp_to_core $x $y] x y
+    $inst setLocation $x $y
+    utl::info FLW 966 [format "%s moved %.0f um towards its %d loads; their wire %.0f to %.0f um" \
+        [$inst getName] [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}] [llength $points] \
+        [expr {$before / 1000.0}] [expr {$after / 1000.0}]]
+    return 1
+}
+set moved 0
+for {set level 9} {$level >= 1} {incr level -1} {
+    foreach inst [$block getInsts] {
+        if {[regexp "^clkbuf_${level}_\\d+_0_(clk|aclk)\$" [$inst getName]]} {
+            incr moved [place_htree_buffer $inst]
+        }
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 967 "$moved H-tree buffers moved to their loads"
+
 set drivers [clock_drivers]
 set upsized 0
 for {set pass 0} {$pass < 4} {incr pass} {

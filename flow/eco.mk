@@ -1,7 +1,7 @@
 # Timing ECO on the routed block, between detailed routing and the filler cells
 # The kit's extraction rules for the slow (max) and fast (min) corners
 ECO_RCX_DIR = $(KIT)/libs.tech/openlane
-ECO_INPUTS = flow/eco.tcl flow/eco_netlist.tcl flow/eco.mk flow/padding.tcl flow/global_route.tcl flow/rc_fitted.tcl \
+ECO_INPUTS = flow/eco.tcl flow/eco_netlist.tcl flow/constants.tcl flow/eco.mk flow/padding.tcl flow/global_route.tcl flow/rc_fitted.tcl \
 	scripts/router_wires.tcl $(ECO_RCX_DIR)/rules.openrcx.sky130A.max.calibre $(ECO_RCX_DIR)/rules.openrcx.sky130A.min.calibre
 
 $(STAMPS)/eco: FORCE

@@ -110,7 +110,7 @@ log_cmd global_route -start_incremental -allow_congestion
 # it is taken off for the search, so that only the tie cells' constants count, and comes
 # back with the SDC below.
 unset_case_analysis [all_inputs]
-lassign [split_constant_nets $block] ties removed_constant split
+lassign [split_constant_nets $block eco_tie] ties removed_constant split
 utl::info FLW 987 "ECO: $split constant nets split, $ties tie cells added, $removed_constant cells left without a load removed"
 
 # Extraction and timing before
@@ -177,7 +177,12 @@ utl::info FLW 995 "ECO: $macro_buffers macro outputs buffered at the pin"
 # The tree stage's repair judged these on estimates; the routed nets through the south
 # channel and across the lanes came out longer (run 015: 63 scratch-bank read data pins over
 # 27.56 fF). The margins keep 10% under each limit for the ECO's own wires.
+# The SDC's case analysis on test_mode is off for the repair, which skips a net that the
+# timing graph holds constant (run 015: the test_mode net at 1.3 ns in sign-off), and is set
+# again after it as the SDC sets it.
+unset_case_analysis [get_ports test_mode]
 log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports test_mode]
 set slew_repaired [sta::max_slew_violation_count]
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_eco_design_rules.rpt
 utl::info FLW 989 "ECO: $slew_repaired pins over their slew limit after the design repair"
