@@ -13,25 +13,8 @@ set y [expr {min(max([$pin_box yMin], [$core yMin] + 5000), [$core yMax] - 20000
 insert_buffer -net [[$clock_port getNet] getName] -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list $x $y] \
     -buffer_name clk_input_buffer -net_name clk_input
 
-proc clamp_to_core {x y} {
-    set core [[ord::get_db_block] getCoreArea]
-    set x [expr {min(max($x, [$core xMin] + 1000), [$core xMax] - 8000)}]
-    set y [expr {min(max($y, [$core yMin] + 1000), [$core yMax] - 4000)}]
-    return [list $x $y]
-}
-proc clock_buffer {master name x y} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block $master $name]
-    lassign [clamp_to_core $x $y] x y
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-proc clock_net {name} {
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    return $net
-}
+source [file join [file dirname [info script]] clock_edit.tcl]
+
 
 # Port budgets count from the built tree, so the SDC is read again with propagated clocks
 # before repair. The flow has unset SDC_FILE by now.
@@ -135,28 +118,6 @@ proc next_size {master} {
 # points: in a trial on run 015's placement, moving those too took the leaf cells' mean from
 # 3.90 to 4.33 ns. Where the median lies on a macro or its keep-out, the buffer goes to the
 # nearest point towards its own driver that doesn't.
-proc over_macro {x y} {
-    if {![info exists ::cts_macro_boxes]} {
-        set ::cts_macro_boxes {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[[$inst getMaster] isBlock]} {
-                set box [$inst getBBox]
-                lappend ::cts_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    foreach box $::cts_macro_boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x > $x0 - 10000 && $x < $x1 + 10000 && $y > $y0 - 10000 && $y < $y1 + 10000} {
-            return 1
-        }
-    }
-    return 0
-}
-proc median {values} {
-    set sorted [lsort -integer $values]
-    return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
 proc star_length {x y points} {
     set sum 0
     foreach point $points {

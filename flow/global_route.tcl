@@ -99,3 +99,6 @@ if {[info commands ::detailed_placement_stock] eq ""} {
         ::detailed_placement_stock {*}$args
     }
 }
+
+# The last H-tree level of clk cut in two, once the wrappers above are in place
+source [file join [file dirname [info script]] clock_split.tcl]

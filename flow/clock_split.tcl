@@ -1,0 +1,52 @@
+# Clock nets split, ahead of global routing
+# Where an H-tree buffer's loads spread wide around it, moving it to them doesn't help: in run
+# 015 clknet_4_11_0_clk reached 0.88 ns at its 22 loads on the tree stage's estimate (0.92 ns
+# in sign-off). Every net of the last H-tree level of clk is cut across its longer side into
+# two halves, each driven by a clkbuf_16 that stands at the load nearest the half's median
+# (loads of the H-tree stand in rows). All of them are cut, so that every branch gains the
+# same stage: in a trial on run 015's placement that cut only the nets over 0.40 ns, and
+# then put repeaters on some of the halves' feeds, the clk skew went from 0.66 to 1.32 ns.
+# The net from the clock input buffer to the root (2.1 mm, 0.67 ns on that placement) gets a
+# repeater half way, off any macro, when its load lies over 1 mm away.
+# The cut is made here, at the start of the global-route stage, rather than in the tree stage:
+# there, after the tree builder, the timing graph went on reading the cut nets' old slews
+# (0.885 ns before and after), and the balance pass that follows saw 698 leaf cells early
+# and added 1,354 delay stages. Read into a session of its own, the same cut on run 015's
+# placement gave clk a mean of 4.54 ns and 0.81 ns of skew at ss (4.37 and 0.90 ns uncut)
+# and a worst clock slew of 0.46 ns (0.89 ns uncut). Repair after global routing then
+# meets setup and hold on the cut tree.
+source [file join [file dirname [info script]] clock_edit.tcl]
+set block [ord::get_db_block]
+set last_level 0
+foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_(\d+)_\d+_0_clk$} [$inst getName] -> level]} {
+        set last_level [expr {max($last_level, $level)}]
+    }
+}
+if {$last_level == 0} {
+    utl::error FLW 953 "no H-tree buffer of clk found to split"
+}
+set split 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[regexp "^clkbuf_${last_level}_\\d+_0_clk\$" $name]} {
+        incr split [split_clock_net $inst 1]
+    } elseif {[regexp {^clk_input_buffer\d*$} $name]} {
+        lassign [$inst getLocation] x0 y0
+        set far 0
+        foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] ok x y
+                if {abs($x - $x0) + abs($y - $y0) > 1000000} {
+                    set far 1
+                }
+            }
+        }
+        if {$far} {
+            incr split [split_clock_net $inst 0]
+        }
+    }
+}
+detailed_placement
+check_placement -verbose
+utl::info FLW 954 "$split clock nets split (H-tree level $last_level), $::split_buffers clock buffers added"
