@@ -302,9 +302,11 @@ ECO after routing
   timing graph holds constant from a tie cell gets a tie cell of its own,
   and gates left without a load are removed. The search takes the SDC's
   case analysis off first, so that ``test_mode`` is not read as a constant.
-* Long clock nets (``buffer_clock_nets``) and macro outputs
-  (``buffer_macro_outputs``), then ``repair_design`` on the extracted
-  parasitics, ahead of the setup and hold repair.
+* Macro outputs (``buffer_macro_outputs``), then ``repair_design`` on the
+  extracted parasitics, ahead of the setup and hold repair. Clock nets are
+  only counted: run 017's ECO buffered the far loads of 9 clock nets, which
+  put part of a tree branch a stage later, and routed setup went from -0.512
+  to -1.098 ns and hold from +0.012 to -0.156 ns.
 * After the router's rounds, the nets at any marker left and around it are
   unrouted and routed again, and antenna repair follows.
 
@@ -316,6 +318,33 @@ limit of 4; and after antenna diodes were removed, ``repair_antennas``
 stopped with a segmentation fault in its diode placement, so the ECO keeps
 every diode. The stage reran the router's rounds for 64 minutes on this
 block after about 3,000 changed cells.
+
+Constants and the clock tree before routing
+-------------------------------------------
+
+Run 017 moved the first two of the ECO's netlist edits to the stages where
+their causes arise (``runs/017_causes_upstream.rst``). They carry over to any
+block that keeps modules with tied inputs, or whose macros split the H-tree:
+
+* Constant nets at placement (``flow/place_resize.tcl``, the placement
+  stage's pre-repair hook). After the scan chains are stitched and before
+  ``repair_design``, every load of a constant net gets its own tie cell,
+  with the same code as the ECO (``flow/constants.tcl``). The case analysis
+  on ``test_mode`` stays off for the rest of that step, which only repairs
+  design rules, because ``repair_design`` skips a net that the timing graph
+  holds constant. Folding the constants in synthesis instead (Yosys's
+  ``opt_hier``) removed registers that sign-off's register correspondence
+  then missed.
+* ``SLEW_MARGIN = 20`` for every ``repair_design`` of the flow.
+* The H-tree's last level (``flow/clock_split.tcl``). The global-route stage,
+  before routing, cuts every last-level net of ``clk`` into two halves with
+  a clkbuf_16 each, and puts a repeater on the clock input buffer's net when
+  its load lies over 1 mm away. All of the level's nets are cut so that
+  every branch gains the same stage. Made in the tree stage's own session,
+  after the tree builder, the cut left the timing graph reading the old
+  slews; the global-route stage reads the tree from the database. Moving
+  the last-level buffers to their loads' median (run 017) lengthened the
+  nets above them and added skew, and was taken out.
 
 Starting a new block
 --------------------

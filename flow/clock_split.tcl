@@ -1,20 +1,25 @@
 # Clock nets split, ahead of global routing
-# Where an H-tree buffer's loads spread wide around it, moving it to them doesn't help: in run
-# 015 clknet_4_11_0_clk reached 0.88 ns at its 22 loads on the tree stage's estimate (0.92 ns
-# in sign-off). Every net of the last H-tree level of clk is cut across its longer side into
-# two halves, each driven by a clkbuf_16 that stands at the load nearest the half's median
-# (loads of the H-tree stand in rows). All of them are cut, so that every branch gains the
-# same stage: in a trial on run 015's placement that cut only the nets over 0.40 ns, and
-# then put repeaters on some of the halves' feeds, the clk skew went from 0.66 to 1.32 ns.
-# The net from the clock input buffer to the root (2.1 mm, 0.67 ns on that placement) gets a
-# repeater half way, off any macro, when its load lies over 1 mm away.
+# In run 015 the level-4 nets of the clk H-tree carried 0.3 to 0.7 pF each: clknet_4_11_0_clk
+# reached 0.88 ns at its 22 loads on the tree stage's estimate (0.92 ns in sign-off), and
+# clkbuf_4_3_0_clk stood 440 um from all of its loads. Every net of the last H-tree level of
+# clk is cut across its longer side into two halves, each driven by a clkbuf_16 that stands
+# at the load nearest the half's median (loads of the H-tree stand in rows). All of them are
+# cut, so that every branch gains the same stage: in a trial on run 015's placement that cut
+# only the nets over 0.40 ns, and then put repeaters on some of the halves' feeds, the clk
+# skew went from 0.66 to 1.32 ns. The net from the clock input buffer to the root (2.1 mm,
+# 0.67 ns on that placement) gets a repeater half way, off any macro, when its load lies
+# over 1 mm away.
 # The cut is made here, at the start of the global-route stage, rather than in the tree stage:
 # there, after the tree builder, the timing graph went on reading the cut nets' old slews
 # (0.885 ns before and after), and the balance pass that follows saw 698 leaf cells early
-# and added 1,354 delay stages. Read into a session of its own, the same cut on run 015's
-# placement gave clk a mean of 4.54 ns and 0.81 ns of skew at ss (4.37 and 0.90 ns uncut)
-# and a worst clock slew of 0.46 ns (0.89 ns uncut). Repair after global routing then
-# meets setup and hold on the cut tree.
+# and added 1,354 delay stages. Read into a session of its own, the cut of run 015's tree
+# gave clk a mean of 4.51 ns and 0.73 ns of skew at ss (4.30 and 0.66 ns uncut) and a worst
+# clock slew of 0.46 ns (0.88 ns uncut). Run 017 also moved each last-level H-tree buffer
+# to its loads' median in the tree stage; with the cut that left the worst slew as it was
+# and took the skew to 0.81 ns on run 015's tree and 0.96 ns on its own, and its worst
+# routed setup path launched 0.81 ns after its capture through the lengthened level-3 and
+# level-4 nets, so the move was taken out again. Repair after global routing meets setup
+# and hold on the cut tree.
 source [file join [file dirname [info script]] clock_edit.tcl]
 set block [ord::get_db_block]
 set last_level 0

@@ -164,10 +164,25 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join $::env(AISRX_FLOW) padding.tcl]
 est::set_parasitics_src detailed_routing
 
-# Long clock nets
-# The target of 0.45 ns keeps 10% under the 0.5 ns limit for the wires the router adds.
-set clock_buffers [buffer_clock_nets $block slow 0.45]
-utl::info FLW 988 "ECO: $clock_buffers clock buffers added"
+# Clock nets are not edited here
+# Run 017's ECO gave each clock net over 0.45 ns a clkbuf_16 for its far loads: 9 nets, among
+# them clknet_3_6_0_clk, whose far half then ran a stage later. The decoder's best_metric
+# paths launch through that branch, and routed setup went from -0.512 to -1.098 ns and hold
+# from +0.012 to -0.156 ns. The tree's nets are cut before global routing
+# (flow/clock_split.tcl); here the clock nets over the limit are only counted.
+set slow_clock_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [sta_pin_of $iterm] slew_max] > 0.5} {
+            incr slow_clock_nets
+            break
+        }
+    }
+}
+utl::info FLW 988 "ECO: $slow_clock_nets clock nets over 0.5 ns of slew before repair, left as they are"
 
 # Macro outputs
 set macro_buffers [buffer_macro_outputs $block]

@@ -1,4 +1,4 @@
-# Netlist edits of the timing ECO: constant nets, long clock nets and the nets they touch
+# Netlist edits of the timing ECO: constant nets, macro outputs and the nets they touch
 
 source [file join [file dirname [info script]] constants.tcl]
 
@@ -20,101 +20,6 @@ proc over_macro {block x y} {
         }
     }
     return 0
-}
-
-# Clock nets over the slew target: a buffer for the far loads
-# On run 015 the level-4 nets of the clk tree reached pins up to 1.7 ns of slew at ss in
-# sign-off (against 0.5 ns): the tree stage built them on estimates, and the router laid
-# some of them 1.7 mm long on met1 and met2, with the loads gathered far from the driver.
-# Each clock net whose worst load slew at the slow corner is over the target gets a
-# clkbuf_16 that takes over its loads lying over 100 um from the driver. Returns the number
-# of buffers.
-proc buffer_clock_nets {block corner target} {
-    set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-    set count 0
-    set nets {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-            continue
-        }
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            continue
-        }
-        set worst 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                set slew [get_property [sta_pin_of $iterm] slew_max]
-                set worst [expr {max($worst, $slew)}]
-            }
-        }
-        if {$worst > $target} {
-            lappend nets [list $net $driver $worst]
-        }
-    }
-    foreach entry $nets {
-        lassign $entry net driver worst
-        lassign [$driver getAvgXY] ok dx dy
-        set far {}
-        set sx 0
-        set sy 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            lassign [$iterm getAvgXY] ok x y
-            if {abs($x - $dx) + abs($y - $dy) > 100000} {
-                lappend far $iterm
-                set sx [expr {$sx + $x}]
-                set sy [expr {$sy + $y}]
-            }
-        }
-        if {![llength $far]} {
-            utl::warn FLW 990 [format "ECO: clock net %s reaches %.3f ns with every load near its driver" [$net getName] $worst]
-            continue
-        }
-        # Several far loads: the buffer goes beside the one nearest their middle, which lies
-        # in a row. One far load: the buffer goes half way to it, moved towards the driver
-        # off any macro, so that it splits the wire.
-        set mx [expr {$sx / [llength $far]}]
-        set my [expr {$sy / [llength $far]}]
-        if {[llength $far] > 1} {
-            set best ""
-            foreach iterm $far {
-                lassign [$iterm getAvgXY] ok x y
-                set d [expr {abs($x - $mx) + abs($y - $my)}]
-                if {$best eq "" || $d < $best} {
-                    set best $d
-                    lassign [[$iterm getInst] getLocation] bx by
-                }
-            }
-        } else {
-            for {set f 0.5} {$f > 0.05} {set f [expr {$f - 0.05}]} {
-                set bx [expr {round($dx + $f * ($mx - $dx))}]
-                set by [expr {round($dy + $f * ($my - $dy))}]
-                if {![over_macro $block $bx $by]} {
-                    break
-                }
-            }
-        }
-        # The buffer is made here rather than by insert_buffer, whose legalizer stops with a
-        # floating-point exception before detailed placement has been set up in this session.
-        set buffer [odb::dbInst_create $block $master eco_clkbuf_$count]
-        $buffer setLocation $bx $by
-        $buffer setPlacementStatus PLACED
-        set branch [odb::dbNet_create $block eco_clknet_$count]
-        $branch setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm X] connect $branch
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $branch
-        }
-        utl::info FLW 991 [format "ECO: clock net %s (%.3f ns at %s): %d loads to eco_clkbuf_%d at %.0f %.0f um" \
-            [$net getName] $worst $corner [llength $far] $count [expr {$bx / 1000.0}] [expr {$by / 1000.0}]]
-        incr count
-    }
-    return $count
 }
 
 # Macro outputs: a buffer beside each pin that drives far or many loads

@@ -16,3 +16,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 014,f306172 floorplan,placement,0.228,0.00,0.056,,,,channel rows cut back; sign-off early passes; floorplan check and scan flush pass
 015,f0d1ee6,GDS and full sign-off,0.122,0.00,0.027,130,0,5113210,make all signoff on an empty build folder; 131404 instances; tree clk mean 4.297 ns skew 0.657 ns at ss; global route -0.335 ns on corrected parasitics; 0 violations after 17 rounds and three antenna rounds; ECO 80 resized 49 added (-0.531 to +0.122 ns); correlation 460 of 500; margins pass; sign-off func setup -0.221 ns and 3186 slew pins open; area with macros
 016,ECO code of the recording commit on run 015 route,ECO (not finished),,,,,,,ECO rerun five times on run 015 detailed route: kit extraction reads -1.117 ns before repair (platform rules -0.531); constant split 265 nets; 16 clock and 67 SRAM output buffers; repair_design; attempt d -0.181 ns after sizing then 2 markers after 29 rounds and a repair_antennas segfault; attempt e at round 27 with 172 markers at the stop; no sign-off
+017,e9d9bef to placement; 0eb0cab tree on,ECO (stopped by its own check),-0.512,-13.969,0.012,124,0,,make gds on an empty build folder; constants split at placement (247 nets); last H-tree level cut before global routing; routed before ECO on the kit extraction 398 slew pins; ECO clock buffers took setup to -1.098 ns and hold to -0.156 ns and the stage stopped; no GDS and no sign-off

@@ -13,10 +13,17 @@ SRAM macros, built with OpenROAD-flow-scripts.
 The picture is run 015's GDS (`runs/015_clean_signoff.rst`), drawn by `scripts/layout_gds_png.py` (`make
 picture`) with the kit's layer colours, metal and vias only.
 
-**Status: not signed off.** Sign-off on run 015 passes every check except slack and electrical (open) and record (runs/signoff.csv still holds run 010's figures); its last line read SIGNOFF FAIL only because rows written before the run were still pending for checks that now pass (rtl, routing, antenna, drc, lvs, clocks), and those rows are gone. Run 015 is `make all signoff` on an empty build folder at commit f0d1ee6, with nothing
-edited on the way. Release 1.0 is tagged `v1.0` (see Release below). Later commits add design-rule repair and
-sign-off's extraction rules to the ECO stage; run 016 (`runs/016_eco_design_rules.rst`) reran that stage on run
-015's route, and no sign-off has run on its result, so every figure below is still run 015's.
+**Status: not signed off.** The last sign-off is run 015's (`make all signoff` on an empty build folder at commit
+f0d1ee6, nothing edited on the way): every check passes except slack and electrical (open) and record
+(runs/signoff.csv still holds run 010's figures). Release 1.0 is tagged `v1.0` on that run (see Release below).
+Later commits fix the electrical causes where they arise: constant nets split at placement, `repair_design` with
+a slew margin and without `test_mode`'s case analysis, and the last H-tree level cut before global routing. Run 017
+(`runs/017_causes_upstream.rst`, `make gds` from an empty build folder, commits e9d9bef and 0eb0cab) routed with
+them to 0 violations and read 398 pins over the slew limit and -0.512 ns of setup on the kit's extraction before
+the ECO (run 015's route: 1,635 pins and -1.117 ns), but its ECO's clock buffers took setup to -1.098 ns and it
+stopped on its own check, so run 017 has no GDS and no sign-off. The commit after it takes out the ECO's clock
+buffers and the tree stage's buffer move, which had added skew; no run has been made at that commit. Every figure
+in the table below is run 015's unless run 017 is named.
 
 ## Targets and results
 
@@ -36,7 +43,7 @@ All results are run 015's (commit f0d1ee6) unless another run is named.
 | `clk` insertion and skew, slow corner | port registers within 0.5 ns of the mean | tree stage: mean 4.297 ns, 3.924 to 4.581 ns, skew 0.657 ns; routed (flow extraction): mean 4.587 ns, 4.041 to 5.405 ns; `aclk` routed mean 4.352 ns; sign-off clocks passes (run 010: 14 port registers over 0.5 ns) | tree and finishing reports, sign-off clocks |
 | Clock pin slew, typical corner | at most 150 ps | sign-off clocks passes (run 010: 25 of 12,027 pins over) | sign-off clocks |
 | Setup and hold after the clock tree (placement RC) | 0 or better | +0.131 ns, hold +0.050 ns, 188 hold buffers | tree stage |
-| Global routing | no overflow | 130 gcells (61 of 87 congested boxes in the gcell row over the spectrum banks' north edge); run 010: 758 | global route |
+| Global routing | no overflow | 130 gcells (61 of 87 congested boxes in the gcell row over the spectrum banks' north edge); run 017: 124 (74 of 111 boxes in that row); run 010: 758 | global route |
 | Setup and hold at global routing (corrected parasitics) | 0 or better | -0.335 ns (decoder `best_metric`), hold +0.025 ns, 2 antenna nets after repair | global route |
 | Global-route against routed slack, 500 worst endpoints | 90% within 0.4 ns | 460 of 500 (92.0%), median +0.091 ns (run 010 uncorrected: 1 of 500) | `make correlation` |
 | Stage margins | no stage less its margin above the routed WNS | pass at every stage | `make margins` |
@@ -56,7 +63,8 @@ estimate.
 
 Figures come from run 015 (`runs/015_clean_signoff.rst`, `make all signoff` on an empty build folder at commit
 f0d1ee6) unless the table names another run. Commits after f0d1ee6 up to the v1.0 tag change records, documents
-and the pending list, not the flow; the commits after the tag change the ECO stage (run 016).
+and the pending list, not the flow; the commits after the tag change the ECO stage (run 016), placement, the
+tree and global-route stages (run 017) and the ECO again.
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table
@@ -87,7 +95,7 @@ Closed:
 - The timing ECO stage (`flow/eco.tcl`) on the routed database: on run 015 it took the flow's routed setup from
   -0.531 to +0.122 ns and hold from -0.101 to +0.027 ns with 129 cells, with no routing or antenna violation added.
   It now also carries design-rule repair on the kit's per-corner extraction (`flow/eco_netlist.tcl`), which
-  run 016 has not yet taken to sign-off.
+  no run has yet taken to sign-off (runs 016 and 017 stopped in it).
 - Stage margins (`flow/margins.tcl`, from run 010) hold on run 015; `scripts/derive_margins.py` gives each stage's
   margin from a routed run.
 - Hand-off views: `make views` builds the GDS, an abstract LEF with antenna figures, Liberty models at the slow and
@@ -97,19 +105,22 @@ Closed:
 
 Open (each listed in `signoff/pending`):
 - Electrical: on run 015, 3,186 pins over the 0.5 ns slew limit at ss and 63 scratch-bank read data pins over
-  their 27.56 fF. The causes, traced against sign-off's own parasitics: 265 constant nets in the radix-4 units
-  (synthesis keeps the units as modules, so the mode inputs their parents tie are not folded, and repair skips
-  nets that never switch) with pins up to 8.6 ns; 15 level-4 `clk` nets routed long on met1 and met2 (up to
-  1.7 ns); and about 1,000 routed nets that no stage repaired after routing. The ECO stage now splits the
-  constant nets, buffers the long clock nets and the SRAM outputs, and runs `repair_design` on the extracted
-  parasitics (run 016); no sign-off has run on its result. Constant folding in synthesis is not done.
-- Slack: sign-off reads func setup -0.221 ns at ss on 34 decoder endpoints of run 015, where the flow's ECO read
-  +0.122 ns on the platform's pattern rules. With the kit's rules, as sign-off uses them, the ECO reads run 015's
-  route at -1.117 ns before repair; its worst path launches through the long level-4 net `clknet_4_12_0_clk`.
-  The ECO stage now extracts that way (run 016); no sign-off has run on its result.
+  their 27.56 fF. Most of them were over the limit before routing already: constant nets in the radix-4 units
+  (synthesis keeps the units as modules, so their tied mode inputs are not folded, and repair skips nets that
+  never switch) and the gates behind them, 15 level-4 `clk` nets (up to 1.7 ns where routed on met1 and met2),
+  and the `test_mode` net, which repair skips under the SDC's case analysis. Run 017 fixes these before routing
+  (constant nets split at placement, repair without that case analysis and with a 20% slew margin, the last
+  H-tree level cut in two) and read 398 pins over the limit on its routed block before the ECO, 178 after its
+  repair; no sign-off has run on a routed result of these changes. Folding the constants in synthesis
+  (`opt_hier`) broke sign-off's register correspondence and was not kept.
+- Slack: sign-off reads func setup -0.221 ns at ss on 34 decoder endpoints of run 015 (`cancel_stream` to
+  `best_metric`). On the kit's extraction, as sign-off uses it, run 017's route read -0.512 ns before the ECO: a
+  12.1 ns data path that launches 0.81 ns after its capture, through level-3 and level-4 clock nets that the tree
+  stage's buffer move had lengthened. Its ECO's clock buffers delayed that launch branch further (-1.098 ns, hold
+  -0.156 ns) and the stage stopped. Both the move and the ECO's clock buffers are taken out; not yet run.
 - Record: runs/signoff.csv still holds run 010's figures; run 015's sign-off ran without `--record`.
-- Global routing still overflows by 130 gcells, most over the spectrum banks' north edge; detailed routing
-  clears it.
+- Global routing still overflows by 124 gcells in run 017 (130 in run 015), most in the gcell row over the
+  spectrum banks' north edge; detailed routing clears it.
 - The starting utilization (31.8% against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
 
 ## RTL freeze and outline
