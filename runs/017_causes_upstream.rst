@@ -169,3 +169,10 @@ upstream fixes; slack (the decoder paths, about -0.5 ns on the kit's
 extraction before repair) and electrical (398 pins before the ECO's repair,
 178 after it on that run) stay open, with the global-route overflow and the
 utilization.
+
+After the record: the tree stage at commit 067b224 (buffer move taken out),
+rerun on run 017's placement, read clk mean 4.308 ns and 0.885 ns of skew at
+ss before the cut (run 015's tree on its own placement: 4.297 and 0.657 ns),
+setup +0.167 ns and hold +0.050 ns with 191 hold buffers; the global route
+that followed cut 17 nets with 33 buffers and overflowed 131 gcells. Its
+repair had not ended when the session's runs stopped.
