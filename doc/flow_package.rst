@@ -310,6 +310,16 @@ ECO after routing
 * After the router's rounds, the nets at any marker left and around it are
   unrouted and routed again, and antenna repair follows.
 
+What did not yet work (run 018, ``runs/018_route_before_eco.rst``): on a route
+that starts at -0.616 ns, the macro-output buffers and ``repair_design``
+(183 buffers on slow nets, 68 at SRAM outputs) and the sizing after them left
+setup at -0.705 ns, and the stage's verdict, which rejects any loss of setup
+or hold WNS, would have failed it. The ECO does not judge the design-rule
+repair apart from the timing repair. Two ways out have not been tried:
+judging setup from the end of the design-rule repair, with that step's cost
+reported on its own, and leaving the nets of failing setup paths out of the
+design-rule buffering.
+
 Traps met on this block (run 016): ``insert_buffer -location`` stops with a
 floating-point exception when detailed placement has not been set up in the
 session; the fanout repair of ``repair_design`` stops with ODB-1200 when an
@@ -345,6 +355,10 @@ block that keeps modules with tied inputs, or whose macros split the H-tree:
   slews; the global-route stage reads the tree from the database. Moving
   the last-level buffers to their loads' median (run 017) lengthened the
   nets above them and added skew, and was taken out.
+  On run 018 the cut left the level-4 drivers a long net to their two
+  halves' buffers: the 26 clock pins over the slew limit in sign-off are
+  those buffers' inputs (up to 0.97 ns at ss), and the routed tree read 1.609
+  ns of skew on the flow's extraction against 0.885 ns at the tree stage.
 
 Starting a new block
 --------------------

@@ -17,3 +17,5 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 015,f0d1ee6,GDS and full sign-off,0.122,0.00,0.027,130,0,5113210,make all signoff on an empty build folder; 131404 instances; tree clk mean 4.297 ns skew 0.657 ns at ss; global route -0.335 ns on corrected parasitics; 0 violations after 17 rounds and three antenna rounds; ECO 80 resized 49 added (-0.531 to +0.122 ns); correlation 460 of 500; margins pass; sign-off func setup -0.221 ns and 3186 slew pins open; area with macros
 016,ECO code of the recording commit on run 015 route,ECO (not finished),,,,,,,ECO rerun five times on run 015 detailed route: kit extraction reads -1.117 ns before repair (platform rules -0.531); constant split 265 nets; 16 clock and 67 SRAM output buffers; repair_design; attempt d -0.181 ns after sizing then 2 markers after 29 rounds and a repair_antennas segfault; attempt e at round 27 with 172 markers at the stop; no sign-off
 017,e9d9bef to placement; 0eb0cab tree on,ECO (stopped by its own check),-0.512,-13.969,0.012,124,0,,make gds on an empty build folder; constants split at placement (247 nets); last H-tree level cut before global routing; routed before ECO on the kit extraction 398 slew pins; ECO clock buffers took setup to -1.098 ns and hold to -0.156 ns and the stage stopped; no GDS and no sign-off
+018,eb90f9b (ECO stopped by hand; the route before the ECO taken to GDS),GDS and full sign-off (route before the ECO),-0.203,-3.114,-0.017,131,0,5113211,make all signoff RECORD=1 on an empty build folder; 131404 instances; tree clk mean 4.308 ns skew 0.885 ns at ss; global route -0.125 ns; 0 violations after 12 rounds and two antenna rounds (1 h 30 min); ECO before -0.616 ns on the kit extraction and -0.705 ns after its design-rule repair and sizing so stopped by hand; routed clk skew 1.609 ns; correlation 499 of 500; margins fail; sign-off func setup -0.613 ns on 50 endpoints and 310 slew and 65 capacitance pins open and clocks port skew 0.552 ns failed; area with macros
+018t,eb90f9b with the decoder exclusion test registered (RTL change; not committed),global route,-0.777,-3.610,0.032,139,,,trial beside run 018 on its own build; function checks pass (hop 164707 cycles); placement -0.365 ns (one FFT endpoint); tree +0.119 ns; global route +0.056 ns at the end of setup repair and -0.777 ns after hold and antenna repair on lane 1 radix-4 c_sum to sum_low (12.8 ns data path launched 0.49 ns late); decoder paths gone from the worst list; not committed

@@ -8,63 +8,64 @@ and subtracted from the ring, and the block is searched again, up to three passe
 spectra and the counters sit behind an AXI4-Lite slave. The block is one flat level on sky130hd at 76.8 MHz with nine
 SRAM macros, built with OpenROAD-flow-scripts.
 
-![aisrx after detailed routing and the ECO (run 015): metal 1 to 5 of the GDS, ring banks in the top row, ring bank 0 and the spectrum banks in the middle row, the reference bank and the two lane scratch banks in the bottom row over the south channel, logic in the channels](doc/img/aisrx_route.png)
+![aisrx after detailed routing (run 018, the route before the ECO): metal 1 to 5 of the GDS, ring banks in the top row, ring bank 0 and the spectrum banks in the middle row, the reference bank and the two lane scratch banks in the bottom row over the south channel, logic in the channels](doc/img/aisrx_route.png)
 
-The picture is run 015's GDS (`runs/015_clean_signoff.rst`), drawn by `scripts/layout_gds_png.py` (`make
+The picture is run 018's GDS (`runs/018_route_before_eco.rst`), drawn by `scripts/layout_gds_png.py` (`make
 picture`) with the kit's layer colours, metal and vias only.
 
-**Status: not signed off.** The last sign-off is run 015's (`make all signoff` on an empty build folder at commit
-f0d1ee6, nothing edited on the way): every check passes except slack and electrical (open) and record
-(runs/signoff.csv still holds run 010's figures). Release 1.0 is tagged `v1.0` on that run (see Release below).
-Later commits fix the electrical causes where they arise: constant nets split at placement, `repair_design` with
-a slew margin and without `test_mode`'s case analysis, and the last H-tree level cut before global routing. Run 017
-(`runs/017_causes_upstream.rst`, `make gds` from an empty build folder, commits e9d9bef and 0eb0cab) routed with
-them to 0 violations and read 398 pins over the slew limit and -0.512 ns of setup on the kit's extraction before
-the ECO (run 015's route: 1,635 pins and -1.117 ns), but its ECO's clock buffers took setup to -1.098 ns and it
-stopped on its own check, so run 017 has no GDS and no sign-off. The commit after it takes out the ECO's clock
-buffers and the tree stage's buffer move, which had added skew; no run has been made at that commit. Every figure
-in the table below is run 015's unless run 017 is named.
+**Status: not signed off.** The last sign-off is run 018's (`runs/018_route_before_eco.rst`): `make all signoff
+RECORD=1` on an empty build folder at commit eb90f9b, with one step taken by hand. Its ECO stage was stopped once
+its design-rule repair and sizing had taken setup from -0.616 to -0.705 ns on the kit's extraction, which the ECO's
+own verdict rejects (as in run 017), and the routed database from before the ECO was copied to the ECO's output and
+taken on to GDS and sign-off by `make signoff RECORD=1`. Its verdict: not yet read (sign-off still running at this commit). Release 1.0 stays tagged `v1.0` on
+run 015 (commit f0d1ee6), the last run that passed through its ECO (see Release below).
 
 ## Targets and results
 
-All results are run 015's (commit f0d1ee6) unless another run is named.
+Two runs are given: run 015 (commit f0d1ee6, `make all signoff` on an empty build folder, with the ECO; the run of
+release 1.0) and run 018 (commit eb90f9b, `make all signoff RECORD=1` on an empty build folder, its ECO stopped by
+hand and the route before it signed off; `runs/018_route_before_eco.rst`). Figures on the SRAMs' typical-only models
+are estimates.
 
-| Target (specification) | Limit | Result | Run |
-|---|---|---|---|
-| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 164,706 cycles | sign-off bench |
-| Bench on the RTL, 16 items | all pass | all pass | sign-off bench |
-| Coverage, lines and branches | 90% each | pass (3 of 3 items) | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass (2 of 2 items) | sign-off mutants |
-| Synthesized instances | planned 128,640, ceiling 257,000 (sign-off's bar 385,500) | 131,404 at `LANES` = 2 (+2.1%); sign-off size passes | `count_cells.py`, sign-off size |
-| Netlist matches the RTL (sign-off rtl) | pass | pass on the final netlist (run 010 failed) | sign-off rtl |
-| Starting utilization | 46% of the placeable core | 31.8% (open, listed: the outline fixed at RTL freeze was sized after the tree and repair) | `check_floorplan.py` |
-| Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | floorplan |
-| Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.228 ns, hold +0.056 ns | placement |
-| `clk` insertion and skew, slow corner | port registers within 0.5 ns of the mean | tree stage: mean 4.297 ns, 3.924 to 4.581 ns, skew 0.657 ns; routed (flow extraction): mean 4.587 ns, 4.041 to 5.405 ns; `aclk` routed mean 4.352 ns; sign-off clocks passes (run 010: 14 port registers over 0.5 ns) | tree and finishing reports, sign-off clocks |
-| Clock pin slew, typical corner | at most 150 ps | sign-off clocks passes (run 010: 25 of 12,027 pins over) | sign-off clocks |
-| Setup and hold after the clock tree (placement RC) | 0 or better | +0.131 ns, hold +0.050 ns, 188 hold buffers | tree stage |
-| Global routing | no overflow | 130 gcells (61 of 87 congested boxes in the gcell row over the spectrum banks' north edge); run 017: 124 (74 of 111 boxes in that row); run 010: 758 | global route |
-| Setup and hold at global routing (corrected parasitics) | 0 or better | -0.335 ns (decoder `best_metric`), hold +0.025 ns, 2 antenna nets after repair | global route |
-| Global-route against routed slack, 500 worst endpoints | 90% within 0.4 ns | 460 of 500 (92.0%), median +0.091 ns (run 010 uncorrected: 1 of 500) | `make correlation` |
-| Stage margins | no stage less its margin above the routed WNS | pass at every stage | `make margins` |
-| Detailed routing | no violation | 0 violations after 17 rounds and three antenna rounds | detailed route |
-| Routed setup and hold, flow extraction | 0 or better | +0.122 ns, TNS 0, hold +0.027 ns after the ECO (before it: -0.531 ns and -0.101 ns) | ECO and finishing stages |
-| Routed setup and hold, sign-off | 0 or better | func setup -0.221 ns at ss on 34 of 26,646 endpoints (decoder `cancel_stream` to `best_metric`), open; hold and shift met | sign-off slack |
-| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on stale pending rows; with them removed, open: slack, electrical, record; 20 checks pass, and rtl, routing, antenna, drc, lvs and clocks pass with only their stale rows failing (run 010: 20 passed, 9 open) | `signoff run signoff/aisrx.toml --record` |
-| Macro area | at least 2,373,000 um2 | 2,373,194 um2 | LEF sizes, nine macros |
-| Static IR drop a rail | at most 3% | estimate 0.34% on VSS (6.06 mV), 0.33% on VDD (6.00 mV) (typical-only SRAM power) | sign-off ir |
-| Power on the workload | reported | estimate 155.38 mW at tt on the workload (typical-only SRAM power) | sign-off power |
-| Hand-off views | checks pass | LEF agrees with the GDS (277 signal pins); Liberty within 1.38 ps (slow) and 0.82 ps (fast) of the block's own timing | `make views-check` |
+| Target (specification) | Limit | Run 015 | Run 018 | Where measured |
+|---|---|---|---|---|
+| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 164,706 cycles | not yet read (sign-off still running at this commit) | sign-off bench |
+| Bench on the RTL, 16 items | all pass | all pass | all pass | sign-off bench |
+| Coverage, lines and branches | 90% each | pass (3 of 3 items) | pass (3 of 3 items) | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass (2 of 2 items) | pass (2 of 2 items) | sign-off mutants |
+| Synthesized instances | planned 128,640, ceiling 257,000 (sign-off's bar 385,500) | 131,404 at `LANES` = 2 (+2.1%) | 131,404 (+2.1%); sign-off size passes | `count_cells.py`, sign-off size |
+| Netlist matches the RTL (sign-off rtl) | pass | pass | fail: 2 registers (`spec_addr[6]` of each lane) and the scratch banks' 4 clock pins differ, through 4 clock-gate clones that sign-off cannot match; cause not traced | sign-off rtl |
+| Starting utilization | 46% of the placeable core | 31.8% (open, listed: the outline fixed at RTL freeze was sized after the tree and repair) | 31.8% (the same) | `check_floorplan.py` |
+| Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | the same | floorplan |
+| Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.228 ns, hold +0.056 ns | +0.196 ns, hold +0.056 ns | placement |
+| `clk` insertion and skew, slow corner, tree stage | port registers within 0.5 ns of the mean | mean 4.297 ns, 3.924 to 4.581 ns, skew 0.657 ns | mean 4.308 ns, 3.940 to 4.825 ns, skew 0.885 ns | tree report |
+| `clk` insertion and skew, slow corner, routed (flow extraction) | as above | mean 4.587 ns, 4.041 to 5.405 ns | mean 4.875 ns, 4.311 to 5.920 ns, skew 1.609 ns; `aclk` mean 4.326 ns | finishing report |
+| Sign-off clocks (port registers, clock pin slew at typical) | within 0.5 ns of the mean; at most 150 ps | pass (run 010: 14 port registers over, 25 pins over 150 ps) | fail: 3 of 145 port registers over, the worst 0.552 ns from the mean (not on the pending list at the run's commit); clock pin slew at typical passes | sign-off clocks |
+| Setup and hold after the clock tree (placement RC) | 0 or better | +0.131 ns, hold +0.050 ns, 188 hold buffers | +0.167 ns, hold +0.050 ns, 191 hold buffers | tree stage |
+| Global routing | no overflow | 130 gcells | 131 gcells (71 of 88 congested boxes in the gcell row over the spectrum banks' north edge) | global route |
+| Setup and hold at global routing (corrected parasitics) | 0 or better | -0.335 ns, hold +0.025 ns | -0.125 ns, hold -0.025 ns | global route |
+| Global-route against routed slack, 500 worst endpoints | 90% within 0.4 ns | 460 of 500 (92.0%), median +0.091 ns | 499 of 500 (99.8%), median -0.026 ns (same netlist: no ECO) | `make correlation` |
+| Stage margins | no stage less its margin above the routed WNS | pass at every stage | fail at every stage (routed -0.203 ns without the ECO) | `make margins` |
+| Detailed routing | no violation | 0 violations after 17 rounds and three antenna rounds | 0 violations after 12 rounds and two antenna rounds (1 h 30 min) | detailed route |
+| Routed setup and hold, flow extraction | 0 or better | +0.122 ns, hold +0.027 ns after the ECO | -0.203 ns, TNS -3.114 ns, hold -0.017 ns (no ECO) | ECO and finishing stages |
+| Routed setup and hold, sign-off | 0 or better | func setup -0.221 ns at ss on 34 of 26,646 endpoints, open; hold and shift met | func setup -0.613 ns at ss on 50 of 26,640 endpoints (worst: decoder `cancel_stream` to `best_metric`), open; hold and shift met | sign-off slack |
+| Design rules, sign-off electrical | 0.5 ns slew, pin capacitance limits | 3,186 slew pins, 63 capacitance pins at ss, open | 310 slew pins (115 of them antenna diodes), 65 capacitance pins (scratch-bank `dout1`, up to 81.3 fF) at ss, open | sign-off electrical |
+| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on stale pending rows; with them removed, open: slack, electrical, record | not yet read (sign-off still running at this commit) | `signoff run signoff/aisrx.toml` |
+| Macro area | at least 2,373,000 um2 | 2,373,194 um2 | 2,373,194 um2 | LEF sizes, nine macros |
+| Static IR drop a rail | at most 3% | estimate 0.34% on VSS, 0.33% on VDD | not yet read (sign-off still running at this commit) | sign-off ir |
+| Power on the workload | reported | estimate 155.38 mW at tt | not yet read (sign-off still running at this commit) | sign-off power |
+| Hand-off views | checks pass | LEF agrees with the GDS (277 signal pins); Liberty within 1.38 ps (slow) and 0.82 ps (fast) | LEF agrees (277 signal pins); Liberty within 1.09 ps (slow) and 1.00 ps (fast) | `make views-check` |
 
 Every number that rests on the SRAMs' typical-only models (their timing, with a 30% derate, and their power) is an
 estimate.
 
 ## What is closed and what is open
 
-Figures come from run 015 (`runs/015_clean_signoff.rst`, `make all signoff` on an empty build folder at commit
-f0d1ee6) unless the table names another run. Commits after f0d1ee6 up to the v1.0 tag change records, documents
-and the pending list, not the flow; the commits after the tag change the ECO stage (run 016), placement, the
-tree and global-route stages (run 017) and the ECO again.
+Figures in the list below come from run 015 (`runs/015_clean_signoff.rst`, `make all signoff` on an empty build
+folder at commit f0d1ee6) unless run 018 is named. Commits after f0d1ee6 up to the v1.0 tag change records,
+documents and the pending list, not the flow; the commits after the tag change the ECO stage (run 016), placement,
+the tree and global-route stages (run 017) and the ECO again (run 018, at commit eb90f9b). Commits after eb90f9b
+change records and documents only.
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table
@@ -104,23 +105,30 @@ Closed:
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
 Open (each listed in `signoff/pending`):
-- Electrical: on run 015, 3,186 pins over the 0.5 ns slew limit at ss and 63 scratch-bank read data pins over
-  their 27.56 fF. Most of them were over the limit before routing already: constant nets in the radix-4 units
-  (synthesis keeps the units as modules, so their tied mode inputs are not folded, and repair skips nets that
-  never switch) and the gates behind them, 15 level-4 `clk` nets (up to 1.7 ns where routed on met1 and met2),
-  and the `test_mode` net, which repair skips under the SDC's case analysis. Run 017 fixes these before routing
-  (constant nets split at placement, repair without that case analysis and with a 20% slew margin, the last
-  H-tree level cut in two) and read 398 pins over the limit on its routed block before the ECO, 178 after its
-  repair; no sign-off has run on a routed result of these changes. Folding the constants in synthesis
-  (`opt_hier`) broke sign-off's register correspondence and was not kept.
-- Slack: sign-off reads func setup -0.221 ns at ss on 34 decoder endpoints of run 015 (`cancel_stream` to
-  `best_metric`). On the kit's extraction, as sign-off uses it, run 017's route read -0.512 ns before the ECO: a
-  12.1 ns data path that launches 0.81 ns after its capture, through level-3 and level-4 clock nets that the tree
-  stage's buffer move had lengthened. Its ECO's clock buffers delayed that launch branch further (-1.098 ns, hold
-  -0.156 ns) and the stage stopped. Both the move and the ECO's clock buffers are taken out; not yet run.
-- Record: runs/signoff.csv still holds run 010's figures; run 015's sign-off ran without `--record`.
-- Global routing still overflows by 124 gcells in run 017 (130 in run 015), most in the gcell row over the
+- Slack: sign-off reads func setup -0.613 ns at ss on 50 of 26,640 endpoints of run 018: 24 are the decoder's
+  `best_metric` registers (worst path from `cancel_stream`), the rest the decoder's state, partial sums and
+  origin, the message output's slots and one lane 0 scratch read data bit (run 015, after its ECO: -0.221 ns on
+  34). Hold and the shift mode are met. The path has 12 ns of logic at ss and launches late on a `clk` tree whose skew was 0.885 ns
+  at the tree stage and 1.609 ns routed (flow extraction). Run 018's ECO made it worse (-0.616 to -0.705 ns over
+  its design-rule repair and sizing) and was stopped. Registering the decoder's exclusion test (an RTL change tried
+  beside run 018, not committed) removed the decoder paths but, on the placement it gave, another 12.8 ns datapath
+  in lane 1's radix-4 unit read -0.777 ns at global routing, launched 0.49 ns late: the tree's skew is the cause to
+  fix first.
+- Electrical: run 018's route (no ECO) has 310 pins over the 0.5 ns slew limit at ss (115 of them antenna diodes,
+  26 clock pins at the inputs of the buffers that cut the last H-tree level, 11 SRAM inputs, the rest logic) and 65
+  scratch-bank `dout1` pins over 27.56 fF (up to 81.3 fF); run 015, with its ECO, had 3,186 and 63. The constant
+  nets, the `test_mode` net and most slow nets of run 015 are gone before routing. The ECO's repair of the rest
+  costs setup on the decoder paths, and the ECO's verdict then rejects it.
+- Clocks: on run 018's route, 3 of 145 `clk` port registers lie over 0.5 ns from the mean (worst 0.552 ns, lane
+  0's scratch read data, early); the routed tree reads 1.609 ns of skew on the flow's extraction against 0.885 ns at
+  the tree stage. Run 015's routed tree passed. The check was not on the pending list at commit eb90f9b.
+- RTL correspondence: on run 018's final netlist sign-off's rtl check fails on 2 registers (`spec_addr[6]` of each
+  lane) and the scratch banks' 4 clock pins, all through the 4 clock-gate clones that drive those clock pins,
+  which it cannot match to the RTL. Run 015's netlist, with clones of the same names, passed; equiv and gatesim
+  pass on run 018. The cause has not been traced. The check was not on the pending list at commit eb90f9b.
+- Global routing still overflows by 131 gcells in run 018 (130 in run 015), most in the gcell row over the
   spectrum banks' north edge; detailed routing clears it.
+- Stage margins fail on run 018, whose routed WNS has no ECO behind it; they pass on run 015.
 - The starting utilization (31.8% against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
 
 ## RTL freeze and outline
