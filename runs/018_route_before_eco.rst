@@ -220,6 +220,32 @@ signoff RECORD=1`` at 07:53. Check by check:
        pins, passed; the cause has not been traced (run 015: pass). Not on
        the pending list at eb90f9b.
 
+   * - drc
+     - pass, 3 of 3 items (4,566 s); density was not checked, the SRAMs are
+       black boxes
+   * - ir, power
+     - pass, estimates: 0.34% (6.11 mV) on the worse rail; 156.75 mW at tt
+       on the workload (run 015: 0.34%, 155.38 mW)
+   * - record
+     - not applicable: 14 figures written to ``runs/signoff.csv`` by
+       ``--record``, which is committed with this record
+
+The verdict line::
+
+    SIGNOFF FAIL aisrx (not signed off): 24 passed; failed: rtl, clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+rtl and clocks fail outright because neither was on the pending list at
+commit eb90f9b; both are listed in the commit that records this run. The
+sign-off took 84 minutes (07:53 to 09:17), most of it DRC. ``make signoff``'s
+own scan flush, four-state, margins, correlation, clock report and views
+targets ran after it with the results given above.
+
+Open after this run: slack, electrical, clocks and rtl in sign-off; the
+stage margins; the global-route overflow and the utilization. The first
+cause to work on is the ``clk`` tree's skew (0.885 ns at the tree stage,
+1.609 ns routed), which every 12 to 13 ns datapath of the block meets; the
+second is an ECO whose design-rule repair does not cost setup.
+
 A trial beside the run: the decoder's exclusion test registered
 ----------------------------------------------------------------
 

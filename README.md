@@ -17,7 +17,7 @@ picture`) with the kit's layer colours, metal and vias only.
 RECORD=1` on an empty build folder at commit eb90f9b, with one step taken by hand. Its ECO stage was stopped once
 its design-rule repair and sizing had taken setup from -0.616 to -0.705 ns on the kit's extraction, which the ECO's
 own verdict rejects (as in run 017), and the routed database from before the ECO was copied to the ECO's output and
-taken on to GDS and sign-off by `make signoff RECORD=1`. Its verdict: not yet read (sign-off still running at this commit). Release 1.0 stays tagged `v1.0` on
+taken on to GDS and sign-off by `make signoff RECORD=1`. Its verdict: `SIGNOFF FAIL aisrx (not signed off): 24 passed; failed: rtl, clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` (rtl and clocks were not on the pending list at that commit; they are listed now). `runs/signoff.csv` holds run 018's figures, written by that sign-off's `--record`. Release 1.0 stays tagged `v1.0` on
 run 015 (commit f0d1ee6), the last run that passed through its ECO (see Release below).
 
 ## Targets and results
@@ -29,7 +29,7 @@ are estimates.
 
 | Target (specification) | Limit | Run 015 | Run 018 | Where measured |
 |---|---|---|---|---|
-| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 164,706 cycles | not yet read (sign-off still running at this commit) | sign-off bench |
+| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 164,706 cycles | 164,706 cycles | sign-off bench |
 | Bench on the RTL, 16 items | all pass | all pass | all pass | sign-off bench |
 | Coverage, lines and branches | 90% each | pass (3 of 3 items) | pass (3 of 3 items) | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass (2 of 2 items) | pass (2 of 2 items) | sign-off mutants |
@@ -50,10 +50,10 @@ are estimates.
 | Routed setup and hold, flow extraction | 0 or better | +0.122 ns, hold +0.027 ns after the ECO | -0.203 ns, TNS -3.114 ns, hold -0.017 ns (no ECO) | ECO and finishing stages |
 | Routed setup and hold, sign-off | 0 or better | func setup -0.221 ns at ss on 34 of 26,646 endpoints, open; hold and shift met | func setup -0.613 ns at ss on 50 of 26,640 endpoints (worst: decoder `cancel_stream` to `best_metric`), open; hold and shift met | sign-off slack |
 | Design rules, sign-off electrical | 0.5 ns slew, pin capacitance limits | 3,186 slew pins, 63 capacitance pins at ss, open | 310 slew pins (115 of them antenna diodes), 65 capacitance pins (scratch-bank `dout1`, up to 81.3 fF) at ss, open | sign-off electrical |
-| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on stale pending rows; with them removed, open: slack, electrical, record | not yet read (sign-off still running at this commit) | `signoff run signoff/aisrx.toml` |
+| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on stale pending rows; with them removed, open: slack, electrical, record | SIGNOFF FAIL: 24 passed; failed rtl, clocks; open slack, electrical | `signoff run signoff/aisrx.toml` |
 | Macro area | at least 2,373,000 um2 | 2,373,194 um2 | 2,373,194 um2 | LEF sizes, nine macros |
-| Static IR drop a rail | at most 3% | estimate 0.34% on VSS, 0.33% on VDD | not yet read (sign-off still running at this commit) | sign-off ir |
-| Power on the workload | reported | estimate 155.38 mW at tt | not yet read (sign-off still running at this commit) | sign-off power |
+| Static IR drop a rail | at most 3% | estimate 0.34% on VSS, 0.33% on VDD | estimate 0.34% (6.11 mV) worst rail | sign-off ir |
+| Power on the workload | reported | estimate 155.38 mW at tt | estimate 156.75 mW at tt | sign-off power |
 | Hand-off views | checks pass | LEF agrees with the GDS (277 signal pins); Liberty within 1.38 ps (slow) and 0.82 ps (fast) | LEF agrees (277 signal pins); Liberty within 1.09 ps (slow) and 1.00 ps (fast) | `make views-check` |
 
 Every number that rests on the SRAMs' typical-only models (their timing, with a 30% derate, and their power) is an
