@@ -119,7 +119,7 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts
 cts: $(RESULTS)/4_cts.odb
 
 # Global routing with antenna repair
-GRT_INPUTS = flow/global_route.tcl flow/clock_split.tcl flow/clock_edit.tcl flow/rc_grt.tcl flow/global_route_post.tcl flow/grt_correct.tcl flow/rc_grt_pins.tcl scripts/grt_correct.py flow/stage_report.tcl flow/margins.tcl flow/endpoints.tcl \
+GRT_INPUTS = flow/global_route.tcl flow/clock_split.tcl flow/clock_balance.tcl flow/clock_balance_plan.tcl flow/clock_edit.tcl flow/rc_grt.tcl flow/global_route_post.tcl flow/grt_correct.tcl flow/rc_grt_pins.tcl scripts/grt_correct.py flow/stage_report.tcl flow/margins.tcl flow/endpoints.tcl \
 	flow/stages/route.mk
 
 $(STAMPS)/grt: FORCE

@@ -10,9 +10,23 @@ source [file join [file dirname [info script]] rc_grt.tcl]
 if {[info commands ::estimate_parasitics_stock] eq ""} {
     rename ::estimate_parasitics ::estimate_parasitics_stock
     proc ::estimate_parasitics {args} {
+        set global_routing [expr {"-global_routing" in $args && "-spef_file" ni $args}]
+        # The stage's first estimate follows the clock branch balance at the end of this
+        # script: the project SDC is read again ahead of it, so that the port budgets follow
+        # the balanced tree.
+        if {$global_routing && [info exists ::clock_balanced] && $::clock_balanced == 1} {
+            set ::clock_tree_built 1
+            source $::env(AISRX_SDC)
+        }
         ::estimate_parasitics_stock {*}$args
-        if {"-global_routing" in $args && "-spef_file" ni $args} {
+        if {$global_routing} {
             source [file join $::env(AISRX_FLOW) grt_correct.tcl]
+            # The first estimate follows the clock branch balance of this script's end
+            # (flow/clock_balance.tcl): the branch means are measured on it again.
+            if {[info exists ::clock_balanced] && $::clock_balanced == 1} {
+                set ::clock_balanced 2
+                report_clock_balance $::env(REPORTS_DIR)/5_1_clock_balance.rpt
+            }
         }
     }
 }
@@ -102,3 +116,13 @@ if {[info commands ::detailed_placement_stock] eq ""} {
 
 # The last H-tree level of clk cut in two, once the wrappers above are in place
 source [file join [file dirname [info script]] clock_split.tcl]
+
+# Clock branch balance (flow/clock_balance.tcl): planned in a session of its own on a global
+# route and estimate of the cut tree, and applied here, before the stage's own route
+source [file join [file dirname [info script]] clock_balance.tcl]
+write_db $::env(RESULTS_DIR)/5_1_balance_in.odb
+exec [info nameofexecutable] -no_init -no_splash -threads $::env(NUM_CORES) -exit \
+    [file join $::env(AISRX_FLOW) clock_balance_plan.tcl] >@ stdout 2>@ stderr
+apply_clock_balance $::env(RESULTS_DIR)/5_1_clock_balance_plan.tcl
+file delete $::env(RESULTS_DIR)/5_1_balance_in.odb
+set ::clock_balanced 1
