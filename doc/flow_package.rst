@@ -359,6 +359,23 @@ block that keeps modules with tied inputs, or whose macros split the H-tree:
   halves' buffers: the 26 clock pins over the slew limit in sign-off are
   those buffers' inputs (up to 0.97 ns at ss), and the routed tree read 1.609
   ns of skew on the flow's extraction against 0.885 ns at the tree stage.
+* The branch balance (``flow/clock_balance.tcl``, commit 163d751). The
+  tree builder balances straight lines, but a block whose macro rows stand
+  between a level-4 buffer and its loads routes round them: on run 018 two
+  level-4 nets took 2.6 mm each and the branch means at ss ran from 4.80 to
+  6.34 ns (``runs/019_clock_balance.rst``). After the cut, the global-route
+  stage plans in a session of its own, on a global route and its corrected
+  estimate, a chain of clkbuf_2 stages behind every split buffer whose
+  branch lies ahead of the 90th percentile of the register arrivals, and
+  delays ``aclk``'s root to match; it applies the plan before its own route.
+  The plan's two delays (0.26 ns for the split buffer into one load, 0.165
+  ns a clkbuf_2 stage, at ss) are sky130hd's and carry over; the target and
+  the threshold belong to the block. Edits in the stage's own session after
+  an estimate stopped ``repair_design`` with EST-0104, and inside an
+  incremental route they crashed the router's update, which is why the plan
+  runs apart. The buffers across a macro row from their loads remain the
+  cause; a block with its macros in rows should keep the tree's upper
+  levels off them, which this flow does not yet do.
 
 Starting a new block
 --------------------

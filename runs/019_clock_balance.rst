@@ -154,3 +154,101 @@ of their level-4 net differs from the plan's. ``clkbuf_split_25`` and
 
 The cause itself, level-4 buffers across a macro row from their loads, is
 left in the tree stage; the balance works round it with delay.
+
+Detailed routing
+----------------
+
+Detailed routing reached 0 violations after 14 rounds (66,815 after round
+0, 66 after round 8), then two antenna rounds (2,711 and 233 violations
+after their first rounds, 0 after their last); check_antennas then found
+none. It took 1 h 45 min at 12 threads (run 018: 0 after 12 rounds and two
+antenna rounds, 1 h 30 min).
+
+The ECO
+-------
+
+``make gds`` started the ECO stage again, since its inputs include
+``flow/global_route.tcl`` (for the layer adjustments). On the kit's
+extraction it read, before any edit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO, before its edits (kit extraction, both corners in one session)
+     - Run 018
+     - Run 019
+   * - setup WNS (slow), TNS
+     - -0.616 ns
+     - -0.137 ns, -0.550 ns
+   * - hold WNS (fast)
+     - -0.039 ns
+     - +0.014 ns
+   * - pins over their slew limit
+     - 310
+     - 307
+
+Its macro output buffers (69) and design-rule repair then took setup to
+-0.581 ns after sizing (264 pins still over the slew limit): the same loss
+as in runs 017 and 018, larger here. It was stopped by hand 8 minutes in,
+and the route from before the ECO was copied to the ECO's output and taken
+to GDS with ``make gds``, as in run 018. The ECO's design-rule repair, not
+the setup it starts from, is what its verdict keeps rejecting; it was not
+changed in this run.
+
+Finishing and sign-off
+----------------------
+
+The finishing stage read the route (flow extraction) at setup -0.059 ns,
+TNS -0.059 ns (one endpoint, lane 0's radix-4 ``a_sum[15]``) and hold
++0.030 ns (run 018 before its ECO: -0.203, -3.114 and -0.017 ns). Its clock
+report: ``clk`` at ss from 4.734 to 5.823 ns, mean 5.340 ns, skew 1.089 ns
+(run 018: 4.311 to 5.920 ns, skew 1.609 ns); the scratch and other SRAM
+clock pins lie within 0.11 ns of the mean.
+
+Sign-off was run by group, each with its own ``--out``, not as a whole:
+``signoff run signoff/aisrx.toml --only timing``, ``--only layout`` and
+``--only logic``. The function group (bench, coverage, mutants, gatesim),
+drc, lvs and the project group were not run on run 019; the RTL and bench
+are run 018's, whose whole sign-off passed them.
+
+Timing: ``SIGNOFF FAIL aisrx (not signed off): 5 passed; failed: clocks;
+open: slack, electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 018
+     - Run 019
+   * - slack (func, ss)
+     - -0.613 ns on 50 of 26,640 endpoints
+     - -0.136 ns on 7 of 26,640 endpoints (decoder ``cancel_stream[0]``
+       to ``state[1]``); 0.541 ns in all; hold +0.014 ns at ff
+   * - clocks
+     - failed: port skew 0.552 ns, 3 of 145 over
+     - every item passed: port skew 0.177 ns at ss (0 of 145), 0.014 ns
+       for ``aclk``, clock pin slew 114.57 ps at tt; the check failed only
+       because its pending row had nothing under it (the row is removed)
+   * - electrical, ss
+     - 310 slew pins, 65 capacitance pins (up to 81.3 fF)
+     - 307 slew pins (worst ``u_spectrum/_287_/B1`` and ``ANTENNA_893``,
+       2.099 ns), 62 capacitance pins (up to 103.3 fF)
+   * - corners, parasitics, sdc, constrained, exceptions
+     - pass
+     - pass
+   * - sign-off's clock skew figure (``clock_skew_ns``)
+     - 1.723 ns
+     - 1.107 ns
+
+Layout: ``SIGNOFF PARTIAL aisrx (not signed off): 7 passed``: grid, macros,
+placement, antenna, routing, power (estimate 157.25 mW at tt, 100% of pins
+annotated) and ir (estimate 0.34%, 6.13 mV on VSS, at lane 1's scratch
+bank).
+
+Logic: ``SIGNOFF FAIL aisrx (not signed off): 4 passed; failed: rtl;
+not applicable: frozen``. size, structure, crossings and equiv passed. Every
+item of rtl passed (11,467 of 12,182 registers proved, 715 compare points
+on 20,000 random cycles, 527 of 527 macro inputs, no difference in 64
+random runs); it failed only because the worktree was at commit 163d751,
+whose pending list still had the rtl row. The clocks row, the other one
+that failed the same way, is removed too.

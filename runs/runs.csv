@@ -20,3 +20,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 018,eb90f9b (ECO stopped by hand; the route before the ECO taken to GDS),GDS and full sign-off (route before the ECO),-0.203,-3.114,-0.017,131,0,5113211,make all signoff RECORD=1 on an empty build folder; 131404 instances; tree clk mean 4.308 ns skew 0.885 ns at ss; global route -0.125 ns; 0 violations after 12 rounds and two antenna rounds (1 h 30 min); ECO before -0.616 ns on the kit extraction and -0.705 ns after its design-rule repair and sizing so stopped by hand; routed clk skew 1.609 ns; correlation 499 of 500; margins fail; sign-off func setup -0.613 ns on 50 endpoints and 310 slew and 65 capacitance pins open and clocks port skew 0.552 ns failed; area with macros
 018t,eb90f9b with the decoder exclusion test registered (RTL change; not committed),global route,-0.777,-3.610,0.032,139,,,trial beside run 018 on its own build; function checks pass (hop 164707 cycles); placement -0.365 ns (one FFT endpoint); tree +0.119 ns; global route +0.056 ns at the end of setup repair and -0.777 ns after hold and antenna repair on lane 1 radix-4 c_sum to sum_low (12.8 ns data path launched 0.49 ns late); decoder paths gone from the worst list; not committed
 019g,163d751 from the global-route stage on run 018's build (tree and earlier stages of eb90f9b),global route,0.059,0.000,0.013,166,,,clock branch balance on the first global route: 24 of 32 branches behind chains of 53 clkbuf_2 stages and 7 at aclk's root; clk branch means 4.631 to 5.852 ns before and 5.079 to 5.917 ns after at ss on the global-route estimate; 3 hold buffers; 2 antenna nets left; run 018 at this stage -0.125 ns and hold -0.025 ns
+019,163d751 from the global-route stage on run 018's build (tree and earlier stages of eb90f9b); ECO stopped by hand,GDS and sign-off by group (timing layout logic; the route before the ECO),-0.059,-0.059,0.030,166,0,,clock branch balance at global routing (setup +0.059 ns hold +0.013 ns at the stage end); detailed route 0 violations after 14 rounds and two antenna rounds (1 h 45 min); ECO before -0.137 ns on the kit extraction and -0.581 ns after its design-rule repair and sizing so stopped by hand; routed clk 4.734 to 5.823 ns skew 1.089 ns; sign-off func setup -0.136 ns on 7 endpoints; clocks all items pass (port skew 0.177 ns); electrical 307 slew and 62 capacitance pins open; not a whole sign-off

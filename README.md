@@ -13,48 +13,58 @@ SRAM macros, built with OpenROAD-flow-scripts.
 The picture is run 018's GDS (`runs/018_route_before_eco.rst`), drawn by `scripts/layout_gds_png.py` (`make
 picture`) with the kit's layer colours, metal and vias only.
 
-**Status: not signed off.** The last sign-off is run 018's (`runs/018_route_before_eco.rst`): `make all signoff
-RECORD=1` on an empty build folder at commit eb90f9b, with one step taken by hand. Its ECO stage was stopped once
-its design-rule repair and sizing had taken setup from -0.616 to -0.705 ns on the kit's extraction, which the ECO's
-own verdict rejects (as in run 017), and the routed database from before the ECO was copied to the ECO's output and
-taken on to GDS and sign-off by `make signoff RECORD=1`. Its verdict: `SIGNOFF FAIL aisrx (not signed off): 24 passed; failed: rtl, clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record` (rtl and clocks were not on the pending list at that commit; they are listed now). `runs/signoff.csv` holds run 018's figures, written by that sign-off's `--record`. Release 1.0 stays tagged `v1.0` on
-run 015 (commit f0d1ee6), the last run that passed through its ECO (see Release below).
+**Status: not signed off.** The last whole sign-off is run 018's (`runs/018_route_before_eco.rst`): `make all
+signoff RECORD=1` on an empty build folder at commit eb90f9b, with one step taken by hand. Its ECO stage was stopped
+once its design-rule repair and sizing had taken setup from -0.616 to -0.705 ns on the kit's extraction, which the
+ECO's own verdict rejects (as in run 017), and the routed database from before the ECO was copied to the ECO's
+output and taken on to GDS and sign-off by `make signoff RECORD=1`. Its verdict: `SIGNOFF FAIL aisrx (not signed
+off): 24 passed; failed: rtl, clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults,
+record`. `runs/signoff.csv` holds run 018's figures, written by that sign-off's `--record`. Sign-off's rtl check,
+run again alone on the same netlist, passed.
+
+Run 019 (`runs/019_clock_balance.rst`) continues run 018's build from its tree at commit 163d751, which balances
+the clock branches on the first global route: the global-route stage met setup and hold (+0.059 and +0.013 ns,
+against -0.125 and -0.025 ns in run 018). Its route went to GDS without the ECO, and sign-off's timing, layout and
+logic groups were run on it, not the whole sign-off: timing `SIGNOFF FAIL aisrx (not signed off): 5 passed; failed: clocks; open: slack, electrical` (clocks failed only because its pending row, listed at that commit, had nothing under it; every item passed), layout `SIGNOFF PARTIAL`, 7 of 7 passed, and logic `SIGNOFF FAIL`, 4 passed, rtl failed only on its pending row in the same way (every item passed). Both rows are removed now. Release 1.0 stays tagged `v1.0` on run 015
+(commit f0d1ee6), the last run that passed through its ECO (see Release below).
 
 ## Targets and results
 
-Two runs are given: run 015 (commit f0d1ee6, `make all signoff` on an empty build folder, with the ECO; the run of
-release 1.0) and run 018 (commit eb90f9b, `make all signoff RECORD=1` on an empty build folder, its ECO stopped by
-hand and the route before it signed off; `runs/018_route_before_eco.rst`). Figures on the SRAMs' typical-only models
-are estimates.
+Three runs are given: run 015 (commit f0d1ee6, `make all signoff` on an empty build folder, with the ECO; the run of
+release 1.0), run 018 (commit eb90f9b, `make all signoff RECORD=1` on an empty build folder, its ECO stopped by
+hand and the route before it signed off; `runs/018_route_before_eco.rst`) and run 019 (run 018's build from its
+tree on, global routing and detailed routing again at commit 163d751, no ECO, sign-off's timing, layout and logic
+groups; `runs/019_clock_balance.rst`). "As 018" marks a figure of a stage or check that run 019 shares with run 018.
+Figures on the SRAMs' typical-only models are estimates.
 
-| Target (specification) | Limit | Run 015 | Run 018 | Where measured |
-|---|---|---|---|---|
-| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 164,706 cycles | 164,706 cycles | sign-off bench |
-| Bench on the RTL, 16 items | all pass | all pass | all pass | sign-off bench |
-| Coverage, lines and branches | 90% each | pass (3 of 3 items) | pass (3 of 3 items) | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass (2 of 2 items) | pass (2 of 2 items) | sign-off mutants |
-| Synthesized instances | planned 128,640, ceiling 257,000 (sign-off's bar 385,500) | 131,404 at `LANES` = 2 (+2.1%) | 131,404 (+2.1%); sign-off size passes | `count_cells.py`, sign-off size |
-| Netlist matches the RTL (sign-off rtl) | pass | pass | fail: 2 registers (`spec_addr[6]` of each lane) and the scratch banks' 4 clock pins differ, through 4 clock-gate clones that sign-off cannot match; cause not traced | sign-off rtl |
-| Starting utilization | 46% of the placeable core | 31.8% (open, listed: the outline fixed at RTL freeze was sized after the tree and repair) | 31.8% (the same) | `check_floorplan.py` |
-| Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | the same | floorplan |
-| Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.228 ns, hold +0.056 ns | +0.196 ns, hold +0.056 ns | placement |
-| `clk` insertion and skew, slow corner, tree stage | port registers within 0.5 ns of the mean | mean 4.297 ns, 3.924 to 4.581 ns, skew 0.657 ns | mean 4.308 ns, 3.940 to 4.825 ns, skew 0.885 ns | tree report |
-| `clk` insertion and skew, slow corner, routed (flow extraction) | as above | mean 4.587 ns, 4.041 to 5.405 ns | mean 4.875 ns, 4.311 to 5.920 ns, skew 1.609 ns; `aclk` mean 4.326 ns | finishing report |
-| Sign-off clocks (port registers, clock pin slew at typical) | within 0.5 ns of the mean; at most 150 ps | pass (run 010: 14 port registers over, 25 pins over 150 ps) | fail: 3 of 145 port registers over, the worst 0.552 ns from the mean (not on the pending list at the run's commit); clock pin slew at typical passes | sign-off clocks |
-| Setup and hold after the clock tree (placement RC) | 0 or better | +0.131 ns, hold +0.050 ns, 188 hold buffers | +0.167 ns, hold +0.050 ns, 191 hold buffers | tree stage |
-| Global routing | no overflow | 130 gcells | 131 gcells (71 of 88 congested boxes in the gcell row over the spectrum banks' north edge) | global route |
-| Setup and hold at global routing (corrected parasitics) | 0 or better | -0.335 ns, hold +0.025 ns | -0.125 ns, hold -0.025 ns | global route |
-| Global-route against routed slack, 500 worst endpoints | 90% within 0.4 ns | 460 of 500 (92.0%), median +0.091 ns | 499 of 500 (99.8%), median -0.026 ns (same netlist: no ECO) | `make correlation` |
-| Stage margins | no stage less its margin above the routed WNS | pass at every stage | fail at every stage (routed -0.203 ns without the ECO) | `make margins` |
-| Detailed routing | no violation | 0 violations after 17 rounds and three antenna rounds | 0 violations after 12 rounds and two antenna rounds (1 h 30 min) | detailed route |
-| Routed setup and hold, flow extraction | 0 or better | +0.122 ns, hold +0.027 ns after the ECO | -0.203 ns, TNS -3.114 ns, hold -0.017 ns (no ECO) | ECO and finishing stages |
-| Routed setup and hold, sign-off | 0 or better | func setup -0.221 ns at ss on 34 of 26,646 endpoints, open; hold and shift met | func setup -0.613 ns at ss on 50 of 26,640 endpoints (worst: decoder `cancel_stream` to `best_metric`), open; hold and shift met | sign-off slack |
-| Design rules, sign-off electrical | 0.5 ns slew, pin capacitance limits | 3,186 slew pins, 63 capacitance pins at ss, open | 310 slew pins (115 of them antenna diodes), 65 capacitance pins (scratch-bank `dout1`, up to 81.3 fF) at ss, open | sign-off electrical |
-| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on stale pending rows; with them removed, open: slack, electrical, record | SIGNOFF FAIL: 24 passed; failed rtl, clocks; open slack, electrical | `signoff run signoff/aisrx.toml` |
-| Macro area | at least 2,373,000 um2 | 2,373,194 um2 | 2,373,194 um2 | LEF sizes, nine macros |
-| Static IR drop a rail | at most 3% | estimate 0.34% on VSS, 0.33% on VDD | estimate 0.34% (6.11 mV) worst rail | sign-off ir |
-| Power on the workload | reported | estimate 155.38 mW at tt | estimate 156.75 mW at tt | sign-off power |
-| Hand-off views | checks pass | LEF agrees with the GDS (277 signal pins); Liberty within 1.38 ps (slow) and 0.82 ps (fast) | LEF agrees (277 signal pins); Liberty within 1.09 ps (slow) and 1.00 ps (fast) | `make views-check` |
+| Target (specification) | Limit | Run 015 | Run 018 | Run 019 | Where measured |
+|---|---|---|---|---|---|
+| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 164,706 cycles | 164,706 cycles | as 018 (same RTL) | sign-off bench |
+| Bench on the RTL, 16 items | all pass | all pass | all pass | as 018 | sign-off bench |
+| Coverage, lines and branches | 90% each | pass (3 of 3 items) | pass (3 of 3 items) | as 018 | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass (2 of 2 items) | pass (2 of 2 items) | as 018 | sign-off mutants |
+| Synthesized instances | planned 128,640, ceiling 257,000 (sign-off's bar 385,500) | 131,404 at `LANES` = 2 (+2.1%) | 131,404 (+2.1%); sign-off size passes | as 018 | `count_cells.py`, sign-off size |
+| Netlist matches the RTL (sign-off rtl) | pass | pass | fail in the whole sign-off: 2 registers (`spec_addr[6]` of each lane) and the scratch banks' 4 clock pins, through 4 clock-gate clones it did not pair; pass when run again alone on the same netlist | every item passes (715 compare points on random cycles); failed only on the row still listed at 163d751 | sign-off rtl |
+| Starting utilization | 46% of the placeable core | 31.8% (open, listed: the outline fixed at RTL freeze was sized after the tree and repair) | 31.8% (the same) | as 018 | `check_floorplan.py` |
+| Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | the same | as 018 | floorplan |
+| Placed `func` setup WNS, slow corner, ideal clocks | -0.65 ns or better | +0.228 ns, hold +0.056 ns | +0.196 ns, hold +0.056 ns | as 018 | placement |
+| `clk` insertion and skew, slow corner, tree stage | port registers within 0.5 ns of the mean | mean 4.297 ns, 3.924 to 4.581 ns, skew 0.657 ns | mean 4.308 ns, 3.940 to 4.825 ns, skew 0.885 ns | as 018 | tree report |
+| `clk` insertion and skew, slow corner, routed (flow extraction) | as above | mean 4.587 ns, 4.041 to 5.405 ns | mean 4.875 ns, 4.311 to 5.920 ns, skew 1.609 ns; `aclk` mean 4.326 ns | mean 5.340 ns, 4.734 to 5.823 ns, skew 1.089 ns | finishing report |
+| Sign-off clocks (port registers, clock pin slew at typical) | within 0.5 ns of the mean; at most 150 ps | pass (run 010: 14 port registers over, 25 pins over 150 ps) | fail: 3 of 145 port registers over, the worst 0.552 ns from the mean (not on the pending list at the run's commit); clock pin slew at typical passes | every item passes: port registers within 0.177 ns of the mean at ss (0 of 145 over), clock pin slew 114.57 ps at tt; the check failed only on its pending row, now removed | sign-off clocks |
+| Setup and hold after the clock tree (placement RC) | 0 or better | +0.131 ns, hold +0.050 ns, 188 hold buffers | +0.167 ns, hold +0.050 ns, 191 hold buffers | as 018 | tree stage |
+| Global routing | no overflow | 130 gcells | 131 gcells (71 of 88 congested boxes in the gcell row over the spectrum banks' north edge) | 166 gcells after the stage's first route | global route |
+| Setup and hold at global routing (corrected parasitics) | 0 or better | -0.335 ns, hold +0.025 ns | -0.125 ns, hold -0.025 ns | **+0.059 ns, hold +0.013 ns** (branch balance; 3 hold buffers) | global route |
+| Global-route against routed slack, 500 worst endpoints | 90% within 0.4 ns | 460 of 500 (92.0%), median +0.091 ns | 499 of 500 (99.8%), median -0.026 ns (same netlist: no ECO) | not run | `make correlation` |
+| Stage margins | no stage less its margin above the routed WNS | pass at every stage | fail at every stage (routed -0.203 ns without the ECO) | not run | `make margins` |
+| Detailed routing | no violation | 0 violations after 17 rounds and three antenna rounds | 0 violations after 12 rounds and two antenna rounds (1 h 30 min) | 0 violations after 14 rounds and two antenna rounds (1 h 45 min) | detailed route |
+| Routed setup and hold, flow extraction | 0 or better | +0.122 ns, hold +0.027 ns after the ECO | -0.203 ns, TNS -3.114 ns, hold -0.017 ns (no ECO) | -0.059 ns, TNS -0.059 ns (one endpoint, lane 0 radix-4 `a_sum[15]`), hold +0.030 ns (no ECO) | ECO and finishing stages |
+| Routed setup and hold, sign-off | 0 or better | func setup -0.221 ns at ss on 34 of 26,646 endpoints, open; hold and shift met | func setup -0.613 ns at ss on 50 of 26,640 endpoints (worst: decoder `cancel_stream` to `best_metric`), open; hold and shift met | func setup -0.136 ns at ss on 7 of 26,640 endpoints (worst: decoder `cancel_stream[0]` to `state[1]`), open; hold and shift met | sign-off slack |
+| Design rules, sign-off electrical | 0.5 ns slew, pin capacitance limits | 3,186 slew pins, 63 capacitance pins at ss, open | 310 slew pins (115 of them antenna diodes), 65 capacitance pins (scratch-bank `dout1`, up to 81.3 fF) at ss, open | 307 slew pins (worst `u_spectrum/_287_/B1` and its antenna diode, 2.099 ns), 62 capacitance pins (`dout1`, up to 103.3 fF) at ss, open | sign-off electrical |
+| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF FAIL on stale pending rows; with them removed, open: slack, electrical, record | SIGNOFF FAIL: 24 passed; failed rtl, clocks; open slack, electrical | not run: timing, layout and logic groups only (timing: slack and electrical open, clocks failed only on its stale pending row; layout: all 7 pass; logic: size, structure, crossings, equiv and rtl items pass; function group, drc, lvs and project checks not run) | `signoff run signoff/aisrx.toml` |
+| Macro area | at least 2,373,000 um2 | 2,373,194 um2 | 2,373,194 um2 | as 018 | LEF sizes, nine macros |
+| Static IR drop a rail | at most 3% | estimate 0.34% on VSS, 0.33% on VDD | estimate 0.34% (6.11 mV) worst rail | estimate 0.34% (6.13 mV) worst rail | sign-off ir |
+| Power on the workload | reported | estimate 155.38 mW at tt | estimate 156.75 mW at tt | estimate 157.25 mW at tt | sign-off power |
+| Hand-off views | checks pass | LEF agrees with the GDS (277 signal pins); Liberty within 1.38 ps (slow) and 0.82 ps (fast) | LEF agrees (277 signal pins); Liberty within 1.09 ps (slow) and 1.00 ps (fast) | not built | `make views-check` |
 
 Every number that rests on the SRAMs' typical-only models (their timing, with a 30% derate, and their power) is an
 estimate.
@@ -62,10 +72,11 @@ estimate.
 ## What is closed and what is open
 
 Figures in the list below come from run 015 (`runs/015_clean_signoff.rst`, `make all signoff` on an empty build
-folder at commit f0d1ee6) unless run 018 is named. Commits after f0d1ee6 up to the v1.0 tag change records,
+folder at commit f0d1ee6) unless run 018 or 019 is named. Commits after f0d1ee6 up to the v1.0 tag change records,
 documents and the pending list, not the flow; the commits after the tag change the ECO stage (run 016), placement,
-the tree and global-route stages (run 017) and the ECO again (run 018, at commit eb90f9b). Commits after eb90f9b
-change records and documents only.
+the tree and global-route stages (run 017), the ECO again (run 018, at commit eb90f9b) and the global-route stage
+(the clock branch balance, commit 163d751, run 019). Commits after 163d751 change records, documents and the
+pending list only.
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table
@@ -87,8 +98,11 @@ Closed:
   free of cells and rows; the floorplan check holds every macro side with pins in use to its cells or to a channel
   wide enough, and passes on run 015.
 - Clock trees: gate clones and leaf buffers over clusters of at most 8 registers, a tree built on the two ports with
-  every domain at the same depth, and each SRAM clock pin with its own leaf cell. Sign-off's clocks check passes on
-  run 015 (run 010 failed it).
+  every domain at the same depth, and each SRAM clock pin with its own leaf cell. At global routing the branches
+  below the last H-tree level are balanced with delay chains on the route's own estimate (`flow/clock_balance.tcl`):
+  on run 019 the branch means at ss went from 4.63-5.85 ns to 5.08-5.92 ns, the routed `clk` skew from 1.609 to
+  1.089 ns (flow extraction), and sign-off's clocks check passes every item (port registers within 0.177 ns of the
+  mean; run 018 failed it at 0.552 ns). Run 015 passed it too; run 010 failed it.
 - Global-route timing on RC fitted over global-route geometry and corrected per net; the slack correlation passes on
   run 015 (460 of 500 within 0.4 ns).
 - Antenna repair after global routing and after detailed routing: sign-off's antenna check passes on run 015.
@@ -104,31 +118,29 @@ Closed:
   `make views-check` passes on run 015's views and fails on the bad inputs it was tried on.
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
-Open (each listed in `signoff/pending`):
-- Slack: sign-off reads func setup -0.613 ns at ss on 50 of 26,640 endpoints of run 018: 24 are the decoder's
-  `best_metric` registers (worst path from `cancel_stream`), the rest the decoder's state, partial sums and
-  origin, the message output's slots and one lane 0 scratch read data bit (run 015, after its ECO: -0.221 ns on
-  34). Hold and the shift mode are met. The path has 12 ns of logic at ss and launches late on a `clk` tree whose skew was 0.885 ns
-  at the tree stage and 1.609 ns routed (flow extraction). Run 018's ECO made it worse (-0.616 to -0.705 ns over
-  its design-rule repair and sizing) and was stopped. Registering the decoder's exclusion test (an RTL change tried
-  beside run 018, not committed) removed the decoder paths but, on the placement it gave, another 12.8 ns datapath
-  in lane 1's radix-4 unit read -0.777 ns at global routing, launched 0.49 ns late: the tree's skew is the cause to
-  fix first.
-- Electrical: run 018's route (no ECO) has 310 pins over the 0.5 ns slew limit at ss (115 of them antenna diodes,
-  26 clock pins at the inputs of the buffers that cut the last H-tree level, 11 SRAM inputs, the rest logic) and 65
-  scratch-bank `dout1` pins over 27.56 fF (up to 81.3 fF); run 015, with its ECO, had 3,186 and 63. The constant
-  nets, the `test_mode` net and most slow nets of run 015 are gone before routing. The ECO's repair of the rest
-  costs setup on the decoder paths, and the ECO's verdict then rejects it.
-- Clocks: on run 018's route, 3 of 145 `clk` port registers lie over 0.5 ns from the mean (worst 0.552 ns, lane
-  0's scratch read data, early); the routed tree reads 1.609 ns of skew on the flow's extraction against 0.885 ns at
-  the tree stage. Run 015's routed tree passed. The check was not on the pending list at commit eb90f9b.
-- RTL correspondence: on run 018's final netlist sign-off's rtl check fails on 2 registers (`spec_addr[6]` of each
-  lane) and the scratch banks' 4 clock pins, all through the 4 clock-gate clones that drive those clock pins,
-  which it cannot match to the RTL. Run 015's netlist, with clones of the same names, passed; equiv and gatesim
-  pass on run 018. The cause has not been traced. The check was not on the pending list at commit eb90f9b.
-- Global routing still overflows by 131 gcells in run 018 (130 in run 015), most in the gcell row over the
-  spectrum banks' north edge; detailed routing clears it.
-- Stage margins fail on run 018, whose routed WNS has no ECO behind it; they pass on run 015.
+Open (each with a row in `signoff/pending`, except where the item says it has none):
+- Slack: on run 019's route (no ECO) sign-off reads func setup -0.136 ns at ss on 7 of 26,640 endpoints, the
+  worst the decoder's `cancel_stream[0]` to `state[1]`; hold and the shift mode are met. Run 018 read -0.613 ns on
+  50 endpoints, 1.4 ns of clock skew against its worst path; run 015, after its ECO, -0.221 ns on 34. The ECO stage
+  is what stands in the way: on run 019 it read -0.137 ns before its edits, and its macro output buffers and
+  design-rule repair took setup to -0.581 ns after sizing, as they cost runs 017 and 018; it was stopped, and its
+  design-rule repair has not been changed yet.
+- Electrical: run 019's route (no ECO) has 307 pins over the 0.5 ns slew limit at ss (the worst `u_spectrum/_287_/B1`
+  and its antenna diode at 2.099 ns), 36 at tt and 7 at ff, and 62 scratch-bank `dout1` pins over 27.56 fF (up to
+  103.3 fF); run 018 had 310 and 65, run 015 with its ECO 3,186 and 63. They are left to the ECO, whose repair of
+  them costs the setup above.
+- RTL correspondence: sign-off's rtl check failed in run 018's whole sign-off (2 registers and the scratch banks'
+  4 clock pins, through 4 clock-gate clones it did not pair) and passed when run again alone on the same netlist
+  (`runs/019_clock_balance.rst`); why the two differ was not traced, and a whole sign-off may fail it again. Its
+  pending row is removed. On run 019: every item of the check passed (11,467 of 12,182 registers proved, 715 compare points on random cycles, 527 of 527 macro inputs); it failed only on the pending row still listed at commit 163d751.
+- Global routing still overflows: 166 gcells in run 019, 131 in run 018 (130 in run 015), most in the gcell row
+  over the spectrum banks' north edge; detailed routing clears it.
+- Stage margins fail on run 018, whose routed WNS has no ECO behind it, and were not run on run 019; they pass on
+  run 015.
+- The tree's cause of skew: the tree builder puts level-4 buffers of the west half on the far side of the middle
+  macro row from their loads (`runs/019_clock_balance.rst`); the balance works round it with delay, which leaves
+  `clknet_4_3_0_clk` and `clknet_4_12_0_clk` 2.6 mm long and their split buffers' inputs slow (no row of its own:
+  sign-off judges its effects under slack and electrical).
 - The starting utilization (31.8% against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
 
 ## RTL freeze and outline
