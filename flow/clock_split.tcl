@@ -20,6 +20,12 @@
 # routed setup path launched 0.81 ns after its capture through the lengthened level-3 and
 # level-4 nets, so the move was taken out again. Repair after global routing meets setup
 # and hold on the cut tree.
+# Before the cut, H-tree buffers that stand across a macro row from their loads move across
+# it (move_tree_buffers_across_macros in flow/clock_edit.tcl), unlike run 017's move of every
+# last-level buffer: only the buffers whose nets crossed the middle row twice. A last-level
+# load still across a macro from its buffer then goes to the nearest buffer of that level
+# on its side (move_far_loads). The clock balance that follows (flow/clock_balance.tcl)
+# evens out the branch delays that both change.
 source [file join [file dirname [info script]] clock_edit.tcl]
 set block [ord::get_db_block]
 set last_level 0
@@ -31,6 +37,10 @@ foreach inst [$block getInsts] {
 if {$last_level == 0} {
     utl::error FLW 953 "no H-tree buffer of clk found to split"
 }
+set moved [move_tree_buffers_across_macros $last_level]
+utl::info FLW 947 "$moved H-tree buffers moved across a macro row to their loads"
+set moved_loads [move_far_loads $last_level]
+utl::info FLW 945 "$moved_loads loads of the last H-tree level moved to a buffer on their side of the macros"
 set split 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
