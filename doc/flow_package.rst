@@ -302,13 +302,24 @@ ECO after routing
   timing graph holds constant from a tie cell gets a tie cell of its own,
   and gates left without a load are removed. The search takes the SDC's
   case analysis off first, so that ``test_mode`` is not read as a constant.
-* Macro outputs (``buffer_macro_outputs``), then ``repair_design`` on the
-  extracted parasitics, ahead of the setup and hold repair. Clock nets are
-  only counted: run 017's ECO buffered the far loads of 9 clock nets, which
+* Two rounds, each routed and extracted (run 020,
+  ``runs/020_eco_rounds.rst``): the design round puts buffers on macro
+  outputs (``buffer_macro_outputs``) and runs ``repair_design`` on the global
+  route's estimate (margins 15% on slew and 10% on capacitance, buffers of
+  size 6 and up); the timing round repairs setup by sizing and then hold.
+  On the extracted route, ``repair_design`` sizes its repeaters for wires
+  of no length, because the nets it splits keep their old extracted network
+  behind the last new buffer: routed, run 020's first design round took
+  setup from -0.137 to -7.629 ns. Clock nets are only counted: run 017's ECO buffered the far loads of 9 clock nets, which
   put part of a tree branch a stage later, and routed setup went from -0.512
   to -1.098 ns and hold from +0.012 to -0.156 ns.
 * After the router's rounds, the nets at any marker left and around it are
-  unrouted and routed again, and antenna repair follows.
+  unrouted and routed again, and antenna repair follows. Each antenna round
+  first swaps a buffer on a violating pin for a ``buf_8`` and an inverter for
+  an ``inv_4`` (a ``clkbuf_1`` has 0.1965 um2 of gate; ``repair_antennas``
+  refuses a net that already has diodes), then adds diodes and routes.
+  Each detailed routing call costs about 20 minutes on this block, 9 of
+  them in pin access, however few nets changed.
 
 What did not yet work (run 018, ``runs/018_route_before_eco.rst``): on a route
 that starts at -0.616 ns, the macro-output buffers and ``repair_design``
@@ -373,9 +384,15 @@ block that keeps modules with tied inputs, or whose macros split the H-tree:
   the threshold belong to the block. Edits in the stage's own session after
   an estimate stopped ``repair_design`` with EST-0104, and inside an
   incremental route they crashed the router's update, which is why the plan
-  runs apart. The buffers across a macro row from their loads remain the
-  cause; a block with its macros in rows should keep the tree's upper
-  levels off them, which this flow does not yet do.
+  runs apart.
+* Tree buffers across a macro row (commit 2c958c3,
+  ``runs/021_022_tree_move.rst``). Ahead of the cut, an H-tree buffer that
+  reaches more than two thirds of its loads only across a macro moves
+  straight across it, level by level from the last, and a last-level load
+  still across a macro from its buffer goes to the nearest buffer of that
+  level on its side. Judged at global routing on this block: clock pins over
+  0.5 ns from 30 to 3, branch spread from 0.84 to 0.39 ns. It carries over to
+  any block with macros in rows; it reads only the macros' boxes.
 
 Starting a new block
 --------------------

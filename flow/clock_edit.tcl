@@ -124,15 +124,15 @@ proc move_tree_buffers_across_macros {last_level} {
             } elseif {$my < $y0 && $by > $y0} {
                 set ny [expr {$y0 - 10000 - 1000 - $height}]
             } else {
-                utl::warn FLW 949 "$name: its loads' median lies beside the macro it faces, not across; left in place"
+                utl::warn FLW 909 "$name: its loads' median lies beside the macro it faces, not across; left in place"
                 continue
             }
             if {[over_macro $bx $ny] || [crosses_macro $bx $ny $mx $my]} {
-                utl::warn FLW 949 "$name: no clear place across the macro at x [expr {$bx / 1000}] um; left in place"
+                utl::warn FLW 909 "$name: no clear place across the macro at x [expr {$bx / 1000}] um; left in place"
                 continue
             }
             $inst setLocation $bx $ny
-            utl::info FLW 948 [format "%s moved from %.1f %.1f to %.1f %.1f um, across the macro at %.1f-%.1f um" \
+            utl::info FLW 910 [format "%s moved from %.1f %.1f to %.1f %.1f um, across the macro at %.1f-%.1f um" \
                 $name [expr {$bx / 1000.0}] [expr {$by / 1000.0}] [expr {$bx / 1000.0}] [expr {$ny / 1000.0}] \
                 [expr {$y0 / 1000.0}] [expr {$y1 / 1000.0}]]
             incr moved
@@ -185,7 +185,7 @@ proc move_far_loads {last_level} {
             }
             $iterm disconnect
             $iterm connect [[$best findITerm X] getNet]
-            utl::info FLW 946 [format "%s/%s moved from %s to %s (%.1f um away)" [[$iterm getInst] getName] \
+            utl::info FLW 916 [format "%s/%s moved from %s to %s (%.1f um away)" [[$iterm getInst] getName] \
                 [[$iterm getMTerm] getName] [$inst getName] [$best getName] [expr {$best_distance / 1000.0}]]
             incr moved
         }

@@ -38,9 +38,9 @@ if {$last_level == 0} {
     utl::error FLW 953 "no H-tree buffer of clk found to split"
 }
 set moved [move_tree_buffers_across_macros $last_level]
-utl::info FLW 947 "$moved H-tree buffers moved across a macro row to their loads"
+utl::info FLW 915 "$moved H-tree buffers moved across a macro row to their loads"
 set moved_loads [move_far_loads $last_level]
-utl::info FLW 945 "$moved_loads loads of the last H-tree level moved to a buffer on their side of the macros"
+utl::info FLW 917 "$moved_loads loads of the last H-tree level moved to a buffer on their side of the macros"
 set split 0
 foreach inst [$block getInsts] {
     set name [$inst getName]

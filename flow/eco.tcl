@@ -1,6 +1,23 @@
-# Timing ECO on the routed block: repair, legalization and incremental routing
+# ECO on the routed block, in two rounds, each with repair, legalization, incremental routing
+# and extraction
+#
+# AISRX_ECO_ROUND=design repairs slew, capacitance and fanout on 5_2_drt.odb and writes
+# 5_2_eco_design.odb; AISRX_ECO_ROUND=timing repairs setup and hold on that and writes
+# 5_2_route.odb. The timing repair needs extracted parasitics on every net it reads. A net that
+# the design repair splits keeps its old extracted network under its old name, now behind the
+# last new buffer: on run 019 a clkbuf_1 repeater in the decoder then drove the whole 162 fF
+# of the old wire, setup read -6.840 ns where it had read -0.137 ns before the repair, and
+# sizing chased that to -0.581 ns. Routed and extracted again between the two repairs, the
+# timing repair reads the route as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_drt.odb 5_1_grt.sdc
+if {![env_var_exists_and_non_empty AISRX_ECO_ROUND]
+    || $::env(AISRX_ECO_ROUND) ni {design timing}} {
+    utl::error FLW 903 "ECO: AISRX_ECO_ROUND must be design or timing"
+}
+set round $::env(AISRX_ECO_ROUND)
+set inputs [dict create design 5_2_drt.odb timing 5_2_eco_design.odb]
+set outputs [dict create design 5_2_eco_design.odb timing 5_2_route.odb]
+load_design [dict get $inputs $round] 5_1_grt.sdc
 set block [ord::get_db_block]
 source [file join $::env(AISRX_SCRIPTS) router_wires.tcl]
 source [file join $::env(AISRX_FLOW) eco_netlist.tcl]
@@ -11,16 +28,16 @@ foreach var {AISRX_RCX_DIR AISRX_SDC AISRX_FLOW} {
     }
 }
 if {![grt::have_routes]} {
-    utl::error FLW 971 "ECO: 5_2_drt.odb holds no global route"
+    utl::error FLW 971 "ECO: [dict get $inputs $round] holds no global route"
 }
 if {![design_is_routed]} {
-    utl::error FLW 971 "ECO: 5_2_drt.odb has unrouted nets"
+    utl::error FLW 971 "ECO: [dict get $inputs $round] has unrouted nets"
 }
 
-proc count_markers {file} {
+proc count_markers {file log_name} {
     if {![file exists $file]} {
         # The router may leave no report when it ends clean: its log's last count then stands.
-        set log [file join $::env(LOG_DIR) 5_2_route.log]
+        set log [file join $::env(LOG_DIR) $log_name]
         set count ""
         if {[file exists $log]} {
             set in [open $log]
@@ -47,7 +64,7 @@ proc count_markers {file} {
 }
 
 proc report_eco_timing {label} {
-    set out [open $::env(REPORTS_DIR)/5_2_eco_$label.rpt w]
+    set out [open $::env(REPORTS_DIR)/5_2_eco_${::round}_$label.rpt w]
     set found {}
     foreach corner $::env(CORNERS) {
         set scene [sta::find_scene $corner]
@@ -64,11 +81,64 @@ proc report_eco_timing {label} {
     close $out
     foreach corner $::env(CORNERS) {
         report_checks -path_delay max -corner $corner -group_path_count 5 -format end \
-            >> $::env(REPORTS_DIR)/5_2_eco_$label.rpt
+            >> $::env(REPORTS_DIR)/5_2_eco_${::round}_$label.rpt
         report_checks -path_delay min -corner $corner -group_path_count 5 -format end \
-            >> $::env(REPORTS_DIR)/5_2_eco_$label.rpt
+            >> $::env(REPORTS_DIR)/5_2_eco_${::round}_$label.rpt
     }
     return $found
+}
+
+# Drivers of data nets over the slew limit in a report of report_check_types, taken to size
+# 4, or to 8 from size 4 and up; clock cells and cells already at 8 or more are left alone.
+# Returns the number of cells swapped.
+proc upsize_slow_drivers {report} {
+    set done {}
+    set section ""
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {[string match "max slew*" $line]} {
+            set section slew
+            continue
+        } elseif {[regexp {^max (capacitance|fanout)} $line]} {
+            set section other
+            continue
+        }
+        if {$section ne "slew" || ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] != 1} {
+            continue
+        }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $drivers] != 1} {
+            continue
+        }
+        set cell [get_cells -of_objects $drivers]
+        set cell_name [get_full_name $cell]
+        if {$cell_name in $done} {
+            continue
+        }
+        set master [get_property $cell ref_name]
+        if {[string match sky130_fd_sc_hd__clk* $master] || [string match sky130_fd_sc_hd__*lclkp* $master]
+            || ![regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $master -> base size]} {
+            continue
+        }
+        set target [expr {$size < 4 ? 4 : ($size < 8 ? 8 : 0)}]
+        if {!$target || [llength [get_lib_cells -quiet */${base}_$target]] == 0
+            || "${base}_$target" in $::env(DONT_USE_CELLS)} {
+            continue
+        }
+        replace_cell $cell [lindex [get_lib_cells */${base}_$target] 0]
+        utl::info FLW 919 "ECO: $cell_name $master -> ${base}_$target for $name"
+        lappend done $cell_name
+    }
+    close $in
+    return [llength $done]
 }
 
 proc worst_of {timing check} {
@@ -79,10 +149,15 @@ proc worst_of {timing check} {
     return $worst
 }
 
-# Routing checks before the ECO
-# The router's own report holds the violations it left, which the ECO must not add to.
-set drc_before [count_markers $::env(REPORTS_DIR)/5_route_drc.rpt]
-set antennas_before [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas_before.log]
+# Routing checks before the round
+# The router's own report holds the violations it left, which the ECO must not add to: the
+# stage's router for the design round, the design round's for the timing round.
+if {$round eq "design"} {
+    set drc_before [count_markers $::env(REPORTS_DIR)/5_route_drc.rpt 5_2_route.log]
+} else {
+    set drc_before [count_markers $::env(REPORTS_DIR)/5_2_eco_design_drc.rpt 5_2_eco_design.log]
+}
+set antennas_before [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_${round}_antennas_before.log]
 
 # Cells and nets as routed, to find what the ECO changes
 set masters [dict create]
@@ -105,13 +180,15 @@ close $in
 grt::set_allow_congestion 1
 log_cmd global_route -start_incremental -allow_congestion
 
-# Constant nets
+# Constant nets (design round)
 # The SDC holds test_mode by case analysis, which the timing graph reads as a constant too:
 # it is taken off for the search, so that only the tie cells' constants count, and comes
 # back with the SDC below.
-unset_case_analysis [all_inputs]
-lassign [split_constant_nets $block eco_tie] ties removed_constant split
-utl::info FLW 987 "ECO: $split constant nets split, $ties tie cells added, $removed_constant cells left without a load removed"
+if {$round eq "design"} {
+    unset_case_analysis [all_inputs]
+    lassign [split_constant_nets $block eco_tie] ties removed_constant split
+    utl::info FLW 987 "ECO: $split constant nets split, $ties tie cells added, $removed_constant cells left without a load removed"
+}
 
 # Extraction and timing before
 # The netlist is read after the constant nets were split, which changes no timing path.
@@ -136,7 +213,7 @@ proc extract_corners {block label} {
     set rules [dict create slow max fast min]
     set spefs [dict create]
     foreach corner $::env(CORNERS) {
-        set spef $::env(OBJECTS_DIR)/5_2_eco_${label}_$corner.spef
+        set spef $::env(OBJECTS_DIR)/5_2_eco_${::round}_${label}_$corner.spef
         keep_wires $block
         log_cmd extract_parasitics -ext_model_file \
             [file join $::env(AISRX_RCX_DIR) rules.openrcx.sky130A.[dict get $rules $corner].calibre]
@@ -157,74 +234,139 @@ source $::env(AISRX_SDC)
 read_corners $spefs_before
 set timing_before [report_eco_timing before]
 set slew_before [sta::max_slew_violation_count]
-utl::info FLW 986 "ECO: $slew_before pins over their slew limit before"
+set cap_before [sta::max_capacitance_violation_count]
+utl::info FLW 986 "ECO: $slew_before pins over their slew limit before, $cap_before over their capacitance limit"
+
+# The ECO's starting timing is the design round's before: the timing round's verdict compares
+# with it too, so that the two rounds together make nothing worse.
+set start_file $::env(REPORTS_DIR)/5_2_eco_start.txt
+if {$round eq "design"} {
+    set out [open $start_file w]
+    foreach check {setup hold} {
+        puts $out "$check [worst_of $timing_before $check]"
+    }
+    close $out
+}
+set timing_start [dict create]
+set in [open $start_file]
+while {[gets $in line] >= 0} {
+    if {![regexp {^(setup|hold) (\S+)$} $line -> check wns] || ![string is double -strict $wns]} {
+        utl::error FLW 904 "ECO: unreadable line in $start_file: $line"
+    }
+    dict set timing_start $check $wns
+}
+close $in
+foreach check {setup hold} {
+    if {![dict exists $timing_start $check]} {
+        utl::error FLW 904 "ECO: $start_file gives no $check figure"
+    }
+}
 
 # Repair set-up
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join $::env(AISRX_FLOW) padding.tcl]
 est::set_parasitics_src detailed_routing
 
-# Clock nets are not edited here
-# Run 017's ECO gave each clock net over 0.45 ns a clkbuf_16 for its far loads: 9 nets, among
-# them clknet_3_6_0_clk, whose far half then ran a stage later. The decoder's best_metric
-# paths launch through that branch, and routed setup went from -0.512 to -1.098 ns and hold
-# from +0.012 to -0.156 ns. The tree's nets are cut before global routing
-# (flow/clock_split.tcl); here the clock nets over the limit are only counted.
-set slow_clock_nets 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [get_property [sta_pin_of $iterm] slew_max] > 0.5} {
-            incr slow_clock_nets
-            break
+if {$round eq "design"} {
+    # Clock nets are not edited here
+    # Run 017's ECO gave each clock net over 0.45 ns a clkbuf_16 for its far loads: 9 nets, among
+    # them clknet_3_6_0_clk, whose far half then ran a stage later. The decoder's best_metric
+    # paths launch through that branch, and routed setup went from -0.512 to -1.098 ns and hold
+    # from +0.012 to -0.156 ns. The tree's nets are cut before global routing
+    # (flow/clock_split.tcl); here the clock nets over the limit are only counted.
+    set slow_clock_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [get_property [sta_pin_of $iterm] slew_max] > 0.5} {
+                incr slow_clock_nets
+                break
+            }
         }
     }
+    utl::info FLW 988 "ECO: $slow_clock_nets clock nets over 0.5 ns of slew before repair, left as they are"
+
+    # Macro outputs
+    set macro_buffers [buffer_macro_outputs $block]
+    utl::info FLW 995 "ECO: $macro_buffers macro outputs buffered at the pin"
+
+    # Slew, capacitance and fanout, judged on the global route
+    # The tree stage's repair judged these on estimates; the routed nets through the south
+    # channel and across the lanes came out longer (run 015: 63 scratch-bank read data pins over
+    # 27.56 fF), and run 019's route had 307 pins over the slew limit, most of them on long
+    # nets with many antenna diodes.
+    # The repair reads the global route's estimate without the stage's per-net correction. The
+    # stage's own repair ran on the corrected estimate, ahead of its antenna diodes (36 on one
+    # net) and with test_mode held constant; on run 019's final global route the uncorrected
+    # estimate read 1.97 ns on the net that sign-off read at 2.10 ns, and 0.45 and 0.49 ns on
+    # the two nets that it read lowest against sign-off's 0.56 and 0.57 ns, hence a slew
+    # margin of 15%. With margins of 30% and 25% the repair resized 6,607 cells and added
+    # 1,043, and detailed routing started over at 47,000 violations (run 020's second design
+    # round, stopped). Run 020's first design round repaired on the extracted route instead: a
+    # net that it split kept its old extracted network behind the last new buffer, and the
+    # repair sized its repeaters for wires of no length, so that after routing a clkbuf_1 in
+    # the decoder drove 162 fF, setup went from -0.137 to -7.629 ns and the pins over their
+    # capacitance limit from 62 to 106.
+    # The global route is first brought up to date with the constant nets and macro buffers.
+    # The SDC's case analysis on test_mode is off for the repair, which skips a net that the
+    # timing graph holds constant (run 015: the test_mode net at 1.3 ns in sign-off), and is set
+    # again after it as the SDC sets it.
+    # Its buffers are buf_6 and up: a clkbuf_1 repeater of run 020's first design round had
+    # too little gate for the met1 wire that the router gave it (see the antenna repair
+    # below), and the buffers up to size 4 have at most 0.2475 um2 of gate.
+    log_cmd global_route -end_incremental -allow_congestion
+    est::set_parasitics_src global_routing
+    source [file join $::env(AISRX_FLOW) rc_grt.tcl]
+    log_cmd estimate_parasitics -global_routing
+    unset_case_analysis [get_ports test_mode]
+    set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
+        sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+    set_dont_use $small_buffers
+    log_cmd repair_design -slew_margin 15 -cap_margin 10 -verbose
+    unset_dont_use $small_buffers
+    set_case_analysis 0 [get_ports test_mode]
+    set slew_repaired [sta::max_slew_violation_count]
+    report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_eco_design_rules.rpt
+    utl::info FLW 989 "ECO: $slew_repaired pins over their slew limit on the global route's estimate after the design repair"
+
+    # Drivers of the data nets still over the slew limit
+    # The repair left four data pins over the limit on run 020's estimate, among them two SRAM
+    # csb1 pins 400 um from the inv_1 that drives each (1.16 ns). A driver below size 4 is taken
+    # to size 4, one below 8 to 8; clock drivers are left as they are.
+    set upsized [upsize_slow_drivers $::env(REPORTS_DIR)/5_2_eco_design_rules.rpt]
+    set slew_repaired [sta::max_slew_violation_count]
+    report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_eco_design_rules_sized.rpt
+    utl::info FLW 918 "ECO: $upsized drivers of slow data nets upsized; $slew_repaired pins over their slew limit on the estimate"
+    est::set_parasitics_src detailed_routing
+    log_cmd global_route -start_incremental -allow_congestion
+} else {
+    # Setup repair, sizing first (timing round)
+    # The kit's extraction read run 019's route at -0.137 ns, where sign-off read -0.136 ns. The
+    # margin of 0.05 ns covers spread between endpoints and the router's moves around resized
+    # cells. Sizing changes no net, so every net keeps its extracted parasitics. Buffering splits
+    # nets as the design repair does and is tried only where sizing leaves a miss.
+    set setup_margin 0.05
+    log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
+        -skip_buffer_removal -verbose
+    set setup_after_sizing [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    utl::info FLW 974 [format "ECO: setup WNS %.3f ns after sizing" $setup_after_sizing]
+    if {$setup_after_sizing < 0} {
+        log_cmd repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
+    }
+
+    # Hold repair
+    # The tree stage's hold margin of 0.05 ns covers an endpoint that sign-off reads that much
+    # worse than the flow.
+    log_cmd repair_timing -hold -hold_margin 0.05 -verbose
 }
-utl::info FLW 988 "ECO: $slow_clock_nets clock nets over 0.5 ns of slew before repair, left as they are"
-
-# Macro outputs
-set macro_buffers [buffer_macro_outputs $block]
-utl::info FLW 995 "ECO: $macro_buffers macro outputs buffered at the pin"
-
-# Slew, capacitance and fanout
-# The tree stage's repair judged these on estimates; the routed nets through the south
-# channel and across the lanes came out longer (run 015: 63 scratch-bank read data pins over
-# 27.56 fF). The margins keep 10% under each limit for the ECO's own wires.
-# The SDC's case analysis on test_mode is off for the repair, which skips a net that the
-# timing graph holds constant (run 015: the test_mode net at 1.3 ns in sign-off), and is set
-# again after it as the SDC sets it.
-unset_case_analysis [get_ports test_mode]
-log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
-set_case_analysis 0 [get_ports test_mode]
-set slew_repaired [sta::max_slew_violation_count]
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_eco_design_rules.rpt
-utl::info FLW 989 "ECO: $slew_repaired pins over their slew limit after the design repair"
-
-# Setup repair, sizing first
-# Run 010's flow extraction read held[0][14] at +0.154 ns where sign-off read -0.011 ns. The
-# margin of 0.20 ns covers that 0.165 ns gap and 35 ps of spread between endpoints.
-set setup_margin 0.20
-log_cmd repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -verbose
-set setup_after_sizing [sta::time_sta_ui [sta::worst_slack_cmd max]]
-utl::info FLW 974 [format "ECO: setup WNS %.3f ns after sizing" $setup_after_sizing]
-if {$setup_after_sizing < $setup_margin} {
-    log_cmd repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal -verbose
-}
-
-# Hold repair
-# Sign-off read hold 0.055 ns better than the flow on run 010 (+0.007 against -0.048 ns), but
-# its worst endpoint need not be the flow's. The tree stage's hold margin of 0.05 ns covers an
-# endpoint that sign-off reads that much worse.
-log_cmd repair_timing -hold -hold_margin 0.05 -verbose
 
 # Changed cells
 set resized 0
 set added 0
 set firm {}
-set out [open $::env(REPORTS_DIR)/5_2_eco_cells.rpt w]
+set out [open $::env(REPORTS_DIR)/5_2_eco_${round}_cells.rpt w]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -252,7 +394,7 @@ if {$resized + $added + $removed == 0} {
         $inst setPlacementStatus PLACED
     }
     utl::info FLW 976 "ECO: no cell changed, so the routed database is written as it is"
-    write_db $::env(RESULTS_DIR)/5_2_route.odb
+    write_db $::env(RESULTS_DIR)/[dict get $outputs $round]
     exit
 }
 
@@ -268,7 +410,7 @@ foreach inst $firm {
 log_cmd check_placement -verbose
 utl::info FLW 992 "ECO: [unroute_touched_nets $block $signatures] nets touched by the ECO unrouted"
 log_cmd global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_${round}.rpt
 
 # Nets the router cannot read back
 # Every wire is read as the router will read it, and a net it would misread loses its wire, so
@@ -277,7 +419,7 @@ log_cmd global_route -end_incremental -allow_congestion \
 # With the wires put back after extraction, run 010 had none (114,130 nets in the extracted
 # order).
 set unrouted [misread_nets $block]
-set out [open $::env(REPORTS_DIR)/5_2_eco_unrouted.rpt w]
+set out [open $::env(REPORTS_DIR)/5_2_eco_${round}_unrouted.rpt w]
 foreach net $unrouted {
     puts $out [$net getName]
     odb::dbWire_destroy [$net getWire]
@@ -306,8 +448,8 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-set drc_report $::env(REPORTS_DIR)/5_2_eco_drc.rpt
-log_cmd detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+set drc_report $::env(REPORTS_DIR)/5_2_eco_${round}_drc.rpt
+log_cmd detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco_${round}.log \
     -droute_end_iter $end_iter -verbose 1 {*}$route_args
 
 # Markers the rounds left
@@ -323,17 +465,79 @@ while {[drt::detailed_route_num_drvs] > $drc_before && $cleanups < 2} {
         }
     }
     utl::info FLW 996 "ECO: [drt::detailed_route_num_drvs] markers left; [llength $nets] nets at them unrouted"
-    log_cmd detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    log_cmd detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco_${round}.log \
         -droute_end_iter $end_iter -verbose 1 {*}$route_args
     incr cleanups
 }
 
 # Antenna repair of the rerouted nets, as after the stage's own route: diodes, then the
 # router again, at most three times.
+# A buffer on a violating pin is first swapped for a buf_8 and an inverter for an inv_4,
+# whose larger gates take a longer wire: in run 020's design round the diodes that
+# repair_antennas put on g_lane[0]'s scratch read data net left its clkbuf_1 repeater (gate
+# area 0.1965 um2) at a met1 side-area ratio of 892 against 400 through two rounds, and
+# repair_antennas then refuses a net that has diodes (GRT-0243); a buf_8 has 0.7425 um2 and
+# an inv_4 0.99 um2. Only the swapped cells move; their nets are routed again.
+proc upsize_antenna_gates {report} {
+    set block [ord::get_db_block]
+    set upsized {}
+    set in [open $report]
+    while {[gets $in line] >= 0} {
+        if {![regexp {^\s*Pin:\s+(\S+)/\S+\s+\((\S+)\)} $line -> name master]} {
+            continue
+        }
+        if {[regexp {^sky130_fd_sc_hd__(?:buf_[1246]|clkbuf_[12468])$} $master]} {
+            set bigger sky130_fd_sc_hd__buf_8
+        } elseif {[regexp {^sky130_fd_sc_hd__(?:inv|clkinv)_[12]$} $master]} {
+            set bigger sky130_fd_sc_hd__inv_4
+        } else {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 906 "ECO: antenna report names $name, which is not in the design"
+        }
+        if {$inst in $upsized} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        lappend upsized $inst
+    }
+    close $in
+    return $upsized
+}
 set antenna_rounds 0
-while {[check_antennas] > $antennas_before && $antenna_rounds < 3} {
+while {$antenna_rounds < 3} {
+    set antenna_report $::env(REPORTS_DIR)/5_2_eco_${round}_antennas_round$antenna_rounds.log
+    if {[check_antennas -report_file $antenna_report] <= $antennas_before} {
+        break
+    }
+    log_cmd global_route -start_incremental -allow_congestion
+    set signatures [net_signatures $block]
+    set upsized [upsize_antenna_gates $antenna_report]
+    if {[llength $upsized]} {
+        set firm {}
+        foreach inst [$block getInsts] {
+            if {$inst ni $upsized && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus FIRM
+                lappend firm $inst
+            }
+        }
+        log_cmd detailed_placement -max_displacement {700 450}
+        foreach inst $firm {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    # The swapped cells' nets keep their wires otherwise, which no longer reach the moved
+    # pins: run 020's third design round stopped with DRT-0206 (a pin left unconnected).
+    utl::info FLW 908 "ECO: [unroute_touched_nets $block $signatures] nets of swapped cells unrouted"
+    log_cmd global_route -end_incremental -allow_congestion
+    utl::info FLW 907 "ECO: antenna round $antenna_rounds: [llength $upsized] gates swapped for larger ones"
     repair_antennas
-    log_cmd detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+    log_cmd detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco_${round}.log \
         -droute_end_iter $end_iter -verbose 1 {*}$route_args
     incr antenna_rounds
 }
@@ -343,7 +547,7 @@ if {![design_is_routed]} {
     utl::error FLW 977 "ECO: the design has unrouted nets"
 }
 set drc_after [drt::detailed_route_num_drvs]
-set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log]
+set antennas_after [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_${round}_antennas.log]
 utl::info FLW 978 "ECO: DRC violations $drc_before before, $drc_after after; antenna violations $antennas_before before, $antennas_after after"
 
 # Extraction and timing after
@@ -355,7 +559,11 @@ set cap_after [sta::max_capacitance_violation_count]
 utl::info FLW 993 "ECO: $slew_after pins over their slew limit after ($slew_before before), $cap_after over their capacitance limit"
 
 # Verdict
-# A failed ECO leaves its database beside the stage's output for a look.
+# Neither round may add routing or antenna violations. The design round must leave fewer pins
+# over their slew and capacitance limits than it found; its timing is reported, and the
+# timing round repairs what it cost. The timing round must leave setup and hold no worse than
+# it found them, nor than the design round found them at the ECO's start.
+# A failed round leaves its database beside the stage's output for a look.
 set failures {}
 if {$drc_after > $drc_before} {
     lappend failures "routing added [expr {$drc_after - $drc_before}] DRC violations"
@@ -366,14 +574,31 @@ if {$antennas_after > $antennas_before} {
 foreach check {setup hold} {
     set before [worst_of $timing_before $check]
     set after [worst_of $timing_after $check]
-    if {$after < $before} {
-        lappend failures [format "%s WNS went from %.3f to %.3f ns" $check $before $after]
-    } elseif {$after < 0} {
+    set start [dict get $timing_start $check]
+    utl::info FLW 905 [format "ECO %s round: %s WNS %.3f ns before the round, %.3f after, %.3f at the ECO's start" \
+        $round $check $before $after $start]
+    if {$round eq "timing"} {
+        if {$after < $before} {
+            lappend failures [format "%s WNS went from %.3f to %.3f ns in the round" $check $before $after]
+        }
+        if {$after < $start} {
+            lappend failures [format "%s WNS went from %.3f at the ECO's start to %.3f ns" $check $start $after]
+        }
+    }
+    if {$after < 0} {
         utl::warn FLW 980 [format "ECO: %s WNS is still %.3f ns" $check $after]
     }
 }
-if {[llength $failures]} {
-    write_db $::env(RESULTS_DIR)/5_2_eco-failed.odb
-    utl::error FLW 979 "ECO: [join $failures {, }]"
+if {$round eq "design"} {
+    if {$slew_after > $slew_before} {
+        lappend failures "pins over their slew limit went from $slew_before to $slew_after"
+    }
+    if {$cap_after > $cap_before} {
+        lappend failures "pins over their capacitance limit went from $cap_before to $cap_after"
+    }
 }
-write_db $::env(RESULTS_DIR)/5_2_route.odb
+if {[llength $failures]} {
+    write_db $::env(RESULTS_DIR)/5_2_eco_${round}-failed.odb
+    utl::error FLW 979 "ECO $round round: [join $failures {, }]"
+}
+write_db $::env(RESULTS_DIR)/[dict get $outputs $round]

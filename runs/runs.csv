@@ -21,3 +21,8 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 018t,eb90f9b with the decoder exclusion test registered (RTL change; not committed),global route,-0.777,-3.610,0.032,139,,,trial beside run 018 on its own build; function checks pass (hop 164707 cycles); placement -0.365 ns (one FFT endpoint); tree +0.119 ns; global route +0.056 ns at the end of setup repair and -0.777 ns after hold and antenna repair on lane 1 radix-4 c_sum to sum_low (12.8 ns data path launched 0.49 ns late); decoder paths gone from the worst list; not committed
 019g,163d751 from the global-route stage on run 018's build (tree and earlier stages of eb90f9b),global route,0.059,0.000,0.013,166,,,clock branch balance on the first global route: 24 of 32 branches behind chains of 53 clkbuf_2 stages and 7 at aclk's root; clk branch means 4.631 to 5.852 ns before and 5.079 to 5.917 ns after at ss on the global-route estimate; 3 hold buffers; 2 antenna nets left; run 018 at this stage -0.125 ns and hold -0.025 ns
 019,163d751 from the global-route stage on run 018's build (tree and earlier stages of eb90f9b); ECO stopped by hand,GDS and sign-off by group (timing layout logic; the route before the ECO),-0.059,-0.059,0.030,166,0,,clock branch balance at global routing (setup +0.059 ns hold +0.013 ns at the stage end); detailed route 0 violations after 14 rounds and two antenna rounds (1 h 45 min); ECO before -0.137 ns on the kit extraction and -0.581 ns after its design-rule repair and sizing so stopped by hand; routed clk 4.734 to 5.823 ns skew 1.089 ns; sign-off func setup -0.136 ns on 7 endpoints; clocks all items pass (port skew 0.177 ns); electrical 307 slew and 62 capacitance pins open; not a whole sign-off
+020a,ECO in two rounds (first form: design repair on the extracted route) on run 019's route (163d751),ECO design round (failed its verdict),-7.629,-278.280,0.006,,0,,run 019's build from the route; design round: 69 macro buffers and repair_design on the extracted route (88 resized and 290 added); routed to 0 violations in 26 min; antenna 59 then 4 3 2 after three rounds; extracted after: setup -7.629 ns (repeaters sized for wires of no length now driving the whole wire) 270 slew and 106 capacitance pins (307 and 62 before); verdict failed on 2 antenna nets and the capacitance count
+020b,ECO design round on the global route's estimate with margins 30 and 25 percent,ECO design round (stopped by hand),,,,,,,6607 cells resized and 1043 added; detailed routing 47019 then 15662 and 13851 violations after three iterations; stopped as too large a change for an ECO
+020c,ECO design round on the global route's estimate with margins 15 and 10 percent,ECO design round (stopped by the router),,,,,,,150 cells resized and 243 added (69 macro buffers 156 repair buffers 18 ties); 43 pins over the slew limit on the estimate after the repair (29 on clock nets); routed to 0 violations in 19 min; 63 antenna nets; antenna round swapped 30 gates and added 137 diodes and its routing stopped with DRT-0206 (swapped cells' nets kept wires that no longer reached their pins)
+021g,2c958c3 first edit only (tree buffers moved across the middle macro row) on run 019's build,global route,-0.023,-0.131,0.051,142,,,tree stage and global-route stage again; 10 H-tree buffers moved; balance target 5.243 ns and branch means 5.075 to 5.603 ns; 10 clock pins over 0.5 ns on the stage's estimate (worst 0.660 ns); detailed routing stopped by hand after iteration 1
+022g,2c958c3 (tree buffers moved and far last-level loads reassigned) on run 019's build,global route,-0.009,-0.009,0.026,162,,,10 H-tree buffers and 8 loads moved; balance target 5.154 ns with 12 delay stages; branch means 5.078 to 5.472 ns; 3 clock pins over 0.5 ns on the stage's estimate (worst 0.511 ns on clknet_1_0_0_clk); detailed routing stopped by hand in iteration 0

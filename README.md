@@ -28,6 +28,14 @@ against -0.125 and -0.025 ns in run 018). Its route went to GDS without the ECO,
 logic groups were run on it, not the whole sign-off: timing `SIGNOFF FAIL aisrx (not signed off): 5 passed; failed: clocks; open: slack, electrical` (clocks failed only because its pending row, listed at that commit, had nothing under it; every item passed), layout `SIGNOFF PARTIAL`, 7 of 7 passed, and logic `SIGNOFF FAIL`, 4 passed, rtl failed only on its pending row in the same way (every item passed). Both rows are removed now. Release 1.0 stays tagged `v1.0` on run 015
 (commit f0d1ee6), the last run that passed through its ECO (see Release below).
 
+Runs 020 to 022 continue run 019's build and reached no sign-off. Run 020 (`runs/020_eco_rounds.rst`) found why
+the ECO lost setup (its design-rule repair, run on the extracted route, sized repeaters for wires of no length) and
+splits the ECO into a design round and a timing round, each routed and extracted; the design round now repairs on the
+global route's estimate. Its timing round has not run yet. Runs 021 and 022 (`runs/021_022_tree_move.rst`, commit
+2c958c3) move the H-tree buffers that stood across the middle macro row from their loads, and were judged at global
+routing: clock pins over 0.5 ns on the estimate went from 30 to 3 and the branch means' spread from 0.84 to
+0.39 ns, with setup at -0.009 ns and hold at +0.026 ns at the stage's end. Neither tree was routed.
+
 ## Targets and results
 
 Three runs are given: run 015 (commit f0d1ee6, `make all signoff` on an empty build folder, with the ECO; the run of
@@ -75,8 +83,9 @@ Figures in the list below come from run 015 (`runs/015_clean_signoff.rst`, `make
 folder at commit f0d1ee6) unless run 018 or 019 is named. Commits after f0d1ee6 up to the v1.0 tag change records,
 documents and the pending list, not the flow; the commits after the tag change the ECO stage (run 016), placement,
 the tree and global-route stages (run 017), the ECO again (run 018, at commit eb90f9b) and the global-route stage
-(the clock branch balance, commit 163d751, run 019). Commits after 163d751 change records, documents and the
-pending list only.
+(the clock branch balance, commit 163d751, run 019). After 163d751, commit 2c958c3 changes the tree at the start of
+the global-route stage (runs 021 and 022, to global routing only) and the commit after it the ECO (run 020); the
+others change records, documents and the pending list.
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table
@@ -109,8 +118,8 @@ Closed:
 - Detailed routing to 0 violations; sign-off's routing, lvs and drc checks pass on run 015 (drc without density).
 - The timing ECO stage (`flow/eco.tcl`) on the routed database: on run 015 it took the flow's routed setup from
   -0.531 to +0.122 ns and hold from -0.101 to +0.027 ns with 129 cells, with no routing or antenna violation added.
-  It now also carries design-rule repair on the kit's per-corner extraction (`flow/eco_netlist.tcl`), which
-  no run has yet taken to sign-off (runs 016 and 017 stopped in it).
+  It now runs in two rounds, design rules then timing, each routed and extracted with the kit's per-corner rules
+  (run 020); no run has yet taken the two rounds to sign-off (see Open).
 - Stage margins (`flow/margins.tcl`, from run 010) hold on run 015; `scripts/derive_margins.py` gives each stage's
   margin from a routed run.
 - Hand-off views: `make views` builds the GDS, an abstract LEF with antenna figures, Liberty models at the slow and
@@ -122,13 +131,16 @@ Open (each with a row in `signoff/pending`, except where the item says it has no
 - Slack: on run 019's route (no ECO) sign-off reads func setup -0.136 ns at ss on 7 of 26,640 endpoints, the
   worst the decoder's `cancel_stream[0]` to `state[1]`; hold and the shift mode are met. Run 018 read -0.613 ns on
   50 endpoints, 1.4 ns of clock skew against its worst path; run 015, after its ECO, -0.221 ns on 34. The ECO stage
-  is what stands in the way: on run 019 it read -0.137 ns before its edits, and its macro output buffers and
-  design-rule repair took setup to -0.581 ns after sizing, as they cost runs 017 and 018; it was stopped, and its
-  design-rule repair has not been changed yet.
+  is what stands in the way: on run 019 it read -0.137 ns before its edits, and its design-rule repair took setup to
+  -0.581 ns after sizing, as it cost runs 017 and 018. Run 020 found the cause (the repair on the extracted route
+  sized its repeaters for wires of no length; routed, they took setup to -7.629 ns) and moved the repair to the
+  global route's estimate, in a design round routed and extracted ahead of the timing round; the timing round and
+  a sign-off after it have not run (`runs/020_eco_rounds.rst`).
 - Electrical: run 019's route (no ECO) has 307 pins over the 0.5 ns slew limit at ss (the worst `u_spectrum/_287_/B1`
   and its antenna diode at 2.099 ns), 36 at tt and 7 at ff, and 62 scratch-bank `dout1` pins over 27.56 fF (up to
-  103.3 fF); run 018 had 310 and 65, run 015 with its ECO 3,186 and 63. They are left to the ECO, whose repair of
-  them costs the setup above.
+  103.3 fF); run 018 had 310 and 65, run 015 with its ECO 3,186 and 63. 29 of the slew pins are clock pins, behind
+  the tree's nets that cross the middle macro row (see the tree below); the rest are left to the ECO's design
+  round (run 020), whose routed result is not in yet.
 - RTL correspondence: sign-off's rtl check failed in run 018's whole sign-off (2 registers and the scratch banks'
   4 clock pins, through 4 clock-gate clones it did not pair) and passed when run again alone on the same netlist
   (`runs/019_clock_balance.rst`); why the two differ was not traced, and a whole sign-off may fail it again. Its
@@ -137,10 +149,12 @@ Open (each with a row in `signoff/pending`, except where the item says it has no
   over the spectrum banks' north edge; detailed routing clears it.
 - Stage margins fail on run 018, whose routed WNS has no ECO behind it, and were not run on run 019; they pass on
   run 015.
-- The tree's cause of skew: the tree builder puts level-4 buffers of the west half on the far side of the middle
-  macro row from their loads (`runs/019_clock_balance.rst`); the balance works round it with delay, which leaves
-  `clknet_4_3_0_clk` and `clknet_4_12_0_clk` 2.6 mm long and their split buffers' inputs slow (no row of its own:
-  sign-off judges its effects under slack and electrical).
+- The tree's cause of skew: the tree builder put H-tree buffers on the far side of the middle macro row from their
+  loads (`runs/019_clock_balance.rst`). Commit 2c958c3 moves them and the last-level loads across a macro to their
+  loads' side at the start of global routing; judged there (runs 021 and 022), 3 clock pins stay over 0.5 ns on the
+  estimate (worst 0.511 ns, on `clknet_1_0_0_clk`, which now carries the west half's one crossing of the row), against
+  30 before. No run has routed the moved tree (no row of its own: sign-off judges its effects under slack and
+  electrical).
 - The starting utilization (31.8% against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
 
 ## RTL freeze and outline
@@ -184,7 +198,7 @@ both modes, every corner) with the scan flush and four-state runs on the final n
 slack correlation, the clock report and the hand-off views with their checks. `make signoff RECORD=1` also
 passes `--record`, which writes the run's figures to `runs/signoff.csv`. Run 015 ran `make all signoff` from an
 empty build folder (about 4.5 hours to GDS at the pinned thread counts, and about 80 minutes of sign-off, most of it
-DRC). Detailed routing is followed by the timing ECO stage. `make picture`
+DRC). Detailed routing is followed by the ECO stage, in a design round and a timing round (`make eco`). `make picture`
 draws the README's layout picture from the GDS. Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make grt`, `make eco`, `make route`, `make final`, `make gds`, `make views`, `make views-check`, `make count`,
 `make check-floorplan`, `make early`,
