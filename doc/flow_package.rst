@@ -314,12 +314,14 @@ ECO after routing
   put part of a tree branch a stage later, and routed setup went from -0.512
   to -1.098 ns and hold from +0.012 to -0.156 ns.
 * After the router's rounds, the nets at any marker left and around it are
-  unrouted and routed again, and antenna repair follows. Each antenna round
-  first swaps a buffer on a violating pin for a ``buf_8`` and an inverter for
-  an ``inv_4`` (a ``clkbuf_1`` has 0.1965 um2 of gate; ``repair_antennas``
-  refuses a net that already has diodes), then adds diodes and routes.
-  Each detailed routing call costs about 20 minutes on this block, 9 of
-  them in pin access, however few nets changed.
+  unrouted and routed again, and antenna repair follows (diodes, then the
+  router, at most three times; ``repair_antennas`` refuses a net that
+  already has diodes, so the design repair uses buffers of size 6 and up,
+  whose gates take longer wires than a ``clkbuf_1``'s 0.1965 um2). Swapping
+  the gates on violating pins inside an incremental global route stopped
+  the router with DRT-0206 twice (run 020). Each detailed routing call
+  costs about 20 minutes on this block, 9 of them in pin access, however
+  few nets changed.
 
 What did not yet work (run 018, ``runs/018_route_before_eco.rst``): on a route
 that starts at -0.616 ns, the macro-output buffers and ``repair_design``

@@ -472,70 +472,15 @@ while {[drt::detailed_route_num_drvs] > $drc_before && $cleanups < 2} {
 
 # Antenna repair of the rerouted nets, as after the stage's own route: diodes, then the
 # router again, at most three times.
-# A buffer on a violating pin is first swapped for a buf_8 and an inverter for an inv_4,
-# whose larger gates take a longer wire: in run 020's design round the diodes that
-# repair_antennas put on g_lane[0]'s scratch read data net left its clkbuf_1 repeater (gate
-# area 0.1965 um2) at a met1 side-area ratio of 892 against 400 through two rounds, and
-# repair_antennas then refuses a net that has diodes (GRT-0243); a buf_8 has 0.7425 um2 and
-# an inv_4 0.99 um2. Only the swapped cells move; their nets are routed again.
-proc upsize_antenna_gates {report} {
-    set block [ord::get_db_block]
-    set upsized {}
-    set in [open $report]
-    while {[gets $in line] >= 0} {
-        if {![regexp {^\s*Pin:\s+(\S+)/\S+\s+\((\S+)\)} $line -> name master]} {
-            continue
-        }
-        if {[regexp {^sky130_fd_sc_hd__(?:buf_[1246]|clkbuf_[12468])$} $master]} {
-            set bigger sky130_fd_sc_hd__buf_8
-        } elseif {[regexp {^sky130_fd_sc_hd__(?:inv|clkinv)_[12]$} $master]} {
-            set bigger sky130_fd_sc_hd__inv_4
-        } else {
-            continue
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
-        }
-        if {$inst eq "NULL"} {
-            utl::error FLW 906 "ECO: antenna report names $name, which is not in the design"
-        }
-        if {$inst in $upsized} {
-            continue
-        }
-        $inst swapMaster [[ord::get_db] findMaster $bigger]
-        lappend upsized $inst
-    }
-    close $in
-    return $upsized
-}
+# Run 020 tried swapping the buffers and inverters on violating pins for larger ones first,
+# with the swapped cells legalized inside an incremental global route and their nets
+# unrouted: in its third and fourth design rounds the router then stopped with DRT-0206 (pins
+# left unconnected, the same net in both), so the loop is the plain one again. The pin that
+# its first design round could not repair was a clkbuf_1 repeater's input; the design repair
+# now uses buffers of size 6 and up.
 set antenna_rounds 0
-while {$antenna_rounds < 3} {
-    set antenna_report $::env(REPORTS_DIR)/5_2_eco_${round}_antennas_round$antenna_rounds.log
-    if {[check_antennas -report_file $antenna_report] <= $antennas_before} {
-        break
-    }
-    log_cmd global_route -start_incremental -allow_congestion
-    set signatures [net_signatures $block]
-    set upsized [upsize_antenna_gates $antenna_report]
-    if {[llength $upsized]} {
-        set firm {}
-        foreach inst [$block getInsts] {
-            if {$inst ni $upsized && [$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus FIRM
-                lappend firm $inst
-            }
-        }
-        log_cmd detailed_placement -max_displacement {700 450}
-        foreach inst $firm {
-            $inst setPlacementStatus PLACED
-        }
-    }
-    # The swapped cells' nets keep their wires otherwise, which no longer reach the moved
-    # pins: run 020's third design round stopped with DRT-0206 (a pin left unconnected).
-    utl::info FLW 908 "ECO: [unroute_touched_nets $block $signatures] nets of swapped cells unrouted"
-    log_cmd global_route -end_incremental -allow_congestion
-    utl::info FLW 907 "ECO: antenna round $antenna_rounds: [llength $upsized] gates swapped for larger ones"
+while {[check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_${round}_antennas_round$antenna_rounds.log] > $antennas_before
+       && $antenna_rounds < 3} {
     repair_antennas
     log_cmd detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco_${round}.log \
         -droute_end_iter $end_iter -verbose 1 {*}$route_args

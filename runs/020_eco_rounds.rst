@@ -59,9 +59,16 @@ Attempts
    unconnected: the swapped cells had moved, and their nets kept wires that
    no longer reached them.
 4. Fourth design round: as the third, with the nets of the swapped cells
-   unrouted before the router runs.
-
-RESULT4
+   unrouted before the router runs. The main routing reached 0 violations
+   again (20 minutes, 63 antenna nets); the antenna round swapped the same
+   30 gates, unrouted their 60 nets, and its routing stopped with DRT-0206
+   in iteration 3 (685, 206 and 175 violations after iterations 0 to 2),
+   on the same pin as in the third round (``u_spectrum/_522_/B1``) and on
+   scratch-bank ``dout1`` pins. The gate swap, and the incremental global
+   route around it, were taken out again; the antenna loop is the plain one
+   of runs 015 and 020's first design round (diodes, then the router, at
+   most three times), which has not been run since on this form of the
+   design round.
 
 The changes
 -----------
@@ -79,9 +86,11 @@ The changes
   limits than it found, and neither round may add routing or antenna
   violations; the timing round must leave setup and hold no worse than it
   found them, nor than the ECO's start.
-- Antenna rounds swap a buffer on a violating pin for a ``buf_8`` and an
-  inverter for an ``inv_4`` before adding diodes, and unroute the nets of
-  the swapped cells.
+- The antenna loop after each round's routing is the plain one (diodes,
+  then the router, at most three times); the design repair's buffers are of
+  size 6 and up, since the one pin that the first design round could not
+  repair was a ``clkbuf_1`` repeater's input (gate area 0.1965 um2, met1
+  side-area ratio 892 against 400).
 - After ``repair_design``, the drivers of data nets still over the slew
   limit on the estimate are taken to size 4 (or 8 from 4); clock cells are
   left alone. This was added after the fourth design round had started and
@@ -94,8 +103,10 @@ The changes
 Not done
 --------
 
-- The timing round has not run on any route yet, and no sign-off was run on
-  run 020.
+- No design round of the committed form has finished: the fourth stopped in
+  its antenna round, and the committed antenna loop and driver upsizing
+  have not run in a design round. The timing round has not run on any
+  route, and no sign-off was run on run 020.
 - Each detailed routing call in the ECO costs 19 to 26 minutes, 9 of them
   in pin access, however few nets changed; with one or two antenna rounds
   in each, the two rounds add about 1.5 to 2 hours to a run.

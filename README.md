@@ -31,7 +31,8 @@ logic groups were run on it, not the whole sign-off: timing `SIGNOFF FAIL aisrx 
 Runs 020 to 022 continue run 019's build and reached no sign-off. Run 020 (`runs/020_eco_rounds.rst`) found why
 the ECO lost setup (its design-rule repair, run on the extracted route, sized repeaters for wires of no length) and
 splits the ECO into a design round and a timing round, each routed and extracted; the design round now repairs on the
-global route's estimate. Its timing round has not run yet. Runs 021 and 022 (`runs/021_022_tree_move.rst`, commit
+global route's estimate. No design round of the committed form has finished (the last attempt stopped in its
+antenna round), and the timing round has not run. Runs 021 and 022 (`runs/021_022_tree_move.rst`, commit
 2c958c3) move the H-tree buffers that stood across the middle macro row from their loads, and were judged at global
 routing: clock pins over 0.5 ns on the estimate went from 30 to 3 and the branch means' spread from 0.84 to
 0.39 ns, with setup at -0.009 ns and hold at +0.026 ns at the stage's end. Neither tree was routed.
@@ -84,7 +85,7 @@ folder at commit f0d1ee6) unless run 018 or 019 is named. Commits after f0d1ee6 
 documents and the pending list, not the flow; the commits after the tag change the ECO stage (run 016), placement,
 the tree and global-route stages (run 017), the ECO again (run 018, at commit eb90f9b) and the global-route stage
 (the clock branch balance, commit 163d751, run 019). After 163d751, commit 2c958c3 changes the tree at the start of
-the global-route stage (runs 021 and 022, to global routing only) and the commit after it the ECO (run 020); the
+the global-route stage (runs 021 and 022, to global routing only) and commit 6071cf9 the ECO (run 020); the
 others change records, documents and the pending list.
 
 Closed:
@@ -134,8 +135,9 @@ Open (each with a row in `signoff/pending`, except where the item says it has no
   is what stands in the way: on run 019 it read -0.137 ns before its edits, and its design-rule repair took setup to
   -0.581 ns after sizing, as it cost runs 017 and 018. Run 020 found the cause (the repair on the extracted route
   sized its repeaters for wires of no length; routed, they took setup to -7.629 ns) and moved the repair to the
-  global route's estimate, in a design round routed and extracted ahead of the timing round; the timing round and
-  a sign-off after it have not run (`runs/020_eco_rounds.rst`).
+  global route's estimate, in a design round routed and extracted ahead of the timing round; no design round of
+  the committed form has finished, and neither the timing round nor a sign-off after it has run
+  (`runs/020_eco_rounds.rst`).
 - Electrical: run 019's route (no ECO) has 307 pins over the 0.5 ns slew limit at ss (the worst `u_spectrum/_287_/B1`
   and its antenna diode at 2.099 ns), 36 at tt and 7 at ff, and 62 scratch-bank `dout1` pins over 27.56 fF (up to
   103.3 fF); run 018 had 310 and 65, run 015 with its ECO 3,186 and 63. 29 of the slew pins are clock pins, behind
