@@ -67,8 +67,14 @@ Attempts
    scratch-bank ``dout1`` pins. The gate swap, and the incremental global
    route around it, were taken out again; the antenna loop is the plain one
    of runs 015 and 020's first design round (diodes, then the router, at
-   most three times), which has not been run since on this form of the
-   design round.
+   most three times).
+5. Fifth design round, the committed form (commit ad966ad): 154 cells
+   resized (four of them the leftover drivers) and 243 added; routed to 0
+   violations in 16 minutes; 64 antenna nets. The antenna round's
+   ``repair_antennas`` added 187 diodes, and the router then stopped with
+   DRT-0352 (input route guides congested): the ECO calls
+   ``repair_antennas`` without ``-allow_congestion``, which the global-route
+   stage passes. Not fixed.
 
 The changes
 -----------
@@ -103,9 +109,9 @@ The changes
 Not done
 --------
 
-- No design round of the committed form has finished: the fourth stopped in
-  its antenna round, and the committed antenna loop and driver upsizing
-  have not run in a design round. The timing round has not run on any
+- No design round of the committed form has finished: the fifth stopped in
+  its antenna round with DRT-0352 after ``repair_antennas`` (187 diodes) left
+  congested guides. The timing round has not run on any
   route, and no sign-off was run on run 020.
 - Each detailed routing call in the ECO costs 19 to 26 minutes, 9 of them
   in pin access, however few nets changed; with one or two antenna rounds

@@ -27,3 +27,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 021g,2c958c3 first edit only (tree buffers moved across the middle macro row) on run 019's build,global route,-0.023,-0.131,0.051,142,,,tree stage and global-route stage again; 10 H-tree buffers moved; balance target 5.243 ns and branch means 5.075 to 5.603 ns; 10 clock pins over 0.5 ns on the stage's estimate (worst 0.660 ns); detailed routing stopped by hand after iteration 1
 022g,2c958c3 (tree buffers moved and far last-level loads reassigned) on run 019's build,global route,-0.009,-0.009,0.026,162,,,10 H-tree buffers and 8 loads moved; balance target 5.154 ns with 12 delay stages; branch means 5.078 to 5.472 ns; 3 clock pins over 0.5 ns on the stage's estimate (worst 0.511 ns on clknet_1_0_0_clk); detailed routing stopped by hand in iteration 0
 020d,ECO design round as 020c with the swapped cells' nets unrouted,ECO design round (stopped by the router),,,,,,,150 cells resized and 243 added; routed to 0 violations in 20 min; 63 antenna nets; antenna round swapped 30 gates and unrouted their 60 nets; its routing stopped with DRT-0206 in iteration 3 on the same pin as 020c; gate swap taken out afterwards (plain antenna loop not run on this form)
+020e,ad966ad ECO design round (committed form) on run 019's route,ECO design round (stopped by the router),,,,,,,154 cells resized (4 leftover drivers) and 243 added; routed to 0 violations in 16 min; 64 antenna nets; repair_antennas added 187 diodes and the router stopped with DRT-0352 (congested guides; the ECO's repair_antennas runs without -allow_congestion)

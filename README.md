@@ -31,8 +31,8 @@ logic groups were run on it, not the whole sign-off: timing `SIGNOFF FAIL aisrx 
 Runs 020 to 022 continue run 019's build and reached no sign-off. Run 020 (`runs/020_eco_rounds.rst`) found why
 the ECO lost setup (its design-rule repair, run on the extracted route, sized repeaters for wires of no length) and
 splits the ECO into a design round and a timing round, each routed and extracted; the design round now repairs on the
-global route's estimate. No design round of the committed form has finished (the last attempt stopped in its
-antenna round), and the timing round has not run. Runs 021 and 022 (`runs/021_022_tree_move.rst`, commit
+global route's estimate. No design round of the committed form has finished (the last attempt, at commit ad966ad, stopped in its
+antenna round with DRT-0352, congested guides after 187 diodes), and the timing round has not run. Runs 021 and 022 (`runs/021_022_tree_move.rst`, commit
 2c958c3) move the H-tree buffers that stood across the middle macro row from their loads, and were judged at global
 routing: clock pins over 0.5 ns on the estimate went from 30 to 3 and the branch means' spread from 0.84 to
 0.39 ns, with setup at -0.009 ns and hold at +0.026 ns at the stage's end. Neither tree was routed.
