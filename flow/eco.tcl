@@ -478,10 +478,15 @@ while {[drt::detailed_route_num_drvs] > $drc_before && $cleanups < 2} {
 # left unconnected, the same net in both), so the loop is the plain one again. The pin that
 # its first design round could not repair was a clkbuf_1 repeater's input; the design repair
 # now uses buffers of size 6 and up.
+# The repair reroutes the nets it gives diodes with a global route of its own, which marks
+# their guides congested when it runs without -allow_congestion on a grid with overflow, and
+# the router then refuses every guide it reads (DRT-0352): run 020's fifth design round
+# stopped so after 187 diodes. The flag lets the router take them, as in the stage's own
+# repair (flow/global_route.tcl).
 set antenna_rounds 0
 while {[check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_${round}_antennas_round$antenna_rounds.log] > $antennas_before
        && $antenna_rounds < 3} {
-    repair_antennas
+    repair_antennas -allow_congestion
     log_cmd detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco_${round}.log \
         -droute_end_iter $end_iter -verbose 1 {*}$route_args
     incr antenna_rounds
