@@ -274,18 +274,28 @@ if {$round eq "design"} {
     # paths launch through that branch, and routed setup went from -0.512 to -1.098 ns and hold
     # from +0.012 to -0.156 ns. The tree's nets are cut before global routing
     # (flow/clock_split.tcl); here the clock nets over the limit are only counted.
+    # Each clock pin over the limit is listed in 5_2_eco_design_clock_slew.rpt.
     set slow_clock_nets 0
+    set out [open $::env(REPORTS_DIR)/5_2_eco_design_clock_slew.rpt w]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
             continue
         }
+        set over 0
         foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal] && [get_property [sta_pin_of $iterm] slew_max] > 0.5} {
-                incr slow_clock_nets
-                break
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set slew [get_property [sta_pin_of $iterm] slew_max]
+            if {$slew > 0.5} {
+                puts $out [format "%s %s/%s %.3f" [$net getName] [[$iterm getInst] getName] \
+                    [[$iterm getMTerm] getName] $slew]
+                set over 1
             }
         }
+        incr slow_clock_nets $over
     }
+    close $out
     utl::info FLW 988 "ECO: $slow_clock_nets clock nets over 0.5 ns of slew before repair, left as they are"
 
     # Macro outputs
@@ -315,14 +325,20 @@ if {$round eq "design"} {
     # again after it as the SDC sets it.
     # Its buffers are buf_6 and up: a clkbuf_1 repeater of run 020's first design round had
     # too little gate for the met1 wire that the router gave it (see the antenna repair
-    # below), and the buffers up to size 4 have at most 0.2475 um2 of gate.
+    # below), and the buffers up to size 4 have at most 0.2475 um2 of gate. The hold
+    # buffers are delay cells with the buffer's function, and with the small buffers out of
+    # reach the repair took them instead: run 020's sixth design round (on run 019's route)
+    # added 31 dlygate4sd1_1 repeaters and resized 3 buf_1 to it, and one of them, on a lane
+    # scratch bank's read data, kept its antenna violation through three antenna rounds.
+    # They are kept from the repair too.
     log_cmd global_route -end_incremental -allow_congestion
     est::set_parasitics_src global_routing
     source [file join $::env(AISRX_FLOW) rc_grt.tcl]
     log_cmd estimate_parasitics -global_routing
     unset_case_analysis [get_ports test_mode]
     set small_buffers {sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4
-        sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4}
+        sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+        sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1}
     set_dont_use $small_buffers
     log_cmd repair_design -slew_margin 15 -cap_margin 10 -verbose
     unset_dont_use $small_buffers
