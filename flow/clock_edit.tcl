@@ -146,8 +146,11 @@ proc move_tree_buffers_across_macros {last_level} {
 # the rest: on run 019's tree moved so, clkbuf_4_13_0_clk's one load south of the row (the
 # others north of it) gave its net 0.58 ns of slew on the global route, and clkbuf_4_1_0_clk's
 # north load 0.54 ns. Each such load goes to the nearest buffer of the same level that
-# reaches it without crossing a macro, if there is one; the clock balance that follows evens
-# out the delays. Diodes stay where they are. Returns the number of loads moved.
+# reaches it without crossing a macro, if there is one and it is no farther than the load's
+# own buffer in a straight line; the clock balance that follows evens out the delays. Without
+# that bound, run 024's tree sent clkload7 to a buffer 835.7 um away, and the balance then
+# aimed at 5.649 ns with 75 delay stages (run 022: 5.154 ns, 12 stages). Diodes stay where
+# they are. Returns the number of loads moved.
 proc move_far_loads {last_level} {
     set block [ord::get_db_block]
     set buffers {}
@@ -181,6 +184,13 @@ proc move_far_loads {last_level} {
                 }
             }
             if {$best eq ""} {
+                continue
+            }
+            set own_distance [expr {abs($bx - $x) + abs($by - $y)}]
+            if {$best_distance > $own_distance} {
+                utl::info FLW 920 [format "%s/%s left on %s: the nearest buffer on its side is %.1f um away, its own %.1f um" \
+                    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$inst getName] \
+                    [expr {$best_distance / 1000.0}] [expr {$own_distance / 1000.0}]]
                 continue
             }
             $iterm disconnect
