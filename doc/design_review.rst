@@ -247,3 +247,18 @@ test or run covers yet says "open".
        the lockup latch get a cell of their own beside the pin.
      - tree stage of run 012 (insertion and skew per domain at ss and ff,
        clock pin slew at tt), sign-off clocks on the routed run
+   * - 23
+     - The scratch banks' 64 ``dout1`` pins face the south channel, which has
+       no rows under the banks, so nothing could be placed near them: the
+       ECO's buffers at those pins were legalized 180 to 200 um away, beside
+       the banks, and the routed read data wires reached 40 to 103 fF
+       against the SRAM view's 27.56 fF (runs 015 to 020f, 62 to 64 pins in
+       sign-off's electrical check).
+     - high
+     - The floorplan leaves a band of two rows just under the keep-out of
+       each bank whose read port faces south, out of the channel blockage
+       and under a soft blockage, and a ``buf_8`` for each output of that
+       side with loads stands fixed in the band at the nearest free sites to
+       its pin, so that each pin drives about 10 um of wire.
+     - ``make check-floorplan`` and the global route of run 024 (pin to
+       buffer 10 to 15 um); not yet routed or signed off

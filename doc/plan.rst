@@ -584,7 +584,11 @@ with pins, and two further rules can set a larger height:
   54.7 um, and it carries the 34 port 1 pins of each bank that face it
   (``dout1``, ``clk1``, ``addr1[0]``) round the bank: the 8 um keep-out and a
   met3 track a pin need 31 um. It holds no cells under the row S banks, so
-  that those tracks stay free.
+  that those tracks stay free, except for a band of two rows just under each
+  scratch bank's keep-out: a ``buf_8`` for each of the 32 ``dout1`` outputs
+  stands there, fixed, about 10 um from its pin, since the SRAM view allows
+  27.56 fF on each output and the nearest rows beside the bank are 180 um or
+  more away from most of the pins.
 
 At the planned area channel A (capture, ring arbiter, FFT and canceller,
 about 0.14 mm\ :sup:`2`) would need only 134 um, so the pins set it, and

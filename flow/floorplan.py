@@ -28,6 +28,8 @@ GAP_M = 150.0
 # rows in global routing, so it is never shorter than this.
 CHANNEL_A_MIN = 320.0
 SOUTH_MIN = 40.0
+# Rows under a bank's south read port for its output buffers
+BAND_ROWS = 2
 POCKET_MIN = 40.0
 MARGIN = 10.0
 PIN_PITCH_TRACKS = 2
@@ -320,12 +322,27 @@ def arrange(macros, rows, heights, width, height, area_of, site_size, ports):
     # The south channel carries the scratch banks' south pins around the banks to the lanes.
     # Run 010's placer filled it with 3,592 lane 0 datapath cells, and its global route
     # overflowed there, so the channel under row S is kept free of cells.
+    # A bank smaller than the row's tallest stands higher, and the strip under it joins the
+    # channel, except for a band of rows just under its keep-out where a read port faces south:
+    # the band holds a buffer for each of that port's outputs (flow/tapcell.tcl). Without it
+    # the nearest rows lay beside the bank, and the read data wires to them reached 103 fF
+    # at ss in run 019 against the SRAM view's 27.56 fF.
     row_s = [macro for macro in placed if macro["row"] == "S"]
     channel_top = min(macro["box"][1] for macro in row_s) - KEEPOUT
     channels = [[core[0], core[1], round(row_s[-1]["box"][2] + KEEPOUT, 3), round(channel_top, 3)]]
+    bands = []
     for macro in row_s:
-        if macro["box"][1] - KEEPOUT > channel_top + 0.5:
-            channels.append([macro["box"][0], round(channel_top, 3), macro["box"][2], round(macro["box"][1] - KEEPOUT, 3)])
+        top = macro["box"][1] - KEEPOUT
+        if top > channel_top + 0.5:
+            bottom = top
+            if "S" in (macro["port0"], macro["port1"]):
+                band_top = core[1] + math.floor((top - core[1]) / row_height + 1e-6) * row_height
+                band_bottom = band_top - BAND_ROWS * row_height
+                if band_bottom >= channel_top - 1e-6:
+                    bands.append([macro["box"][0], round(band_bottom, 3), macro["box"][2], round(band_top, 3), macro["name"]])
+                    bottom = band_bottom
+            if bottom > channel_top + 0.5:
+                channels.append([macro["box"][0], round(channel_top, 3), macro["box"][2], round(bottom, 3)])
 
     def region(boxes, cell_area):
         area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
@@ -362,7 +379,8 @@ def arrange(macros, rows, heights, width, height, area_of, site_size, ports):
     }
 
     return {"die": [0.0, 0.0, round(core[2] + x0, 3), round(y1 + y0, 3)], "core": list(core),
-            "macros": placed, "hard": hard, "soft": soft, "channel_blockages": channels, "hard_area": round(hard_area, 1),
+            "macros": placed, "hard": hard, "soft": soft, "channel_blockages": channels, "buffer_bands": bands,
+            "hard_area": round(hard_area, 1),
             "unit_regions": {unit: ["B", "east"] if region in ("B", "east") else [region] for unit, region in REGION_OF_UNIT.items()},
             "regions": regions, "pins": pins,
             "channels": {"A": channel_a, "B": channel_b, "south": round(south, 3),
@@ -399,6 +417,9 @@ def write_tcl(layout, path):
     lines.append("}")
     lines.append("set ::aisrx_channel_blockages {")
     lines += [f"    {{{' '.join(str(value) for value in box)}}}" for box in layout["channel_blockages"]]
+    lines.append("}")
+    lines.append("set ::aisrx_buffer_bands {")
+    lines += [f"    {{{' '.join(str(value) for value in band)}}}" for band in layout["buffer_bands"]]
     lines.append("}")
     lines.append("set ::aisrx_soft_blockages {")
     lines += [f"    {{{' '.join(str(value) for value in box)}}}" for box in layout["soft"]]

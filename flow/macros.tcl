@@ -34,7 +34,11 @@ foreach box [concat $::aisrx_hard_blockages $::aisrx_channel_blockages] {
     create_blockage -region $box
 }
 
-# Gaps between macros
+# Gaps between macros, and the buffer bands under banks with a south read port, which only
+# their buffers fill (flow/tapcell.tcl)
 foreach box $::aisrx_soft_blockages {
     create_blockage -region $box -soft
+}
+foreach band $::aisrx_buffer_bands {
+    create_blockage -region [lrange $band 0 3] -soft
 }

@@ -105,7 +105,8 @@ Closed:
   bad netlist, pass on run 015's placed, synthesized and final
   netlists.
 - Floorplan: the scratch banks face their write side to the lanes and their read data to a south channel kept
-  free of cells and rows; the floorplan check holds every macro side with pins in use to its cells or to a channel
+  free of cells and rows, but for a band of two rows under each bank that holds a fixed `buf_8` beside each
+  read data pin (run 024, judged at global routing only); the floorplan check holds every macro side with pins in use to its cells or to a channel
   wide enough, and passes on run 015.
 - Clock trees: gate clones and leaf buffers over clusters of at most 8 registers, a tree built on the two ports with
   every domain at the same depth, and each SRAM clock pin with its own leaf cell. At global routing the branches
