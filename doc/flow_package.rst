@@ -306,7 +306,10 @@ ECO after routing
   ``runs/020_eco_rounds.rst``): the design round puts buffers on macro
   outputs (``buffer_macro_outputs``) and runs ``repair_design`` on the global
   route's estimate (margins 15% on slew and 10% on capacitance, buffers of
-  size 6 and up); the timing round repairs setup by sizing and then hold.
+  size 6 and up, and no delay cell: with the small buffers out of reach the
+  repair took ``dlygate4sd1_1`` cells as repeaters, 32 of them on run 019's
+  route, ``runs/023_024_eco_band.rst``); the timing round repairs setup by
+  sizing and then hold.
   On the extracted route, ``repair_design`` sizes its repeaters for wires
   of no length, because the nets it splits keep their old extracted network
   behind the last new buffer: routed, run 020's first design round took
@@ -315,7 +318,10 @@ ECO after routing
   to -1.098 ns and hold from +0.012 to -0.156 ns.
 * After the router's rounds, the nets at any marker left and around it are
   unrouted and routed again, and antenna repair follows (diodes, then the
-  router, at most three times; ``repair_antennas`` refuses a net that
+  router, at most three times; ``repair_antennas`` needs
+  ``-allow_congestion`` there as in the global-route stage, or its own
+  reroute marks guides congested on a grid with overflow and the router
+  refuses them with DRT-0352; it refuses a net that
   already has diodes, so the design repair uses buffers of size 6 and up,
   whose gates take longer wires than a ``clkbuf_1``'s 0.1965 um2). Swapping
   the gates on violating pins inside an incremental global route stopped

@@ -30,12 +30,20 @@ logic groups were run on it, not the whole sign-off: timing `SIGNOFF FAIL aisrx 
 
 Runs 020 to 022 continue run 019's build and reached no sign-off. Run 020 (`runs/020_eco_rounds.rst`) found why
 the ECO lost setup (its design-rule repair, run on the extracted route, sized repeaters for wires of no length) and
-splits the ECO into a design round and a timing round, each routed and extracted; the design round now repairs on the
-global route's estimate. No design round of the committed form has finished (the last attempt, at commit ad966ad, stopped in its
-antenna round with DRT-0352, congested guides after 187 diodes), and the timing round has not run. Runs 021 and 022 (`runs/021_022_tree_move.rst`, commit
-2c958c3) move the H-tree buffers that stood across the middle macro row from their loads, and were judged at global
-routing: clock pins over 0.5 ns on the estimate went from 30 to 3 and the branch means' spread from 0.84 to
-0.39 ns, with setup at -0.009 ns and hold at +0.026 ns at the stage's end. Neither tree was routed.
+splits the ECO into a design round and a timing round, each routed and extracted; the design round repairs on the
+global route's estimate. Runs 021 and 022 (`runs/021_022_tree_move.rst`, commit 2c958c3) move the H-tree buffers
+that stood across the middle macro row from their loads, judged at global routing.
+
+Runs 020f, 023 and 024 (`runs/023_024_eco_band.rst`) are the latest, none a clean run and none signed off. Run 023
+routed run 022's moved tree to 0 violations: no clock pin is over the slew limit on the routed tree, but setup read
+-0.469 ns before the ECO. The ECO's design round now runs to its end on two routes (its antenna repair passes
+`-allow_congestion`, commit 3a16698, and it no longer takes delay cells as repeaters, a92f06f), and failed its own
+verdict on both: on run 023 it took the slew pins from 345 to 83 but setup to -1.871 ns, left one antenna net, and
+the scratch banks' `dout1` capacitance pins rose from 64 to 66, since no buffer could stand near those pins. The
+timing round, run by hand after it, sized setup back to -0.896 ns, against -0.469 ns before the ECO. Run 024
+builds the fix from an empty folder (commit f09f998: a band of rows under each scratch bank holding a fixed buffer
+10 to 15 um from each read data pin), judged at global routing only (setup -0.182 ns, hold +0.019 ns, 211 gcells
+of overflow).
 
 ## Targets and results
 
@@ -85,8 +93,9 @@ folder at commit f0d1ee6) unless run 018 or 019 is named. Commits after f0d1ee6 
 documents and the pending list, not the flow; the commits after the tag change the ECO stage (run 016), placement,
 the tree and global-route stages (run 017), the ECO again (run 018, at commit eb90f9b) and the global-route stage
 (the clock branch balance, commit 163d751, run 019). After 163d751, commit 2c958c3 changes the tree at the start of
-the global-route stage (runs 021 and 022, to global routing only) and commit 6071cf9 the ECO (run 020); the
-others change records, documents and the pending list.
+the global-route stage (runs 021 and 022, to global routing only), commits 6071cf9, 3a16698 and a92f06f the ECO
+(runs 020 and 023), commit 161a894 the tree again and commit f09f998 the floorplan (run 024, to global routing
+only); the others change records, documents and the pending list.
 
 Closed:
 - The specification (`doc/plan.rst`), the interface (`doc/interface.rst`), the design review table
@@ -131,19 +140,17 @@ Closed:
 
 Open (each with a row in `signoff/pending`, except where the item says it has none):
 - Slack: on run 019's route (no ECO) sign-off reads func setup -0.136 ns at ss on 7 of 26,640 endpoints, the
-  worst the decoder's `cancel_stream[0]` to `state[1]`; hold and the shift mode are met. Run 018 read -0.613 ns on
-  50 endpoints, 1.4 ns of clock skew against its worst path; run 015, after its ECO, -0.221 ns on 34. The ECO stage
-  is what stands in the way: on run 019 it read -0.137 ns before its edits, and its design-rule repair took setup to
-  -0.581 ns after sizing, as it cost runs 017 and 018. Run 020 found the cause (the repair on the extracted route
-  sized its repeaters for wires of no length; routed, they took setup to -7.629 ns) and moved the repair to the
-  global route's estimate, in a design round routed and extracted ahead of the timing round; no design round of
-  the committed form has finished, and neither the timing round nor a sign-off after it has run
-  (`runs/020_eco_rounds.rst`).
-- Electrical: run 019's route (no ECO) has 307 pins over the 0.5 ns slew limit at ss (the worst `u_spectrum/_287_/B1`
-  and its antenna diode at 2.099 ns), 36 at tt and 7 at ff, and 62 scratch-bank `dout1` pins over 27.56 fF (up to
-  103.3 fF); run 018 had 310 and 65, run 015 with its ECO 3,186 and 63. 29 of the slew pins are clock pins, behind
-  the tree's nets that cross the middle macro row (see the tree below); the rest are left to the ECO's design
-  round (run 020), whose routed result is not in yet.
+  worst the decoder's `cancel_stream[0]` to `state[1]`; hold and the shift mode are met. Run 015, after its ECO,
+  read -0.221 ns on 34. Run 023's route of the moved tree reads -0.469 ns (hold -0.019 ns at ff) before the ECO on
+  the ECO's own extraction with the kit's rules, and -1.871 ns after the ECO's design round, whose repeaters left
+  small gates of lane 1's radix-4 unit driving 47 to 71 fF of routed wire. The timing round, run by hand on that
+  database, sized it back to -0.896 ns (hold +0.051 ns at ff), which its verdict rejects against the ECO's start
+  (`runs/023_024_eco_band.rst`). No sign-off has run after an ECO since run 015.
+- Electrical: run 019's route (no ECO) has 307 pins over the 0.5 ns slew limit at ss, 36 at tt and 7 at ff, and 62
+  scratch-bank `dout1` pins over 27.56 fF (up to 103.3 fF). On run 023's moved tree no clock pin is over the slew
+  limit; the ECO's two rounds took the data pins over it from 345 to 76, and the `dout1` pins over their
+  capacitance limit stayed at 64 (66 after the design round), because their buffers stood 180 to 200 um away. Commit f09f998 puts a fixed
+  buffer 10 to 15 um from each of those pins (run 024, not routed).
 - RTL correspondence: sign-off's rtl check failed in run 018's whole sign-off (2 registers and the scratch banks'
   4 clock pins, through 4 clock-gate clones it did not pair) and passed when run again alone on the same netlist
   (`runs/019_clock_balance.rst`); why the two differ was not traced, and a whole sign-off may fail it again. Its
@@ -154,10 +161,12 @@ Open (each with a row in `signoff/pending`, except where the item says it has no
   run 015.
 - The tree's cause of skew: the tree builder put H-tree buffers on the far side of the middle macro row from their
   loads (`runs/019_clock_balance.rst`). Commit 2c958c3 moves them and the last-level loads across a macro to their
-  loads' side at the start of global routing; judged there (runs 021 and 022), 3 clock pins stay over 0.5 ns on the
-  estimate (worst 0.511 ns, on `clknet_1_0_0_clk`, which now carries the west half's one crossing of the row), against
-  30 before. No run has routed the moved tree (no row of its own: sign-off judges its effects under slack and
-  electrical).
+  loads' side at the start of global routing; routed in run 023, no clock pin is over 0.5 ns. On run 024's
+  placement the load move sent one load 835.7 um away and the balance took 75 delay stages; commit 161a894 bounds
+  the move, tried on that tree alone, not routed. (No row of its own: sign-off judges its effects under slack and
+  electrical.)
+- The ECO's antenna rounds left one net on run 023 (a repeater input with a long met1 run) after three rounds; the
+  design round's verdict fails on it.
 - The starting utilization (31.8% against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
 
 ## RTL freeze and outline
