@@ -1,7 +1,8 @@
 Runs 020f, 023 and 024: the two-round ECO on two routes, and buffer bands under the scratch banks
 ==================================================================================================
 
-Three runs, none a clean run and none taken to a whole sign-off. Thread counts
+Three runs, none a clean run and none taken to a whole sign-off (run 023 to
+sign-off's timing group only). Thread counts
 are the Makefile's (8 to placement, 12 from the tree on); each run was pinned
 by ``taskset`` to a share of the 15 cores (run 020f and run 024 to 6, run 023
 to 9), which changes run times, not results. Logs and databases are in the
@@ -111,6 +112,22 @@ The timing round, run by hand on the design round's failed database (copied to
   ff and +0.374 ns at ss; pins over the slew limit 83 to 76, over the
   capacitance limit 66 to 64. The verdict failed the round: setup is worse
   than the ECO's start (-0.469 ns).
+
+Sign-off's timing group (``signoff run signoff/aisrx.toml --only timing``, its
+own ``--out``) on run 023 taken to GDS after that failed timing round (the
+failed database copied to ``5_2_route.odb`` by hand, then the filler and
+finishing steps): ``SIGNOFF PARTIAL``, 6 passed, open slack and electrical.
+
+- slack: func setup -0.89554 ns at ss on 26 of 26,640 endpoints (TNS
+  -20.41 ns), the worst the decoder's ``cancel_stream[1]`` to
+  ``best_metric[14]``; hold +0.051 ns; the ECO's extraction read the same
+  -0.896 ns.
+- electrical: 76 pins over the slew limit at ss (worst
+  ``g_lane[0].u_lane/u_scratch/_351_/B`` and its diode, 0.986 ns), 20 at tt,
+  none at ff; 64 ``dout1`` pins over 27.56 fF at ss (worst lane 1's
+  ``dout1[11]``, 96.39 fF), 63 at ff.
+- clocks: 16 of 16 items pass on the moved tree; corners, parasitics, sdc,
+  constrained and exceptions pass.
 
 So on this route the two rounds together trade 269 slew pins for 0.43 ns of
 setup. The design round's repeaters split the long nets of lane 1's radix-4

@@ -40,7 +40,9 @@ routed run 022's moved tree to 0 violations: no clock pin is over the slew limit
 `-allow_congestion`, commit 3a16698, and it no longer takes delay cells as repeaters, a92f06f), and failed its own
 verdict on both: on run 023 it took the slew pins from 345 to 83 but setup to -1.871 ns, left one antenna net, and
 the scratch banks' `dout1` capacitance pins rose from 64 to 66, since no buffer could stand near those pins. The
-timing round, run by hand after it, sized setup back to -0.896 ns, against -0.469 ns before the ECO. Run 024
+timing round, run by hand after it, sized setup back to -0.896 ns, against -0.469 ns before the ECO; sign-off's
+timing group on that route reads the same -0.896 ns (26 endpoints), 76 slew and 64 `dout1` capacitance pins at ss,
+and passes clocks (16 of 16 items) on the moved tree. Run 024
 builds the fix from an empty folder (commit f09f998: a band of rows under each scratch bank holding a fixed buffer
 10 to 15 um from each read data pin), judged at global routing only (setup -0.182 ns, hold +0.019 ns, 211 gcells
 of overflow).
