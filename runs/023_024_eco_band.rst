@@ -14,7 +14,7 @@ build folders and are not committed.
   middle macro row) taken through the stage's detailed routing and the ECO's
   design round at commit a92f06f, then its timing round by hand.
 - Run 024: a build from an empty folder with the buffer bands (the floorplan
-  files of commit f09f998; ``flow/clock_edit.tcl`` as before commit 161a894),
+  files of commit 1ba2083; ``flow/clock_edit.tcl`` as before commit 161a894),
   judged at the global-route stage.
 
 Run 020f: the design round with antenna repair that the router accepts

@@ -30,4 +30,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 020e,ad966ad ECO design round (committed form) on run 019's route,ECO design round (stopped by the router),,,,,,,154 cells resized (4 leftover drivers) and 243 added; routed to 0 violations in 16 min; 64 antenna nets; repair_antennas added 187 diodes and the router stopped with DRT-0352 (congested guides; the ECO's repair_antennas runs without -allow_congestion)
 020f,3a16698 ECO design round on run 019's route,ECO design round (verdict failed),-2.006,-31.345,0.009,,0,,154 cells resized and 243 added (32 of them delay cells); routed to 0 violations; three antenna rounds to 0 antenna nets; slew pins 307 to 164 and capacitance pins 62 to 64 (scratch-bank dout1: their buffers 180 to 200 um away); failed on the capacitance count
 023,run 022's global route (2c958c3) routed; ECO at a92f06f (timing round by hand on the failed design round),ECO timing round (verdict failed),-0.896,-20.411,0.051,,0,,"routed before the ECO: setup -0.469 ns and hold -0.019 ns on the kit's extraction; 345 slew pins; 64 capacitance pins; no clock net over 0.5 ns; design round: 146 resized and 248 added; slew pins to 83; capacitance pins to 66; one antenna net left after three rounds; the design round failed its verdict; the timing round by hand after it: setup -1.871 to -0.896 ns, slew pins 83 to 76, capacitance pins 66 to 64, antenna nets 1 to 0; failed its verdict against the ECO's start"
-024g,f09f998's floorplan with flow/clock_edit.tcl as before 161a894; empty build folder,global route,-0.182,-2.480,0.019,211,,,64 read-data buffers in two bands; floorplan check passes; placed setup -0.022 ns; tree balance 5.649 ns with 75 delay stages (one last-level load sent 835.7 um away; bounded in 161a894 after this run); not routed
+024g,1ba2083's floorplan with flow/clock_edit.tcl as before 161a894; empty build folder,global route,-0.182,-2.480,0.019,211,,,64 read-data buffers in two bands; floorplan check passes; placed setup -0.022 ns; tree balance 5.649 ns with 75 delay stages (one last-level load sent 835.7 um away; bounded in 161a894 after this run); not routed

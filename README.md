@@ -43,7 +43,7 @@ the scratch banks' `dout1` capacitance pins rose from 64 to 66, since no buffer 
 timing round, run by hand after it, sized setup back to -0.896 ns, against -0.469 ns before the ECO; sign-off's
 timing group on that route reads the same -0.896 ns (26 endpoints), 76 slew and 64 `dout1` capacitance pins at ss,
 and passes clocks (16 of 16 items) on the moved tree. Run 024
-builds the fix from an empty folder (commit f09f998: a band of rows under each scratch bank holding a fixed buffer
+builds the fix from an empty folder (commit 1ba2083: a band of rows under each scratch bank holding a fixed buffer
 10 to 15 um from each read data pin), judged at global routing only (setup -0.182 ns, hold +0.019 ns, 211 gcells
 of overflow).
 
@@ -96,7 +96,7 @@ documents and the pending list, not the flow; the commits after the tag change t
 the tree and global-route stages (run 017), the ECO again (run 018, at commit eb90f9b) and the global-route stage
 (the clock branch balance, commit 163d751, run 019). After 163d751, commit 2c958c3 changes the tree at the start of
 the global-route stage (runs 021 and 022, to global routing only), commits 6071cf9, 3a16698 and a92f06f the ECO
-(runs 020 and 023), commit 161a894 the tree again and commit f09f998 the floorplan (run 024, to global routing
+(runs 020 and 023), commit 161a894 the tree again and commit 1ba2083 the floorplan (run 024, to global routing
 only); the others change records, documents and the pending list.
 
 Closed:
@@ -151,7 +151,7 @@ Open (each with a row in `signoff/pending`, except where the item says it has no
 - Electrical: run 019's route (no ECO) has 307 pins over the 0.5 ns slew limit at ss, 36 at tt and 7 at ff, and 62
   scratch-bank `dout1` pins over 27.56 fF (up to 103.3 fF). On run 023's moved tree no clock pin is over the slew
   limit; the ECO's two rounds took the data pins over it from 345 to 76, and the `dout1` pins over their
-  capacitance limit stayed at 64 (66 after the design round), because their buffers stood 180 to 200 um away. Commit f09f998 puts a fixed
+  capacitance limit stayed at 64 (66 after the design round), because their buffers stood 180 to 200 um away. Commit 1ba2083 puts a fixed
   buffer 10 to 15 um from each of those pins (run 024, not routed).
 - RTL correspondence: sign-off's rtl check failed in run 018's whole sign-off (2 registers and the scratch banks'
   4 clock pins, through 4 clock-gate clones it did not pair) and passed when run again alone on the same netlist
