@@ -13,6 +13,7 @@
     "rtl/aisrx_lane.sv",
     "rtl/aisrx_refcand.sv",
     "rtl/aisrx_sched.sv",
+    "rtl/aisrx_cordic.sv",
     "rtl/aisrx_decoder.sv",
     "rtl/aisrx_canceller.sv",
     "rtl/aisrx_msgout.sv",

@@ -7,6 +7,7 @@ SIGNOFF_OUT := build/signoff
 model-test:
 	python3 model/test_lane.py
 	python3 model/test_decoder.py
+	python3 model/test_overlap.py
 	python3 model/test_receiver.py
 
 # Unit benches against the model

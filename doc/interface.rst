@@ -354,7 +354,9 @@ pass order, and the order between streams depends on timing.
      - 31:0
      - data bits 64 to 95
 
-The Doppler estimate is 300 h + 37.5 f Hz, with f the fine offset. The
+The Doppler estimate is 300 h + 37.5 f Hz, with f the fine offset. Both
+fields come from the burst's final carrier estimate, so h is the hypothesis
+nearest to it and not always the one on which the burst was found. The
 input-referred amplitude is about the mantissa times 2\ :sup:`exponent - 3`
 in units of ``raw``.
 

@@ -203,7 +203,22 @@ def overlap():
     return case
 
 
-BUILDERS = [workload, lags, cancel, gain, doppler, traffic, margins, overlap]
+def pairs():
+    # Streams 0 and 2: a burst 6.5 dB weaker starting 12 samples earlier adds its own lag-16 term to the
+    # stronger one's coarse carrier. Streams 1 and 3: a burst 8 dB weaker starting 8 samples later, at the
+    # same start level, pulls the stronger one's start. The stronger burst is recorded in pass 1 and the
+    # weaker one in pass 2, each at its own start and carrier.
+    case = Case("pairs", 1024, 19, MANUAL_GAIN + [(THRESHOLD, 1000)])
+    for stream in (0, 2):
+        case.burst(stream, 215.0, 80, -600.0, start_level=stream >> 1)
+        case.burst(stream, 203.0, 38, 1200.0, start_level=1 - (stream >> 1))
+    for stream in (1, 3):
+        case.burst(stream, 198.0, 75, 2700.0, start_level=1 - (stream >> 1))
+        case.burst(stream, 206.0, 30, -2100.0, start_level=1 - (stream >> 1))
+    return case
+
+
+BUILDERS = [workload, lags, cancel, gain, doppler, traffic, margins, overlap, pairs]
 
 
 def simulate(case):

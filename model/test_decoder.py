@@ -168,8 +168,11 @@ def main():
         check(burst["levels"] == levels, "channel levels", failures)
         check((record[0] >> 27) & 1 == case.start_level, "start level", failures)
         hypothesis = decoder.signed((record[0] >> 19) & 31, 5)
-        check(hypothesis == case.hypothesis, "hypothesis", failures)
         fine = decoder.signed((record[0] >> 16) & 7, 3)
+        doppler = 300.0 * hypothesis + 37.5 * fine
+        true_doppler = 300.0 * case.hypothesis + case.residual_hz
+        check(abs(doppler - true_doppler) <= 20.0, "Doppler %.1f Hz, true %.1f Hz" % (doppler, true_doppler),
+              failures)
         residual = (burst["step"] - case.hypothesis * 512) * 38400.0 / 65536.0
         print("  step residual %.1f Hz (true %.1f), fine %d, level 0x%04x" %
               (residual, case.residual_hz, fine, record[0] & 0xFFFF))

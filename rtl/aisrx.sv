@@ -179,6 +179,8 @@ module aisrx #(
     logic [173:0] cancel_levels;
     logic         cancel_done;
     logic [11:0]  cancel_amplitude;
+    logic [1:0]   cancel_shift;
+    logic [15:0]  cancel_located_step;
     logic [31:0]  dropped_count;
     logic         record_event;
     logic         dropped_event;
@@ -407,7 +409,9 @@ module aisrx #(
         .cancel_symbols   (cancel_symbols),
         .cancel_levels    (cancel_levels),
         .cancel_done      (cancel_done),
-        .cancel_amplitude (cancel_amplitude)
+        .cancel_amplitude (cancel_amplitude),
+        .cancel_shift     (cancel_shift),
+        .cancel_located_step (cancel_located_step)
     );
 
     // Canceller
@@ -426,6 +430,8 @@ module aisrx #(
         .gain_delay       (gain_delay),
         .cancel_done      (cancel_done),
         .cancel_amplitude (cancel_amplitude),
+        .cancel_shift     (cancel_shift),
+        .cancel_located_step (cancel_located_step),
         .can_req          (can_req),
         .can_we           (can_we),
         .can_stream       (can_stream),

@@ -1,8 +1,10 @@
-// Burst canceller: re-modulates a decoded burst and subtracts it from its ring bank. A first pass
-// correlates the first 512 samples with the unit burst to get the complex amplitude, and a second pass
-// rewrites every word of the burst (read, subtract, write back). The GMSK phase comes from a 12-entry
-// phase-pulse table over a three-symbol window plus a quarter turn for each older symbol, and every
-// 128-sample gain segment is scaled by its gain relative to the gain at the burst's start.
+// Burst canceller: re-modulates a decoded burst and subtracts it from its ring bank. Three trial passes
+// correlate the first 512 samples with the unit burst at the decoder's start and one sample either side,
+// and the start with the most power is kept. The turn between the halves of its correlation corrects the
+// carrier, a fourth pass gives the complex amplitude, and a last pass rewrites every word of the burst
+// (read, subtract, write back). The GMSK phase comes from a 12-entry phase-pulse table over a three-symbol
+// window plus a quarter turn for each older symbol, and every 128-sample gain segment is scaled by its
+// gain relative to the gain at the burst's start.
 module aisrx_canceller (
     input  logic         clk,
     input  logic         core_rst_n,
@@ -19,6 +21,8 @@ module aisrx_canceller (
     input  logic [6:0]   gain_delay,
     output logic         cancel_done,
     output logic [11:0]  cancel_amplitude,
+    output logic [1:0]   cancel_shift,
+    output logic [15:0]  cancel_located_step,
 
     output logic         can_req,
     output logic         can_we,
@@ -33,14 +37,31 @@ module aisrx_canceller (
 
     localparam int ESTIMATE_SAMPLES = 512;
 
-    typedef enum logic [2:0] {
+    typedef enum logic [3:0] {
         IDLE,
+        SETTLE,
         ESTIMATE,
+        TRIAL_WAIT,
+        TRIAL_POWER,
+        TRIAL_COMPARE,
+        LOCATE_LOAD,
+        LOCATE_FIRST,
+        LOCATE_SECOND,
         AMPLITUDE,
         SUBTRACT,
         DRAIN,
         FINISH
     } state_t;
+
+    typedef enum logic [1:0] {
+        PASS_TRIAL,
+        PASS_FINAL,
+        PASS_SUBTRACT
+    } pass_t;
+
+    state_t state;
+    pass_t  pass_kind;
+    logic   settled;
 
     function automatic logic signed [9:0] quarter_sine(input logic [5:0] r);
         case (r)
@@ -123,6 +144,8 @@ module aisrx_canceller (
     logic gclk;
     logic [10:0] start_sample;
     logic [3:0]  start_gain;
+    logic [10:0] pass_time;
+    logic [10:0] burst_start;
 
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
@@ -135,9 +158,12 @@ module aisrx_canceller (
     end
 
     // Start gain on the free-running clock. The decoder holds cancel_time from well before
-    // cancel_start, so both registers have settled by the first sample.
+    // cancel_start, and every later pass waits in SETTLE after its start moves, so both registers have
+    // settled by the first sample.
+    assign burst_start = state == IDLE ? cancel_time[10:0] : pass_time;
+
     always_ff @(posedge clk) begin
-        start_sample <= cancel_time[10:0] - {4'd0, gain_delay};
+        start_sample <= burst_start - {4'd0, gain_delay};
         start_gain <= gain_hist[{cancel_stream, start_sample[10:7], 2'b00} +: 4];
     end
 
@@ -148,7 +174,61 @@ module aisrx_canceller (
         .gclk(gclk)
     );
 
-    state_t state;
+
+    // Location: trial start shifts 0, -1 and +1, their power and the halves of the best
+    logic [15:0]        pass_step;
+    logic [1:0]         trial;
+    logic [1:0]         trial_shift;
+    logic               half_taken;
+    logic signed [35:0] half_real;
+    logic signed [35:0] half_imag;
+    logic signed [13:0] trial_real;
+    logic signed [13:0] trial_imag;
+    logic signed [13:0] trial_first_real;
+    logic signed [13:0] trial_first_imag;
+    logic signed [13:0] trial_second_real;
+    logic signed [13:0] trial_second_imag;
+    logic signed [27:0] trial_product_real;
+    logic signed [27:0] trial_product_imag;
+    logic [27:0]        trial_power;
+    logic [27:0]        best_power;
+    logic [1:0]         best_shift;
+    logic signed [13:0] best_first_real;
+    logic signed [13:0] best_first_imag;
+    logic signed [13:0] best_second_real;
+    logic signed [13:0] best_second_imag;
+    logic               cordic_load;
+    logic               cordic_busy;
+    logic [15:0]        cordic_angle;
+    logic signed [19:0] cordic_in_x;
+    logic signed [19:0] cordic_in_y;
+    logic [15:0]        first_angle;
+    logic signed [15:0] locate_turn;
+    logic signed [16:0] locate_rounded;
+
+    function automatic logic signed [13:0] saturate(input logic signed [35:0] value);
+        saturate = value > 36'sd8191 ? 14'sd8191 : value < -36'sd8191 ? -14'sd8191 : 14'(value);
+    endfunction
+
+    assign trial_shift = trial == 2'd0 ? 2'b00 : trial == 2'd1 ? 2'b11 : 2'b01;
+    assign trial_product_real = trial_real * trial_real;
+    assign trial_product_imag = trial_imag * trial_imag;
+    assign locate_turn = $signed(cordic_angle - first_angle);
+    assign locate_rounded = (17'(locate_turn) + 17'sd128) >>> 8;
+
+    assign cordic_load = state == LOCATE_LOAD || (state == LOCATE_FIRST && !cordic_busy);
+    assign cordic_in_x = state == LOCATE_LOAD ? 20'(best_first_real) : 20'(best_second_real);
+    assign cordic_in_y = state == LOCATE_LOAD ? 20'(best_first_imag) : 20'(best_second_imag);
+
+    aisrx_cordic u_cordic (
+        .clk(gclk),
+        .clear(!core_rst_n || flush),
+        .load(cordic_load),
+        .x(cordic_in_x),
+        .y(cordic_in_y),
+        .busy(cordic_busy),
+        .angle(cordic_angle)
+    );
 
     // Modulator: sample m, its symbol window and the carrier
     logic [9:0]  mod_m;
@@ -203,7 +283,8 @@ module aisrx_canceller (
     assign job_hit = cache_valid && cache_address == job_sample[9:1];
     assign job_half = job_sample[0] ? cache_data[31:16] : cache_data[15:0];
     assign job_emit = (state == ESTIMATE || state == SUBTRACT) && job_hit && !(p1_valid && !p1_imag)
-                      && !(state == SUBTRACT && word_begin && pending_words == 2'd3);
+                      && !(state == SUBTRACT && word_begin && pending_words == 2'd3)
+                      && !(state == ESTIMATE && pass_kind == PASS_TRIAL && mod_m == 10'd256 && !half_taken);
     assign active = state == ESTIMATE || state == SUBTRACT;
     assign wanted_address = job_hit ? cache_address + 9'd1 : job_sample[9:1];
     assign job_gain = gain_hist[{cancel_stream, gain_sample[10:7], 2'b00} +: 4];
@@ -487,7 +568,7 @@ module aisrx_canceller (
                 job_sample <= job_sample + 11'd1;
                 gain_sample <= gain_sample + 11'd1;
                 mod_r <= mod_r + 2'd1;
-                carrier_phase <= carrier_phase + cancel_step;
+                carrier_phase <= carrier_phase + pass_step;
                 if (mod_r == 2'd3) begin
                     base <= base + window[0];
                     window[0] <= window[1];
@@ -614,18 +695,35 @@ module aisrx_canceller (
                 IDLE: begin
                     if (wake) begin
                         busy <= 1'b1;
-                        estimating <= 1'b1;
                         can_stream <= cancel_stream;
-                        cache_valid <= 1'b0;
                         ahead_valid <= 1'b0;
+                        pass_time <= cancel_time[10:0];
+                        pass_step <= cancel_step;
+                        pass_kind <= PASS_TRIAL;
+                        trial <= 2'd0;
+                        settled <= 1'b0;
+                        state <= SETTLE;
+                    end
+                end
+
+                // Wait for the start gain of a moved start, then restart the modulator.
+                SETTLE: begin
+                    settled <= 1'b1;
+                    if (settled) begin
+                        settled <= 1'b0;
+                        estimating <= pass_kind != PASS_SUBTRACT;
+                        cache_valid <= 1'b0;
+                        half_taken <= 1'b0;
                         for (int k = 0; k < 4; k++) begin
                             sum_slice_real[k] <= '0;
                             sum_slice_imag[k] <= '0;
                         end
+                        result_address <= pass_time[9:1];
+                        result_mask <= 4'b0000;
                         mod_m <= 10'd0;
-                        job_sample <= cancel_time[10:0];
+                        job_sample <= pass_time;
                         gain_sample <= start_sample;
-                        mod_last <= 10'(ESTIMATE_SAMPLES - 1);
+                        mod_last <= pass_kind == PASS_SUBTRACT ? {cancel_symbols, 2'b00} : 10'(ESTIMATE_SAMPLES - 1);
                         mod_r <= 2'd0;
                         base <= 2'd0;
                         window[0] <= 2'b00;
@@ -633,37 +731,86 @@ module aisrx_canceller (
                         window[2] <= cancel_levels[1] ? 2'b01 : 2'b11;
                         incoming <= 8'd2;
                         carrier_phase <= 16'd0;
-                        state <= ESTIMATE;
+                        state <= pass_kind == PASS_SUBTRACT ? SUBTRACT : ESTIMATE;
                     end
                 end
 
+                // A trial pass stops after 256 samples until the pipeline has drained, to take the sum of
+                // the first half.
                 ESTIMATE: begin
+                    if (pass_kind == PASS_TRIAL && mod_m == 10'd256 && !half_taken && drained) begin
+                        half_taken <= 1'b1;
+                        half_real <= sum_real;
+                        half_imag <= sum_imag;
+                    end
                     if (job_emit && mod_m == mod_last) begin
-                        state <= AMPLITUDE;
+                        state <= pass_kind == PASS_TRIAL ? TRIAL_WAIT : AMPLITUDE;
                     end
                 end
 
-                // Wait for the last products, then restart the modulator for the subtraction.
+                TRIAL_WAIT: begin
+                    if (drained) begin
+                        trial_real <= saturate(36'(estimate_real));
+                        trial_imag <= saturate(36'(estimate_imag));
+                        trial_first_real <= saturate(half_real >>> 12);
+                        trial_first_imag <= saturate(half_imag >>> 12);
+                        trial_second_real <= saturate((sum_real - half_real) >>> 12);
+                        trial_second_imag <= saturate((sum_imag - half_imag) >>> 12);
+                        state <= TRIAL_POWER;
+                    end
+                end
+
+                TRIAL_POWER: begin
+                    trial_power <= 28'(trial_product_real) + 28'(trial_product_imag);
+                    state <= TRIAL_COMPARE;
+                end
+
+                // Ties keep the earlier trial, the decoder's start first.
+                TRIAL_COMPARE: begin
+                    if (trial == 2'd0 || trial_power > best_power) begin
+                        best_power <= trial_power;
+                        best_shift <= trial_shift;
+                        best_first_real <= trial_first_real;
+                        best_first_imag <= trial_first_imag;
+                        best_second_real <= trial_second_real;
+                        best_second_imag <= trial_second_imag;
+                    end
+                    if (trial == 2'd2) begin
+                        state <= LOCATE_LOAD;
+                    end else begin
+                        trial <= trial + 2'd1;
+                        pass_time <= cancel_time[10:0] + (trial == 2'd0 ? 11'h7ff : 11'd1);
+                        state <= SETTLE;
+                    end
+                end
+
+                // Carrier correction from the turn between the halves, 256 samples apart
+                LOCATE_LOAD: begin
+                    state <= LOCATE_FIRST;
+                end
+
+                LOCATE_FIRST: begin
+                    if (!cordic_busy) begin
+                        first_angle <= cordic_angle;
+                        state <= LOCATE_SECOND;
+                    end
+                end
+
+                LOCATE_SECOND: begin
+                    if (!cordic_busy) begin
+                        pass_step <= cancel_step + 16'(locate_rounded);
+                        pass_time <= cancel_time[10:0] + {{9{best_shift[1]}}, best_shift};
+                        pass_kind <= PASS_FINAL;
+                        state <= SETTLE;
+                    end
+                end
+
                 AMPLITUDE: begin
                     if (drained) begin
-                        estimating <= 1'b0;
-                        cache_valid <= 1'b0;
-                        result_address <= cancel_time[9:1];
-                        result_mask <= 4'b0000;
-                        amplitude_real <= estimate_real > 23'sd8191 ? 14'sd8191 : estimate_real < -23'sd8191 ? -14'sd8191 : 14'(estimate_real);
-                        amplitude_imag <= estimate_imag > 23'sd8191 ? 14'sd8191 : estimate_imag < -23'sd8191 ? -14'sd8191 : 14'(estimate_imag);
-                        mod_m <= 10'd0;
-                        job_sample <= cancel_time[10:0];
-                        gain_sample <= start_sample;
-                        mod_last <= {cancel_symbols, 2'b00};
-                        mod_r <= 2'd0;
-                        base <= 2'd0;
-                        window[0] <= 2'b00;
-                        window[1] <= cancel_levels[0] ? 2'b01 : 2'b11;
-                        window[2] <= cancel_levels[1] ? 2'b01 : 2'b11;
-                        incoming <= 8'd2;
-                        carrier_phase <= 16'd0;
-                        state <= SUBTRACT;
+                        amplitude_real <= saturate(36'(estimate_real));
+                        amplitude_imag <= saturate(36'(estimate_imag));
+                        pass_kind <= PASS_SUBTRACT;
+                        state <= SETTLE;
                     end
                 end
 
@@ -683,6 +830,8 @@ module aisrx_canceller (
                 FINISH: begin
                     cancel_done <= 1'b1;
                     cancel_amplitude <= amplitude_mantissa;
+                    cancel_shift <= best_shift;
+                    cancel_located_step <= pass_step;
                     busy <= 1'b0;
                     state <= IDLE;
                 end

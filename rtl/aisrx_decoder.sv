@@ -1,9 +1,10 @@
 // Burst decoder: takes the best candidate of one stream, demodulates it coherently from the ring and
 // checks the frame. We read the ring one word at a time into a one-word cache, derotate each sample
 // through a three-stage pipeline, and feed it to the step in progress: the lag-16 autocorrelation that
-// gives the carrier, the timing and start-level search over the training and start flag, and the
-// decision-directed detector. A good frame that is not a duplicate is handed to aisrx_canceller, and its
-// record is pushed once the canceller has returned the amplitude.
+// gives the coarse carrier, the start-level search on the lattice of training and start flag whose two
+// halves correct the carrier, the timing search on their whole waveform, and the decision-directed
+// detector. A good frame that is not a duplicate is handed to aisrx_canceller, which locates it exactly,
+// and its record is pushed with the canceller's start, carrier and amplitude.
 module aisrx_decoder (
     input  logic         clk,
     input  logic         core_rst_n,
@@ -45,7 +46,9 @@ module aisrx_decoder (
     output logic [7:0]   cancel_symbols,
     output logic [173:0] cancel_levels,
     input  logic         cancel_done,
-    input  logic [11:0]  cancel_amplitude
+    input  logic [11:0]  cancel_amplitude,
+    input  logic [1:0]   cancel_shift,
+    input  logic [15:0]  cancel_located_step
 );
 
     localparam int MAX_SYMBOLS = 174;
@@ -58,7 +61,7 @@ module aisrx_decoder (
                                        2'd3, 2'd2, 2'd3, 2'd0, 2'd3, 2'd2, 2'd3, 2'd0,
                                        2'd3, 2'd2, 2'd3, 2'd0, 2'd3, 2'd2, 2'd3, 2'd0};
 
-    typedef enum logic [4:0] {
+    typedef enum logic [5:0] {
         IDLE,
         CANDIDATES,
         CHOOSE,
@@ -67,6 +70,12 @@ module aisrx_decoder (
         CARRIER_ANGLE,
         SEARCH_SETUP,
         SEARCH,
+        REFINE_LOAD,
+        REFINE_FIRST,
+        REFINE_SECOND,
+        SHAPE_SETUP,
+        SHAPE_START,
+        SHAPE,
         DEMODULATE_SETUP,
         DEMODULATE,
         DUPLICATE,
@@ -84,10 +93,11 @@ module aisrx_decoder (
         FINISH
     } state_t;
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         JOBS_NONE,
         JOBS_CARRIER,
         JOBS_SEARCH,
+        JOBS_SHAPE,
         JOBS_DEMODULATE
     } jobs_t;
 
@@ -177,6 +187,140 @@ module aisrx_decoder (
 
     function automatic logic flag_bit(input logic [2:0] position);
         flag_bit = position != 3'd0 && position != 3'd7;
+    endfunction
+
+    // GMSK phase of training and start flag at start level 1, sample m of 128, 65536 a cycle
+    function automatic logic [15:0] preamble_phase(input logic [6:0] m);
+        case (m)
+            7'd0: preamble_phase = 16'd63371;
+            7'd1: preamble_phase = 16'd60734;
+            7'd2: preamble_phase = 16'd57188;
+            7'd3: preamble_phase = 16'd53226;
+            7'd4: preamble_phase = 16'd49154;
+            7'd5: preamble_phase = 16'd45100;
+            7'd6: preamble_phase = 16'd41272;
+            7'd7: preamble_phase = 16'd38276;
+            7'd8: preamble_phase = 16'd37096;
+            7'd9: preamble_phase = 16'd38276;
+            7'd10: preamble_phase = 16'd41272;
+            7'd11: preamble_phase = 16'd45100;
+            7'd12: preamble_phase = 16'd49150;
+            7'd13: preamble_phase = 16'd53204;
+            7'd14: preamble_phase = 16'd57032;
+            7'd15: preamble_phase = 16'd60028;
+            7'd16: preamble_phase = 16'd61208;
+            7'd17: preamble_phase = 16'd60028;
+            7'd18: preamble_phase = 16'd57032;
+            7'd19: preamble_phase = 16'd53204;
+            7'd20: preamble_phase = 16'd49154;
+            7'd21: preamble_phase = 16'd45100;
+            7'd22: preamble_phase = 16'd41272;
+            7'd23: preamble_phase = 16'd38276;
+            7'd24: preamble_phase = 16'd37096;
+            7'd25: preamble_phase = 16'd38276;
+            7'd26: preamble_phase = 16'd41272;
+            7'd27: preamble_phase = 16'd45100;
+            7'd28: preamble_phase = 16'd49150;
+            7'd29: preamble_phase = 16'd53204;
+            7'd30: preamble_phase = 16'd57032;
+            7'd31: preamble_phase = 16'd60028;
+            7'd32: preamble_phase = 16'd61208;
+            7'd33: preamble_phase = 16'd60028;
+            7'd34: preamble_phase = 16'd57032;
+            7'd35: preamble_phase = 16'd53204;
+            7'd36: preamble_phase = 16'd49154;
+            7'd37: preamble_phase = 16'd45100;
+            7'd38: preamble_phase = 16'd41272;
+            7'd39: preamble_phase = 16'd38276;
+            7'd40: preamble_phase = 16'd37096;
+            7'd41: preamble_phase = 16'd38276;
+            7'd42: preamble_phase = 16'd41272;
+            7'd43: preamble_phase = 16'd45100;
+            7'd44: preamble_phase = 16'd49150;
+            7'd45: preamble_phase = 16'd53204;
+            7'd46: preamble_phase = 16'd57032;
+            7'd47: preamble_phase = 16'd60028;
+            7'd48: preamble_phase = 16'd61208;
+            7'd49: preamble_phase = 16'd60028;
+            7'd50: preamble_phase = 16'd57032;
+            7'd51: preamble_phase = 16'd53204;
+            7'd52: preamble_phase = 16'd49154;
+            7'd53: preamble_phase = 16'd45100;
+            7'd54: preamble_phase = 16'd41272;
+            7'd55: preamble_phase = 16'd38276;
+            7'd56: preamble_phase = 16'd37096;
+            7'd57: preamble_phase = 16'd38276;
+            7'd58: preamble_phase = 16'd41272;
+            7'd59: preamble_phase = 16'd45100;
+            7'd60: preamble_phase = 16'd49150;
+            7'd61: preamble_phase = 16'd53204;
+            7'd62: preamble_phase = 16'd57032;
+            7'd63: preamble_phase = 16'd60028;
+            7'd64: preamble_phase = 16'd61208;
+            7'd65: preamble_phase = 16'd60028;
+            7'd66: preamble_phase = 16'd57032;
+            7'd67: preamble_phase = 16'd53204;
+            7'd68: preamble_phase = 16'd49154;
+            7'd69: preamble_phase = 16'd45100;
+            7'd70: preamble_phase = 16'd41272;
+            7'd71: preamble_phase = 16'd38276;
+            7'd72: preamble_phase = 16'd37096;
+            7'd73: preamble_phase = 16'd38276;
+            7'd74: preamble_phase = 16'd41272;
+            7'd75: preamble_phase = 16'd45100;
+            7'd76: preamble_phase = 16'd49150;
+            7'd77: preamble_phase = 16'd53204;
+            7'd78: preamble_phase = 16'd57032;
+            7'd79: preamble_phase = 16'd60028;
+            7'd80: preamble_phase = 16'd61208;
+            7'd81: preamble_phase = 16'd60028;
+            7'd82: preamble_phase = 16'd57032;
+            7'd83: preamble_phase = 16'd53204;
+            7'd84: preamble_phase = 16'd49154;
+            7'd85: preamble_phase = 16'd45100;
+            7'd86: preamble_phase = 16'd41272;
+            7'd87: preamble_phase = 16'd38276;
+            7'd88: preamble_phase = 16'd37096;
+            7'd89: preamble_phase = 16'd38276;
+            7'd90: preamble_phase = 16'd41272;
+            7'd91: preamble_phase = 16'd45100;
+            7'd92: preamble_phase = 16'd49150;
+            7'd93: preamble_phase = 16'd53204;
+            7'd94: preamble_phase = 16'd57032;
+            7'd95: preamble_phase = 16'd60028;
+            7'd96: preamble_phase = 16'd61208;
+            7'd97: preamble_phase = 16'd60028;
+            7'd98: preamble_phase = 16'd57032;
+            7'd99: preamble_phase = 16'd53204;
+            7'd100: preamble_phase = 16'd49150;
+            7'd101: preamble_phase = 16'd45056;
+            7'd102: preamble_phase = 16'd40960;
+            7'd103: preamble_phase = 16'd36864;
+            7'd104: preamble_phase = 16'd32766;
+            7'd105: preamble_phase = 16'd28672;
+            7'd106: preamble_phase = 16'd24576;
+            7'd107: preamble_phase = 16'd20480;
+            7'd108: preamble_phase = 16'd16382;
+            7'd109: preamble_phase = 16'd12288;
+            7'd110: preamble_phase = 16'd8192;
+            7'd111: preamble_phase = 16'd4096;
+            7'd112: preamble_phase = 16'd65534;
+            7'd113: preamble_phase = 16'd61440;
+            7'd114: preamble_phase = 16'd57344;
+            7'd115: preamble_phase = 16'd53248;
+            7'd116: preamble_phase = 16'd49150;
+            7'd117: preamble_phase = 16'd45056;
+            7'd118: preamble_phase = 16'd40960;
+            7'd119: preamble_phase = 16'd36864;
+            7'd120: preamble_phase = 16'd32770;
+            7'd121: preamble_phase = 16'd28716;
+            7'd122: preamble_phase = 16'd24888;
+            7'd123: preamble_phase = 16'd21892;
+            7'd124: preamble_phase = 16'd20710;
+            7'd125: preamble_phase = 16'd21870;
+            7'd126: preamble_phase = 16'd24732;
+            default: preamble_phase = 16'd28010;
+        endcase
     endfunction
 
     // Wake-up and clock gate
@@ -277,6 +421,10 @@ module aisrx_decoder (
     logic [5:0]         job_boundary;
     logic [9:0]         job_sample;
     logic               job_hit;
+    logic               sequential;
+    logic               ahead_valid;
+    logic [8:0]         ahead_address;
+    logic [31:0]        ahead_data;
     logic               job_emit;
     logic               job_last;
     logic [15:0]        job_half;
@@ -287,19 +435,24 @@ module aisrx_decoder (
     logic signed [7:0]  late_q [2];
     logic               p1_valid;
     logic               p1_imag;
+    logic [15:0]        shape_offset;
+    logic [15:0]        shape_phase;
 
     assign job_sample = origin[9:0] + job_m[9:0];
     assign job_hit = cache_valid && cache_address == job_sample[9:1];
+    assign sequential = jobs == JOBS_SHAPE || jobs == JOBS_DEMODULATE;
     assign job_half = job_sample[0] ? cache_data[31:16] : cache_data[15:0];
     assign job_i = job_half[7:0];
     assign job_q = job_half[15:8];
     assign job_emit = jobs != JOBS_NONE && job_hit && !(p1_valid && !p1_imag);
-    assign job_index = phase_index(job_phase);
+    assign job_index = phase_index(jobs == JOBS_SHAPE ? shape_phase : job_phase);
+    assign shape_offset = best_level ? preamble_phase(job_count[6:0]) : -preamble_phase(job_count[6:0]);
 
     always_comb begin
         case (jobs)
             JOBS_CARRIER: job_last = job_count == 8'd127;
             JOBS_SEARCH: job_last = job_offset == 3'd4 && job_boundary == 6'd32;
+            JOBS_SHAPE: job_last = job_offset == 3'd4 && job_count == 8'd127;
             JOBS_DEMODULATE: job_last = job_count == 8'(MAX_SYMBOLS - 1) && job_boundary[1:0] == 2'd3;
             default: job_last = 1'b0;
         endcase
@@ -353,16 +506,57 @@ module aisrx_decoder (
     logic               best_any;
     logic [2:0]         best_offset;
     logic               best_level;
-    logic signed [19:0] best_real;
-    logic signed [19:0] best_imag;
     logic [5:0]         search_boundary;
+    logic signed [19:0] head0_real;
+    logic signed [19:0] head0_imag;
+    logic signed [19:0] head1_real;
+    logic signed [19:0] head1_imag;
+    logic signed [19:0] first0_real;
+    logic signed [19:0] first0_imag;
+    logic signed [19:0] first1_real;
+    logic signed [19:0] first1_imag;
+    logic signed [19:0] best_first_real;
+    logic signed [19:0] best_first_imag;
+    logic signed [19:0] best_second_real;
+    logic signed [19:0] best_second_imag;
     logic [1:0]         lattice_turns;
     logic [31:0]        turned0;
     logic [31:0]        turned1;
 
+    // Timing search on the whole waveform of training and start flag
+    logic signed [19:0] shape_real;
+    logic signed [19:0] shape_imag;
+    logic [6:0]         shape_count;
+    logic signed [19:0] shape_final_real;
+    logic signed [19:0] shape_final_imag;
+    logic               shape_final_valid;
+    logic               shape_square_valid;
+    logic signed [13:0] shape_scaled_real;
+    logic signed [13:0] shape_scaled_imag;
+    logic signed [26:0] shape_product_real;
+    logic signed [26:0] shape_product_imag;
+    logic [26:0]        shape_square_real;
+    logic [26:0]        shape_square_imag;
+    logic [27:0]        shape_power;
+    logic               shape_compare_valid;
+    logic [2:0]         shape_offset_index;
+    logic [27:0]        shape_best_power;
+    logic signed [19:0] shape_best_real;
+    logic signed [19:0] shape_best_imag;
+
+    assign shape_scaled_real = 14'(shape_final_real >>> 6);
+    assign shape_scaled_imag = 14'(shape_final_imag >>> 6);
+    assign shape_product_real = shape_scaled_real * shape_scaled_real;
+    assign shape_product_imag = shape_scaled_imag * shape_scaled_imag;
+    assign shape_power = 28'(shape_square_real) + 28'(shape_square_imag);
+
     assign lattice_turns = LATTICE[2 * search_boundary +: 2];
     assign turned0 = rotate(16'(y_real), 16'(y_imag), lattice_turns);
     assign turned1 = rotate(16'(y_real), 16'(y_imag), 2'd0 - lattice_turns);
+
+    logic [31:0]        located_time;
+
+    assign located_time = cancel_time + {{30{cancel_shift[1]}}, cancel_shift};
 
     // Detector
     logic signed [15:0] sum_real;
@@ -510,71 +704,44 @@ module aisrx_decoder (
     // CORDIC angle, 2^16 units a cycle
     logic               cordic_load;
     logic               cordic_busy;
-    logic [3:0]         cordic_round;
-    logic signed [17:0] cordic_x;
-    logic signed [17:0] cordic_y;
     logic [15:0]        cordic_angle;
-    logic signed [15:0] cordic_in_x;
-    logic signed [15:0] cordic_in_y;
-    logic [15:0]        cordic_step;
+    logic signed [19:0] cordic_in_x;
+    logic signed [19:0] cordic_in_y;
+    logic [15:0]        first_angle;
 
-    assign cordic_load = state == CARRIER_LOAD || state == TURN_LOAD;
+    assign cordic_load = state == CARRIER_LOAD || state == TURN_LOAD
+                         || state == REFINE_LOAD || (state == REFINE_FIRST && !cordic_busy);
 
     always_comb begin
-        case (cordic_round)
-            4'd0: cordic_step = 16'd8192;
-            4'd1: cordic_step = 16'd4836;
-            4'd2: cordic_step = 16'd2555;
-            4'd3: cordic_step = 16'd1297;
-            4'd4: cordic_step = 16'd651;
-            4'd5: cordic_step = 16'd326;
-            4'd6: cordic_step = 16'd163;
-            4'd7: cordic_step = 16'd81;
-            4'd8: cordic_step = 16'd41;
-            4'd9: cordic_step = 16'd20;
-            4'd10: cordic_step = 16'd10;
-            4'd11: cordic_step = 16'd5;
-            4'd12: cordic_step = 16'd3;
-            default: cordic_step = 16'd1;
+        case (state)
+            CARRIER_LOAD: begin
+                cordic_in_x = 20'(auto_real >>> 6);
+                cordic_in_y = 20'(auto_imag >>> 6);
+            end
+            REFINE_LOAD: begin
+                cordic_in_x = best_first_real;
+                cordic_in_y = best_first_imag;
+            end
+            REFINE_FIRST: begin
+                cordic_in_x = best_second_real;
+                cordic_in_y = best_second_imag;
+            end
+            default: begin
+                cordic_in_x = turn_real > 20'sd32767 ? 20'sd32767 : turn_real < -20'sd32768 ? -20'sd32768 : turn_real;
+                cordic_in_y = turn_imag > 20'sd32767 ? 20'sd32767 : turn_imag < -20'sd32768 ? -20'sd32768 : turn_imag;
+            end
         endcase
     end
 
-    always_comb begin
-        if (state == CARRIER_LOAD) begin
-            cordic_in_x = 16'(auto_real >>> 6);
-            cordic_in_y = 16'(auto_imag >>> 6);
-        end else begin
-            cordic_in_x = turn_real > 20'sd32767 ? 16'sh7fff : turn_real < -20'sd32768 ? 16'sh8000 : 16'(turn_real);
-            cordic_in_y = turn_imag > 20'sd32767 ? 16'sh7fff : turn_imag < -20'sd32768 ? 16'sh8000 : 16'(turn_imag);
-        end
-    end
-
-    always_ff @(posedge gclk) begin
-        if (!core_rst_n || flush) begin
-            cordic_busy <= 1'b0;
-            cordic_round <= 4'd0;
-        end else if (cordic_load) begin
-            cordic_busy <= 1'b1;
-            cordic_round <= 4'd0;
-            cordic_x <= cordic_in_x[15] ? -18'(cordic_in_x) : 18'(cordic_in_x);
-            cordic_y <= cordic_in_x[15] ? -18'(cordic_in_y) : 18'(cordic_in_y);
-            cordic_angle <= cordic_in_x[15] ? 16'h8000 : 16'h0000;
-        end else if (cordic_busy) begin
-            if (cordic_y >= 0) begin
-                cordic_x <= cordic_x + (cordic_y >>> cordic_round);
-                cordic_y <= cordic_y - (cordic_x >>> cordic_round);
-                cordic_angle <= cordic_angle + cordic_step;
-            end else begin
-                cordic_x <= cordic_x - (cordic_y >>> cordic_round);
-                cordic_y <= cordic_y + (cordic_x >>> cordic_round);
-                cordic_angle <= cordic_angle - cordic_step;
-            end
-            cordic_round <= cordic_round + 4'd1;
-            if (cordic_round == 4'd13) begin
-                cordic_busy <= 1'b0;
-            end
-        end
-    end
+    aisrx_cordic u_cordic (
+        .clk(gclk),
+        .clear(!core_rst_n || flush),
+        .load(cordic_load),
+        .x(cordic_in_x),
+        .y(cordic_in_y),
+        .busy(cordic_busy),
+        .angle(cordic_angle)
+    );
 
     // Duplicate check
     logic        duplicate;
@@ -602,17 +769,27 @@ module aisrx_decoder (
     logic signed [16:0] carrier_residual;
     logic signed [19:0] turn_total;
     logic signed [19:0] turn_resolved;
-    logic signed [16:0] fine_offset;
-    logic signed [10:0] fine_rounded;
+    logic signed [15:0] refine_turn;
+    logic signed [16:0] refine_rounded;
+    logic signed [10:0] doppler_eighths;
+    logic signed [7:0]  doppler_rounded;
+    logic signed [4:0]  doppler;
+    logic signed [10:0] fine_rest;
     logic [2:0]         fine;
     logic [3:0]         start_gain;
     logic [15:0]        demodulate_phase;
 
     assign carrier_residual = (17'($signed(cordic_angle - {hypothesis[2:0], 13'd0})) + 17'sd8) >>> 4;
     assign turn_resolved = turn_total + 20'($signed(cordic_angle - turn_total[15:0]));
-    assign fine_offset = 17'($signed(step)) - 17'($signed(hypothesis_step)) + 17'sd32;
-    assign fine_rounded = 11'(fine_offset >>> 6);
-    assign fine = fine_rounded > 11'sd3 ? 3'd3 : fine_rounded < -11'sd4 ? 3'b100 : fine_rounded[2:0];
+    assign refine_turn = $signed(cordic_angle - first_angle);
+    assign refine_rounded = (17'(refine_turn) + 17'sd32) >>> 6;
+
+    // Doppler fields from the final carrier, in steps of 37.5 Hz
+    assign doppler_eighths = 11'((17'($signed(step)) + 17'sd32) >>> 6);
+    assign doppler_rounded = 8'((doppler_eighths + 11'sd4) >>> 3);
+    assign doppler = doppler_rounded > 8'sd13 ? 5'sd13 : doppler_rounded < -8'sd13 ? -5'sd13 : 5'(doppler_rounded);
+    assign fine_rest = doppler_eighths - 11'($signed({doppler, 3'b000}));
+    assign fine = fine_rest > 11'sd3 ? 3'd3 : fine_rest < -11'sd4 ? 3'b100 : fine_rest[2:0];
     assign start_gain = gain_at(gain_hist, stream, gain_delay, cancel_time);
 
     always_comb begin
@@ -629,7 +806,7 @@ module aisrx_decoder (
     assign cancel_stream = stream;
     assign cancel_step = step;
     assign cancel_levels = levels;
-    assign rec_data[31:0] = {stream, pass, best_level, 3'b000, hypothesis, fine, 4'd15 - start_gain, cancel_amplitude};
+    assign rec_data[31:0] = {stream, pass, best_level, 3'b000, doppler, fine, 4'd15 - start_gain, cancel_amplitude};
     assign rec_data[63:32] = cancel_time;
     assign rec_data[95:64] = data[111:80];
     assign rec_data[127:96] = data[79:48];
@@ -649,6 +826,7 @@ module aisrx_decoder (
             crc_fail <= 1'b0;
             cancel_start <= 1'b0;
             cache_valid <= 1'b0;
+            ahead_valid <= 1'b0;
             read_pending <= 1'b0;
             cand_pending <= 1'b0;
             cand_check <= 1'b0;
@@ -682,19 +860,34 @@ module aisrx_decoder (
             crc_fail <= 1'b0;
             cancel_start <= 1'b0;
 
-            // Ring reads into the cache
+            // Ring reads into the cache. Jobs that step through the ring one sample at a time also read
+            // the next word ahead while the cache serves the current one.
             if (ring_req && ring_gnt) begin
                 ring_req <= 1'b0;
             end
             if (ring_rvalid && read_pending) begin
                 read_pending <= 1'b0;
-                cache_valid <= 1'b1;
-                cache_address <= ring_addr;
-                cache_data <= ring_rdata;
+                if (!job_hit && ring_addr == job_sample[9:1]) begin
+                    cache_valid <= 1'b1;
+                    cache_address <= ring_addr;
+                    cache_data <= ring_rdata;
+                end else begin
+                    ahead_valid <= 1'b1;
+                    ahead_address <= ring_addr;
+                    ahead_data <= ring_rdata;
+                end
             end
-            if (jobs != JOBS_NONE && !job_hit && !read_pending) begin
+            if (jobs != JOBS_NONE && !job_hit && ahead_valid) begin
+                if (ahead_address == job_sample[9:1]) begin
+                    cache_valid <= 1'b1;
+                    cache_address <= ahead_address;
+                    cache_data <= ahead_data;
+                end
+                ahead_valid <= 1'b0;
+            end
+            if (jobs != JOBS_NONE && !read_pending && !ring_req && !ahead_valid && (!job_hit || sequential)) begin
                 ring_req <= 1'b1;
-                ring_addr <= job_sample[9:1];
+                ring_addr <= job_hit ? cache_address + 9'd1 : job_sample[9:1];
                 read_pending <= 1'b1;
             end
 
@@ -745,6 +938,24 @@ module aisrx_decoder (
                             job_phase <= job_phase + {step[13:0], 2'b00};
                         end
                     end
+                    JOBS_SHAPE: begin
+                        p1_valid <= 1'b1;
+                        p1_i <= job_i;
+                        p1_q <= job_q;
+                        p1_cos <= sine(job_index + 7'd32);
+                        p1_sin <= sine(job_index);
+                        if (job_count == 8'd127) begin
+                            job_count <= 8'd0;
+                            job_offset <= job_offset + 3'd1;
+                            job_m <= job_m - 11'sd126;
+                            offset_phase <= offset_phase + step;
+                            job_phase <= offset_phase + step;
+                        end else begin
+                            job_count <= job_count + 8'd1;
+                            job_m <= job_m + 11'sd1;
+                            job_phase <= job_phase + step;
+                        end
+                    end
                     default: begin
                         p1_valid <= 1'b1;
                         p1_i <= job_i;
@@ -763,6 +974,10 @@ module aisrx_decoder (
                     jobs <= JOBS_NONE;
                 end
             end
+
+            // The shaped phase is taken from a register. This is exact because a sample is sent at most
+            // every second cycle, and the job starts a cycle after its phase is set.
+            shape_phase <= job_phase + shape_offset;
 
             p2_real_valid <= p1_valid && !p1_imag;
             p2_imag_valid <= p1_valid && p1_imag;
@@ -787,6 +1002,18 @@ module aisrx_decoder (
             // Search sums over the 33 boundaries of each offset
             final_valid <= 1'b0;
             if (p3_valid && state == SEARCH) begin
+                if (search_boundary == 6'd15) begin
+                    head0_real <= level0_real + 20'($signed(turned0[15:0]));
+                    head0_imag <= level0_imag + 20'($signed(turned0[31:16]));
+                    head1_real <= level1_real + 20'($signed(turned1[15:0]));
+                    head1_imag <= level1_imag + 20'($signed(turned1[31:16]));
+                end
+                if (search_boundary == 6'd16) begin
+                    first0_real <= level0_real + 20'($signed(turned0[15:0]));
+                    first0_imag <= level0_imag + 20'($signed(turned0[31:16]));
+                    first1_real <= level1_real + 20'($signed(turned1[15:0]));
+                    first1_imag <= level1_imag + 20'($signed(turned1[31:16]));
+                end
                 if (search_boundary == 6'd32) begin
                     final0_real <= level0_real + 20'($signed(turned0[15:0]));
                     final0_imag <= level0_imag + 20'($signed(turned0[31:16]));
@@ -821,16 +1048,47 @@ module aisrx_decoder (
                     best_any <= 1'b1;
                     best_magnitude <= magnitude1;
                     best_level <= 1'b1;
-                    best_real <= final1_real;
-                    best_imag <= final1_imag;
-                    best_offset <= compare_offset;
+                    best_first_real <= first1_real;
+                    best_first_imag <= first1_imag;
+                    best_second_real <= final1_real - head1_real;
+                    best_second_imag <= final1_imag - head1_imag;
                 end else if (!best_any || magnitude0 > best_magnitude) begin
                     best_any <= 1'b1;
                     best_magnitude <= magnitude0;
                     best_level <= 1'b0;
-                    best_real <= final0_real;
-                    best_imag <= final0_imag;
-                    best_offset <= compare_offset;
+                    best_first_real <= first0_real;
+                    best_first_imag <= first0_imag;
+                    best_second_real <= final0_real - head0_real;
+                    best_second_imag <= final0_imag - head0_imag;
+                end
+            end
+
+            // Shape sums over the 128 samples of each offset, then their power. Ties keep the earlier offset.
+            shape_final_valid <= 1'b0;
+            if (p3_valid && state == SHAPE) begin
+                shape_count <= shape_count + 7'd1;
+                if (shape_count == 7'd127) begin
+                    shape_final_real <= shape_real + 20'(y_real);
+                    shape_final_imag <= shape_imag + 20'(y_imag);
+                    shape_final_valid <= 1'b1;
+                    shape_real <= '0;
+                    shape_imag <= '0;
+                end else begin
+                    shape_real <= shape_real + 20'(y_real);
+                    shape_imag <= shape_imag + 20'(y_imag);
+                end
+            end
+
+            shape_square_valid <= shape_final_valid;
+            shape_square_real <= 27'(shape_product_real);
+            shape_square_imag <= 27'(shape_product_imag);
+            if (shape_square_valid) begin
+                shape_offset_index <= shape_offset_index + 3'd1;
+                if (shape_offset_index == 3'd0 || shape_power > shape_best_power) begin
+                    shape_best_power <= shape_power;
+                    best_offset <= shape_offset_index;
+                    shape_best_real <= shape_final_real;
+                    shape_best_imag <= shape_final_imag;
                 end
             end
 
@@ -882,6 +1140,7 @@ module aisrx_decoder (
                         pass <= start_pass;
                         ring_stream <= start_stream;
                         cache_valid <= 1'b0;
+                        ahead_valid <= 1'b0;
                         cand_index <= 5'd13 - {1'b0, start_span};
                         cand_last <= 5'd13 + {1'b0, start_span};
                         best_found <= 1'b0;
@@ -991,6 +1250,49 @@ module aisrx_decoder (
 
                 SEARCH: begin
                     if (compare_valid && compare_offset == 3'd4) begin
+                        state <= REFINE_LOAD;
+                    end
+                end
+
+                // The turn between the lattice sums over boundaries 0..16 and 16..32, 64 samples apart
+                REFINE_LOAD: begin
+                    state <= REFINE_FIRST;
+                end
+
+                REFINE_FIRST: begin
+                    if (!cordic_busy) begin
+                        first_angle <= cordic_angle;
+                        state <= REFINE_SECOND;
+                    end
+                end
+
+                REFINE_SECOND: begin
+                    if (!cordic_busy) begin
+                        step <= step + 16'(refine_rounded);
+                        state <= SHAPE_SETUP;
+                    end
+                end
+
+                SHAPE_SETUP: begin
+                    job_m <= -11'sd2;
+                    job_offset <= 3'd0;
+                    job_count <= 8'd0;
+                    job_phase <= -{step[14:0], 1'b0};
+                    offset_phase <= -{step[14:0], 1'b0};
+                    shape_count <= 7'd0;
+                    shape_real <= '0;
+                    shape_imag <= '0;
+                    shape_offset_index <= 3'd0;
+                    state <= SHAPE_START;
+                end
+
+                SHAPE_START: begin
+                    jobs <= JOBS_SHAPE;
+                    state <= SHAPE;
+                end
+
+                SHAPE: begin
+                    if (shape_square_valid && shape_offset_index == 3'd4) begin
                         state <= DEMODULATE_SETUP;
                     end
                 end
@@ -1002,8 +1304,8 @@ module aisrx_decoder (
                     job_boundary <= 6'd0;
                     job_count <= 8'd0;
                     cancel_time <= origin + 32'(best_offset) - 32'd2;
-                    reference_real <= 14'(best_real >>> 5);
-                    reference_imag <= 14'(best_imag >>> 5);
+                    reference_real <= 14'(shape_best_real >>> 7);
+                    reference_imag <= 14'(shape_best_imag >>> 7);
                     lattice <= 2'd0;
                     previous_level <= best_level;
                     symbol_sample <= 2'd0;
@@ -1156,9 +1458,12 @@ module aisrx_decoder (
                     end
                 end
 
+                // The record takes the start and carrier that the canceller located.
                 CANCEL_WAIT: begin
                     if (cancel_done) begin
                         rec_push <= 1'b1;
+                        cancel_time <= located_time;
+                        step <= cancel_located_step;
                         for (int e = HISTORY_DEPTH - 1; e > 0; e--) begin
                             history_valid[stream][e] <= history_valid[stream][e - 1];
                             history_fcs[stream][e] <= history_fcs[stream][e - 1];
@@ -1166,7 +1471,7 @@ module aisrx_decoder (
                         end
                         history_valid[stream][0] <= 1'b1;
                         history_fcs[stream][0] <= frame_fcs;
-                        history_time[stream][0] <= cancel_time[15:0];
+                        history_time[stream][0] <= located_time[15:0];
                         state <= FINISH;
                     end
                 end

@@ -972,12 +972,16 @@ module aisrx_tb;
         run_case(name);
     endtask
 
-    // Cancellation of a lone strong burst, then of a strong burst with a weaker one 10 samples later
+    // Cancellation of a lone strong burst, then of a strong burst with a weaker one 10 samples later, then
+    // of pairs 6.5 and 8 dB apart whose weaker burst pulls the stronger one's carrier or start
     task automatic run_cancel();
         run_case("cancel");
         wait_clk(8);
         feed_stop = 1'b0;
         run_case("overlap");
+        wait_clk(8);
+        feed_stop = 1'b0;
+        run_case("pairs");
     endtask
 
     // Noise for runs that need traffic but no bursts
@@ -1922,7 +1926,7 @@ module aisrx_tb;
 
         // Decode and cancellation of one burst against an empty decode. The burst goes to stream 3, whose
         // decode ends a one-pass hop, so the difference of the two hops is the tail that the hop budget
-        // holds to 10,000 cycles less the first FFT (1,059).
+        // holds to 13,000 cycles less the first FFT (1,059).
         load_case("gain");
         swap_streams(1, 3);
         random_ready = 1'b1;
@@ -1953,8 +1957,8 @@ module aisrx_tb;
         wait_idle();
         reg_read(HOP_LAST, without);
         $display("hop with a decoded burst %0d cycles, without %0d", with_burst, without);
-        if (with_burst <= without || with_burst - without > 32'd8941) begin
-            fail($sformatf("decode and cancellation took %0d cycles more than an empty decode, at most 8,941 allowed",
+        if (with_burst <= without || with_burst - without > 32'd11941) begin
+            fail($sformatf("decode and cancellation took %0d cycles more than an empty decode, at most 11,941 allowed",
                            int'(with_burst) - int'(without)));
         end
         if (records_received - first != 1) begin
@@ -2070,7 +2074,7 @@ module aisrx_tb;
             "lanejob":  run_lanejob();
             "history":  run_history();
             "cancel":   run_cancel();
-            "lags", "gain", "doppler", "traffic", "margins", "overlap": run_case(test_name);
+            "lags", "gain", "doppler", "traffic", "margins", "overlap", "pairs": run_case(test_name);
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -3,8 +3,8 @@ Decoder and canceller
 
 ``aisrx_decoder`` takes one candidate of one stream a call, demodulates the
 burst from the ring, checks the frame and, for a new good frame, has
-``aisrx_canceller`` re-modulate the burst and subtract it from the ring before
-it pushes the record and pulses ``dec_done``. Both units are idle, with their
+``aisrx_canceller`` locate the burst exactly, re-modulate it and subtract it
+from the ring before it pushes the record and pulses ``dec_done``. Both units are idle, with their
 clocks gated, between calls. All arithmetic is integer, and the model
 (``model/aisrx/decoder.py`` and ``model/aisrx/canceller.py``) follows the RTL
 bit for bit, so this section gives the algorithm once for both.
@@ -39,21 +39,31 @@ T0 = B + 2 lag, and sample m = n - T0 is derotated by the phase step x m.
    * - Step
      - Samples (m)
      - Computation
-   * - Carrier
+   * - Coarse carrier
      - 8..87
      - sum of x(m + 16) x*(m) for m = 8..71, without derotation. The training
        sequence repeats every four symbols, so the angle of the sum (CORDIC,
        inputs shifted right by 6) is 16 samples of carrier. The residual
        (angle - 8192 h, as signed 16 bits, + 8) >> 4 is added to 512 h to give
        the step.
-   * - Timing and start level
+   * - Start level and carrier correction
      - 4k + d, k = 0..32, d = -2..2
      - for each d and each start level, the sum of the derotated samples at
        the 33 symbol boundaries of training and start flag, each turned back by
        its known lattice point (a multiple of 90 degrees). The largest
        magnitude wins (earlier d first, level 0 before level 1, ties keep the
-       first). The time stamp is T = T0 + d and the phase reference starts at
-       that sum >> 5.
+       first) and gives the start level. Of the winner, the sums over
+       boundaries 0..16 and 16..32 lie 64 samples apart, and the step gains
+       (a2 - a1 as signed 16 bits, + 32) >> 6, with a1 and a2 their CORDIC
+       angles.
+   * - Timing
+     - d + m, m = 0..127, d = -2..2
+     - for each d, the sum of the samples derotated by step (d + m) + s p(m),
+       where p(m) is the GMSK phase of training and start flag at start level 1
+       (the canceller's modulator on those 32 levels) and s is +1 for level 1
+       and -1 for level 0. The largest (sum >> 6) squared, real plus
+       imaginary, wins, ties keeping the earlier d. The decoder's time stamp is
+       T = T0 + d and the phase reference starts at that sum >> 7.
    * - Detector
      - 4k + d + 1 .. 4k + d + 4
      - for symbol k, the four samples are summed, turned back by the lattice
@@ -67,29 +77,49 @@ T0 = B + 2 lag, and sample m = n - T0 is derotated by the phase step x m.
        and 151, 64, 256 and 512 samples apart (products >> 11, saturated to 16
        bits). Each shorter turn fixes the whole cycles of the next:
        t = 4 a64, t += (a256 - t as signed 16 bits), t = 2 t,
-       t += (a512 - t as signed 16 bits). The step that the canceller and the
-       record use gains (t + 256) >> 9.
+       t += (a512 - t as signed 16 bits). The step that the canceller starts
+       from gains (t + 256) >> 9.
 
-The turn over 512 samples alone is exact only within 37.5 Hz of the coarse
-step, and a weaker burst overlapping the training can pull the coarse step
-further than that. For example, a burst 9.5 dB below, 10 samples later and
-3 kHz away moves it by about 45 Hz. The turn over 64 samples covers
-300 Hz, more than the 175 Hz of coarse error at which the detector still
-decodes a frame, and each step up in span needs its shorter angle within 45
-and 90 degrees, which noise at the decoding threshold keeps.
+An overlapping burst pulls each estimate in its own way. Its training
+sequence also repeats every 16 samples, so it adds its own term to the lag-16
+sum in proportion to its power. A burst 6.5 dB below, 1.8 kHz away, moves the
+coarse step by 50 to 85 Hz, and with that burst present the detector fails
+beyond about 50 Hz. The correction from the two lattice halves is a
+first-order estimate with the known training removed, in which the other
+burst enters only through cross terms that average out over 64 samples. It
+leaves a few hertz.
+
+The lattice sum uses one sample a symbol, and one sample of timing error
+costs it only about 5% in magnitude, so a burst 8 dB below can move its
+largest d by a sample. The timing search therefore correlates every sample of
+training and start flag with their whole waveform, whose peak is sharper and
+which averages the other burst over four times as many samples. The detector
+still decodes a frame one sample off, but a canceller that subtracts the
+burst one sample off leaves about a tenth of its power in the ring, enough to
+lose the weaker burst in the next pass. The canceller's location below fixes
+the final start on the whole burst.
+
+The turn over 512 samples alone is exact only within 37.5 Hz of the step it
+starts from. The turn over 64 samples covers 300 Hz, more than the 175 Hz of
+step error at which the detector still decodes a lone frame, and each step
+up in span needs its shorter angle within 45 and 90 degrees, which noise at
+the decoding threshold keeps.
 
 Magnitudes are max(M, M - M/8 + m/2) of the larger (M) and smaller (m)
-absolute component, with truncating shifts. The CORDIC runs 14 vectoring
-rounds on 18-bit values after turning the input by 180 degrees when its real
-part is negative. Its angle table is 8192, 4836, 2555, 1297, 651, 326, 163, 81,
-41, 20, 10, 5, 3, 1.
+absolute component, with truncating shifts. The CORDIC (``aisrx_cordic``, one
+in each unit) takes inputs of up to 20 bits and runs 14 vectoring rounds on
+22-bit values after turning the input by 180 degrees when its real part is
+negative. Its angle table is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41,
+20, 10, 5, 3, 1.
 
 The derotator takes its cosine and sine from a quarter-wave table of 33
 entries, round(256 sin(2 pi r / 128)) for r = 0..32, addressed by the 7-bit
 index ((phase + 256) >> 9) mod 128. The entries span -256..256 (10 bits
 signed), and a derotated sample is (x c + ...) >> 4. For the carrier step the
 same multipliers form x(m + 16) x*(m), with the earlier sample in place of the
-table.
+table. The timing search adds p(m) from a table of 128 phases to the carrier
+phase in a register, which is exact for the same reason as the canceller's
+held modulator phase.
 
 Frame checks
 ^^^^^^^^^^^^
@@ -157,6 +187,23 @@ crosses a gain step is measured at the gain of its first sample. The sum >> 13
 is the complex amplitude A in 1/16 ring LSB (saturated at +-8191 a component),
 and its magnitude (limited to 4095) is the record's mantissa.
 
+Before that estimate the canceller locates the burst. It runs the estimate
+at the decoder's T and at T - 1 and T + 1, in that order, each with its own
+g(T), and keeps the start whose A has the largest power (real squared plus
+imaginary squared, ties keeping the earlier trial). The sums over samples
+0..255 and 256..511 of that trial, each >> 12 and saturated like A, lie 256
+samples apart, and the step gains (b2 - b1 as signed 16 bits, + 128) >> 8,
+with b1 and b2 their CORDIC angles. The estimate above and the subtraction
+then use the located start and step, and so does the record. The
+decision-directed reference of the detector is pulled by the other burst at
+every snapshot. Over the 80 draws of the carrier and start cases of
+``model/test_overlap.py``, its turns left the stronger burst up to 6.4 Hz off
+(2.1 Hz rms), which over 700 samples turns the re-modulated burst by up to
+0.7 rad and leaves a residue large enough to pull the next pass's estimates.
+The halves of the full correlation left at most 2.9 Hz (1.1 Hz rms), and the
+location moved the decoder's start to the true one in the two draws where
+the timing search was a sample off.
+
 The subtraction rewrites every word from T to T + 4K (K symbols), reading the
 word, replacing the halves that lie in the burst and writing it back with the
 matching byte mask. Each sample becomes
@@ -207,20 +254,21 @@ Record
        training bit)
    * - 0
      - [23:19]
-     - hypothesis h, signed
+     - hypothesis h, signed: with e = (step + 32) >> 6 of the located step,
+       h = clamp((e + 4) >> 3, -13, 13)
    * - 0
      - [18:16]
-     - fine offset, clamp((step - 512 h + 32) >> 6, -4, 3), in 37.5 Hz units
+     - fine offset, clamp(e - 8 h, -4, 3), in 37.5 Hz units
    * - 0
      - [15:12]
-     - 15 - g(T)
+     - 15 - g(T) at the located start
    * - 0
      - [11:0]
      - amplitude in 1/16 ring LSB. The input-referred amplitude in raw
        channelizer units is about mantissa x 2^(exponent - 3).
    * - 1
      - [31:0]
-     - T, absolute index of the first training sample
+     - T, the located start, absolute index of the first training sample
    * - 2..4
      - [31:0]
      - the 96 data bits, first bit in word 2 bit 31
@@ -229,7 +277,8 @@ Interface between the two units
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The decoder holds every ``cancel_`` signal from ``cancel_start`` until
-``cancel_done`` and beyond, up to its next call.
+``cancel_done``. It then moves ``cancel_time`` to the located start, and holds
+every signal up to its next call.
 
 .. list-table::
    :header-rows: 1
@@ -262,6 +311,13 @@ The decoder holds every ``cancel_`` signal from ``cancel_start`` until
    * - ``cancel_amplitude``
      - 12
      - mantissa, valid from ``cancel_done``
+   * - ``cancel_shift``
+     - 2
+     - located start less ``cancel_time``, -1, 0 or +1, valid from
+       ``cancel_done``
+   * - ``cancel_located_step``
+     - 16
+     - located carrier step, valid from ``cancel_done``
 
 Both units keep one ring read outstanding and take the data with ``rvalid``.
 Each gates its own clock with a register that is set by the start pulse, by

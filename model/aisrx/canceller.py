@@ -1,5 +1,6 @@
 """Canceller model, bit-exact with rtl/aisrx_canceller.sv.
 
+locate(ring, burst, gain_hist, gain_delay) -> (time, step)
 estimate(ring, burst, gain_hist, gain_delay) -> (amplitude_i, amplitude_q, mantissa)
 cancel(ring_words, burst, gain_hist, gain_delay) -> new ring_words (only burst["stream"] changes)
 
@@ -8,10 +9,15 @@ phase-pulse table over the three symbols around each sample plus pi/2 for every 
 the carrier adds step * m. The complex amplitude is the correlation of the ring with that unit burst
 over its first 512 samples, each 128-sample gain segment referred to the gain at the burst's start,
 in 1/16 ring LSB and saturated at +-8191 a component.
-The burst is then subtracted from the ring with each segment scaled back by its own gain.
+Before the subtraction the burst is located: of the starts one sample either side of the decoder's and
+its own, the one with the most correlated power is kept, and the turn between the correlations over the
+first and second 256 samples corrects the carrier. The burst is then subtracted from the ring with each
+segment scaled back by its own gain.
 """
 
 import math
+
+from .cordic import cordic_angle
 
 # Quarter sine wave, 256 full scale
 QUARTER = [int(math.floor(256.0 * math.sin(2.0 * math.pi * r / 128.0) + 0.5)) for r in range(33)]
@@ -98,11 +104,16 @@ def unit_burst(burst, m):
     return (cosine(index), sine(index))
 
 
-def estimate(ring, burst, gain_hist, gain_delay):
+def saturate(value):
+    return max(-8191, min(8191, value))
+
+
+def correlate(ring, burst, gain_hist, gain_delay):
+    """Correlation with the unit burst over samples 0..255 and 256..511 of the burst."""
     stream = burst["stream"]
     time = burst["time"]
     start_gain = gain_at(gain_hist, stream, gain_delay, time)
-    acc_i = acc_q = 0
+    sums = [[0, 0], [0, 0]]
     for m in range(ESTIMATE_SAMPLES):
         n = time + m
         x = sample(ring, n)
@@ -110,16 +121,44 @@ def estimate(ring, burst, gain_hist, gain_delay):
         product_i = x[0] * u[0] + x[1] * u[1]
         product_q = x[1] * u[0] - x[0] * u[1]
         shift = gain_shift(gain_hist, stream, gain_delay, n, start_gain)
+        half = sums[m >> 8]
         if shift >= 0:
-            acc_i += product_i >> shift
-            acc_q += product_q >> shift
+            half[0] += product_i >> shift
+            half[1] += product_q >> shift
         else:
-            acc_i += product_i << -shift
-            acc_q += product_q << -shift
-    amplitude_i = max(-8191, min(8191, acc_i >> 13))
-    amplitude_q = max(-8191, min(8191, acc_q >> 13))
+            half[0] += product_i << -shift
+            half[1] += product_q << -shift
+    return sums
+
+
+def amplitude_of(sums):
+    return saturate((sums[0][0] + sums[1][0]) >> 13), saturate((sums[0][1] + sums[1][1]) >> 13)
+
+
+def estimate(ring, burst, gain_hist, gain_delay):
+    amplitude_i, amplitude_q = amplitude_of(correlate(ring, burst, gain_hist, gain_delay))
     mantissa = min(4095, magnitude(amplitude_i, amplitude_q))
     return amplitude_i, amplitude_q, mantissa
+
+
+def locate(ring, burst, gain_hist, gain_delay):
+    """Start and carrier step of the burst for its subtraction and record."""
+    best = None
+    for shift in (0, -1, 1):
+        time = (burst["time"] + shift) & 0xFFFFFFFF
+        sums = correlate(ring, dict(burst, time=time), gain_hist, gain_delay)
+        amplitude_i, amplitude_q = amplitude_of(sums)
+        power = amplitude_i * amplitude_i + amplitude_q * amplitude_q
+        if best is None or power > best[0]:
+            best = (power, time, sums)
+    _, time, sums = best
+    first = [saturate(value >> 12) for value in sums[0]]
+    second = [saturate(value >> 12) for value in sums[1]]
+    turn = cordic_angle(*second) - cordic_angle(*first)
+    turn = ((turn + 32768) & 0xFFFF) - 32768
+    step = burst["step"] + ((turn + 128) >> 8)
+    step = ((step + 32768) & 0xFFFF) - 32768
+    return time, step
 
 
 def cancel(ring_words, burst, gain_hist, gain_delay):

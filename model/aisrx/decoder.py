@@ -6,18 +6,26 @@ record is five 32-bit words or None; burst is the description cancel() takes, or
 cancelled. ring_words holds 512 words a stream, candidates the 256 words of the candidate half, gain_hist
 the 256-bit gain history bus and history the decoder state that carries over between calls (None at first).
 
-We pick the strongest candidate that is not the residue of a burst already taken in this block, estimate
-the residual carrier from the lag-16 autocorrelation of the training sequence, and find the start level
-and timing (-2..+2 samples) by correlating the known training and start flag with the symbol-boundary
-lattice. The burst is then detected coherently against a decision-directed phase reference, NRZI
-decoded, destuffed and checked. The reference's rotation over 512 samples refines the step that the
-canceller uses, and its rotation over the first 64 of them gives the whole turns, which the longer span
-alone cannot tell apart.
+We pick the strongest candidate that is not the residue of a burst already taken in this block and take
+a coarse carrier from the lag-16 autocorrelation of the training sequence. The start level comes from
+correlating the known lattice of training and start flag at each timing offset (-2..+2 samples), and the
+turn between the two halves of that correlation corrects the carrier. The timing is then the offset whose
+correlation with the whole known waveform of training and start flag is strongest. An overlapping burst
+adds to these estimates only through cross terms, where it adds its own lag-16 term to the coarse one.
+The burst is detected coherently against a decision-directed phase reference, NRZI decoded, destuffed and
+checked. The reference's turns over 64, 256 and 512 samples refine the carrier, and the canceller's
+location of the burst sets its final start and carrier, which the record reports.
 """
 
 from . import ais
 from . import canceller
-from .canceller import sine, cosine, phase_index, rotate, magnitude, sample, gain_at
+from .canceller import PHASE_PULSE, sine, cosine, phase_index, rotate, magnitude, sample, gain_at
+from .cordic import cordic_angle
+
+TRAINING_FLAG = ais.TRAINING_BITS + ais.FLAG_BITS
+MAX_SYMBOLS = 174
+HISTORY_DEPTH = 6
+TAKEN_DEPTH = 2
 
 TRAINING_FLAG = ais.TRAINING_BITS + ais.FLAG_BITS
 MAX_SYMBOLS = 174
@@ -35,20 +43,6 @@ def signed(value, bits):
 
 def clamp(value, low, high):
     return low if value < low else high if value > high else value
-
-
-def cordic_angle(x, y):
-    """Angle of (x, y) in units of 2^-16 cycle, signed 16 bits; inputs must fit 16 bits signed."""
-    angle = 0
-    if x < 0:
-        x, y = -x, -y
-        angle = 32768
-    for i, step in enumerate(CORDIC_ANGLES):
-        if y >= 0:
-            x, y, angle = x + (y >> i), y - (x >> i), angle + step
-        else:
-            x, y, angle = x - (y >> i), y + (x >> i), angle - step
-    return signed(angle, 16)
 
 
 def turn_angle(first, second):
@@ -75,6 +69,31 @@ def known_lattice(start_level):
 
 
 LATTICE = [known_lattice(0), known_lattice(1)]
+PREAMBLE_SAMPLES = 128
+
+
+def preamble_phase():
+    """GMSK phase of training and start flag at start level 1, samples 0..127, 65536 a cycle."""
+    levels = ais.nrzi(TRAINING_FLAG, 1)
+
+    def symbol(j):
+        if j < 0 or j >= len(levels):
+            return 0
+        return 1 if levels[j] else -1
+
+    table = []
+    for m in range(PREAMBLE_SAMPLES):
+        q = m >> 2
+        r = m & 3
+        phase = 16384 * sum(symbol(j) for j in range(0, q - 1))
+        phase += symbol(q - 1) * PHASE_PULSE[r + 8]
+        phase += symbol(q) * PHASE_PULSE[r + 4]
+        phase += symbol(q + 1) * PHASE_PULSE[r]
+        table.append(phase & 0xFFFF)
+    return table
+
+
+PREAMBLE_PHASE = preamble_phase()
 
 
 def crc_step(crc, bit):
@@ -212,7 +231,7 @@ def decode(ring_words, candidates, stream, pass_, block_start, span, gain_hist, 
     residual = (signed(angle - hypothesis * 8192, 16) + 8) >> 4
     step = hypothesis * 512 + residual
 
-    # start level and timing
+    # start level on the lattice, with the sums over boundaries 0..16 and 16..32 of the best
     best_metric = -1
     for offset in range(-2, 3):
         for start_level in (0, 1):
@@ -223,11 +242,35 @@ def decode(ring_words, candidates, stream, pass_, block_start, span, gain_hist, 
                 r = rotate(y, -LATTICE[start_level][k])
                 acc_i += r[0]
                 acc_q += r[1]
+                if k == 15:
+                    head = (acc_i, acc_q)
+                elif k == 16:
+                    first = (acc_i, acc_q)
             metric = magnitude(acc_i, acc_q)
             if metric > best_metric:
                 best_metric = metric
-                chosen = (offset, start_level, acc_i >> 5, acc_q >> 5)
-    offset, start_level, ref_i, ref_q = chosen
+                start_level_chosen = start_level
+                halves = (first, (acc_i - head[0], acc_q - head[1]))
+    start_level = start_level_chosen
+
+    # carrier correction from the turn between the halves, 64 samples apart
+    turn = signed(cordic_angle(*halves[1]) - cordic_angle(*halves[0]), 16)
+    step = signed(step + ((turn + 32) >> 6), 16)
+
+    # timing on the whole waveform of training and start flag
+    best_power = -1
+    for offset in range(-2, 3):
+        sum_i = sum_q = 0
+        for m in range(PREAMBLE_SAMPLES):
+            shape = PREAMBLE_PHASE[m] if start_level else -PREAMBLE_PHASE[m]
+            y = derotate(sample(ring, origin + offset + m), step * (offset + m) + shape)
+            sum_i += y[0]
+            sum_q += y[1]
+        power = (sum_i >> 6) ** 2 + (sum_q >> 6) ** 2
+        if power > best_power:
+            best_power = power
+            chosen = (offset, sum_i >> 7, sum_q >> 7)
+    offset, ref_i, ref_q = chosen
     time = (origin + offset) & 0xFFFFFFFF
 
     ok, levels, data, fcs, references = demodulate(ring, origin, step, offset, start_level, (ref_i, ref_q))
@@ -254,12 +297,17 @@ def decode(ring_words, candidates, stream, pass_, block_start, span, gain_hist, 
         "symbols": len(levels),
         "levels": levels,
         "start_level": start_level,
-        "hypothesis": hypothesis,
     }
+    burst["time"], burst["step"] = canceller.locate(ring, burst, gain_hist, gain_delay)
+    time = burst["time"]
     amplitude = canceller.estimate(ring, burst, gain_hist, gain_delay)[2]
     exponent = 15 - gain_at(gain_hist, stream, gain_delay, time)
-    fine = clamp((step - hypothesis * 512 + 32) >> 6, -4, 3)
-    word0 = (stream << 30) | (pass_ << 28) | (start_level << 27) | ((hypothesis & 31) << 19)
+
+    # Doppler fields from the final carrier, in steps of 37.5 Hz
+    eighths = (burst["step"] + 32) >> 6
+    doppler = clamp((eighths + 4) >> 3, -13, 13)
+    fine = clamp(eighths - 8 * doppler, -4, 3)
+    word0 = (stream << 30) | (pass_ << 28) | (start_level << 27) | ((doppler & 31) << 19)
     word0 |= ((fine & 7) << 16) | (exponent << 12) | amplitude
     record = [word0, time]
     for w in range(3):

@@ -41,6 +41,8 @@ module decoder_tb;
     logic [173:0] cancel_levels;
     logic         cancel_done;
     logic [11:0]  cancel_amplitude;
+    logic [1:0]   cancel_shift;
+    logic [15:0]  cancel_located_step;
     logic         can_req;
     logic         can_we;
     logic [1:0]   can_stream;
@@ -62,7 +64,8 @@ module decoder_tb;
         .rec_push(rec_push), .rec_data(rec_data), .crc_fail(crc_fail),
         .cancel_start(cancel_start), .cancel_stream(cancel_stream), .cancel_time(cancel_time),
         .cancel_step(cancel_step), .cancel_symbols(cancel_symbols), .cancel_levels(cancel_levels),
-        .cancel_done(cancel_done), .cancel_amplitude(cancel_amplitude)
+        .cancel_done(cancel_done), .cancel_amplitude(cancel_amplitude), .cancel_shift(cancel_shift),
+        .cancel_located_step(cancel_located_step)
     );
 
     aisrx_canceller u_canceller (
@@ -70,7 +73,8 @@ module decoder_tb;
         .cancel_start(cancel_start), .cancel_stream(cancel_stream), .cancel_time(cancel_time),
         .cancel_step(cancel_step), .cancel_symbols(cancel_symbols), .cancel_levels(cancel_levels),
         .gain_hist(gain_hist), .gain_delay(gain_delay), .cancel_done(cancel_done),
-        .cancel_amplitude(cancel_amplitude),
+        .cancel_amplitude(cancel_amplitude), .cancel_shift(cancel_shift),
+        .cancel_located_step(cancel_located_step),
         .can_req(can_req), .can_we(can_we), .can_stream(can_stream), .can_addr(can_addr),
         .can_wdata(can_wdata), .can_wmask(can_wmask), .can_gnt(can_gnt), .can_rdata(can_rdata),
         .can_rvalid(can_rvalid)
