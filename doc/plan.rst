@@ -96,20 +96,24 @@ job to that.
    * - 162 jobs a lane at 1,220 cycles
      - 197,640
    * - first FFT, decoding and cancellation after the last pass, gaps
-     - at most 10,000
+     - at most 13,000
    * - worst hop
-     - at most 207,640
+     - at most 210,640
    * - specification limit (``FIGURE hop_cycles``)
      - 230,000
 
 The limit leaves 26,000 cycles (13 samples) before the next hop boundary
-would find the hop still busy. The unit figures measured so far are 962
-cycles a lane job, 1,059 for the FFT and
-up to 8,618 for a decode with cancellation. With those the worst hop is
-162 x 962 + 1,059 + 8,618 = 165,521 cycles plus gaps. The tail item is the
+would find the hop still busy, and the worst hop stays 19,360 cycles below
+it. The unit figures measured so far are 962 cycles a lane job, 1,059 for the
+FFT and up to 10,993 for a decode with cancellation (the bench's ``history``
+run, against an empty decode). With those the worst hop is
+162 x 962 + 1,059 + 10,993 = 167,896 cycles plus gaps. The tail item is the
 tight one, because the decode and cancellation of the last stream's last pass
-alone take about 8,600 of its 10,000 cycles. The first end-to-end RTL run of the
-workload case, in which all 324 jobs run, measured 165,690 cycles.
+alone take about 11,000 of its 13,000 cycles. Most of that is the location of
+the burst before its cancellation (three trial correlations and the final
+one, each over 512 samples) and the timing search on the preamble waveform,
+which keep overlapping bursts apart (Decoder and canceller). The workload
+case, in which all 324 jobs run, measures 169,125 cycles.
 
 The queue runs across streams and passes without a barrier. Pass p+1 of a
 stream waits only for its own decode, cancellation and FFT while the lanes
@@ -119,7 +123,7 @@ started at least 300 cycles apart. A lane's first stage reads the spectrum
 and the reference for 256 cycles, so two lanes never read them in the same
 cycle, and 324 starts at 300 cycles (97,200) do not limit the hop. Hop time
 falls as 1/``LANES`` until port 1 of the spectrum banks saturates. At three
-lanes the worst hop is 108 x 1,220 + 10,000 = 141,760 cycles.
+lanes the worst hop is 108 x 1,220 + 13,000 = 144,760 cycles.
 
 Searching a block
 -----------------

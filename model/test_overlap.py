@@ -85,6 +85,11 @@ def job(item):
     return good, in_order, found
 
 
+def three(item):
+    seed, bursts = item
+    return [correct(fields, *burst) for fields, burst in zip(run_pair(seed, bursts), bursts)]
+
+
 def main():
     groups = [
         # A pulls the carrier of the other: 6.5 dB apart, 1.8 kHz apart
@@ -109,6 +114,12 @@ def main():
                           % ("late" if all(good) else "miss", seed, bursts, found))
             if both != len(items):
                 failed = True
+        # Three bursts, reported without a limit
+        items = [(300 + d, [(70, -900.0, 180), (34, 1500.0, 200), (18, -3000.0, 190)]) for d in range(40)]
+        found = list(pool.map(three, items))
+        print("three bursts (not checked): all recorded %d of 40, each %s"
+              % (sum(all(f) for f in found), [sum(f[b] for f in found) for b in range(3)]))
+
     if failed:
         print("FAILED")
         return 1

@@ -340,29 +340,30 @@ two cycles after the grant.
    * - no candidate left (27 words)
      - 112
      - 0
-   * - start flag wrong
-     - 1,741 to 1,828
-     - 281 to 294
+   * - frame check failed
+     - 2,948 to 3,988
+     - 604 to 864
    * - good frame, duplicate
-     - 3,534 to 3,565
-     - 537 to 542
+     - 3,971 to 3,989
+     - 859 to 864
    * - good frame, recorded and cancelled
-     - 6,654 to 6,706
-     - 1,410 to 1,422
+     - 11,044 to 11,709
+     - 2,504 to 2,528
 
-The recorded row is the measurement with a single turn in the carrier
-refinement plus the 45 cycles that the turns over 64 and 256 samples add (22
-cycles each on the shared multiplier and CORDIC, and one to add the result).
-With the random grant stalls of the unit testbench a recorded and cancelled
-burst takes 6,833 to 7,399 cycles. A hop with twelve cancelled bursts uses
-about 17,000 ring port cycles for decoding and cancellation, 6.7% of the
-256,000. The decode and cancellation of the last pass take about 6,750 of the
-10,000 cycles that the hop budget gives to the first FFT, that decode and the
-gaps. Both derotators spend two cycles a sample on two multipliers, and the
-detector forms its two products on one multiplier, which costs about 700
-cycles a burst against four multipliers each. Every added detector stage
-costs 174 cycles a burst, while an added canceller stage now costs only a few
-cycles, because the write-back register hides the pipeline depth.
+Of a recorded and cancelled burst, the canceller's three trial correlations
+and its final one read 512 samples each at two cycles a sample, and the
+timing search reads 640. Jobs that step through the ring one sample at
+a time (the timing search and the detector) read the next word ahead, which
+saves about 1,800 cycles a recorded burst against a read on every miss.
+A hop with twelve cancelled bursts uses about 30,000 ring port cycles for
+decoding and cancellation, 12% of the 256,000. The decode and cancellation of
+the last pass take about 11,000 of the 13,000 cycles that the hop budget
+gives to the first FFT, that decode and the gaps. Both derotators spend two
+cycles a sample on two multipliers, and the detector forms its two products
+on one multiplier, which costs about 700 cycles a burst against four
+multipliers each. Every added detector stage costs 174 cycles a burst, while
+an added canceller stage costs only a few cycles, because the write-back
+register hides the pipeline depth.
 
 Size and timing
 ^^^^^^^^^^^^^^^
@@ -486,6 +487,58 @@ It also decodes a strong burst with a second one 9.5 dB weaker, 10 samples
 later and 3 kHz away, at eight carrier phases of the weaker one. The strong
 burst must keep its step within 5 Hz, its fine offset and its level within 10%
 of the burst alone, and the weaker one must be found in pass 2.
+
+``model/test_overlap.py`` runs the whole receiver model on pairs on one
+stream, with random data, carrier phases and start levels, at ``THRESHOLD``
+1,000 and gain word 8 without noise. The carrier case has a burst at ring
+amplitude 80 and -600 Hz from sample 215 with one 6.5 dB below at +1,200 Hz
+from sample 203, and the start case one at 75 and +2,700 Hz from sample 198
+with one 8 dB below at -2,100 Hz from sample 206 (40 draws each). Random pairs
+put the stronger burst at 75 to 85, the weaker 6.5, 8 or 9 dB below, their
+hypotheses at least 6 apart and both trainings 44 to 100 samples into the
+block (60 draws each). Every burst must be recorded at its hypothesis, fine
+offset 0, its first training sample and a level within 10% of 16 times its
+amplitude. The test lists draws in which the stronger burst came later than
+pass 1.
+
+.. list-table:: ``model/test_overlap.py`` at the commit that added it
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Draws
+     - Both recorded
+     - In passes 1 and 2
+     - Both recorded before
+   * - carrier case
+     - 40 of 40
+     - 39
+     - 0
+   * - start case
+     - 40 of 40
+     - 40
+     - 28
+   * - random pairs, 6.5 dB
+     - 60 of 60
+     - 59
+     - 31
+   * - random pairs, 8 dB
+     - 60 of 60
+     - 60
+     - 52
+   * - random pairs, 9 dB
+     - 60 of 60
+     - 60
+     - 55
+
+In the two late draws the lanes gave the stronger burst's best candidate a
+lag on a sidelobe of the training sequence, 17 and 24 samples late, beyond
+the decoder's window of 2. Its decode failed in pass 1, the candidate on the
+next hypothesis gave it in pass 2 with its true Doppler fields, and the weaker
+burst came in pass 3. With ``PASSES`` below 3 the weaker one would be lost.
+Three bursts on one stream are harder, and the test reports them without a
+limit. With bursts at 70, 34 and 18 (-900, +1,500 and -3,000 Hz, from samples
+180, 200 and 190) it recorded all three in 23 of 40 draws, the first in 33,
+the second in 27 and the third in 24, against 19, 0 and 0 before.
 With ``--wrong-input`` it moves the candidate lag by 20 samples and must fail.
 
 .. list-table::

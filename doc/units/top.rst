@@ -76,23 +76,23 @@ the rise of ``busy``.
      - 1,059
      - stream 0 pass 1 from 1 to 1,060
    * - lane job
-     - 963
-     - first job on lane 0 from 1,062 to 2,025
+     - 965
+     - first job on lane 0 from 1,062 to 2,027
    * - decode with cancellation
-     - 8,000 to 8,500
-     - stream 0 pass 1 from 14,573 to 23,043
+     - 11,100 to 11,600
+     - stream 0 pass 1 from 14,601 to 26,198
    * - last lane job ends
      -
-     - 157,690
+     - 158,014
    * - last decode (stream 3, pass 3)
-     - 7,995
-     - 157,693 to 165,688
+     - 11,106
+     - 158,017 to 169,123
    * - hop (``HOP_LAST``)
-     - 165,690
+     - 169,125
      - against the budget of 230,000
 
-The lanes are busy almost without a break: 162 jobs a lane at 963 cycles is
-156,006 cycles, and the first FFT and the last decode add most of the rest.
+The lanes are busy almost without a break: 162 jobs a lane at 965 cycles is
+156,330 cycles, and the first FFT and the last decode add most of the rest.
 With three lanes the same case takes 114,228 cycles, because the 300-cycle
 stagger (three starts in 900 cycles against a 963-cycle job) still keeps
 every lane fed.
