@@ -122,8 +122,11 @@ ring stalls) is hidden behind lane work except for the first one of the hop. Lan
 started at least 300 cycles apart. A lane's first stage reads the spectrum
 and the reference for 256 cycles, so two lanes never read them in the same
 cycle, and 324 starts at 300 cycles (97,200) do not limit the hop. Hop time
-falls as 1/``LANES`` until port 1 of the spectrum banks saturates. At three
-lanes the worst hop is 108 x 1,220 + 13,000 = 144,760 cycles.
+falls as 1/``LANES`` until the single decoder, which takes the twelve decodes
+of a full hop one after another, bounds it. At three lanes it does: the first
+FFT and nine lane jobs (at most 12,039 cycles) and twelve decodes at the tail
+item's 11,941 give 155,331 cycles plus gaps, above the lanes' 108 x 1,220 +
+13,000 = 144,760.
 
 Searching a block
 -----------------

@@ -93,9 +93,10 @@ the rise of ``busy``.
 
 The lanes are busy almost without a break: 162 jobs a lane at 965 cycles is
 156,330 cycles, and the first FFT and the last decode add most of the rest.
-With three lanes the same case takes 114,228 cycles, because the 300-cycle
-stagger (three starts in 900 cycles against a 963-cycle job) still keeps
-every lane fed.
+With three lanes the same case takes 146,025 cycles (a run at c95f222 with
+``LANES`` set to 3 in a copy of ``rtl/aisrx.sv``). The 300-cycle stagger still
+keeps every lane fed, but the twelve decodes, about 11,400 cycles each and one
+at a time, now set the hop.
 
 Model structure
 ^^^^^^^^^^^^^^^
