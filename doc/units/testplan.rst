@@ -214,3 +214,20 @@ decoder's own end of demodulation after 174 symbols matters only for a frame
 with 22 stuffed bits. The frame check ends such a frame at the same symbol,
 and all that is left is a few ring reads after the decision, which no port
 shows.
+
+Four mutants of the location and timing logic survive the bench, and three
+of them cannot change what the ports show. The decoder's read-ahead word is
+never used: a word read ahead returns two cycles after its grant, by which
+time the job, at two cycles a sample, has left the cached word, so the data
+goes straight to the cache and the ahead register stays empty (a mutant that
+always writes returning data to the cache survives, and so would the design
+without the register). The canceller's trial pass enters ``TRIAL_WAIT`` with
+its pipeline still full, and its first-half sum is final from sample 256 on,
+so taking ``trial_first_*`` before the pipeline drains gives the same value.
+In ``IDLE`` the canceller's start gain reads ``cancel_time`` rather than
+``pass_time``, so loading ``pass_time`` on every idle cycle instead of at the
+wake-up changes nothing. The fourth is observable in principle and is a
+weakness of the bench: when the level-0 sum of the lattice search takes its
+final value one cycle early, without the last boundary, only the level-0
+carrier correction moves by a few hertz, which the detector and the
+canceller's location absorb in every case the bench runs.

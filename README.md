@@ -75,6 +75,14 @@ Closed:
   overlapping the training no longer sends the stronger one's step a turn off (the bench's `cancel` test runs the
   `overlap` case). The lanes assert the job bound of 1,220 cycles derived from the arbitration, and the bench's
   `lanes` run carries a lane started while another's job ends.
+- Overlapping pairs 6.5 to 9 dB apart. The decoder corrects its coarse carrier from the two halves of the lattice
+  correlation, takes the timing from the whole preamble waveform, and the canceller locates each burst's start
+  (one sample either side) and carrier before it subtracts it; records carry the located start and Doppler.
+  `model/test_overlap.py` records both bursts in 40 of 40 draws of the carrier case and of the start case and in
+  60 of 60 random pairs at 6.5, 8 and 9 dB (0, 28, 31, 52 and 55 before), and the bench's `cancel` run carries the
+  `pairs` case, in which the RTL before the change recorded none of the eight bursts. A decode with cancellation
+  now takes 11,100 to 11,600 cycles in the workload case (8,000 to 8,500 before), so the hop budget's tail grows to 13,000 cycles and the worst hop to 210,640 against the limit of
+  230,000 (specification, Hop and cycle budget).
 - Synthesis keeps every register of the RTL apart and under its RTL name; sign-off's structure check passes on
   run 027, and equiv passes on it when run alone (see Open).
 - Scan: eight chains stitched by location after global placement, with one lockup latch where chain 7 passes to the
