@@ -182,9 +182,9 @@ without wrapping only for lags 0 to 127. Those are the 32 valid lags m = 0 to
 training start of exactly one block's valid lags. A strong burst, and a burst
 left in the ring, can also pass ``THRESHOLD`` in other blocks through its
 training alone. That decode fails, counts in ``CRC_FAILS`` and takes a pass.
-The decoder's timing search moves the start up to 2 samples either way, so a
-burst that starts within 2 samples of a block edge may be recorded by either
-hop, once.
+The decoder's timing search moves the start up to 2 samples either way and
+the canceller's location one more, so a burst that starts within 3 samples
+of a block edge may be recorded by either hop, once.
 
 Half lags
 ~~~~~~~~~
