@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-"""Overlapping pairs on one stream: both bursts must be recorded at their own start, carrier and level.
+"""Overlapping pairs on one stream: both bursts must be recorded at their own start, carrier and level,
+the stronger one in pass 1 and the weaker one in pass 2.
 
-The stronger burst should come in pass 1 and the weaker one in pass 2. When the lanes give the stronger
-burst's best candidate a lag on a sidelobe of the training sequence, its decode fails in pass 1 and it is
-recorded in pass 2 from the next hypothesis; such draws are listed, and only a missing or wrong record
-fails the test.
+The three sidelobe cases put the lanes' best candidate for the stronger burst one polarity step or one
+period of the training away from its start, and run with PASSES = 2.
 """
 
 import os
@@ -17,8 +16,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from make_cases import MANUAL_GAIN, THRESHOLD, Case  # noqa: E402
 from aisrx import receiver  # noqa: E402
+from aisrx.ais import SAMPLE_RATE  # noqa: E402
 
-WORKERS = 8
+PASSES = 0x00C
+DRAWS = 300
+
+WORKERS = int(os.environ.get("WORKERS", "8"))
 HYPOTHESIS_HZ = 300.0
 
 
@@ -27,24 +30,36 @@ def signed(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
-def run_pair(seed, bursts):
-    """Bursts (amplitude, Hz, first training sample) on stream 0 with random data, phases and levels.
+def words_to_bits(words):
+    bits = []
+    for word in words:
+        bits.extend((word >> (31 - b)) & 1 for b in range(32))
+    return bits
+
+
+def run_pair(seed, bursts, given=None, passes=3):
+    """Bursts (amplitude, Hz, first training sample) on stream 0. Without `given` their data, phases
+    and levels are random; `given` holds (start level, carrier phase at the first training sample,
+    three data words) for each burst.
 
     Returns, for each burst, the fields of its record or None.
     """
-    case = Case("pair", 1024, seed, MANUAL_GAIN + [(THRESHOLD, 1000)])
-    for amplitude, freq_hz, start in bursts:
-        case.burst(0, float(start), amplitude, freq_hz, start_level=int(case.rng.integers(2)))
+    case = Case("pair", 1024, seed, MANUAL_GAIN + [(THRESHOLD, 1000), (PASSES, passes)])
+    for index, (amplitude, freq_hz, start) in enumerate(bursts):
+        if given is None:
+            case.burst(0, float(start), amplitude, freq_hz, start_level=int(case.rng.integers(2)))
+        else:
+            level, phase, words = given[index]
+            phase -= 2.0 * np.pi * freq_hz * start / SAMPLE_RATE
+            case.burst(0, float(start), amplitude, freq_hz, start_level=level, phase=phase,
+                       data=words_to_bits(words))
     result = receiver.run(case.raw(), case.config)
     found = []
     for index, (amplitude, freq_hz, start) in enumerate(bursts):
         data = case.bursts[index]["data"]
         match = None
         for record in result["records"]:
-            bits = []
-            for word in record[2:5]:
-                bits.extend((word >> (31 - b)) & 1 for b in range(32))
-            if bits == data:
+            if words_to_bits(record[2:5]) == data:
                 match = {
                     "pass": (record[0] >> 28) & 3,
                     "hypothesis": signed(record[0] >> 19, 5),
@@ -66,7 +81,7 @@ def correct(fields, amplitude, freq_hz, start):
 
 
 def random_pair(draw, below_db):
-    rng = np.random.default_rng(5000 + draw)
+    rng = np.random.default_rng(20000 + draw)
     strong = rng.uniform(75.0, 85.0)
     weak = strong * 10.0 ** (-below_db / 20.0)
     while True:
@@ -78,28 +93,40 @@ def random_pair(draw, below_db):
 
 
 def job(item):
-    seed, bursts = item
-    found = run_pair(seed, bursts)
+    seed, bursts, given, passes = item
+    found = run_pair(seed, bursts, given, passes)
     good = [correct(fields, *burst) for fields, burst in zip(found, bursts)]
     in_order = all(good) and [fields["pass"] for fields in found] == [1, 2]
     return good, in_order, found
 
 
 def three(item):
-    seed, bursts = item
+    seed, bursts, _, _ = item
     return [correct(fields, *burst) for fields, burst in zip(run_pair(seed, bursts), bursts)]
 
 
 def main():
     groups = [
         # A pulls the carrier of the other: 6.5 dB apart, 1.8 kHz apart
-        ("carrier case", [(100 + d, [(80, -600.0, 215), (38, 1200.0, 203)]) for d in range(40)]),
+        ("carrier case", [(100 + d, [(80, -600.0, 215), (38, 1200.0, 203)], None, 3) for d in range(40)]),
         # A pulls the start of the other: 8 dB apart, 4.8 kHz apart
-        ("start case", [(200 + d, [(75, 2700.0, 198), (30, -2100.0, 206)]) for d in range(40)]),
+        ("start case", [(200 + d, [(75, 2700.0, 198), (30, -2100.0, 206)], None, 3) for d in range(40)]),
+        # The lanes' candidate for A lies 16 samples late (a), 15 early (b) or 9 early (c)
+        ("sidelobe cases", [
+            (1, [(80, -2100.0, 224), (35.73, 900.0, 190)],
+             [(0, 3.1295, (0xA2E7C9B2, 0x8BFDF4AA, 0x4716AA90)),
+              (1, 1.6542, (0xECC8C99C, 0x5140512A, 0xF93C68E6))], 2),
+            (1, [(75.95, 3600.0, 199), (35.93, 1500.0, 219)],
+             [(0, 2.1811, (0xA1A7B679, 0x41CC9935, 0xA19E786F)),
+              (1, 1.9436, (0xCE5BE451, 0xEF291214, 0xCE19A8B4))], 2),
+            (1, [(77.93, -1800.0, 213), (36.87, 900.0, 226)],
+             [(0, 2.9063, (0x00DACDB9, 0x9F7D8C66, 0xBD66A577)),
+              (1, 4.7297, (0xAC1879A1, 0xA7A5F953, 0xE16148E4))], 2),
+        ]),
     ]
     for below_db in (6.5, 8.0, 9.0):
         groups.append(("random pairs %.1f dB" % below_db,
-                       [(6000 + d, random_pair(d, below_db)) for d in range(60)]))
+                       [(30000 + d, random_pair(d, below_db), None, 3) for d in range(DRAWS)]))
 
     failed = False
     with ProcessPoolExecutor(WORKERS) as pool:
@@ -107,15 +134,16 @@ def main():
             results = list(pool.map(job, items))
             both = sum(all(good) for good, _, _ in results)
             in_order = sum(order for _, order, _ in results)
-            print("%-22s both recorded %2d of %d, in passes 1 and 2 %2d" % (name, both, len(items), in_order))
-            for (seed, bursts), (good, order, found) in zip(items, results):
+            print("%-22s both recorded %3d of %d, in passes 1 and 2 %3d" % (name, both, len(items), in_order))
+            for (seed, bursts, _, _), (good, order, found) in zip(items, results):
                 if not order:
                     print("  %s: seed %d, bursts %s, records %s"
                           % ("late" if all(good) else "miss", seed, bursts, found))
-            if both != len(items):
+            if in_order != len(items):
                 failed = True
         # Three bursts, reported without a limit
-        items = [(300 + d, [(70, -900.0, 180), (34, 1500.0, 200), (18, -3000.0, 190)]) for d in range(40)]
+        items = [(300 + d, [(70, -900.0, 180), (34, 1500.0, 200), (18, -3000.0, 190)], None, 3)
+                 for d in range(40)]
         found = list(pool.map(three, items))
         print("three bursts (not checked): all recorded %d of 40, each %s"
               % (sum(all(f) for f in found), [sum(f[b] for f in found) for b in range(3)]))

@@ -1,8 +1,8 @@
-// Burst canceller: re-modulates a decoded burst and subtracts it from its ring bank. Three trial passes
-// correlate the first 512 samples with the unit burst at the decoder's start and one sample either side,
-// and the start with the most power is kept. The turn between the halves of its correlation corrects the
-// carrier, a fourth pass gives the complex amplitude, and a last pass rewrites every word of the burst
-// (read, subtract, write back). The GMSK phase comes from a 12-entry phase-pulse table over a three-symbol
+// Burst canceller: re-modulates a decoded burst and subtracts it from its ring bank. One pass correlates
+// the first 512 samples with the unit burst at the decoder's start and one sample either side, and the
+// start with the most power is kept. The turn between the halves of its correlation corrects the carrier,
+// the halves turned back by that correction give the complex amplitude, and a last pass rewrites every
+// word of the burst (read, subtract, write back). The GMSK phase comes from a 12-entry phase-pulse table over a three-symbol
 // window plus a quarter turn for each older symbol, and every 128-sample gain segment is scaled by its
 // gain relative to the gain at the burst's start.
 module aisrx_canceller (
@@ -48,14 +48,15 @@ module aisrx_canceller (
         LOCATE_FIRST,
         LOCATE_SECOND,
         AMPLITUDE,
+        AMPLITUDE_SUM,
+        AMPLITUDE_LOAD,
         SUBTRACT,
         DRAIN,
         FINISH
     } state_t;
 
-    typedef enum logic [1:0] {
+    typedef enum logic {
         PASS_TRIAL,
-        PASS_FINAL,
         PASS_SUBTRACT
     } pass_t;
 
@@ -144,6 +145,10 @@ module aisrx_canceller (
     logic gclk;
     logic [10:0] start_sample;
     logic [3:0]  start_gain;
+    logic [3:0]  start_gain_early;
+    logic [3:0]  start_gain_late;
+    logic [10:0] early_sample;
+    logic [10:0] late_sample;
     logic [10:0] pass_time;
     logic [10:0] burst_start;
 
@@ -162,9 +167,14 @@ module aisrx_canceller (
     // settled by the first sample.
     assign burst_start = state == IDLE ? cancel_time[10:0] : pass_time;
 
+    assign early_sample = start_sample - 11'd1;
+    assign late_sample = start_sample + 11'd1;
+
     always_ff @(posedge clk) begin
         start_sample <= burst_start - {4'd0, gain_delay};
         start_gain <= gain_hist[{cancel_stream, start_sample[10:7], 2'b00} +: 4];
+        start_gain_early <= gain_hist[{cancel_stream, early_sample[10:7], 2'b00} +: 4];
+        start_gain_late <= gain_hist[{cancel_stream, late_sample[10:7], 2'b00} +: 4];
     end
 
     aisrx_clock_gate u_clock_gate (
@@ -175,23 +185,28 @@ module aisrx_canceller (
     );
 
 
-    // Location: trial start shifts 0, -1 and +1, their power and the halves of the best
+    // Location: trial starts at shifts 0, -1 and +1, their power and the halves of the best
     logic [15:0]        pass_step;
     logic [1:0]         trial;
     logic [1:0]         trial_shift;
     logic               half_taken;
     logic signed [35:0] half_real;
     logic signed [35:0] half_imag;
-    logic signed [13:0] trial_real;
-    logic signed [13:0] trial_imag;
-    logic signed [13:0] trial_first_real;
-    logic signed [13:0] trial_first_imag;
-    logic signed [13:0] trial_second_real;
-    logic signed [13:0] trial_second_imag;
-    logic signed [27:0] trial_product_real;
-    logic signed [27:0] trial_product_imag;
-    logic [27:0]        trial_power;
-    logic [27:0]        best_power;
+    logic signed [35:0] early_half_real;
+    logic signed [35:0] early_half_imag;
+    logic signed [35:0] late_half_real;
+    logic signed [35:0] late_half_imag;
+    logic signed [35:0] trial_sum_real;
+    logic signed [35:0] trial_sum_imag;
+    logic signed [35:0] trial_half_real;
+    logic signed [35:0] trial_half_imag;
+    logic signed [22:0] square_operand;
+    logic signed [45:0] square;
+    logic               square_imag;
+    logic [45:0]        square_real;
+    logic [46:0]        trial_power;
+    logic [46:0]        best_power;
+    logic [1:0]         best_trial;
     logic [1:0]         best_shift;
     logic signed [13:0] best_first_real;
     logic signed [13:0] best_first_imag;
@@ -205,14 +220,90 @@ module aisrx_canceller (
     logic [15:0]        first_angle;
     logic signed [15:0] locate_turn;
     logic signed [16:0] locate_rounded;
+    logic [1:0]         trial_select;
+    logic [15:0]        correction;
+    logic [15:0]        first_turn;
+    logic [15:0]        second_turn;
+    logic [15:0]        first_rounded;
+    logic [15:0]        second_rounded;
+    logic signed [9:0]  first_cos;
+    logic signed [9:0]  first_sin;
+    logic signed [9:0]  second_cos;
+    logic signed [9:0]  second_sin;
+    logic signed [30:0] first_half_real;
+    logic signed [30:0] first_half_imag;
+    logic signed [30:0] second_half_real;
+    logic signed [30:0] second_half_imag;
+    logic [2:0]         rotate_index;
+    logic signed [30:0] rotate_operand;
+    logic signed [9:0]  rotate_factor;
+    logic signed [40:0] rotate_product;
+    logic signed [40:0] rotate_term;
+    logic               rotate_subtract;
+    logic               rotate_target;
+    logic signed [41:0] rotate_real;
+    logic signed [41:0] rotate_imag;
 
     function automatic logic signed [13:0] saturate(input logic signed [35:0] value);
         saturate = value > 36'sd8191 ? 14'sd8191 : value < -36'sd8191 ? -14'sd8191 : 14'(value);
     endfunction
 
     assign trial_shift = trial == 2'd0 ? 2'b00 : trial == 2'd1 ? 2'b11 : 2'b01;
-    assign trial_product_real = trial_real * trial_real;
-    assign trial_product_imag = trial_imag * trial_imag;
+    assign trial_select = state == TRIAL_POWER || state == TRIAL_COMPARE ? trial : best_trial;
+
+    always_comb begin
+        case (trial_select)
+            2'd0: begin
+                trial_sum_real = sum_real;
+                trial_sum_imag = sum_imag;
+                trial_half_real = half_real;
+                trial_half_imag = half_imag;
+            end
+            2'd1: begin
+                trial_sum_real = early_sum_real;
+                trial_sum_imag = early_sum_imag;
+                trial_half_real = early_half_real;
+                trial_half_imag = early_half_imag;
+            end
+            default: begin
+                trial_sum_real = late_sum_real;
+                trial_sum_imag = late_sum_imag;
+                trial_half_real = late_half_real;
+                trial_half_imag = late_half_imag;
+            end
+        endcase
+    end
+
+    // Amplitude terms: the first half turned by -128 x correction, the second by -384 x correction
+    assign first_turn = -{correction[8:0], 7'd0};
+    assign second_turn = first_turn - {correction[7:0], 8'd0};
+    assign first_rounded = first_turn + 16'd256;
+    assign second_rounded = second_turn + 16'd256;
+    assign first_cos = sine(first_rounded[15:9] + 7'd32);
+    assign first_sin = sine(first_rounded[15:9]);
+    assign second_cos = sine(second_rounded[15:9] + 7'd32);
+    assign second_sin = sine(second_rounded[15:9]);
+    assign first_half_real = 31'(trial_half_real >>> 5);
+    assign first_half_imag = 31'(trial_half_imag >>> 5);
+    assign second_half_real = 31'((trial_sum_real - trial_half_real) >>> 5);
+    assign second_half_imag = 31'((trial_sum_imag - trial_half_imag) >>> 5);
+    assign rotate_term = rotate_subtract ? -rotate_product : rotate_product;
+
+    always_comb begin
+        case (rotate_index)
+            3'd0: begin rotate_operand = first_half_real;  rotate_factor = first_cos;  end
+            3'd1: begin rotate_operand = first_half_imag;  rotate_factor = first_sin;  end
+            3'd2: begin rotate_operand = second_half_real; rotate_factor = second_cos; end
+            3'd3: begin rotate_operand = second_half_imag; rotate_factor = second_sin; end
+            3'd4: begin rotate_operand = first_half_real;  rotate_factor = first_sin;  end
+            3'd5: begin rotate_operand = first_half_imag;  rotate_factor = first_cos;  end
+            3'd6: begin rotate_operand = second_half_real; rotate_factor = second_sin; end
+            default: begin rotate_operand = second_half_imag; rotate_factor = second_cos; end
+        endcase
+    end
+    assign square_operand = 23'((square_imag ? trial_sum_imag : trial_sum_real) >>> 13);
+    assign square = square_operand * square_operand;
+    assign trial_power = 47'(square_real) + 47'(square);
     assign locate_turn = $signed(cordic_angle - first_angle);
     assign locate_rounded = (17'(locate_turn) + 17'sd128) >>> 8;
 
@@ -280,6 +371,32 @@ module aisrx_canceller (
     logic        word_end;
     logic [1:0]  pending_words;
 
+    // A trial pass reads two samples ahead of the modulator, so that each of its samples meets the
+    // ring sample before it, its own and the one after it.
+    logic [1:0]         prime;
+    logic               mod_emit;
+    logic               trial_emit;
+    logic [15:0]        previous_half [2];
+    logic [3:0]         previous_gain [2];
+    logic signed [4:0]  early_shift;
+    logic signed [4:0]  middle_shift;
+    logic signed [4:0]  late_shift;
+    logic signed [9:0]  emit_cos;
+    logic signed [9:0]  emit_sin;
+    logic               early_busy;
+    logic               late_busy;
+    logic signed [35:0] early_sum_real;
+    logic signed [35:0] early_sum_imag;
+    logic signed [35:0] late_sum_real;
+    logic signed [35:0] late_sum_imag;
+    logic               trial_clear;
+
+    function automatic logic signed [4:0] gain_shift(input logic [3:0] gain, input logic [3:0] reference);
+        logic signed [5:0] difference;
+        difference = $signed({2'b00, gain}) - $signed({2'b00, reference});
+        gain_shift = difference > 6'sd7 ? 5'sd7 : difference < -6'sd7 ? -5'sd7 : 5'(difference);
+    endfunction
+
     assign job_hit = cache_valid && cache_address == job_sample[9:1];
     assign job_half = job_sample[0] ? cache_data[31:16] : cache_data[15:0];
     assign job_emit = (state == ESTIMATE || state == SUBTRACT) && job_hit && !(p1_valid && !p1_imag)
@@ -289,11 +406,44 @@ module aisrx_canceller (
     assign wanted_address = job_hit ? cache_address + 9'd1 : job_sample[9:1];
     assign job_gain = gain_hist[{cancel_stream, gain_sample[10:7], 2'b00} +: 4];
 
-    always_comb begin
-        logic signed [5:0] difference;
-        difference = $signed({2'b00, job_gain}) - $signed({2'b00, start_gain});
-        job_shift = difference > 6'sd7 ? 5'sd7 : difference < -6'sd7 ? -5'sd7 : 5'(difference);
-    end
+    assign job_shift = gain_shift(job_gain, start_gain);
+    assign trial_clear = !core_rst_n || flush || (state == SETTLE && settled && pass_kind == PASS_TRIAL);
+    assign mod_emit = job_emit && prime == 2'd0;
+    assign trial_emit = mod_emit && pass_kind == PASS_TRIAL;
+    assign early_shift = gain_shift(previous_gain[1], start_gain_early);
+    assign middle_shift = gain_shift(previous_gain[0], start_gain);
+    assign late_shift = gain_shift(job_gain, start_gain_late);
+    assign emit_cos = sine(mod_index + 7'd32);
+    assign emit_sin = sine(mod_index);
+
+    // The decoder's start is the middle trial, which the main pipeline correlates.
+    aisrx_canceller_trial u_early (
+        .clk(gclk),
+        .clear(trial_clear),
+        .valid(trial_emit),
+        .sample_real(previous_half[1][7:0]),
+        .sample_imag(previous_half[1][15:8]),
+        .model_cos(emit_cos),
+        .model_sin(emit_sin),
+        .shift(early_shift),
+        .busy(early_busy),
+        .sum_real(early_sum_real),
+        .sum_imag(early_sum_imag)
+    );
+
+    aisrx_canceller_trial u_late (
+        .clk(gclk),
+        .clear(trial_clear),
+        .valid(trial_emit),
+        .sample_real(job_half[7:0]),
+        .sample_imag(job_half[15:8]),
+        .model_cos(emit_cos),
+        .model_sin(emit_sin),
+        .shift(late_shift),
+        .busy(late_busy),
+        .sum_real(late_sum_real),
+        .sum_imag(late_sum_imag)
+    );
 
     // Pipeline
     logic               p1_half;
@@ -366,7 +516,7 @@ module aisrx_canceller (
     logic [8:0]         p7_rest_imag;
 
     assign drained = !p1_valid && !p2_real_valid && !p2_imag_valid && !split_real_valid && !split_imag_valid
-                     && !p3_valid && !p4_valid && !p5_valid && !p6_valid && !p7_valid;
+                     && !p3_valid && !p4_valid && !p5_valid && !p6_valid && !p7_valid && !early_busy && !late_busy;
 
     // Product sum in two 12-bit halves, the high half one stage later. The estimate takes x conj(u) and
     // the subtraction x u, so the sine product is subtracted in the real part of one and the imaginary
@@ -377,8 +527,8 @@ module aisrx_canceller (
                       + 13'(split_low[12]);
 
 
-    assign operand_real = estimating ? 14'($signed(job_half[7:0])) : amplitude_real;
-    assign operand_imag = estimating ? 14'($signed(job_half[15:8])) : amplitude_imag;
+    assign operand_real = estimating ? 14'($signed(previous_half[0][7:0])) : amplitude_real;
+    assign operand_imag = estimating ? 14'($signed(previous_half[0][15:8])) : amplitude_imag;
     assign cos_operand = p1_imag ? p1_operand_imag : p1_operand_real;
     assign sin_operand = p1_imag ? p1_operand_real : p1_operand_imag;
 
@@ -391,8 +541,6 @@ module aisrx_canceller (
     logic signed [35:0] sum_imag;
     logic signed [35:0] scaled_real;
     logic signed [35:0] scaled_imag;
-    logic signed [22:0] estimate_real;
-    logic signed [22:0] estimate_imag;
 
     always_comb begin
         if (p3_shift >= 0) begin
@@ -406,8 +554,6 @@ module aisrx_canceller (
 
     assign sum_real = {sum_slice_real[3], sum_slice_real[2], sum_slice_real[1], sum_slice_real[0]};
     assign sum_imag = {sum_slice_imag[3], sum_slice_imag[2], sum_slice_imag[1], sum_slice_imag[0]};
-    assign estimate_real = 23'(sum_real >>> 13);
-    assign estimate_imag = 23'(sum_imag >>> 13);
 
     // Subtraction. We round as ((v >>> (s - 1)) + 1) >>> 1, which equals (v + 2^(s-1)) >>> s and keeps
     // the adder out of the shift stage. The model is clamped to +-255 first, which leaves the
@@ -551,22 +697,31 @@ module aisrx_canceller (
             if (p1_valid && !p1_imag) begin
                 p1_imag <= 1'b1;
             end else begin
-                p1_valid <= job_emit;
+                p1_valid <= mod_emit;
                 p1_imag <= 1'b0;
             end
             if (job_emit) begin
+                job_sample <= job_sample + 11'd1;
+                gain_sample <= gain_sample + 11'd1;
+                previous_half[0] <= job_half;
+                previous_half[1] <= previous_half[0];
+                previous_gain[0] <= job_gain;
+                previous_gain[1] <= previous_gain[0];
+                if (prime != 2'd0) begin
+                    prime <= prime - 2'd1;
+                end
+            end
+            if (mod_emit) begin
                 p1_half <= job_sample[0];
                 p1_last <= word_end;
                 p1_i <= job_half[7:0];
                 p1_q <= job_half[15:8];
                 p1_operand_real <= operand_real;
                 p1_operand_imag <= operand_imag;
-                p1_cos <= sine(mod_index + 7'd32);
-                p1_sin <= sine(mod_index);
-                p1_shift <= job_shift;
+                p1_cos <= emit_cos;
+                p1_sin <= emit_sin;
+                p1_shift <= estimating ? middle_shift : job_shift;
                 mod_m <= mod_m + 10'd1;
-                job_sample <= job_sample + 11'd1;
-                gain_sample <= gain_sample + 11'd1;
                 mod_r <= mod_r + 2'd1;
                 carrier_phase <= carrier_phase + pass_step;
                 if (mod_r == 2'd3) begin
@@ -711,7 +866,7 @@ module aisrx_canceller (
                     settled <= 1'b1;
                     if (settled) begin
                         settled <= 1'b0;
-                        estimating <= pass_kind != PASS_SUBTRACT;
+                        estimating <= pass_kind == PASS_TRIAL;
                         cache_valid <= 1'b0;
                         half_taken <= 1'b0;
                         for (int k = 0; k < 4; k++) begin
@@ -721,8 +876,15 @@ module aisrx_canceller (
                         result_address <= pass_time[9:1];
                         result_mask <= 4'b0000;
                         mod_m <= 10'd0;
-                        job_sample <= pass_time;
-                        gain_sample <= start_sample;
+                        if (pass_kind == PASS_TRIAL) begin
+                            prime <= 2'd2;
+                            job_sample <= pass_time - 11'd1;
+                            gain_sample <= start_sample - 11'd1;
+                        end else begin
+                            prime <= 2'd0;
+                            job_sample <= pass_time;
+                            gain_sample <= start_sample;
+                        end
                         mod_last <= pass_kind == PASS_SUBTRACT ? {cancel_symbols, 2'b00} : 10'(ESTIMATE_SAMPLES - 1);
                         mod_r <= 2'd0;
                         base <= 2'd0;
@@ -735,52 +897,55 @@ module aisrx_canceller (
                     end
                 end
 
-                // A trial pass stops after 256 samples until the pipeline has drained, to take the sum of
-                // the first half.
+                // The trial pass stops after 256 samples until the pipelines have drained, to take the
+                // sums of the first half.
                 ESTIMATE: begin
-                    if (pass_kind == PASS_TRIAL && mod_m == 10'd256 && !half_taken && drained) begin
+                    if (mod_m == 10'd256 && !half_taken && drained) begin
                         half_taken <= 1'b1;
                         half_real <= sum_real;
                         half_imag <= sum_imag;
+                        early_half_real <= early_sum_real;
+                        early_half_imag <= early_sum_imag;
+                        late_half_real <= late_sum_real;
+                        late_half_imag <= late_sum_imag;
                     end
-                    if (job_emit && mod_m == mod_last) begin
-                        state <= pass_kind == PASS_TRIAL ? TRIAL_WAIT : AMPLITUDE;
+                    if (mod_emit && mod_m == mod_last) begin
+                        state <= TRIAL_WAIT;
                     end
                 end
 
                 TRIAL_WAIT: begin
                     if (drained) begin
-                        trial_real <= saturate(36'(estimate_real));
-                        trial_imag <= saturate(36'(estimate_imag));
-                        trial_first_real <= saturate(half_real >>> 12);
-                        trial_first_imag <= saturate(half_imag >>> 12);
-                        trial_second_real <= saturate((sum_real - half_real) >>> 12);
-                        trial_second_imag <= saturate((sum_imag - half_imag) >>> 12);
+                        trial <= 2'd0;
+                        square_imag <= 1'b0;
                         state <= TRIAL_POWER;
                     end
                 end
 
+                // Powers of the unsaturated estimates, one square a cycle
                 TRIAL_POWER: begin
-                    trial_power <= 28'(trial_product_real) + 28'(trial_product_imag);
+                    square_real <= 46'(square);
+                    square_imag <= 1'b1;
                     state <= TRIAL_COMPARE;
                 end
 
                 // Ties keep the earlier trial, the decoder's start first.
                 TRIAL_COMPARE: begin
+                    square_imag <= 1'b0;
                     if (trial == 2'd0 || trial_power > best_power) begin
                         best_power <= trial_power;
+                        best_trial <= trial;
                         best_shift <= trial_shift;
-                        best_first_real <= trial_first_real;
-                        best_first_imag <= trial_first_imag;
-                        best_second_real <= trial_second_real;
-                        best_second_imag <= trial_second_imag;
+                        best_first_real <= saturate(trial_half_real >>> 12);
+                        best_first_imag <= saturate(trial_half_imag >>> 12);
+                        best_second_real <= saturate((trial_sum_real - trial_half_real) >>> 12);
+                        best_second_imag <= saturate((trial_sum_imag - trial_half_imag) >>> 12);
                     end
                     if (trial == 2'd2) begin
                         state <= LOCATE_LOAD;
                     end else begin
                         trial <= trial + 2'd1;
-                        pass_time <= cancel_time[10:0] + (trial == 2'd0 ? 11'h7ff : 11'd1);
-                        state <= SETTLE;
+                        state <= TRIAL_POWER;
                     end
                 end
 
@@ -798,20 +963,45 @@ module aisrx_canceller (
 
                 LOCATE_SECOND: begin
                     if (!cordic_busy) begin
+                        correction <= 16'(locate_rounded);
                         pass_step <= cancel_step + 16'(locate_rounded);
                         pass_time <= cancel_time[10:0] + {{9{best_shift[1]}}, best_shift};
-                        pass_kind <= PASS_FINAL;
-                        state <= SETTLE;
+                        rotate_index <= 3'd0;
+                        rotate_real <= '0;
+                        rotate_imag <= '0;
+                        state <= AMPLITUDE;
                     end
                 end
 
+                // The amplitude: each half turned back by the correction at its middle sample, eight
+                // products through one multiplier
                 AMPLITUDE: begin
-                    if (drained) begin
-                        amplitude_real <= saturate(36'(estimate_real));
-                        amplitude_imag <= saturate(36'(estimate_imag));
-                        pass_kind <= PASS_SUBTRACT;
-                        state <= SETTLE;
+                    rotate_index <= rotate_index + 3'd1;
+                    rotate_product <= rotate_operand * rotate_factor;
+                    rotate_subtract <= rotate_index == 3'd1 || rotate_index == 3'd3;
+                    rotate_target <= rotate_index[2];
+                    if (rotate_index != 3'd0) begin
+                        if (rotate_target) begin
+                            rotate_imag <= rotate_imag + 42'(rotate_term);
+                        end else begin
+                            rotate_real <= rotate_real + 42'(rotate_term);
+                        end
                     end
+                    if (rotate_index == 3'd7) begin
+                        state <= AMPLITUDE_SUM;
+                    end
+                end
+
+                AMPLITUDE_SUM: begin
+                    rotate_imag <= rotate_imag + 42'(rotate_term);
+                    state <= AMPLITUDE_LOAD;
+                end
+
+                AMPLITUDE_LOAD: begin
+                    amplitude_real <= saturate(36'(rotate_real >>> 16));
+                    amplitude_imag <= saturate(36'(rotate_imag >>> 16));
+                    pass_kind <= PASS_SUBTRACT;
+                    state <= SETTLE;
                 end
 
                 SUBTRACT: begin
@@ -840,6 +1030,71 @@ module aisrx_canceller (
                     state <= IDLE;
                 end
             endcase
+        end
+    end
+
+endmodule
+
+// Correlation of one trial start with the unit burst: x conj(u), each product scaled by its gain
+// shift, summed over the pass. Four multipliers take a sample a cycle.
+module aisrx_canceller_trial (
+    input  logic               clk,
+    input  logic               clear,
+    input  logic               valid,
+    input  logic signed [7:0]  sample_real,
+    input  logic signed [7:0]  sample_imag,
+    input  logic signed [9:0]  model_cos,
+    input  logic signed [9:0]  model_sin,
+    input  logic signed [4:0]  shift,
+    output logic               busy,
+    output logic signed [35:0] sum_real,
+    output logic signed [35:0] sum_imag
+);
+
+    logic               product_valid;
+    logic signed [18:0] product_real;
+    logic signed [18:0] product_imag;
+    logic signed [4:0]  product_shift;
+    logic               scaled_valid;
+    logic signed [35:0] scaled_real;
+    logic signed [35:0] scaled_imag;
+
+    logic signed [17:0] real_cos;
+    logic signed [17:0] imag_sin;
+    logic signed [17:0] imag_cos;
+    logic signed [17:0] real_sin;
+
+    assign busy = product_valid || scaled_valid;
+    assign real_cos = sample_real * model_cos;
+    assign imag_sin = sample_imag * model_sin;
+    assign imag_cos = sample_imag * model_cos;
+    assign real_sin = sample_real * model_sin;
+
+    always_ff @(posedge clk) begin
+        if (clear) begin
+            product_valid <= 1'b0;
+            scaled_valid <= 1'b0;
+            sum_real <= '0;
+            sum_imag <= '0;
+        end else begin
+            product_valid <= valid;
+            product_real <= 19'(real_cos) + 19'(imag_sin);
+            product_imag <= 19'(imag_cos) - 19'(real_sin);
+            product_shift <= shift;
+
+            scaled_valid <= product_valid;
+            if (product_shift >= 0) begin
+                scaled_real <= 36'(product_real) >>> product_shift;
+                scaled_imag <= 36'(product_imag) >>> product_shift;
+            end else begin
+                scaled_real <= 36'(product_real) <<< (-product_shift);
+                scaled_imag <= 36'(product_imag) <<< (-product_shift);
+            end
+
+            if (scaled_valid) begin
+                sum_real <= sum_real + scaled_real;
+                sum_imag <= sum_imag + scaled_imag;
+            end
         end
     end
 

@@ -70,6 +70,8 @@ module aisrx_decoder (
         CARRIER_ANGLE,
         SEARCH_SETUP,
         SEARCH,
+        COARSE_SETUP,
+        COARSE_START,
         REFINE_LOAD,
         REFINE_FIRST,
         REFINE_SECOND,
@@ -440,7 +442,7 @@ module aisrx_decoder (
 
     assign job_sample = origin[9:0] + job_m[9:0];
     assign job_hit = cache_valid && cache_address == job_sample[9:1];
-    assign sequential = jobs == JOBS_SHAPE || jobs == JOBS_DEMODULATE;
+    assign sequential = jobs == JOBS_SEARCH || jobs == JOBS_SHAPE || jobs == JOBS_DEMODULATE;
     assign job_half = job_sample[0] ? cache_data[31:16] : cache_data[15:0];
     assign job_i = job_half[7:0];
     assign job_q = job_half[15:8];
@@ -451,7 +453,7 @@ module aisrx_decoder (
     always_comb begin
         case (jobs)
             JOBS_CARRIER: job_last = job_count == 8'd127;
-            JOBS_SEARCH: job_last = job_offset == 3'd4 && job_boundary == 6'd32;
+            JOBS_SEARCH: job_last = job_offset == (coarse ? 3'd3 : 3'd4) && job_boundary == 6'd32;
             JOBS_SHAPE: job_last = job_offset == 3'd4 && job_count == 8'd127;
             JOBS_DEMODULATE: job_last = job_count == 8'(MAX_SYMBOLS - 1) && job_boundary[1:0] == 2'd3;
             default: job_last = 1'b0;
@@ -502,6 +504,14 @@ module aisrx_decoder (
     logic [20:0]        magnitude1;
     logic               compare_valid;
     logic [2:0]         compare_offset;
+    logic               coarse;
+    logic [2:0]         lattice_offset;
+    logic signed [5:0]  start_shift;
+    logic signed [10:0] fine_m;
+    logic [15:0]        fine_phase;
+    logic signed [5:0]  next_shift;
+    logic [15:0]        next_shift_phase;
+    logic               retried;
     logic [20:0]        best_magnitude;
     logic               best_any;
     logic [2:0]         best_offset;
@@ -551,6 +561,28 @@ module aisrx_decoder (
     assign shape_power = 28'(shape_square_real) + 28'(shape_square_imag);
 
     assign lattice_turns = LATTICE[2 * search_boundary +: 2];
+
+    // Coarse shifts -16, -8, 8 and 16 samples, for the job after job_offset and for a compare
+    function automatic logic signed [5:0] shift_of(input logic [1:0] index);
+        case (index)
+            2'd0: shift_of = -6'sd16;
+            2'd1: shift_of = -6'sd8;
+            2'd2: shift_of = 6'sd8;
+            default: shift_of = 6'sd16;
+        endcase
+    endfunction
+
+    always_comb begin
+        logic [1:0] index;
+        index = coarse ? 2'(job_offset + 3'd1) : 2'd0;
+        next_shift = shift_of(index);
+        case (index)
+            2'd0: next_shift_phase = fine_phase - {step[11:0], 4'd0};
+            2'd1: next_shift_phase = fine_phase - {step[12:0], 3'd0};
+            2'd2: next_shift_phase = fine_phase + {step[12:0], 3'd0};
+            default: next_shift_phase = fine_phase + {step[11:0], 4'd0};
+        endcase
+    end
     assign turned0 = rotate(16'(y_real), 16'(y_imag), lattice_turns);
     assign turned1 = rotate(16'(y_real), 16'(y_imag), 2'd0 - lattice_turns);
 
@@ -792,15 +824,19 @@ module aisrx_decoder (
     assign fine = fine_rest > 11'sd3 ? 3'd3 : fine_rest < -11'sd4 ? 3'b100 : fine_rest[2:0];
     assign start_gain = gain_at(gain_hist, stream, gain_delay, cancel_time);
 
-    always_comb begin
-        case (best_offset)
-            3'd0: demodulate_phase = -step;
-            3'd1: demodulate_phase = 16'd0;
-            3'd2: demodulate_phase = step;
-            3'd3: demodulate_phase = {step[14:0], 1'b0};
-            default: demodulate_phase = {step[14:0], 1'b0} + step;
+    // step x (offset - 2) for offset indices 0..4
+    function automatic logic [15:0] offset_phase_of(input logic [2:0] index, input logic [15:0] carrier);
+        case (index)
+            3'd0: offset_phase_of = -{carrier[14:0], 1'b0};
+            3'd1: offset_phase_of = -carrier;
+            3'd2: offset_phase_of = 16'd0;
+            3'd3: offset_phase_of = carrier;
+            default: offset_phase_of = {carrier[14:0], 1'b0};
         endcase
-    end
+    endfunction
+
+    // The detector starts one sample after the offset.
+    assign demodulate_phase = offset_phase_of(best_offset, step) + step;
 
     // The burst's registers and the canceller's amplitude hold until the next decode starts.
     assign cancel_stream = stream;
@@ -887,7 +923,7 @@ module aisrx_decoder (
             end
             if (jobs != JOBS_NONE && !read_pending && !ring_req && !ahead_valid && (!job_hit || sequential)) begin
                 ring_req <= 1'b1;
-                ring_addr <= job_hit ? cache_address + 9'd1 : job_sample[9:1];
+                ring_addr <= !job_hit ? job_sample[9:1] : jobs == JOBS_SEARCH ? cache_address + 9'd2 : cache_address + 9'd1;
                 read_pending <= 1'b1;
             end
 
@@ -926,7 +962,12 @@ module aisrx_decoder (
                         p1_q <= job_q;
                         p1_cos <= sine(job_index + 7'd32);
                         p1_sin <= sine(job_index);
-                        if (job_boundary == 6'd32) begin
+                        if (job_boundary == 6'd32 && coarse) begin
+                            job_boundary <= 6'd0;
+                            job_offset <= job_offset + 3'd1;
+                            job_m <= fine_m + 11'(next_shift);
+                            job_phase <= next_shift_phase;
+                        end else if (job_boundary == 6'd32) begin
                             job_boundary <= 6'd0;
                             job_offset <= job_offset + 3'd1;
                             job_m <= job_m - 11'sd127;
@@ -1046,6 +1087,11 @@ module aisrx_decoder (
                 compare_offset <= compare_offset + 3'd1;
                 if (magnitude1 > magnitude0 && (!best_any || magnitude1 > best_magnitude)) begin
                     best_any <= 1'b1;
+                    if (coarse) begin
+                        start_shift <= shift_of(compare_offset[1:0]);
+                    end else begin
+                        lattice_offset <= compare_offset;
+                    end
                     best_magnitude <= magnitude1;
                     best_level <= 1'b1;
                     best_first_real <= first1_real;
@@ -1054,6 +1100,11 @@ module aisrx_decoder (
                     best_second_imag <= final1_imag - head1_imag;
                 end else if (!best_any || magnitude0 > best_magnitude) begin
                     best_any <= 1'b1;
+                    if (coarse) begin
+                        start_shift <= shift_of(compare_offset[1:0]);
+                    end else begin
+                        lattice_offset <= compare_offset;
+                    end
                     best_magnitude <= magnitude0;
                     best_level <= 1'b0;
                     best_first_real <= first0_real;
@@ -1145,6 +1196,7 @@ module aisrx_decoder (
                         cand_last <= 5'd13 + {1'b0, start_span};
                         best_found <= 1'b0;
                         cand_final <= 1'b0;
+                        retried <= 1'b0;
                         if (start_pass == 2'd1) begin
                             taken_valid[start_stream][0] <= 1'b0;
                             taken_valid[start_stream][1] <= 1'b0;
@@ -1189,8 +1241,9 @@ module aisrx_decoder (
                 end
 
                 CHOOSE: begin
-                    dec_next <= best_found;
+                    dec_next <= best_found || retried;
                     if (!best_found) begin
+                        crc_fail <= retried;
                         state <= FINISH;
                     end else begin
                         if (!taken_valid[stream][0]) begin
@@ -1245,17 +1298,40 @@ module aisrx_decoder (
                     level1_imag <= '0;
                     compare_offset <= 3'd0;
                     best_any <= 1'b0;
+                    coarse <= 1'b0;
+                    start_shift <= 6'sd0;
                     state <= SEARCH;
                 end
 
                 SEARCH: begin
-                    if (compare_valid && compare_offset == 3'd4) begin
-                        state <= REFINE_LOAD;
+                    if (compare_valid && compare_offset == (coarse ? 3'd3 : 3'd4)) begin
+                        state <= coarse ? REFINE_LOAD : COARSE_SETUP;
                     end
+                end
+
+                // The best offset once more, a polarity step and a training period either way
+                COARSE_SETUP: begin
+                    coarse <= 1'b1;
+                    fine_m <= 11'($signed({1'b0, lattice_offset})) - 11'sd2;
+                    fine_phase <= offset_phase_of(lattice_offset, step);
+                    job_offset <= 3'b111;
+                    compare_offset <= 3'd0;
+                    state <= COARSE_START;
+                end
+
+                COARSE_START: begin
+                    jobs <= JOBS_SEARCH;
+                    job_m <= fine_m + 11'(next_shift);
+                    job_phase <= next_shift_phase;
+                    job_offset <= 3'd0;
+                    job_boundary <= 6'd0;
+                    search_boundary <= 6'd0;
+                    state <= SEARCH;
                 end
 
                 // The turn between the lattice sums over boundaries 0..16 and 16..32, 64 samples apart
                 REFINE_LOAD: begin
+                    origin <= origin + 32'(start_shift);
                     state <= REFINE_FIRST;
                 end
 
@@ -1377,7 +1453,16 @@ module aisrx_decoder (
                                 flag_count <= flag_count + 3'd1;
                             end
                         endcase
-                        if (frame_bad) begin
+                        // A start flag that fails means a wrong start, so the next candidate is decoded
+                        // once in the same pass.
+                        if (frame_bad && frame == FRAME_FLAG && !retried) begin
+                            jobs <= JOBS_NONE;
+                            retried <= 1'b1;
+                            cand_index <= 5'd13 - {1'b0, start_span};
+                            best_found <= 1'b0;
+                            cand_final <= 1'b0;
+                            state <= CANDIDATES;
+                        end else if (frame_bad) begin
                             jobs <= JOBS_NONE;
                             crc_fail <= 1'b1;
                             state <= FINISH;

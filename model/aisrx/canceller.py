@@ -141,14 +141,28 @@ def estimate(ring, burst, gain_hist, gain_delay):
     return amplitude_i, amplitude_q, mantissa
 
 
+def rotate_sum(value, phase):
+    """value x e^(j phase), phase in 2^-16 cycle, through the quarter-sine table (256 full scale)."""
+    index = phase_index(phase & 0xFFFF)
+    c = cosine(index)
+    s = sine(index)
+    return (value[0] * c - value[1] * s, value[0] * s + value[1] * c)
+
+
 def locate(ring, burst, gain_hist, gain_delay):
-    """Start and carrier step of the burst for its subtraction and record."""
+    """Start, carrier step and complex amplitude of the burst for its subtraction and record.
+
+    The three trial correlations share one pass over the ring. Their powers are compared unsaturated.
+    The amplitude is the sum of the best trial's halves, each turned back by the carrier correction at
+    its middle sample (128 and 384).
+    """
     best = None
     for shift in (0, -1, 1):
         time = (burst["time"] + shift) & 0xFFFFFFFF
         sums = correlate(ring, dict(burst, time=time), gain_hist, gain_delay)
-        amplitude_i, amplitude_q = amplitude_of(sums)
-        power = amplitude_i * amplitude_i + amplitude_q * amplitude_q
+        real = (sums[0][0] + sums[1][0]) >> 13
+        imag = (sums[0][1] + sums[1][1]) >> 13
+        power = real * real + imag * imag
         if best is None or power > best[0]:
             best = (power, time, sums)
     _, time, sums = best
@@ -156,16 +170,25 @@ def locate(ring, burst, gain_hist, gain_delay):
     second = [saturate(value >> 12) for value in sums[1]]
     turn = cordic_angle(*second) - cordic_angle(*first)
     turn = ((turn + 32768) & 0xFFFF) - 32768
-    step = burst["step"] + ((turn + 128) >> 8)
+    correction = (turn + 128) >> 8
+    step = burst["step"] + correction
     step = ((step + 32768) & 0xFFFF) - 32768
-    return time, step
+    early = rotate_sum([value >> 5 for value in sums[0]], -128 * correction)
+    late = rotate_sum([value >> 5 for value in sums[1]], -384 * correction)
+    amplitude_i = saturate((early[0] + late[0]) >> 16)
+    amplitude_q = saturate((early[1] + late[1]) >> 16)
+    return time, step, (amplitude_i, amplitude_q)
+
+
+def mantissa_of(amplitude):
+    return min(4095, magnitude(*amplitude))
 
 
 def cancel(ring_words, burst, gain_hist, gain_delay):
     stream = burst["stream"]
     ring = list(ring_words[stream])
     time = burst["time"]
-    amplitude_i, amplitude_q, _ = estimate(ring, burst, gain_hist, gain_delay)
+    amplitude_i, amplitude_q = burst["amplitude"]
     start_gain = gain_at(gain_hist, stream, gain_delay, time)
     for m in range(4 * burst["symbols"] + 1):
         n = time + m

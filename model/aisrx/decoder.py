@@ -8,9 +8,11 @@ the 256-bit gain history bus and history the decoder state that carries over bet
 
 We pick the strongest candidate that is not the residue of a burst already taken in this block and take
 a coarse carrier from the lag-16 autocorrelation of the training sequence. The start level comes from
-correlating the known lattice of training and start flag at each timing offset (-2..+2 samples), and the
-turn between the two halves of that correlation corrects the carrier. The timing is then the offset whose
-correlation with the whole known waveform of training and start flag is strongest. An overlapping burst
+correlating the known lattice of training and start flag at each timing offset (-2..+2 samples), and at
+the best of them 8 and 16 samples either way, where the lanes may give the lag of a sidelobe of the
+training. The turn between the two halves of the best correlation corrects the carrier. The timing is
+then the offset (-2..+2 from the chosen start) whose correlation with the whole known waveform of training
+and start flag is strongest. When the start flag fails, the next candidate is decoded in the same pass. An overlapping burst
 adds to these estimates only through cross terms, where it adds its own lag-16 term to the coarse one.
 The burst is detected coherently against a decision-directed phase reference, NRZI decoded, destuffed and
 checked. The reference's turns over 64, 256 and 512 samples refine the carrier, and the canceller's
@@ -21,11 +23,6 @@ from . import ais
 from . import canceller
 from .canceller import PHASE_PULSE, sine, cosine, phase_index, rotate, magnitude, sample, gain_at
 from .cordic import cordic_angle
-
-TRAINING_FLAG = ais.TRAINING_BITS + ais.FLAG_BITS
-MAX_SYMBOLS = 174
-HISTORY_DEPTH = 6
-TAKEN_DEPTH = 2
 
 TRAINING_FLAG = ais.TRAINING_BITS + ais.FLAG_BITS
 MAX_SYMBOLS = 174
@@ -70,6 +67,13 @@ def known_lattice(start_level):
 
 LATTICE = [known_lattice(0), known_lattice(1)]
 PREAMBLE_SAMPLES = 128
+
+# Shifts of the lattice search: one period of the training and one polarity step either way
+COARSE_SHIFTS = (-16, -8, 8, 16)
+
+# A decode whose start flag fails tries the next candidate once in the same pass.
+TRAINING_FLAG_SYMBOLS = 32
+CANDIDATE_TRIES = 2
 
 
 def preamble_phase():
@@ -126,6 +130,22 @@ def pick_candidate(candidates, stream, span, taken):
         if best is None or metric > best[2]:
             best = (i, lag, metric)
     return best
+
+
+def lattice_sums(ring, origin, step, offset, start_level):
+    """Magnitude of the lattice sum at one offset and level, and its sums over boundaries 0..16 and 16..32."""
+    acc_i = acc_q = 0
+    for k in range(33):
+        m = 4 * k + offset
+        y = derotate(sample(ring, origin + m), step * m)
+        r = rotate(y, -LATTICE[start_level][k])
+        acc_i += r[0]
+        acc_q += r[1]
+        if k == 15:
+            head = (acc_i, acc_q)
+        elif k == 16:
+            first = (acc_i, acc_q)
+    return magnitude(acc_i, acc_q), (first, (acc_i - head[0], acc_q - head[1]))
 
 
 def demodulate(ring, origin, step, offset, start_level, reference):
@@ -209,71 +229,72 @@ def decode(ring_words, candidates, stream, pass_, block_start, span, gain_hist, 
     if pass_ == 1:
         history["taken"][stream] = []
 
-    # candidate choice
     taken = history["taken"][stream]
-    best = pick_candidate(candidates, stream, span, taken)
-    if best is None:
-        return None, None, history, 0, 0
-    index, lag, _ = best
-    if len(taken) < TAKEN_DEPTH:
-        taken.append((lag, index))
-    hypothesis = index - 13
-    origin = (block_start + 2 * lag) & 0xFFFFFFFF
+    for candidate_try in range(CANDIDATE_TRIES):
+        # candidate choice
+        best = pick_candidate(candidates, stream, span, taken)
+        if best is None:
+            return (None, None, history, 1, 1) if candidate_try else (None, None, history, 0, 0)
+        index, lag, _ = best
+        if len(taken) < TAKEN_DEPTH:
+            taken.append((lag, index))
+        hypothesis = index - 13
+        origin = (block_start + 2 * lag) & 0xFFFFFFFF
 
-    # carrier from the training autocorrelation
-    auto_i = auto_q = 0
-    for m in range(8, 72):
-        a = sample(ring, origin + m + 16)
-        b = sample(ring, origin + m)
-        auto_i += a[0] * b[0] + a[1] * b[1]
-        auto_q += a[1] * b[0] - a[0] * b[1]
-    angle = cordic_angle(auto_i >> 6, auto_q >> 6)
-    residual = (signed(angle - hypothesis * 8192, 16) + 8) >> 4
-    step = hypothesis * 512 + residual
+        # carrier from the training autocorrelation
+        auto_i = auto_q = 0
+        for m in range(8, 72):
+            a = sample(ring, origin + m + 16)
+            b = sample(ring, origin + m)
+            auto_i += a[0] * b[0] + a[1] * b[1]
+            auto_q += a[1] * b[0] - a[0] * b[1]
+        angle = cordic_angle(auto_i >> 6, auto_q >> 6)
+        residual = (signed(angle - hypothesis * 8192, 16) + 8) >> 4
+        step = hypothesis * 512 + residual
 
-    # start level on the lattice, with the sums over boundaries 0..16 and 16..32 of the best
-    best_metric = -1
-    for offset in range(-2, 3):
-        for start_level in (0, 1):
-            acc_i = acc_q = 0
-            for k in range(33):
-                m = 4 * k + offset
-                y = derotate(sample(ring, origin + m), step * m)
-                r = rotate(y, -LATTICE[start_level][k])
-                acc_i += r[0]
-                acc_q += r[1]
-                if k == 15:
-                    head = (acc_i, acc_q)
-                elif k == 16:
-                    first = (acc_i, acc_q)
-            metric = magnitude(acc_i, acc_q)
-            if metric > best_metric:
-                best_metric = metric
-                start_level_chosen = start_level
-                halves = (first, (acc_i - head[0], acc_q - head[1]))
-    start_level = start_level_chosen
+        # start level on the lattice at offsets -2..2, then at the best of them one polarity step and
+        # one period of the training either way, where a sidelobe of the training may put the lanes' lag
+        best_metric = -1
+        for offset in range(-2, 3):
+            for start_level in (0, 1):
+                metric, halves = lattice_sums(ring, origin, step, offset, start_level)
+                if metric > best_metric:
+                    best_metric = metric
+                    fine_offset = offset
+                    chosen = (0, start_level, halves)
+        for shift in COARSE_SHIFTS:
+            for start_level in (0, 1):
+                metric, halves = lattice_sums(ring, origin, step, fine_offset + shift, start_level)
+                if metric > best_metric:
+                    best_metric = metric
+                    chosen = (shift, start_level, halves)
+        shift, start_level, halves = chosen
+        start = (origin + shift) & 0xFFFFFFFF
 
-    # carrier correction from the turn between the halves, 64 samples apart
-    turn = signed(cordic_angle(*halves[1]) - cordic_angle(*halves[0]), 16)
-    step = signed(step + ((turn + 32) >> 6), 16)
+        # carrier correction from the turn between the halves, 64 samples apart
+        turn = signed(cordic_angle(*halves[1]) - cordic_angle(*halves[0]), 16)
+        step = signed(step + ((turn + 32) >> 6), 16)
 
-    # timing on the whole waveform of training and start flag
-    best_power = -1
-    for offset in range(-2, 3):
-        sum_i = sum_q = 0
-        for m in range(PREAMBLE_SAMPLES):
-            shape = PREAMBLE_PHASE[m] if start_level else -PREAMBLE_PHASE[m]
-            y = derotate(sample(ring, origin + offset + m), step * (offset + m) + shape)
-            sum_i += y[0]
-            sum_q += y[1]
-        power = (sum_i >> 6) ** 2 + (sum_q >> 6) ** 2
-        if power > best_power:
-            best_power = power
-            chosen = (offset, sum_i >> 7, sum_q >> 7)
-    offset, ref_i, ref_q = chosen
-    time = (origin + offset) & 0xFFFFFFFF
+        # timing on the whole waveform of training and start flag
+        best_power = -1
+        for offset in range(-2, 3):
+            sum_i = sum_q = 0
+            for m in range(PREAMBLE_SAMPLES):
+                shape = PREAMBLE_PHASE[m] if start_level else -PREAMBLE_PHASE[m]
+                y = derotate(sample(ring, start + offset + m), step * (offset + m) + shape)
+                sum_i += y[0]
+                sum_q += y[1]
+            power = (sum_i >> 6) ** 2 + (sum_q >> 6) ** 2
+            if power > best_power:
+                best_power = power
+                chosen = (offset, sum_i >> 7, sum_q >> 7)
+        offset, ref_i, ref_q = chosen
+        time = (start + offset) & 0xFFFFFFFF
 
-    ok, levels, data, fcs, references = demodulate(ring, origin, step, offset, start_level, (ref_i, ref_q))
+        # a start flag that fails means a wrong start: the next candidate is tried once in this pass
+        ok, levels, data, fcs, references = demodulate(ring, start, step, offset, start_level, (ref_i, ref_q))
+        if ok or len(levels) > TRAINING_FLAG_SYMBOLS:
+            break
     if not ok:
         return None, None, history, 1, 1
 
@@ -298,9 +319,9 @@ def decode(ring_words, candidates, stream, pass_, block_start, span, gain_hist, 
         "levels": levels,
         "start_level": start_level,
     }
-    burst["time"], burst["step"] = canceller.locate(ring, burst, gain_hist, gain_delay)
+    burst["time"], burst["step"], burst["amplitude"] = canceller.locate(ring, burst, gain_hist, gain_delay)
     time = burst["time"]
-    amplitude = canceller.estimate(ring, burst, gain_hist, gain_delay)[2]
+    amplitude = canceller.mantissa_of(burst["amplitude"])
     exponent = 15 - gain_at(gain_hist, stream, gain_delay, time)
 
     # Doppler fields from the final carrier, in steps of 37.5 Hz
