@@ -200,11 +200,14 @@ module aisrx_canceller (
     logic signed [35:0] trial_sum_imag;
     logic signed [35:0] trial_half_real;
     logic signed [35:0] trial_half_imag;
-    logic signed [22:0] square_operand;
+    logic [1:0]         power_step;
+    logic signed [22:0] square_held;
     logic signed [45:0] square;
-    logic               square_imag;
+    logic [45:0]        square_product;
     logic [45:0]        square_real;
     logic [46:0]        trial_power;
+    logic signed [22:0] estimate_real;
+    logic signed [22:0] estimate_imag;
     logic [46:0]        best_power;
     logic [1:0]         best_trial;
     logic [1:0]         best_shift;
@@ -237,8 +240,14 @@ module aisrx_canceller (
     logic [2:0]         rotate_index;
     logic signed [30:0] rotate_operand;
     logic signed [9:0]  rotate_factor;
+    logic signed [30:0] rotate_operand_held;
+    logic signed [9:0]  rotate_factor_held;
     logic signed [40:0] rotate_product;
     logic signed [40:0] rotate_term;
+    logic               rotate_held_valid;
+    logic               rotate_held_subtract;
+    logic               rotate_held_target;
+    logic               rotate_product_valid;
     logic               rotate_subtract;
     logic               rotate_target;
     logic signed [41:0] rotate_real;
@@ -301,9 +310,9 @@ module aisrx_canceller (
             default: begin rotate_operand = second_half_imag; rotate_factor = second_cos; end
         endcase
     end
-    assign square_operand = 23'((square_imag ? trial_sum_imag : trial_sum_real) >>> 13);
-    assign square = square_operand * square_operand;
-    assign trial_power = 47'(square_real) + 47'(square);
+    assign estimate_real = 23'(trial_sum_real >>> 13);
+    assign estimate_imag = 23'(trial_sum_imag >>> 13);
+    assign square = square_held * square_held;
     assign locate_turn = $signed(cordic_angle - first_angle);
     assign locate_rounded = (17'(locate_turn) + 17'sd128) >>> 8;
 
@@ -634,6 +643,8 @@ module aisrx_canceller (
             p5_valid <= 1'b0;
             p6_valid <= 1'b0;
             p7_valid <= 1'b0;
+            rotate_held_valid <= 1'b0;
+            rotate_product_valid <= 1'b0;
             pending_words <= 2'd0;
             result_full <= 1'b0;
             writeback_valid <= 1'b0;
@@ -846,6 +857,23 @@ module aisrx_canceller (
                 end
             end
 
+            // Trial power and amplitude datapaths
+            square_product <= 46'(square);
+            rotate_operand_held <= rotate_operand;
+            rotate_factor_held <= rotate_factor;
+            rotate_held_valid <= state == AMPLITUDE;
+            rotate_held_subtract <= rotate_index == 3'd1 || rotate_index == 3'd3;
+            rotate_held_target <= rotate_index[2];
+            rotate_product <= rotate_operand_held * rotate_factor_held;
+            rotate_product_valid <= rotate_held_valid;
+            rotate_subtract <= rotate_held_subtract;
+            rotate_target <= rotate_held_target;
+            if (rotate_product_valid && rotate_target) begin
+                rotate_imag <= rotate_imag + 42'(rotate_term);
+            end else if (rotate_product_valid) begin
+                rotate_real <= rotate_real + 42'(rotate_term);
+            end
+
             case (state)
                 IDLE: begin
                     if (wake) begin
@@ -917,21 +945,28 @@ module aisrx_canceller (
                 TRIAL_WAIT: begin
                     if (drained) begin
                         trial <= 2'd0;
-                        square_imag <= 1'b0;
+                        power_step <= 2'd0;
                         state <= TRIAL_POWER;
                     end
                 end
 
-                // Powers of the unsaturated estimates, one square a cycle
+                // Power of the unsaturated estimate: operand, square, sum, each in its own cycle
                 TRIAL_POWER: begin
-                    square_real <= 46'(square);
-                    square_imag <= 1'b1;
-                    state <= TRIAL_COMPARE;
+                    power_step <= power_step + 2'd1;
+                    case (power_step)
+                        2'd0: square_held <= estimate_real;
+                        2'd1: square_held <= estimate_imag;
+                        2'd2: square_real <= square_product;
+                        default: begin
+                            trial_power <= 47'(square_real) + 47'(square_product);
+                            state <= TRIAL_COMPARE;
+                        end
+                    endcase
                 end
 
                 // Ties keep the earlier trial, the decoder's start first.
                 TRIAL_COMPARE: begin
-                    square_imag <= 1'b0;
+                    power_step <= 2'd0;
                     if (trial == 2'd0 || trial_power > best_power) begin
                         best_power <= trial_power;
                         best_trial <= trial;
@@ -977,24 +1012,15 @@ module aisrx_canceller (
                 // products through one multiplier
                 AMPLITUDE: begin
                     rotate_index <= rotate_index + 3'd1;
-                    rotate_product <= rotate_operand * rotate_factor;
-                    rotate_subtract <= rotate_index == 3'd1 || rotate_index == 3'd3;
-                    rotate_target <= rotate_index[2];
-                    if (rotate_index != 3'd0) begin
-                        if (rotate_target) begin
-                            rotate_imag <= rotate_imag + 42'(rotate_term);
-                        end else begin
-                            rotate_real <= rotate_real + 42'(rotate_term);
-                        end
-                    end
                     if (rotate_index == 3'd7) begin
                         state <= AMPLITUDE_SUM;
                     end
                 end
 
                 AMPLITUDE_SUM: begin
-                    rotate_imag <= rotate_imag + 42'(rotate_term);
-                    state <= AMPLITUDE_LOAD;
+                    if (!rotate_held_valid && !rotate_product_valid) begin
+                        state <= AMPLITUDE_LOAD;
+                    end
                 end
 
                 AMPLITUDE_LOAD: begin
