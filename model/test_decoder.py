@@ -3,15 +3,23 @@
 
 import math
 import sys
+from concurrent.futures import ProcessPoolExecutor
 
 import numpy as np
 
-from aisrx import ais, canceller, decoder
+import make_cases
+from aisrx import ais, canceller, decoder, receiver
 
 HOP = 128
 NEWEST = 128 * 60 - 1
 BLOCK = NEWEST - 895
 DELAY = 16
+
+# Saturated bursts of the saturate case, one a stream at sample 1,369
+SATURATE_START = 1369
+SATURATE_SEEDS = range(16)
+SATURATE_RUN = 1152
+WORKERS = 4
 
 
 def quantize(raw, gain):
@@ -130,6 +138,17 @@ def run_case(case, stream=1, wrong_input=False):
     return data, levels, rings, candidates, bus, result
 
 
+def saturated_times(seed):
+    """Time stamps of the saturate case's records at another seed (data and carrier phases).
+
+    Run is set 1,024 samples before the hop that decodes the bursts, so it is the only hop. The earlier
+    hops of a run from sample 0 record and cancel nothing here, and the gain loop runs either way.
+    """
+    case = make_cases.saturate(seed)
+    result = receiver.run(case.raw(), case.config, run_start=SATURATE_RUN)
+    return [record[1] for record in result["records"]]
+
+
 def check(condition, message, failures):
     if not condition:
         failures.append(message)
@@ -226,6 +245,19 @@ def main():
         if second is not None:
             check(decoder.signed((second[0] >> 19) & 31, 5) == 5 and second[1] == BLOCK + 60,
                   "weak burst h %d time %d" % (decoder.signed((second[0] >> 19) & 31, 5), second[1]), failures)
+
+    # Bursts eight times over full scale at gain word 15, whose trial correlations saturate
+    print("saturated start")
+    with ProcessPoolExecutor(WORKERS) as pool:
+        times = list(pool.map(saturated_times, SATURATE_SEEDS))
+    on_time = sum(t == SATURATE_START for found in times for t in found)
+    bursts = 4 * len(SATURATE_SEEDS)
+    print("  T = %d on %d of %d bursts" % (SATURATE_START, on_time, bursts))
+    for seed, found in zip(SATURATE_SEEDS, times):
+        if found != [SATURATE_START] * 4:
+            print("  seed %d: times %s" % (seed, found))
+    check(on_time == bursts, "T = %d on %d of %d saturated bursts" % (SATURATE_START, on_time, bursts),
+          failures)
 
     print("corrupted FCS")
     result = run_case(Case("crc", 40, 2, 0.0, 1, corrupt=True, seed=11))[5]

@@ -125,6 +125,15 @@ def check_features(case, result, errors):
         counts = [len(streams[s]) for s in range(4)]
         if counts != [1, 1, 0, 0]:
             errors.append("margins: records a stream %s, want 1, 1, 0, 0" % counts)
+    elif name == "sidelobe":
+        for s in range(3):
+            passes = [f["pass"] for f in streams[s]]
+            if passes != [1, 2]:
+                errors.append("sidelobe: stream %d records in passes %s, want 1 and 2" % (s, passes))
+    elif name == "saturate":
+        times = [f["time"] for s in range(4) for f in streams[s]]
+        if times != [1369] * 4:
+            errors.append("saturate: time stamps %s, want 1369 on every stream" % times)
 
 
 def check_threshold(errors):

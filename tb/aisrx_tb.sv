@@ -973,7 +973,8 @@ module aisrx_tb;
     endtask
 
     // Cancellation of a lone strong burst, then of a strong burst with a weaker one 10 samples later, then
-    // of pairs 6.5 and 8 dB apart whose weaker burst pulls the stronger one's carrier or start
+    // of pairs 6.5 and 8 dB apart whose weaker burst pulls the stronger one's carrier or start, then of
+    // pairs whose stronger burst the lanes place on a sidelobe of its training
     task automatic run_cancel();
         run_case("cancel");
         wait_clk(8);
@@ -982,6 +983,18 @@ module aisrx_tb;
         wait_clk(8);
         feed_stop = 1'b0;
         run_case("pairs");
+        wait_clk(8);
+        feed_stop = 1'b0;
+        run_case("sidelobe");
+    endtask
+
+    // Automatic gain stepping down in the middle of a burst, then bursts that arrive at word 15 eight times
+    // over full scale and must still be located at their first training sample
+    task automatic run_gain();
+        run_case("gain");
+        wait_clk(8);
+        feed_stop = 1'b0;
+        run_case("saturate");
     endtask
 
     // Noise for runs that need traffic but no bursts
@@ -1925,8 +1938,8 @@ module aisrx_tb;
         logic [23:0] part;
 
         // Decode and cancellation of one burst against an empty decode. The burst goes to stream 3, whose
-        // decode ends a one-pass hop, so the difference of the two hops is the tail that the hop budget
-        // holds to 13,000 cycles less the first FFT (1,059).
+        // decode ends a one-pass hop, so the difference of the two hops is a decode with cancellation,
+        // which the hop budget holds to 8,000 cycles so that three lanes, not the decoder, bound the hop.
         load_case("gain");
         swap_streams(1, 3);
         random_ready = 1'b1;
@@ -1957,8 +1970,8 @@ module aisrx_tb;
         wait_idle();
         reg_read(HOP_LAST, without);
         $display("hop with a decoded burst %0d cycles, without %0d", with_burst, without);
-        if (with_burst <= without || with_burst - without > 32'd11941) begin
-            fail($sformatf("decode and cancellation took %0d cycles more than an empty decode, at most 11,941 allowed",
+        if (with_burst <= without || with_burst - without > 32'd8000) begin
+            fail($sformatf("decode and cancellation took %0d cycles more than an empty decode, at most 8,000 allowed",
                            int'(with_burst) - int'(without)));
         end
         if (records_received - first != 1) begin
@@ -2074,7 +2087,8 @@ module aisrx_tb;
             "lanejob":  run_lanejob();
             "history":  run_history();
             "cancel":   run_cancel();
-            "lags", "gain", "doppler", "traffic", "margins", "overlap", "pairs": run_case(test_name);
+            "gain":     run_gain();
+            "lags", "doppler", "traffic", "margins", "overlap", "pairs", "sidelobe", "saturate": run_case(test_name);
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -94,14 +94,19 @@ Runs
        burst with one 9.5 dB weaker 10 samples later on every stream. Then
        case ``pairs``: on streams 0 and 2 a burst 6.5 dB weaker that pulls
        the stronger one's coarse carrier, on streams 1 and 3 one 8 dB weaker
-       that pulls its start
-     - records, ``CRC_FAILS`` from ``expect.hex``. In ``pairs`` each stream
-       records the stronger burst in pass 1 and the weaker one in pass 2, at
-       their own hypotheses, fine offset 0 and starts
+       that pulls its start. Then case ``sidelobe``: on streams 0 to 2 a pair
+       whose stronger burst has its best lane candidate on a sidelobe of the
+       training, 9 to 16 samples from its start, with two passes
+     - records, ``CRC_FAILS`` from ``expect.hex``. In ``pairs`` and
+       ``sidelobe`` each stream records the stronger burst in pass 1 and the
+       weaker one in pass 2, at their own hypotheses, fine offset 0 and starts
      - review rows 4 and 17, overlapping bursts
    * - ``gain``
-     - case ``gain``: automatic gain steps from 8 to 7 inside a burst
-     - records (level), ``GAIN``
+     - case ``gain``: automatic gain steps from 8 to 7 inside a burst. Then
+       case ``saturate``: after a silence that climbs every word to 15, one
+       burst a stream eight times over full scale
+     - records (level), ``GAIN``. In ``saturate`` every time stamp is the
+       burst's first training sample
      - review row 5
    * - ``doppler``
      - case ``doppler``: both ends of the span, both start levels, 150 Hz
@@ -157,8 +162,9 @@ Runs
        reset. The second time the boundary of hop 8 comes 5,000 cycles
        before hop 7 would end
      - the record of case ``gain`` on stream 3, and a hop with that decode
-       and cancellation at most 11,941 cycles longer than the next hop, whose
-       decode is empty (the tail budget of 13,000 less the first FFT). Four
+       and cancellation at most 8,000 cycles longer than the next hop, whose
+       decode is empty (the decode that the three-lane bound of the hop budget
+       allows for). Four
        records and none in hop 8 the first time. With the overrun, the same
        first three, then the burst at 1,023 recorded in hop 8
      - the tail of the hop budget, the record history across an overrun
