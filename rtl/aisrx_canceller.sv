@@ -1062,7 +1062,7 @@ module aisrx_canceller (
 endmodule
 
 // Correlation of one trial start with the unit burst: x conj(u), each product scaled by its gain
-// shift, summed over the pass. Four multipliers take a sample a cycle.
+// shift, summed over the pass. Inputs are registered first, and four multipliers take a sample a cycle.
 module aisrx_canceller_trial (
     input  logic               clk,
     input  logic               clear,
@@ -1085,28 +1085,42 @@ module aisrx_canceller_trial (
     logic signed [35:0] scaled_real;
     logic signed [35:0] scaled_imag;
 
+    logic               input_valid;
+    logic signed [7:0]  input_real;
+    logic signed [7:0]  input_imag;
+    logic signed [9:0]  input_cos;
+    logic signed [9:0]  input_sin;
+    logic signed [4:0]  input_shift;
     logic signed [17:0] real_cos;
     logic signed [17:0] imag_sin;
     logic signed [17:0] imag_cos;
     logic signed [17:0] real_sin;
 
-    assign busy = product_valid || scaled_valid;
-    assign real_cos = sample_real * model_cos;
-    assign imag_sin = sample_imag * model_sin;
-    assign imag_cos = sample_imag * model_cos;
-    assign real_sin = sample_real * model_sin;
+    assign busy = input_valid || product_valid || scaled_valid;
+    assign real_cos = input_real * input_cos;
+    assign imag_sin = input_imag * input_sin;
+    assign imag_cos = input_imag * input_cos;
+    assign real_sin = input_real * input_sin;
 
     always_ff @(posedge clk) begin
         if (clear) begin
+            input_valid <= 1'b0;
             product_valid <= 1'b0;
             scaled_valid <= 1'b0;
             sum_real <= '0;
             sum_imag <= '0;
         end else begin
-            product_valid <= valid;
+            input_valid <= valid;
+            input_real <= sample_real;
+            input_imag <= sample_imag;
+            input_cos <= model_cos;
+            input_sin <= model_sin;
+            input_shift <= shift;
+
+            product_valid <= input_valid;
             product_real <= 19'(real_cos) + 19'(imag_sin);
             product_imag <= 19'(imag_cos) - 19'(real_sin);
-            product_shift <= shift;
+            product_shift <= input_shift;
 
             scaled_valid <= product_valid;
             if (product_shift >= 0) begin

@@ -53,6 +53,7 @@ module aisrx_decoder (
 
     localparam int MAX_SYMBOLS = 174;
     localparam int HISTORY_DEPTH = 6;
+    localparam int TAKEN_DEPTH = 5;
     localparam logic [15:0] CRC_RESIDUE = 16'hF0B8;
 
     // Lattice of training and start flag for start level 1, boundary k in bits 2k+1:2k
@@ -377,9 +378,9 @@ module aisrx_decoder (
     assign hypothesis_step = 16'($signed({hypothesis, 9'd0}));
 
     // Taken candidates and record history, per stream
-    logic        taken_valid [4][2];
-    logic [5:0]  taken_lag [4][2];
-    logic [4:0]  taken_index [4][2];
+    logic        taken_valid [4][TAKEN_DEPTH];
+    logic [5:0]  taken_lag [4][TAKEN_DEPTH];
+    logic [4:0]  taken_index [4][TAKEN_DEPTH];
     logic        history_valid [4][HISTORY_DEPTH];
     logic [15:0] history_fcs [4][HISTORY_DEPTH];
     logic [15:0] history_time [4][HISTORY_DEPTH];
@@ -399,7 +400,7 @@ module aisrx_decoder (
 
     always_comb begin
         excluded = 1'b0;
-        for (int e = 0; e < 2; e++) begin
+        for (int e = 0; e < TAKEN_DEPTH; e++) begin
             logic signed [6:0] lag_difference;
             logic signed [5:0] index_difference;
             lag_difference = $signed({1'b0, cand_word[29:24]}) - $signed({1'b0, taken_lag[stream][e]});
@@ -882,7 +883,7 @@ module aisrx_decoder (
             d3_valid <= 1'b0;
             if (!core_rst_n) begin
                 for (int s = 0; s < 4; s++) begin
-                    for (int e = 0; e < 2; e++) begin
+                    for (int e = 0; e < TAKEN_DEPTH; e++) begin
                         taken_valid[s][e] <= 1'b0;
                     end
                     for (int e = 0; e < HISTORY_DEPTH; e++) begin
@@ -1198,8 +1199,9 @@ module aisrx_decoder (
                         cand_final <= 1'b0;
                         retried <= 1'b0;
                         if (start_pass == 2'd1) begin
-                            taken_valid[start_stream][0] <= 1'b0;
-                            taken_valid[start_stream][1] <= 1'b0;
+                            for (int e = 0; e < TAKEN_DEPTH; e++) begin
+                                taken_valid[start_stream][e] <= 1'b0;
+                            end
                         end
                         state <= CANDIDATES;
                     end
@@ -1246,14 +1248,13 @@ module aisrx_decoder (
                         crc_fail <= retried;
                         state <= FINISH;
                     end else begin
-                        if (!taken_valid[stream][0]) begin
-                            taken_valid[stream][0] <= 1'b1;
-                            taken_lag[stream][0] <= best_lag;
-                            taken_index[stream][0] <= best_index;
-                        end else if (!taken_valid[stream][1]) begin
-                            taken_valid[stream][1] <= 1'b1;
-                            taken_lag[stream][1] <= best_lag;
-                            taken_index[stream][1] <= best_index;
+                        // The slots fill in order from pass 1, so the first free one follows the last taken.
+                        for (int e = 0; e < TAKEN_DEPTH; e++) begin
+                            if (!taken_valid[stream][e] && (e == 0 || taken_valid[stream][e == 0 ? 0 : e - 1])) begin
+                                taken_valid[stream][e] <= 1'b1;
+                                taken_lag[stream][e] <= best_lag;
+                                taken_index[stream][e] <= best_index;
+                            end
                         end
                         hypothesis <= 5'(best_index - 5'd13);
                         origin <= start_block + {25'd0, best_lag, 1'b0};

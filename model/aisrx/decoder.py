@@ -27,7 +27,7 @@ from .cordic import cordic_angle
 TRAINING_FLAG = ais.TRAINING_BITS + ais.FLAG_BITS
 MAX_SYMBOLS = 174
 HISTORY_DEPTH = 6
-TAKEN_DEPTH = 2
+TAKEN_DEPTH = 5
 
 # atan(2^-i) in units of 2^-16 cycle
 CORDIC_ANGLES = [8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1]
