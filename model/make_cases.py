@@ -104,7 +104,9 @@ def lags():
 def cancel():
     # Stream 0: a strong burst whose residue after cancellation is found again in pass 2 and excluded.
     # Streams 1 and 3: one burst heard on both antennas. Stream 2: a burst at the end of block 1 with a
-    # second path 6 samples later, which is decoded again and dropped as a duplicate.
+    # second path 6 samples later, which is decoded again in hop 2 and dropped as a duplicate. Another
+    # burst on stream 2 is recorded in hop 2 before that, so the duplicate matches an older entry of
+    # the history than the latest.
     case = Case("cancel", 1280, 13, MANUAL_GAIN)
     case.burst(0, 150.0, 100, 1200.0)
     data = ais.message27(case.rng)
@@ -113,6 +115,7 @@ def cancel():
     echo = ais.message27(case.rng)
     case.burst(2, 254.0, 100, 2400.0, data=echo)
     case.burst(2, 260.0, 30, 2400.0, data=echo, decodable=False)
+    case.burst(2, 330.0, 60, -3000.0)
     case.noise(2.0)
     return case
 

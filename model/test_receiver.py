@@ -107,8 +107,8 @@ def check_features(case, result, errors):
             errors.append("cancel: %d records for the strong burst on stream 0" % len(streams[0]))
         if len(streams[1]) != 1 or len(streams[3]) != 1 or streams[1][0]["data"] != streams[3][0]["data"]:
             errors.append("cancel: the burst on both antennas should give one record a stream")
-        if len(streams[2]) != 1 or result["duplicates"] < 1:
-            errors.append("cancel: stream 2 should give one record and drop one duplicate (%d records, %d dropped)"
+        if len(streams[2]) != 2 or result["duplicates"] < 1:
+            errors.append("cancel: stream 2 should give two records and drop one duplicate (%d records, %d dropped)"
                           % (len(streams[2]), result["duplicates"]))
     elif name == "gain":
         words = result["gain_words"][:, 1].tolist()

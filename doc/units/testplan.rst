@@ -90,7 +90,8 @@ Runs
      - review rows 3 and 18
    * - ``cancel``
      - case ``cancel``: a strong burst with a residue, one burst on two
-       streams, a second path 6 samples late. Then case ``overlap``: a strong
+       streams, a second path 6 samples late that is decoded after another
+       record of its stream. Then case ``overlap``: a strong
        burst with one 9.5 dB weaker 10 samples later on every stream. Then
        case ``pairs``: on streams 0 and 2 a burst 6.5 dB weaker that pulls
        the stronger one's coarse carrier, on streams 1 and 3 one 8 dB weaker
