@@ -200,9 +200,12 @@ module aisrx_canceller (
     logic signed [35:0] trial_sum_imag;
     logic signed [35:0] trial_half_real;
     logic signed [35:0] trial_half_imag;
-    logic [1:0]         power_step;
+    logic [2:0]         power_step;
     logic signed [22:0] square_held;
-    logic signed [45:0] square;
+    logic signed [33:0] square_high;
+    logic signed [35:0] square_low;
+    logic signed [33:0] square_high_held;
+    logic signed [35:0] square_low_held;
     logic [45:0]        square_product;
     logic [45:0]        square_real;
     logic [46:0]        trial_power;
@@ -292,10 +295,6 @@ module aisrx_canceller (
     assign first_sin = sine(first_rounded[15:9]);
     assign second_cos = sine(second_rounded[15:9] + 7'd32);
     assign second_sin = sine(second_rounded[15:9]);
-    assign first_half_real = 31'(trial_half_real >>> 5);
-    assign first_half_imag = 31'(trial_half_imag >>> 5);
-    assign second_half_real = 31'((trial_sum_real - trial_half_real) >>> 5);
-    assign second_half_imag = 31'((trial_sum_imag - trial_half_imag) >>> 5);
     assign rotate_term = rotate_subtract ? -rotate_product : rotate_product;
 
     always_comb begin
@@ -312,7 +311,9 @@ module aisrx_canceller (
     end
     assign estimate_real = 23'(trial_sum_real >>> 13);
     assign estimate_imag = 23'(trial_sum_imag >>> 13);
-    assign square = square_held * square_held;
+    // The square in two partial products, the upper 11 bits signed and the lower 12 bits unsigned
+    assign square_high = square_held * $signed(square_held[22:12]);
+    assign square_low = square_held * $signed({1'b0, square_held[11:0]});
     assign locate_turn = $signed(cordic_angle - first_angle);
     assign locate_rounded = (17'(locate_turn) + 17'sd128) >>> 8;
 
@@ -858,7 +859,9 @@ module aisrx_canceller (
             end
 
             // Trial power and amplitude datapaths
-            square_product <= 46'(square);
+            square_high_held <= square_high;
+            square_low_held <= square_low;
+            square_product <= 46'((46'(square_high_held) <<< 12) + 46'(square_low_held));
             rotate_operand_held <= rotate_operand;
             rotate_factor_held <= rotate_factor;
             rotate_held_valid <= state == AMPLITUDE;
@@ -945,28 +948,30 @@ module aisrx_canceller (
                 TRIAL_WAIT: begin
                     if (drained) begin
                         trial <= 2'd0;
-                        power_step <= 2'd0;
+                        power_step <= 3'd0;
                         state <= TRIAL_POWER;
                     end
                 end
 
-                // Power of the unsaturated estimate: operand, square, sum, each in its own cycle
+                // Power of the unsaturated estimate: operands, partial products, squares and their sum,
+                // each a cycle
                 TRIAL_POWER: begin
-                    power_step <= power_step + 2'd1;
+                    power_step <= power_step + 3'd1;
                     case (power_step)
-                        2'd0: square_held <= estimate_real;
-                        2'd1: square_held <= estimate_imag;
-                        2'd2: square_real <= square_product;
-                        default: begin
+                        3'd0: square_held <= estimate_real;
+                        3'd1: square_held <= estimate_imag;
+                        3'd3: square_real <= square_product;
+                        3'd4: begin
                             trial_power <= 47'(square_real) + 47'(square_product);
                             state <= TRIAL_COMPARE;
                         end
+                        default: ;
                     endcase
                 end
 
                 // Ties keep the earlier trial, the decoder's start first.
                 TRIAL_COMPARE: begin
-                    power_step <= 2'd0;
+                    power_step <= 3'd0;
                     if (trial == 2'd0 || trial_power > best_power) begin
                         best_power <= trial_power;
                         best_trial <= trial;
@@ -986,6 +991,10 @@ module aisrx_canceller (
 
                 // Carrier correction from the turn between the halves, 256 samples apart
                 LOCATE_LOAD: begin
+                    first_half_real <= 31'(trial_half_real >>> 5);
+                    first_half_imag <= 31'(trial_half_imag >>> 5);
+                    second_half_real <= 31'((trial_sum_real - trial_half_real) >>> 5);
+                    second_half_imag <= 31'((trial_sum_imag - trial_half_imag) >>> 5);
                     state <= LOCATE_FIRST;
                 end
 
