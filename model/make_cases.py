@@ -101,6 +101,17 @@ def lags():
     return case
 
 
+def edge():
+    # Bursts 16 and 8 samples before the first block, whose training sidelobes give the lanes a candidate
+    # at lag 0. The decoder's lattice search moves back to the true start, and the first hop records them.
+    case = Case("edge", 1024, 22, MANUAL_GAIN)
+    case.burst(0, 112.0, 60, -1200.0, start_level=0)
+    case.burst(1, 112.0, 60, -300.0, start_level=1)
+    case.burst(2, 120.0, 60, 600.0, start_level=0)
+    case.burst(3, 120.0, 60, 1500.0, start_level=1)
+    return case
+
+
 def cancel():
     # Stream 0: a strong burst whose residue after cancellation is found again in pass 2 and excluded.
     # Streams 1 and 3: one burst heard on both antennas. Stream 2: a burst at the end of block 1 with a
@@ -259,7 +270,7 @@ def saturate(seed=21):
     return case
 
 
-BUILDERS = [workload, lags, cancel, gain, doppler, traffic, margins, overlap, pairs, sidelobe, saturate]
+BUILDERS = [workload, lags, edge, cancel, gain, doppler, traffic, margins, overlap, pairs, sidelobe, saturate]
 
 
 def simulate(case):

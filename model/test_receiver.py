@@ -68,7 +68,8 @@ def check_case(case, result, errors):
                 errors.append("%s: time %d for a burst at %.1f" % (name, fields["time"], burst["start"]))
             if abs(fields["hypothesis"] * HYPOTHESIS_HZ - burst["freq_hz"]) > HYPOTHESIS_HZ:
                 errors.append("%s: hypothesis %d for %.0f Hz" % (name, fields["hypothesis"], burst["freq_hz"]))
-            if not start <= fields["time"] <= start + 130:
+            # lags 0 to 126 samples, moved up to 19 samples by the decoder and the canceller
+            if not start - 19 <= fields["time"] <= start + 145:
                 errors.append("%s: record at %d outside block %d" % (name, fields["time"], start))
             if burst["corrupt"]:
                 errors.append("%s: a frame with a bad FCS gave a record" % name)
@@ -125,6 +126,10 @@ def check_features(case, result, errors):
         counts = [len(streams[s]) for s in range(4)]
         if counts != [1, 1, 0, 0]:
             errors.append("margins: records a stream %s, want 1, 1, 0, 0" % counts)
+    elif name == "edge":
+        times = [[f["time"] for f in streams[s]] for s in range(4)]
+        if times != [[112], [112], [120], [120]]:
+            errors.append("edge: time stamps a stream %s, want 112, 112, 120 and 120" % times)
     elif name == "sidelobe":
         for s in range(3):
             passes = [f["pass"] for f in streams[s]]

@@ -988,6 +988,15 @@ module aisrx_tb;
         run_case("sidelobe");
     endtask
 
+    // Bursts at lag 0, lag 127 and a half lag, then bursts 16 and 8 samples before the first block that
+    // the first hop must still record at their own starts
+    task automatic run_lags();
+        run_case("lags");
+        wait_clk(8);
+        feed_stop = 1'b0;
+        run_case("edge");
+    endtask
+
     // Automatic gain stepping down in the middle of a burst, then bursts that arrive at word 15 eight times
     // over full scale and must still be located at their first training sample
     task automatic run_gain();
@@ -2088,7 +2097,8 @@ module aisrx_tb;
             "history":  run_history();
             "cancel":   run_cancel();
             "gain":     run_gain();
-            "lags", "doppler", "traffic", "margins", "overlap", "pairs", "sidelobe", "saturate": run_case(test_name);
+            "lags":     run_lags();
+            "edge", "doppler", "traffic", "margins", "overlap", "pairs", "sidelobe", "saturate": run_case(test_name);
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 

@@ -85,8 +85,10 @@ Runs
      - review rows 1 and 6, the hop budget, power activity
    * - ``lags``
      - case ``lags``: stream 3 with bursts at lag 0, lag 127 and a half lag,
-       three passes
-     - records, ``expect.hex``
+       three passes. Then case ``edge``: bursts 16 and 8 samples before the
+       first block, whose training sidelobes give the lanes lag 0
+     - records, ``expect.hex``. In ``edge`` every burst is recorded at its
+       own start by the first hop
      - review rows 3 and 18
    * - ``cancel``
      - case ``cancel``: a strong burst with a residue, one burst on two
