@@ -200,6 +200,14 @@ module aisrx_canceller (
     logic signed [35:0] trial_sum_imag;
     logic signed [35:0] trial_half_real;
     logic signed [35:0] trial_half_imag;
+    logic signed [35:0] trial_second_real;
+    logic signed [35:0] trial_second_imag;
+    logic signed [35:0] middle_second_real;
+    logic signed [35:0] middle_second_imag;
+    logic signed [35:0] early_second_real;
+    logic signed [35:0] early_second_imag;
+    logic signed [35:0] late_second_real;
+    logic signed [35:0] late_second_imag;
     logic [2:0]         power_step;
     logic signed [22:0] square_held;
     logic signed [33:0] square_high;
@@ -270,18 +278,24 @@ module aisrx_canceller (
                 trial_sum_imag = sum_imag;
                 trial_half_real = half_real;
                 trial_half_imag = half_imag;
+                trial_second_real = middle_second_real;
+                trial_second_imag = middle_second_imag;
             end
             2'd1: begin
                 trial_sum_real = early_sum_real;
                 trial_sum_imag = early_sum_imag;
                 trial_half_real = early_half_real;
                 trial_half_imag = early_half_imag;
+                trial_second_real = early_second_real;
+                trial_second_imag = early_second_imag;
             end
             default: begin
                 trial_sum_real = late_sum_real;
                 trial_sum_imag = late_sum_imag;
                 trial_half_real = late_half_real;
                 trial_half_imag = late_half_imag;
+                trial_second_real = late_second_real;
+                trial_second_imag = late_second_imag;
             end
         endcase
     end
@@ -949,6 +963,12 @@ module aisrx_canceller (
                     if (drained) begin
                         trial <= 2'd0;
                         power_step <= 3'd0;
+                        middle_second_real <= sum_real - half_real;
+                        middle_second_imag <= sum_imag - half_imag;
+                        early_second_real <= early_sum_real - early_half_real;
+                        early_second_imag <= early_sum_imag - early_half_imag;
+                        late_second_real <= late_sum_real - late_half_real;
+                        late_second_imag <= late_sum_imag - late_half_imag;
                         state <= TRIAL_POWER;
                     end
                 end
@@ -978,8 +998,8 @@ module aisrx_canceller (
                         best_shift <= trial_shift;
                         best_first_real <= saturate(trial_half_real >>> 12);
                         best_first_imag <= saturate(trial_half_imag >>> 12);
-                        best_second_real <= saturate((trial_sum_real - trial_half_real) >>> 12);
-                        best_second_imag <= saturate((trial_sum_imag - trial_half_imag) >>> 12);
+                        best_second_real <= saturate(trial_second_real >>> 12);
+                        best_second_imag <= saturate(trial_second_imag >>> 12);
                     end
                     if (trial == 2'd2) begin
                         state <= LOCATE_LOAD;
@@ -993,8 +1013,8 @@ module aisrx_canceller (
                 LOCATE_LOAD: begin
                     first_half_real <= 31'(trial_half_real >>> 5);
                     first_half_imag <= 31'(trial_half_imag >>> 5);
-                    second_half_real <= 31'((trial_sum_real - trial_half_real) >>> 5);
-                    second_half_imag <= 31'((trial_sum_imag - trial_half_imag) >>> 5);
+                    second_half_real <= 31'(trial_second_real >>> 5);
+                    second_half_imag <= 31'(trial_second_imag >>> 5);
                     state <= LOCATE_FIRST;
                 end
 
