@@ -502,6 +502,12 @@ the next hop. A hop runs lane jobs for h = -SPAN to SPAN in every pass, and a
 stream stops after PASSES passes or after a pass in which the decoder found
 no candidate.
 
+Bursts that overlap on one stream are taken one a pass, the strongest first,
+and each is subtracted before the next pass. Two bursts 6.5 to 15 dB apart
+and at least 1,800 Hz (six hypotheses) apart are both recorded, the stronger
+in pass 1 and the weaker in pass 2, when each would pass ``THRESHOLD`` alone.
+Pairs closer in level, and any of three bursts on one stream, may be lost.
+
 Hop counters
 ~~~~~~~~~~~~
 

@@ -105,15 +105,13 @@ job to that.
 The limit leaves 26,000 cycles (13 samples) before the next hop boundary
 would find the hop still busy, and the worst hop stays 19,360 cycles below
 it. The unit figures measured so far are 962 cycles a lane job, 1,059 for the
-FFT and up to 10,993 for a decode with cancellation (the bench's ``history``
-run, against an empty decode). With those the worst hop is
-162 x 962 + 1,059 + 10,993 = 167,896 cycles plus gaps. The tail item is the
-tight one, because the decode and cancellation of the last stream's last pass
-alone take about 11,000 of its 13,000 cycles. Most of that is the location of
-the burst before its cancellation (three trial correlations and the final
-one, each over 512 samples) and the timing search on the preamble waveform,
-which keep overlapping bursts apart (Decoder and canceller). The workload
-case, in which all 324 jobs run, measures 169,125 cycles.
+FFT and 7,513 for a decode with cancellation (the bench's ``history`` run,
+against an empty decode, which the run holds to 8,000). With those the worst
+hop is 162 x 962 + 1,059 + 7,513 = 164,416 cycles plus gaps. A decode whose
+first candidate fails its start flag tries a second one, which adds about
+3,500 cycles (Decoder and canceller), so the tail item holds even that decode
+with a margin of about 900 cycles. The workload case, in which all 324 jobs
+run, measures 165,646 cycles.
 
 The queue runs across streams and passes without a barrier. Pass p+1 of a
 stream waits only for its own decode, cancellation and FFT while the lanes
@@ -123,10 +121,12 @@ started at least 300 cycles apart. A lane's first stage reads the spectrum
 and the reference for 256 cycles, so two lanes never read them in the same
 cycle, and 324 starts at 300 cycles (97,200) do not limit the hop. Hop time
 falls as 1/``LANES`` until the single decoder, which takes the twelve decodes
-of a full hop one after another, bounds it. At three lanes it does: the first
-FFT and nine lane jobs (at most 12,039 cycles) and twelve decodes at the tail
-item's 11,941 give 155,331 cycles plus gaps, above the lanes' 108 x 1,220 +
-13,000 = 144,760.
+of a full hop one after another, bounds it. At three lanes the lanes still
+bound it: the first FFT and nine lane jobs (at most 12,039 cycles) and twelve
+decodes at the ``history`` run's 8,000 give 108,039 cycles plus gaps, below
+the lanes' 108 x 1,220 + 13,000 = 144,760, and twelve retried decodes of
+about 11,000 cycles each would still stay below it. The workload case
+measures 113,727 cycles at three lanes, 0.69 of its 165,646 at two.
 
 Searching a block
 -----------------
@@ -182,9 +182,10 @@ without wrapping only for lags 0 to 127. Those are the 32 valid lags m = 0 to
 training start of exactly one block's valid lags. A strong burst, and a burst
 left in the ring, can also pass ``THRESHOLD`` in other blocks through its
 training alone. That decode fails, counts in ``CRC_FAILS`` and takes a pass.
-The decoder's timing search moves the start up to 2 samples either way and
-the canceller's location one more, so a burst that starts within 3 samples
-of a block edge may be recorded by either hop, once.
+The decoder's lattice search can move the start 8 or 16 samples either way of
+the candidate's lag, its timing search 2 more and the canceller's location
+one more, so a burst that starts within 19 samples of a block edge may be
+recorded by either hop, once.
 
 Half lags
 ~~~~~~~~~
@@ -225,8 +226,11 @@ The searched block in the ring
 Hop k starts at the boundary after sample N (with (N + 1) mod 128 = 0). Its
 block starts at B = N - 895 and covers B to B + 255. During the hop the
 samples N + 1 to N + 128 arrive and take the ring slots of N - 1023 to
-N - 896, which no pass reads, so everything from B to N stays intact for the
-whole hop. A burst whose training starts at the last valid lag (B + 127 =
+N - 896, so everything from B to N stays intact for the whole hop. A pass
+reads and writes as far back as B - 19 (a start moved back 16 samples by the
+lattice search, 2 by the timing search and 1 by the location, whose trial
+pass reads one sample before the decoder's start). Sample N + 110 takes that
+slot 220,000 cycles into the hop, after the worst hop of 210,640 cycles. A burst whose training starts at the last valid lag (B + 127 =
 N - 768) has 769 samples up to N. A message 27 burst from training to end
 flag is 24 + 8 + 112 + 8 = 152 symbols plus at most 22 stuffed bits, at most
 174 symbols or 696 samples, so it is whole in the ring.
@@ -256,8 +260,8 @@ An example with N = 10,239, where N + 1 = 80 x 128:
 A block placed 768 behind the newest sample would let a burst at lag 127 end
 54 samples after N, and the oldest block (from N - 1023) would lose up to 115
 samples to arrivals before its later passes. The canceller writes only
-inside a burst, which lies between B and N, so it never meets a capture write
-on the same word.
+inside a burst, which lies between B - 19 and N, so it never meets a capture
+write on the same word within the worst hop.
 
 Decoding, residues and duplicates
 ---------------------------------

@@ -19,11 +19,14 @@ Candidate choice
 The decoder reads the 2 span + 1 words of stream s from the candidate table,
 one at a time, and keeps the largest metric among the valid words that are not
 residues of a burst taken earlier in the block, with ties to the lowest index.
-A taken burst is remembered by its candidate lag and index (two slots a
-stream, cleared at pass 1), so the residue test compares candidate lags
-(within 2, which is 4 samples) and indices (within 1). The second candidate
+A taken candidate is remembered by its lag and index (five slots a stream,
+cleared at pass 1, enough for every decode of a hop but the last), so the
+residue test compares candidate lags (within 2, which is 4 samples) and
+indices (within 1). The second candidate
 word and the candidate's polarity bit are not used, because the decoder finds
-the start level itself.
+the start level itself. When the start flag of a candidate fails, the decoder
+scans the table again and decodes the best remaining candidate in the same
+call (see Frame checks).
 
 Demodulation
 ^^^^^^^^^^^^
@@ -46,26 +49,27 @@ T0 = B + 2 lag, and sample m = n - T0 is derotated by the phase step x m.
        inputs shifted right by 6) is 16 samples of carrier. The residual
        (angle - 8192 h, as signed 16 bits, + 8) >> 4 is added to 512 h to give
        the step.
-   * - Start level and carrier correction
-     - 4k + d, k = 0..32, d = -2..2
+   * - Start level, start and carrier correction
+     - 4k + d, k = 0..32, d = -2..2, then d\* + c, c = -16, -8, 8, 16
      - for each d and each start level, the sum of the derotated samples at
        the 33 symbol boundaries of training and start flag, each turned back by
-       its known lattice point (a multiple of 90 degrees). The largest
-       magnitude wins (earlier d first, level 0 before level 1, ties keep the
-       first) and gives the start level. Of the winner, the sums over
-       boundaries 0..16 and 16..32 lie 64 samples apart, and the step gains
-       (a2 - a1 as signed 16 bits, + 32) >> 6, with a1 and a2 their CORDIC
-       angles.
+       its known lattice point (a multiple of 90 degrees). The best d, d\*, is
+       tried again at the four shifts c, in that order. The largest magnitude
+       wins (level 0 before level 1, ties keep the first) and gives the start
+       level and the start T1 = T0 + c (c = 0 for d = -2..2). Of the winner,
+       the sums over boundaries 0..16 and 16..32 lie 64 samples apart, and the
+       step gains (a2 - a1 as signed 16 bits, + 32) >> 6, with a1 and a2 their
+       CORDIC angles.
    * - Timing
-     - d + m, m = 0..127, d = -2..2
+     - d + m from T1, m = 0..127, d = -2..2
      - for each d, the sum of the samples derotated by step (d + m) + s p(m),
        where p(m) is the GMSK phase of training and start flag at start level 1
        (the canceller's modulator on those 32 levels) and s is +1 for level 1
        and -1 for level 0. The largest (sum >> 6) squared, real plus
        imaginary, wins, ties keeping the earlier d. The decoder's time stamp is
-       T = T0 + d and the phase reference starts at that sum >> 7.
+       T = T1 + d and the phase reference starts at that sum >> 7.
    * - Detector
-     - 4k + d + 1 .. 4k + d + 4
+     - 4k + d + 1 .. 4k + d + 4 from T1
      - for symbol k, the four samples are summed, turned back by the lattice
        point reached so far, and the level is 1 when Im(sum x conj(ref)) >= 0.
        The lattice point then moves by +1 or -1, and the reference follows the
@@ -88,6 +92,16 @@ beyond about 50 Hz. The correction from the two lattice halves is a
 first-order estimate with the known training removed, in which the other
 burst enters only through cross terms that average out over 64 samples. It
 leaves a few hertz.
+
+The training repeats every 16 samples, and 8 samples on it looks like the
+training of the other start level, so a lane's correlation has sidelobes at
+those lags. The other burst of an overlapping pair can lift a sidelobe of the
+stronger burst above its peak by 10 to 20% through its cross terms, and the
+neighbouring hypotheses are often pulled the same way. The shifts c bring the
+decoder back to the start from such a lag. They decide only between whole
+preambles that differ in a few lattice points, so the margin between the true
+start and the sidelobe can be a few percent. When the start flag then fails,
+the next candidate of the table usually holds the burst at its own lag.
 
 The lattice sum uses one sample a symbol, and one sample of timing error
 costs it only about 5% in magnitude, so a burst 8 dB below can move its
@@ -129,9 +143,13 @@ the start level before symbol 0). Symbols 24 to 31 must give the start flag.
 From symbol 32 the bits are destuffed (a bit after five ones is dropped and
 must be 0) and run through the HDLC CRC until 112 bits are collected. A stuffed
 zero after the last of them is dropped, then eight bits must give the end flag,
-and the CRC residue must be 0xF0B8. Any failure (flag, stuffing, CRC, or no end
-flag by symbol 173) ends the call with a ``crc_fail`` pulse, no record and no
-cancellation. The channel levels of a good frame (152 to 174 symbols) go to
+and the CRC residue must be 0xF0B8. A start flag that fails for the first
+time in a call means a wrong start, so the decoder takes the best candidate
+left after the residue test (the failed one is now taken) and decodes it from
+the coarse carrier on. Any other failure (a second start flag, stuffing, CRC,
+or no end flag by symbol 173), and a retry that finds no candidate, ends the
+call with one ``crc_fail`` pulse, no record and no cancellation, and lets the
+next pass run. The channel levels of a good frame (152 to 174 symbols) go to
 the canceller.
 
 Amplitude estimate and cancellation
@@ -184,17 +202,34 @@ The estimate correlates the first 512 samples of the burst with u. Each
 product x conj(u) is scaled by 2^-(g(n) - g(T)), where g(n) is the gain history
 slot of sample n and the difference is limited to -7..7, so a burst that
 crosses a gain step is measured at the gain of its first sample. The sum >> 13
-is the complex amplitude A in 1/16 ring LSB (saturated at +-8191 a component),
-and its magnitude (limited to 4095) is the record's mantissa.
+is the estimate E, in 1/16 ring LSB, 23 bits signed.
 
-Before that estimate the canceller locates the burst. It runs the estimate
-at the decoder's T and at T - 1 and T + 1, in that order, each with its own
-g(T), and keeps the start whose A has the largest power (real squared plus
-imaginary squared, ties keeping the earlier trial). The sums over samples
-0..255 and 256..511 of that trial, each >> 12 and saturated like A, lie 256
-samples apart, and the step gains (b2 - b1 as signed 16 bits, + 128) >> 8,
-with b1 and b2 their CORDIC angles. The estimate above and the subtraction
-then use the located start and step, and so does the record. The
+The canceller locates the burst with three such correlations, at the
+decoder's T and at T - 1 and T + 1, each with its own g(T). They share one
+pass over the ring. The pass reads from T - 1, the main pipeline correlates
+u(m) with x(T + m), and two trial correlators beside it take x(T - 1 + m) and
+x(T + 1 + m) with the same u(m). The start whose E has the largest power
+(real squared plus imaginary squared, in full, ties keeping T, then T - 1)
+wins. The sums S1 and S2 over samples 0..255 and 256..511 of that trial,
+each >> 12 and saturated at +-8191 a component, lie 256 samples apart, and
+the step gains the correction c = (b2 - b1 as signed 16 bits, + 128) >> 8,
+with b1 and b2 their CORDIC angles. The complex amplitude is then
+
+  A = sat((R(S1 >> 5, -128 c) + R(S2 >> 5, -384 c)) >> 16)
+
+where R(v, a) turns v by the phase a through the sine table (256 full scale),
+so each half is turned back by the correction at its middle sample, and sat
+limits each component to +-8191. Its magnitude (limited to 4095) is the
+record's mantissa. The subtraction uses the located start, step and A, and so
+does the record.
+
+The powers are compared unsaturated because the estimate of a burst whose
+gain falls inside it is scaled up by up to 2^7 after the step, and a
+saturated component makes the comparison follow the carrier phase rather than
+the fit. Turning the halves back costs only the droop of the correction inside each
+half. Over 120 bursts located in random pairs of ``model/test_overlap.py``,
+with corrections of -8 to +9, the magnitude of A stayed within 0.25% of a
+second correlation with the corrected step. The
 decision-directed reference of the detector is pulled by the other burst at
 every snapshot. Over the 80 draws of the carrier and start cases of
 ``model/test_overlap.py``, its turns left the stronger burst up to 6.4 Hz off
@@ -327,8 +362,9 @@ before the end of a call still comes home.
 Cycle counts
 ^^^^^^^^^^^^
 
-Measured in the unit testbench with every request granted at once, ring data
-two cycles after the grant.
+Measured in the unit testbench (``tests/unit/run_decoder_tb.py``, first run),
+whose ring port refuses a grant in one cycle of eight at random and returns
+data two cycles after the grant.
 
 .. list-table::
    :header-rows: 1
@@ -338,40 +374,47 @@ two cycles after the grant.
      - Cycles
      - Ring port cycles
    * - no candidate left (27 words)
-     - 112
+     - 131 to 154
      - 0
-   * - frame check failed
-     - 2,948 to 3,988
-     - 604 to 864
+   * - start flag failed, no candidate left for the retry
+     - 3,620 to 3,681
+     - 751 to 753
+   * - start flag failed twice
+     - 6,964
+     - 1,502
+   * - CRC failed
+     - 4,547 to 4,593
+     - 1,011
    * - good frame, duplicate
-     - 3,971 to 3,989
-     - 859 to 864
+     - 4,535 to 4,579
+     - 1,007 to 1,011
    * - good frame, recorded and cancelled
-     - 11,044 to 11,709
-     - 2,504 to 2,528
+     - 7,819 to 7,923
+     - 1,880 to 1,905
 
-Of a recorded and cancelled burst, the canceller's three trial correlations
-and its final one read 512 samples each at two cycles a sample, and the
-timing search reads 640. Jobs that step through the ring one sample at
-a time (the timing search and the detector) read the next word ahead, which
-saves about 1,800 cycles a recorded burst against a read on every miss.
-A hop with twelve cancelled bursts uses about 30,000 ring port cycles for
-decoding and cancellation, 12% of the 256,000. The decode and cancellation of
-the last pass take about 11,000 of the 13,000 cycles that the hop budget
-gives to the first FFT, that decode and the gaps. Both derotators spend two
-cycles a sample on two multipliers, and the detector forms its two products
-on one multiplier, which costs about 700 cycles a burst against four
-multipliers each. Every added detector stage costs 174 cycles a burst, while
-an added canceller stage costs only a few cycles, because the write-back
-register hides the pipeline depth.
+Of a recorded and cancelled burst, the location reads 514 samples and the
+subtraction about 700, each at two cycles a sample, and the timing search
+reads 640 and the lattice search 297. Jobs that step through the ring (the
+lattice search, the timing search and the detector) read the next word ahead
+while the cache serves the current one. A decode whose first start flag
+fails spends about 3,500 cycles more on it. In the bench's ``history`` run a
+decode with cancellation takes 7,513 cycles more than an empty decode, so the
+tail of a hop (Hop and cycle budget) holds the first FFT and even a retried
+decode. A hop with twelve cancelled bursts uses about 23,000 ring port cycles
+for decoding and cancellation, 9% of the 256,000. Both derotators spend two cycles a sample on two multipliers, and the
+detector forms its two products on one multiplier, which costs about 700
+cycles a burst against four multipliers each. The two trial correlators of
+the location use four multipliers each. Every added detector stage costs 174
+cycles a burst, while an added canceller stage costs only a few cycles,
+because the write-back register hides the pipeline depth.
 
 Size and timing
 ^^^^^^^^^^^^^^^
 
-Yosys on the sky130hd ss, 1.60 V, 100 C library, before placement. As in the
-flow, ``$lcu`` cells are mapped with Yosys's Kogge-Stone file
-(``+/choices/kogge-stone.v``), ``synth`` runs with ``-noabc`` and ABC maps to
-the library once at the end:
+The flow's synthesis in run 030 (Yosys on the sky130hd ss, 1.60 V, 100 C
+library, with ``$lcu`` cells mapped by Yosys's Kogge-Stone file
+``+/choices/kogge-stone.v``, ``synth`` with ``-noabc`` and ABC mapping to the
+library once at the end) gives each module, without its submodules:
 
 .. list-table::
    :header-rows: 1
@@ -382,13 +425,23 @@ the library once at the end:
      - Flip-flops
      - Area (um2)
    * - ``aisrx_decoder``
-     - 13,428
-     - 2,585
-     - 148,377
+     - 29,546
+     - 3,181
+     - 190,518
    * - ``aisrx_canceller``
-     - 7,064
-     - 1,052
-     - 70,702
+     - 25,491
+     - 2,030
+     - 154,342
+   * - ``aisrx_canceller_trial`` (each of two)
+     - 5,707
+     - 231
+     - 30,723
+   * - ``aisrx_cordic`` (one in each unit)
+     - 1,626
+     - 65
+     - 9,339
+
+The paths below come from an earlier synthesis of the two units alone.
 
 We time the netlists in OpenSTA with an ideal 13.02 ns clock, 0.4 ns of
 uncertainty and a 5% late derate, after buffering every net above a fanout of
@@ -486,60 +539,54 @@ cancellation, the residue exclusion, the duplicate rule and a corrupted FCS.
 It also decodes a strong burst with a second one 9.5 dB weaker, 10 samples
 later and 3 kHz away, at eight carrier phases of the weaker one. The strong
 burst must keep its step within 5 Hz, its fine offset and its level within 10%
-of the burst alone, and the weaker one must be found in pass 2.
+of the burst alone, and the weaker one must be found in pass 2. With
+``--wrong-input`` it moves the candidate lag by 20 samples and must fail.
 
 ``model/test_overlap.py`` runs the whole receiver model on pairs on one
-stream, with random data, carrier phases and start levels, at ``THRESHOLD``
-1,000 and gain word 8 without noise. The carrier case has a burst at ring
-amplitude 80 and -600 Hz from sample 215 with one 6.5 dB below at +1,200 Hz
-from sample 203, and the start case one at 75 and +2,700 Hz from sample 198
-with one 8 dB below at -2,100 Hz from sample 206 (40 draws each). Random pairs
-put the stronger burst at 75 to 85, the weaker 6.5, 8 or 9 dB below, their
-hypotheses at least 6 apart and both trainings 44 to 100 samples into the
-block (60 draws each). Every burst must be recorded at its hypothesis, fine
-offset 0, its first training sample and a level within 10% of 16 times its
-amplitude. The test lists draws in which the stronger burst came later than
-pass 1.
+stream at ``THRESHOLD`` 1,000 and gain word 8 without noise. The carrier case
+has a burst at ring amplitude 80 and -600 Hz from sample 215 with one 6.5 dB
+below at +1,200 Hz from sample 203, and the start case one at 75 and
++2,700 Hz from sample 198 with one 8 dB below at -2,100 Hz from sample 206
+(40 draws each, random data, carrier phases and start levels). The three
+sidelobe cases run at ``PASSES`` = 2 with given data, phases and levels, and
+put the lanes' best candidate for the stronger burst 16 samples late, 15
+early and 9 early. Random pairs put the stronger burst at 75 to 85, the
+weaker 6.5, 8 or 9 dB below, their hypotheses at least 6 apart and both
+trainings 44 to 100 samples into the block (300 draws each). Every burst must
+be recorded at its hypothesis, fine offset 0, its first training sample and a
+level within 10% of 16 times its amplitude, the stronger in pass 1 and the
+weaker in pass 2.
 
-.. list-table:: ``model/test_overlap.py`` at the commit that added it
+.. list-table:: ``model/test_overlap.py``, in passes 1 and 2
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 20 20
 
    * - Draws
-     - Both recorded
-     - In passes 1 and 2
-     - Both recorded before
-   * - carrier case
-     - 40 of 40
-     - 39
-     - 0
-   * - start case
-     - 40 of 40
+     - Now
+     - Before the lattice shifts and the retry
+   * - carrier case, 40
      - 40
-     - 28
-   * - random pairs, 6.5 dB
-     - 60 of 60
-     - 59
-     - 31
-   * - random pairs, 8 dB
-     - 60 of 60
-     - 60
-     - 52
-   * - random pairs, 9 dB
-     - 60 of 60
-     - 60
-     - 55
+     - 39
+   * - start case, 40
+     - 40
+     - 40
+   * - sidelobe cases, 3
+     - 3
+     - 0
+   * - random pairs, 6.5 dB, 300
+     - 300
+     - 297
+   * - random pairs, 8 dB, 300
+     - 300
+     - 299
+   * - random pairs, 9 dB, 300
+     - 300
+     - 299
 
-In the two late draws the lanes gave the stronger burst's best candidate a
-lag on a sidelobe of the training sequence, 17 and 24 samples late, beyond
-the decoder's window of 2. Its decode failed in pass 1, the candidate on the
-next hypothesis gave it in pass 2 with its true Doppler fields, and the weaker
-burst came in pass 3. With ``PASSES`` below 3 the weaker one would be lost.
 Three bursts on one stream are harder, and the test reports them without a
 limit. With bursts at 70, 34 and 18 (-900, +1,500 and -3,000 Hz, from samples
-180, 200 and 190) it recorded all three in 23 of 40 draws, the first in 33,
-the second in 27 and the third in 24, against 19, 0 and 0 before.
-With ``--wrong-input`` it moves the candidate lag by 20 samples and must fail.
+180, 200 and 190) it recorded all three in 25 of 40 draws, the first in 34,
+the second in 27 and the third in 25.
 
 .. list-table::
    :header-rows: 1

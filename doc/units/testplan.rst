@@ -224,19 +224,31 @@ with 22 stuffed bits. The frame check ends such a frame at the same symbol,
 and all that is left is a few ring reads after the decision, which no port
 shows.
 
-Four mutants of the location and timing logic survive the bench, and three
-of them cannot change what the ports show. The decoder's read-ahead word is
-never used: a word read ahead returns two cycles after its grant, by which
-time the job, at two cycles a sample, has left the cached word, so the data
-goes straight to the cache and the ahead register stays empty (a mutant that
-always writes returning data to the cache survives, and so would the design
-without the register). The canceller's trial pass enters ``TRIAL_WAIT`` with
-its pipeline still full, and its first-half sum is final from sample 256 on,
-so taking ``trial_first_*`` before the pipeline drains gives the same value.
-In ``IDLE`` the canceller's start gain reads ``cancel_time`` rather than
-``pass_time``, so loading ``pass_time`` on every idle cycle instead of at the
-wake-up changes nothing. The fourth is observable in principle and is a
-weakness of the bench: when the level-0 sum of the lattice search takes its
-final value one cycle early, without the last boundary, only the level-0
-carrier correction moves by a few hertz, which the detector and the
-canceller's location absorb in every case the bench runs.
+Seven of the 20 control mutants survive the bench, one more than the bar
+allows. Six of them cannot change an output, and each of the first four loads
+a register when it is not read:
+
+* the decoder's ``retried`` cleared on every idle cycle instead of at the
+  wake-up, and the canceller's ``pass_time`` loaded on every idle cycle (in
+  ``IDLE`` its start gain reads ``cancel_time``);
+* a trial correlator's input register left out of its clear, which can only
+  pick up one sample at a flush, and that sample is cleared again before the
+  next trial pass starts;
+* the decoder's returning read always written to the cache. A word read ahead
+  returns two cycles after its grant, by which time the job, at two cycles a
+  sample, has used the cached word, so the data always goes to the cache (the
+  ahead register is redundant).
+
+Two more are never reached. The oldest of the six history entries
+cannot match a duplicate, because a burst can be found again only in the next
+hop, and at most five records of its stream come between. When the level-0
+lattice sum of the search is written in the cycles before its last boundary
+arrives, the last write comes after the real part of that boundary's sample
+is in place, and the last lattice turn (a half turn) needs only the real part.
+
+The seventh is a weakness of the bench. The job picker's test of stream 2
+against pass 2, held true, lets stream 2's pass-3 jobs go before stream 3's
+pass-2 jobs when no earlier pass waits. That changes only the order of lane
+jobs, which the ports show through the hop's length and the order of records
+between streams, and no case of the bench meets that moment (the workload's
+hop is 165,660 cycles either way).

@@ -79,24 +79,25 @@ the rise of ``busy``.
      - 965
      - first job on lane 0 from 1,062 to 2,027
    * - decode with cancellation
-     - 11,100 to 11,600
-     - stream 0 pass 1 from 14,601 to 26,198
+     - 7,638 to 8,129
+     - stream 0 pass 1 from 14,601 to 22,729
    * - last lane job ends
      -
      - 158,014
    * - last decode (stream 3, pass 3)
-     - 11,106
-     - 158,017 to 169,123
+     - 7,638
+     - 158,017 to 165,655
    * - hop (``HOP_LAST``)
-     - 169,125
+     - 165,657
      - against the budget of 230,000
 
 The lanes are busy almost without a break: 162 jobs a lane at 965 cycles is
 156,330 cycles, and the first FFT and the last decode add most of the rest.
-With three lanes the same case takes 146,025 cycles (a run at c95f222 with
-``LANES`` set to 3 in a copy of ``rtl/aisrx.sv``). The 300-cycle stagger still
-keeps every lane fed, but the twelve decodes, about 11,400 cycles each and one
-at a time, now set the hop.
+With three lanes the same case takes 113,738 cycles (a run at b3e622d with
+``LANES`` set to 3 in a copy of ``rtl/aisrx.sv``), 0.69 of the two-lane hop.
+The 300-cycle stagger still keeps every lane fed, and the twelve decodes,
+about 8,000 cycles each and one at a time, keep up with the lanes, so the last
+lane job ends at 106,096 and the last decode at 113,736.
 
 Model structure
 ^^^^^^^^^^^^^^^
