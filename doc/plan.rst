@@ -105,13 +105,13 @@ job to that.
 The limit leaves 26,000 cycles (13 samples) before the next hop boundary
 would find the hop still busy, and the worst hop stays 19,360 cycles below
 it. The unit figures measured so far are 962 cycles a lane job, 1,059 for the
-FFT and 7,513 for a decode with cancellation (the bench's ``history`` run,
+FFT and 7,527 for a decode with cancellation (the bench's ``history`` run,
 against an empty decode, which the run holds to 8,000). With those the worst
-hop is 162 x 962 + 1,059 + 7,513 = 164,416 cycles plus gaps. A decode whose
+hop is 162 x 962 + 1,059 + 7,527 = 164,430 cycles plus gaps. A decode whose
 first candidate fails its start flag tries a second one, which adds about
 3,500 cycles (Decoder and canceller), so the tail item holds even that decode
 with a margin of about 900 cycles. The workload case, in which all 324 jobs
-run, measures 165,646 cycles.
+run, measures 165,660 cycles.
 
 The queue runs across streams and passes without a barrier. Pass p+1 of a
 stream waits only for its own decode, cancellation and FFT while the lanes
@@ -126,7 +126,7 @@ bound it: the first FFT and nine lane jobs (at most 12,039 cycles) and twelve
 decodes at the ``history`` run's 8,000 give 108,039 cycles plus gaps, below
 the lanes' 108 x 1,220 + 13,000 = 144,760, and twelve retried decodes of
 about 11,000 cycles each would still stay below it. The workload case
-measures 113,727 cycles at three lanes, 0.69 of its 165,646 at two.
+measures 113,741 cycles at three lanes, 0.69 of its 165,660 at two.
 
 Searching a block
 -----------------

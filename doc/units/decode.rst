@@ -398,7 +398,7 @@ reads 640 and the lattice search 297. Jobs that step through the ring (the
 lattice search, the timing search and the detector) read the next word ahead
 while the cache serves the current one. A decode whose first start flag
 fails spends about 3,500 cycles more on it. In the bench's ``history`` run a
-decode with cancellation takes 7,513 cycles more than an empty decode, so the
+decode with cancellation takes 7,527 cycles more than an empty decode, so the
 tail of a hop (Hop and cycle budget) holds the first FFT and even a retried
 decode. A hop with twelve cancelled bursts uses about 23,000 ring port cycles
 for decoding and cancellation, 9% of the 256,000. Both derotators spend two cycles a sample on two multipliers, and the

@@ -62,7 +62,7 @@ Hop timeline
 ^^^^^^^^^^^^
 
 The timeline below is the workload case at ``LANES`` = 2, where every stream
-runs three passes of 27 jobs, taken from an RTL simulation. Cycles count from
+runs three passes of 27 jobs, taken from an RTL simulation at 02f8615. Cycles count from
 the rise of ``busy``.
 
 .. list-table::
@@ -79,25 +79,25 @@ the rise of ``busy``.
      - 965
      - first job on lane 0 from 1,062 to 2,027
    * - decode with cancellation
-     - 7,638 to 8,129
-     - stream 0 pass 1 from 14,601 to 22,729
+     - 7,641 to 8,131
+     - stream 0 pass 1 from 14,601 to 22,731
    * - last lane job ends
      -
      - 158,014
    * - last decode (stream 3, pass 3)
-     - 7,638
-     - 158,017 to 165,655
+     - 7,641
+     - 158,017 to 165,658
    * - hop (``HOP_LAST``)
-     - 165,657
+     - 165,660
      - against the budget of 230,000
 
 The lanes are busy almost without a break: 162 jobs a lane at 965 cycles is
 156,330 cycles, and the first FFT and the last decode add most of the rest.
-With three lanes the same case takes 113,738 cycles (a run at b3e622d with
+With three lanes the same case takes 113,741 cycles (a run at 02f8615 with
 ``LANES`` set to 3 in a copy of ``rtl/aisrx.sv``), 0.69 of the two-lane hop.
 The 300-cycle stagger still keeps every lane fed, and the twelve decodes,
 about 8,000 cycles each and one at a time, keep up with the lanes, so the last
-lane job ends at 106,096 and the last decode at 113,736.
+lane job ends at 106,096 and the last decode at 113,739.
 
 Model structure
 ^^^^^^^^^^^^^^^
