@@ -13,27 +13,30 @@ SRAM macros, built with OpenROAD-flow-scripts.
 The picture is run 029's GDS, drawn by `scripts/layout_gds_png.py` (`make picture`) with the kit's layer colours,
 metal and vias only.
 
-**Status: not signed off.** Run 029 (`runs/029_overlap_pairs.rst`) is the latest layout: the whole flow from an
-empty build folder at commit c95f222, which keeps overlapping bursts apart, with one step taken by hand in its ECO,
-and the whole sign-off at commit 220e3e8. Its verdict is `SIGNOFF OPEN aisrx (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`. Timing is met at every corner in both modes (func setup +0.044 ns at ss, hold +0.049 ns at ff), and equiv, rtl, DRC, LVS, antenna, grid, IR drop, clocks, the bench on the gate netlist, coverage and mutants pass. What is open is electrical: 77 pins over the slew limit at ss (8 at tt, 6 at ff), most on last-level clock nets, and two SRAM read data pins over their capacitance limit. A first whole sign-off at 26de9b6 read the same layout and failed only where the pending list and the recorded figures were still run 027's (run record). The stage margins fail on run 029, as optimistic only. Release 1.0 (tag `v1.0`, run 015)
-is not signed off either.
-
-The commits after c95f222 change the testbench's tail limit, documents, records and the pending list. Sign-off at
-220e3e8 judged run 029's netlist against that RTL and bench.
+**Status: not signed off.** The RTL at 02f8615 mends overlapping pairs whose stronger burst the lanes find on a
+sidelobe of its training, the location of saturated bursts and the decoder's bound on the three-lane hop. It has no
+layout yet: run 030 (`runs/030_sidelobes.rst`) built it from an empty folder and was stopped in the global-route
+stage with 18,456 gcells of overflow, most of them on the grown canceller's and the decoder's nets in channel A. Its
+sign-off function checks pass except mutants, whose control group catches 13 of 20 against 14 (open). The layout of
+record is still run 029 (flow at commit c95f222, whole sign-off at 220e3e8), of the RTL before this change. Its
+verdict was `SIGNOFF OPEN aisrx (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`, with timing met at every corner in both modes (func setup +0.044 ns at ss, hold +0.049 ns
+at ff) and electrical open on 77 slew pins at ss and two SRAM read data pins over their capacitance limit. Release
+1.0 (tag `v1.0`, run 015) is not signed off either.
 
 ## Targets and results
 
-Figures are run 029's unless named. Figures on the SRAMs' typical-only models are estimates.
+The first seven rows are the RTL at 02f8615 (the bench, the model and run 030's synthesis); the layout rows below
+them are run 029's, of the RTL before it. Figures on the SRAMs' typical-only models are estimates.
 
-| Target (specification) | Limit | Run 029 | Where measured |
+| Target (specification) | Limit | Figure | Where measured |
 |---|---|---|---|
-| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 169,125 cycles (budget bound 210,640) | sign-off bench |
-| Overlapping pairs 6.5 to 9 dB apart, both recorded | every pair | 40 of 40, 40 of 40, 60 of 60 at 6.5, 8 and 9 dB; bench `pairs` 8 of 8 | `model/test_overlap.py`, bench |
-| Bench on the RTL | all pass | 16 of 16 items | sign-off bench |
-| Coverage, lines and branches | 90% each | lines 98.92%, branches 97.86% | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 14 of 20 in control (70%) | sign-off mutants |
-| Synthesized instances | planned 128,640, ceiling 257,000 | 145,149 at `LANES` = 2 (+12.8%) | `count_cells.py`, sign-off size |
-| Starting utilization | 46% of the placeable core | 34.9% (listed miss, see RTL freeze and outline) | `check_floorplan.py` |
+| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 165,660 cycles at 02f8615 (budget bound 210,640); 113,741 at three lanes | sign-off bench |
+| Overlapping pairs 6.5 to 9 dB apart, both recorded | every pair | in passes 1 and 2: 40 of 40, 40 of 40, 3 of 3 sidelobe cases, 300 of 300 at 6.5, 8 and 9 dB; bench `pairs` 8 of 8, `sidelobe` 6 of 6 | `model/test_overlap.py`, bench |
+| Bench on the RTL | all pass | 16 of 16 items at 02f8615 | sign-off bench |
+| Coverage, lines and branches | 90% each | lines 99.07%, branches 98.29% at 02f8615 | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 13 of 20 in control (65%, open) at 02f8615 | sign-off mutants |
+| Synthesized instances | planned 128,640, ceiling 257,000 | 168,624 at `LANES` = 2 (+31.1%), run 030 | `count_cells.py`, sign-off size |
+| Starting utilization | 46% of the placeable core | 40.1%, run 030 (listed miss, see RTL freeze and outline) | `check_floorplan.py` |
 | Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | floorplan |
 | Supply connectivity after the grid | no open | 651,598 supply pins on VDD and VSS, both grids in one piece | `make check-power` |
 | Placed setup WNS, ideal clocks (stage margin) | +0.35 ns | +0.461 ns, hold +0.059 ns | placement |
@@ -66,14 +69,19 @@ Closed:
   overlapping the training no longer sends the stronger one's step a turn off (the bench's `cancel` test runs the
   `overlap` case). The lanes assert the job bound of 1,220 cycles derived from the arbitration, and the bench's
   `lanes` run carries a lane started while another's job ends.
-- Overlapping pairs 6.5 to 9 dB apart. The decoder corrects its coarse carrier from the two halves of the lattice
-  correlation, takes the timing from the whole preamble waveform, and the canceller locates each burst's start
-  (one sample either side) and carrier before it subtracts it; records carry the located start and Doppler.
-  `model/test_overlap.py` records both bursts in 40 of 40 draws of the carrier case and of the start case and in
-  60 of 60 random pairs at 6.5, 8 and 9 dB (0, 28, 31, 52 and 55 before), and the bench's `cancel` run carries the
-  `pairs` case, in which the RTL before the change recorded none of the eight bursts. A decode with cancellation
-  now takes 11,100 to 11,600 cycles in the workload case (8,000 to 8,500 before), so the hop budget's tail grows to 13,000 cycles and the worst hop to 210,640 against the limit of
-  230,000 (specification, Hop and cycle budget).
+- Overlapping pairs on one stream, 6.5 to 15 dB and at least 1,800 Hz apart: the stronger is recorded in pass 1
+  and the weaker in pass 2 (interface, Passes). The decoder corrects its coarse carrier from the two halves of the
+  lattice correlation, tries the lattice 8 and 16 samples either way of its best offset, where a sidelobe of the
+  training can put the lanes' lag, takes the timing from the whole preamble waveform, and decodes the next candidate
+  once in the same pass when a start flag fails. The canceller locates each burst's start (one sample either side,
+  three correlations in one pass, powers compared unsaturated) and carrier, and takes the amplitude from the turned
+  halves of its best correlation. `model/test_overlap.py` records both bursts in passes 1 and 2 in 40 of 40 draws of
+  the carrier case and of the start case, in the three sidelobe cases and in 300 of 300 random pairs at 6.5, 8 and
+  9 dB (39, 40, 0, 297, 299 and 299 before). The bench's `cancel`, `lags` and `gain` runs carry the `pairs`,
+  `sidelobe`, `edge` and `saturate` cases, each of which the RTL before its change failed. A decode with
+  cancellation takes 7,641 to 8,131 cycles in the workload case (11,100 to 11,600 before), so at three lanes the
+  lanes, not the decoder, bound the hop: 113,741 cycles against 165,660 at two (specification, Hop and cycle
+  budget).
 - Synthesis keeps every register of the RTL apart and under its RTL name; sign-off's structure, equiv and rtl
   checks pass on run 029 (rtl with 739 of 39,958 compare points resting on 20,000 random cycles rather than a
   proof).
@@ -96,7 +104,15 @@ Closed:
 - Detailed routing to 0 violations; sign-off's routing, antenna, DRC, LVS, grid and IR checks pass on run 029.
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
-Open (each with a row in `signoff/pending`):
+Open (each with a row in `signoff/pending`, but the first):
+- A layout of the RTL at 02f8615. Run 030 placed it (setup -0.429 ns, the tree stage +0.190 ns) and overflowed in
+  18,456 gcells at global routing, against 437 in run 029. The canceller grew from 16,374 to 36,905 cells with its
+  two trial correlators, channel A's cells from 23.8% to 36.3% of its area, and the congested gcells lie in channel
+  A's east half and around row M. Detailed routing, the ECO and the whole sign-off of this RTL were not run.
+- Control mutants: 13 of 20 caught, one under the bar of 14. Six of the survivors cannot change an output (one of
+  them, a trial correlator's input register left out of its clear, is redundant logic of the new canceller), and
+  the seventh changes only the order of lane jobs at a moment that no bench case reaches (specification,
+  Verification, Not covered). The other group passes with 27 of 30.
 - Electrical. On run 029 after the ECO, 77 pins are over the 0.5 ns slew limit at ss (8 at tt, 6 at ff). 53 of
   them are on the clock tree, most on the last-level nets into the leaf buffers, which the tree stage builds long
   and the ECO does not touch (worst `clkbuf_leaf_67_clk/A`, 1.143 ns at ss); the rest are 4 antenna diodes and
@@ -110,20 +126,15 @@ Open (each with a row in `signoff/pending`):
   extraction). On run 029, measured on the kit's extraction, no stage ends below its margin, but synthesis,
   placement and the tree, each less its margin, are 0.066, 0.067 and 0.028 ns above the routed +0.044 ns. They are
   to be derived again from a run on the fitted RC, which run 029 now is.
-- Global routing still overflows (437 gcells on run 029, most over the spectrum banks' north edge); detailed
-  routing clears it.
-- The starting utilization (34.9% against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
+- Global routing still overflows: 437 gcells on run 029, most over the spectrum banks' north edge, which detailed
+  routing cleared, and 18,456 on run 030.
+- The starting utilization (40.1% at 02f8615, 34.9% in run 029, against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
 
 Weaknesses found and left as they are:
-- In 2 of 100 draws of the overlap test the lanes gave the stronger burst's best candidate a lag on a sidelobe of
-  the training, 17 and 24 samples late; it is recorded in pass 2 and the weaker one in pass 3, so with `PASSES`
-  below 3 the weaker one would be lost. Three bursts on one stream (70, 34 and 18) are all recorded in 23 of 40
-  draws.
-- Four mutants of the new logic survive the bench (control 14 of 20, at the 70% limit); three cannot reach the
-  ports, among them one showing that the decoder's read-ahead register is never used, and one is a weakness of the
-  bench (specification, Verification, Not covered).
-- The global-route stage ended with one scan path 0.215 ns short of hold at ff, whose capture clock runs through a
-  last-level net of 0.68 pF; the ECO mended it.
+- Three bursts on one stream (70, 34 and 18) are all recorded in 25 of 40 draws of the overlap test, and triples
+  of 85 to 100, 30 to 40 and 14 to 18 in 86 of 100 draws of the model; the interface does not promise them.
+- In run 029 the global-route stage ended with one scan path 0.215 ns short of hold at ff, whose capture clock runs
+  through a last-level net of 0.68 pF; the ECO mended it.
 
 ## RTL freeze and outline
 
@@ -139,7 +150,7 @@ with the tree and repair buffers), at 46% of the placeable area and 1.4:1, by `s
 
 By the plan's definition of utilization (synthesized cells with scan flops over the core less macros and
 keep-outs) the freeze netlist filled 36.2% of this outline, not 46%, and the synthesis that goes to sign-off
-fills 34.9% (run 029). The outline stays as declared, because the requirements fix it at RTL freeze and because
+fills 34.9% (run 029) and that of the RTL at 02f8615 40.1% (run 030). The outline stays as declared, because the requirements fix it at RTL freeze and because
 at 46% the three macro rows would leave channel B and the east region above the 55% density limit. The starting
 utilization is therefore a listed miss of the first release; `doc/plan.rst` (Floorplan, RTL freeze) gives the
 derivation.
@@ -174,7 +185,7 @@ margins`, `make correlation`, `make views`, `make views-check`, `make count`, `m
 check-power`, `make early`, `make bench`, `make model-test`, `make unit`. `python3 model/make_cases.py` regenerates the
 test cases.
 
-Figures in this file come from run 029 (flow at commit c95f222, sign-off at 220e3e8) unless another run is named; `runs/runs.csv` and the run records give every run's commit.
+Layout figures in this file come from run 029 (flow at commit c95f222, sign-off at 220e3e8), and figures of the RTL from commit 02f8615 and run 030's synthesis, unless another run is named; `runs/runs.csv` and the run records give every run's commit.
 
 ## Release
 
