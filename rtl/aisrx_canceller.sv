@@ -407,8 +407,7 @@ module aisrx_canceller (
     logic signed [4:0]  late_shift;
     logic signed [9:0]  emit_cos;
     logic signed [9:0]  emit_sin;
-    logic               early_busy;
-    logic               late_busy;
+    logic               trials_busy;
     logic signed [35:0] early_sum_real;
     logic signed [35:0] early_sum_imag;
     logic signed [35:0] late_sum_real;
@@ -441,32 +440,23 @@ module aisrx_canceller (
     assign emit_sin = sine(mod_index);
 
     // The decoder's start is the middle trial, which the main pipeline correlates.
-    aisrx_canceller_trial u_early (
+    aisrx_canceller_trial u_trials (
         .clk(gclk),
         .clear(trial_clear),
         .valid(trial_emit),
-        .sample_real(previous_half[1][7:0]),
-        .sample_imag(previous_half[1][15:8]),
+        .early_real(previous_half[1][7:0]),
+        .early_imag(previous_half[1][15:8]),
+        .early_shift(early_shift),
+        .late_real(job_half[7:0]),
+        .late_imag(job_half[15:8]),
+        .late_shift(late_shift),
         .model_cos(emit_cos),
         .model_sin(emit_sin),
-        .shift(early_shift),
-        .busy(early_busy),
-        .sum_real(early_sum_real),
-        .sum_imag(early_sum_imag)
-    );
-
-    aisrx_canceller_trial u_late (
-        .clk(gclk),
-        .clear(trial_clear),
-        .valid(trial_emit),
-        .sample_real(job_half[7:0]),
-        .sample_imag(job_half[15:8]),
-        .model_cos(emit_cos),
-        .model_sin(emit_sin),
-        .shift(late_shift),
-        .busy(late_busy),
-        .sum_real(late_sum_real),
-        .sum_imag(late_sum_imag)
+        .busy(trials_busy),
+        .early_sum_real(early_sum_real),
+        .early_sum_imag(early_sum_imag),
+        .late_sum_real(late_sum_real),
+        .late_sum_imag(late_sum_imag)
     );
 
     // Pipeline
@@ -540,7 +530,7 @@ module aisrx_canceller (
     logic [8:0]         p7_rest_imag;
 
     assign drained = !p1_valid && !p2_real_valid && !p2_imag_valid && !split_real_valid && !split_imag_valid
-                     && !p3_valid && !p4_valid && !p5_valid && !p6_valid && !p7_valid && !early_busy && !late_busy;
+                     && !p3_valid && !p4_valid && !p5_valid && !p6_valid && !p7_valid && !trials_busy;
 
     // Product sum in two 12-bit halves, the high half one stage later. The estimate takes x conj(u) and
     // the subtraction x u, so the sine product is subtracted in the real part of one and the imaginary
@@ -1090,31 +1080,35 @@ module aisrx_canceller (
 
 endmodule
 
-// Correlation of one trial start with the unit burst: x conj(u), each product scaled by its gain
-// shift, summed over the pass. Inputs are registered first, and four multipliers take a sample a cycle.
+// Correlations of the two outer trial starts with the unit burst: x conj(u), each product scaled by its
+// gain shift and summed over the pass. A trial sample comes at most every other cycle, so one datapath
+// takes the early trial's sample in that cycle and the late trial's in the next.
 module aisrx_canceller_trial (
     input  logic               clk,
     input  logic               clear,
     input  logic               valid,
-    input  logic signed [7:0]  sample_real,
-    input  logic signed [7:0]  sample_imag,
+    input  logic signed [7:0]  early_real,
+    input  logic signed [7:0]  early_imag,
+    input  logic signed [4:0]  early_shift,
+    input  logic signed [7:0]  late_real,
+    input  logic signed [7:0]  late_imag,
+    input  logic signed [4:0]  late_shift,
     input  logic signed [9:0]  model_cos,
     input  logic signed [9:0]  model_sin,
-    input  logic signed [4:0]  shift,
     output logic               busy,
-    output logic signed [35:0] sum_real,
-    output logic signed [35:0] sum_imag
+    output logic signed [35:0] early_sum_real,
+    output logic signed [35:0] early_sum_imag,
+    output logic signed [35:0] late_sum_real,
+    output logic signed [35:0] late_sum_imag
 );
 
-    logic               product_valid;
-    logic signed [18:0] product_real;
-    logic signed [18:0] product_imag;
-    logic signed [4:0]  product_shift;
-    logic               scaled_valid;
-    logic signed [35:0] scaled_real;
-    logic signed [35:0] scaled_imag;
+    logic               held_valid;
+    logic signed [7:0]  held_real;
+    logic signed [7:0]  held_imag;
+    logic signed [4:0]  held_shift;
 
     logic               input_valid;
+    logic               input_late;
     logic signed [7:0]  input_real;
     logic signed [7:0]  input_imag;
     logic signed [9:0]  input_cos;
@@ -1125,33 +1119,65 @@ module aisrx_canceller_trial (
     logic signed [17:0] imag_cos;
     logic signed [17:0] real_sin;
 
-    assign busy = input_valid || product_valid || scaled_valid;
+    logic               product_valid;
+    logic               product_late;
+    logic signed [18:0] product_real;
+    logic signed [18:0] product_imag;
+    logic signed [4:0]  product_shift;
+
+    logic               scaled_valid;
+    logic               scaled_late;
+    logic signed [35:0] scaled_real;
+    logic signed [35:0] scaled_imag;
+    logic signed [35:0] total_real;
+    logic signed [35:0] total_imag;
+
+    assign busy = held_valid || input_valid || product_valid || scaled_valid;
     assign real_cos = input_real * input_cos;
     assign imag_sin = input_imag * input_sin;
     assign imag_cos = input_imag * input_cos;
     assign real_sin = input_real * input_sin;
+    assign total_real = (scaled_late ? late_sum_real : early_sum_real) + scaled_real;
+    assign total_imag = (scaled_late ? late_sum_imag : early_sum_imag) + scaled_imag;
 
     always_ff @(posedge clk) begin
         if (clear) begin
+            held_valid <= 1'b0;
             input_valid <= 1'b0;
             product_valid <= 1'b0;
             scaled_valid <= 1'b0;
-            sum_real <= '0;
-            sum_imag <= '0;
+            early_sum_real <= '0;
+            early_sum_imag <= '0;
+            late_sum_real <= '0;
+            late_sum_imag <= '0;
         end else begin
-            input_valid <= valid;
-            input_real <= sample_real;
-            input_imag <= sample_imag;
-            input_cos <= model_cos;
-            input_sin <= model_sin;
-            input_shift <= shift;
+            // Early sample now, late sample held for the next cycle
+            held_valid <= valid;
+            if (valid) begin
+                held_real <= late_real;
+                held_imag <= late_imag;
+                held_shift <= late_shift;
+                input_real <= early_real;
+                input_imag <= early_imag;
+                input_shift <= early_shift;
+                input_cos <= model_cos;
+                input_sin <= model_sin;
+            end else begin
+                input_real <= held_real;
+                input_imag <= held_imag;
+                input_shift <= held_shift;
+            end
+            input_valid <= valid || held_valid;
+            input_late <= !valid;
 
             product_valid <= input_valid;
+            product_late <= input_late;
             product_real <= 19'(real_cos) + 19'(imag_sin);
             product_imag <= 19'(imag_cos) - 19'(real_sin);
             product_shift <= input_shift;
 
             scaled_valid <= product_valid;
+            scaled_late <= product_late;
             if (product_shift >= 0) begin
                 scaled_real <= 36'(product_real) >>> product_shift;
                 scaled_imag <= 36'(product_imag) >>> product_shift;
@@ -1160,9 +1186,12 @@ module aisrx_canceller_trial (
                 scaled_imag <= 36'(product_imag) <<< (-product_shift);
             end
 
-            if (scaled_valid) begin
-                sum_real <= sum_real + scaled_real;
-                sum_imag <= sum_imag + scaled_imag;
+            if (scaled_valid && scaled_late) begin
+                late_sum_real <= total_real;
+                late_sum_imag <= total_imag;
+            end else if (scaled_valid) begin
+                early_sum_real <= total_real;
+                early_sum_imag <= total_imag;
             end
         end
     end
