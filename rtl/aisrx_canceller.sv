@@ -208,14 +208,15 @@ module aisrx_canceller (
     logic signed [35:0] early_second_imag;
     logic signed [35:0] late_second_real;
     logic signed [35:0] late_second_imag;
-    logic [2:0]         power_step;
+    logic [3:0]         power_step;
     logic signed [22:0] square_held;
-    logic signed [33:0] square_high;
-    logic signed [35:0] square_low;
-    logic signed [33:0] square_high_held;
-    logic signed [35:0] square_low_held;
-    logic [45:0]        square_product;
-    logic [45:0]        square_real;
+    logic               square_issue;
+    logic [1:0]         square_slice;
+    logic               square_held_valid;
+    logic [1:0]         square_held_slice;
+    logic               square_product_valid;
+    logic [1:0]         square_product_slice;
+    logic signed [46:0] square_term;
     logic [46:0]        trial_power;
     logic signed [22:0] estimate_real;
     logic signed [22:0] estimate_imag;
@@ -311,6 +312,13 @@ module aisrx_canceller (
     assign second_sin = sine(second_rounded[15:9]);
     assign rotate_term = rotate_subtract ? -rotate_product : rotate_product;
 
+    // The amplitude multiplier also takes the trial powers, each square in three 9-bit slices of
+    // the multiplier: two unsigned and the signed top 5 bits.
+    assign square_issue = state == TRIAL_POWER && power_step >= 4'd1 && power_step <= 4'd6;
+    assign square_slice = power_step == 4'd1 || power_step == 4'd4 ? 2'd0
+                        : power_step == 4'd2 || power_step == 4'd5 ? 2'd1 : 2'd2;
+    assign square_term = 47'(rotate_product) <<< (square_product_slice == 2'd0 ? 0 : square_product_slice == 2'd1 ? 9 : 18);
+
     always_comb begin
         case (rotate_index)
             3'd0: begin rotate_operand = first_half_real;  rotate_factor = first_cos;  end
@@ -322,12 +330,17 @@ module aisrx_canceller (
             3'd6: begin rotate_operand = second_half_real; rotate_factor = second_sin; end
             default: begin rotate_operand = second_half_imag; rotate_factor = second_cos; end
         endcase
+        if (state == TRIAL_POWER) begin
+            rotate_operand = 31'(square_held);
+            case (square_slice)
+                2'd0: rotate_factor = {1'b0, square_held[8:0]};
+                2'd1: rotate_factor = {1'b0, square_held[17:9]};
+                default: rotate_factor = 10'($signed(square_held[22:18]));
+            endcase
+        end
     end
     assign estimate_real = 23'(trial_sum_real >>> 13);
     assign estimate_imag = 23'(trial_sum_imag >>> 13);
-    // The square in two partial products, the upper 11 bits signed and the lower 12 bits unsigned
-    assign square_high = square_held * $signed(square_held[22:12]);
-    assign square_low = square_held * $signed({1'b0, square_held[11:0]});
     assign locate_turn = $signed(cordic_angle - first_angle);
     assign locate_rounded = (17'(locate_turn) + 17'sd128) >>> 8;
 
@@ -650,6 +663,8 @@ module aisrx_canceller (
             p7_valid <= 1'b0;
             rotate_held_valid <= 1'b0;
             rotate_product_valid <= 1'b0;
+            square_held_valid <= 1'b0;
+            square_product_valid <= 1'b0;
             pending_words <= 2'd0;
             result_full <= 1'b0;
             writeback_valid <= 1'b0;
@@ -863,9 +878,6 @@ module aisrx_canceller (
             end
 
             // Trial power and amplitude datapaths
-            square_high_held <= square_high;
-            square_low_held <= square_low;
-            square_product <= 46'((46'(square_high_held) <<< 12) + 46'(square_low_held));
             rotate_operand_held <= rotate_operand;
             rotate_factor_held <= rotate_factor;
             rotate_held_valid <= state == AMPLITUDE;
@@ -875,6 +887,13 @@ module aisrx_canceller (
             rotate_product_valid <= rotate_held_valid;
             rotate_subtract <= rotate_held_subtract;
             rotate_target <= rotate_held_target;
+            square_held_valid <= square_issue;
+            square_held_slice <= square_slice;
+            square_product_valid <= square_held_valid;
+            square_product_slice <= square_held_slice;
+            if (square_product_valid) begin
+                trial_power <= trial_power + square_term;
+            end
             if (rotate_product_valid && rotate_target) begin
                 rotate_imag <= rotate_imag + 42'(rotate_term);
             end else if (rotate_product_valid) begin
@@ -952,7 +971,7 @@ module aisrx_canceller (
                 TRIAL_WAIT: begin
                     if (drained) begin
                         trial <= 2'd0;
-                        power_step <= 3'd0;
+                        power_step <= 4'd0;
                         middle_second_real <= sum_real - half_real;
                         middle_second_imag <= sum_imag - half_imag;
                         early_second_real <= early_sum_real - early_half_real;
@@ -963,25 +982,24 @@ module aisrx_canceller (
                     end
                 end
 
-                // Power of the unsaturated estimate: operands, partial products, squares and their sum,
-                // each a cycle
+                // Power of the unsaturated estimate: three slices of the real part, three of the
+                // imaginary part, and two cycles until the last product is summed
                 TRIAL_POWER: begin
-                    power_step <= power_step + 3'd1;
+                    power_step <= power_step + 4'd1;
                     case (power_step)
-                        3'd0: square_held <= estimate_real;
-                        3'd1: square_held <= estimate_imag;
-                        3'd3: square_real <= square_product;
-                        3'd4: begin
-                            trial_power <= 47'(square_real) + 47'(square_product);
-                            state <= TRIAL_COMPARE;
+                        4'd0: begin
+                            square_held <= estimate_real;
+                            trial_power <= '0;
                         end
+                        4'd3: square_held <= estimate_imag;
+                        4'd8: state <= TRIAL_COMPARE;
                         default: ;
                     endcase
                 end
 
                 // Ties keep the earlier trial, the decoder's start first.
                 TRIAL_COMPARE: begin
-                    power_step <= 3'd0;
+                    power_step <= 4'd0;
                     if (trial == 2'd0 || trial_power > best_power) begin
                         best_power <= trial_power;
                         best_trial <= trial;
