@@ -44,7 +44,7 @@ SMALL = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 # Unit instances by channel: A between rows N and M, B between rows M and S, east beside row S
 REGION_OF_UNIT = {
-    "u_capture": "A", "u_ring": "A", "u_fft": "A", "u_canceller": "A", "u_decoder": "east",
+    "u_capture": "A", "u_ring": "A", "u_fft": "A", "u_canceller": "A", "u_decoder": "A",
     "u_spectrum": "B", "u_refcand": "B", "g_lane": "B",
     "u_sched": "east", "u_regs": "east", "u_msgout": "east", "u_core_reset": "east", "u_axi_reset": "east",
 }
