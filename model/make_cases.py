@@ -270,7 +270,21 @@ def saturate(seed=21):
     return case
 
 
-BUILDERS = [workload, lags, edge, cancel, gain, doppler, traffic, margins, overlap, pairs, sidelobe, saturate]
+def moved():
+    # Each stream holds a lone burst whose training starts between samples 200 and 201. The decoder takes
+    # 201, and the canceller's earlier trial start fits better, so every record is stamped 200.
+    case = Case("moved", 1024, 24, MANUAL_GAIN + [(PASSES, 1)])
+    plan = [(200.4077, -1795.7, 1, 0.8309, (0x2DF2FA6C, 0x27B028F3, 0xBFE1EF41)),
+            (200.4486, -956.5, 1, 2.5919, (0x6898D145, 0x3EB649EE, 0x935DE266)),
+            (200.442, 849.3, 1, 2.8177, (0xF1F5213E, 0xC6252054, 0x4593D9C7)),
+            (200.4691, -537.6, 0, 1.9799, (0x13940FA2, 0x764C7951, 0x4517B0A3))]
+    for stream, (start, freq_hz, level, phase, words) in enumerate(plan):
+        case.burst(stream, start, 60.0, freq_hz, start_level=level, data=bits_of(words), phase=phase)
+    return case
+
+
+BUILDERS = [workload, lags, edge, cancel, gain, doppler, traffic, margins, overlap, pairs, sidelobe, saturate,
+            moved]
 
 
 def simulate(case):

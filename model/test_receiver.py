@@ -139,6 +139,10 @@ def check_features(case, result, errors):
         times = [f["time"] for s in range(4) for f in streams[s]]
         if times != [1369] * 4:
             errors.append("saturate: time stamps %s, want 1369 on every stream" % times)
+    elif name == "moved":
+        times = [f["time"] for s in range(4) for f in streams[s]]
+        if times != [200] * 4:
+            errors.append("moved: time stamps %s, want 200 on every stream" % times)
 
 
 def check_threshold(errors):

@@ -998,12 +998,16 @@ module aisrx_tb;
     endtask
 
     // Automatic gain stepping down in the middle of a burst, then bursts that arrive at word 15 eight times
-    // over full scale and must still be located at their first training sample
+    // over full scale and must still be located at their first training sample, and lone bursts that
+    // start between two samples, where the location moves the decoder's start back by one
     task automatic run_gain();
         run_case("gain");
         wait_clk(8);
         feed_stop = 1'b0;
         run_case("saturate");
+        wait_clk(8);
+        feed_stop = 1'b0;
+        run_case("moved");
     endtask
 
     // Noise for runs that need traffic but no bursts
@@ -2098,7 +2102,8 @@ module aisrx_tb;
             "cancel":   run_cancel();
             "gain":     run_gain();
             "lags":     run_lags();
-            "edge", "doppler", "traffic", "margins", "overlap", "pairs", "sidelobe", "saturate": run_case(test_name);
+            "edge", "doppler", "traffic", "margins", "overlap", "pairs", "sidelobe", "saturate", "moved":
+                        run_case(test_name);
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 
