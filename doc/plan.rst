@@ -105,13 +105,13 @@ job to that.
 The limit leaves 26,000 cycles (13 samples) before the next hop boundary
 would find the hop still busy, and the worst hop stays 19,360 cycles below
 it. The unit figures measured so far are 962 cycles a lane job, 1,059 for the
-FFT and 7,527 for a decode with cancellation (the bench's ``history`` run,
+FFT and 7,539 for a decode with cancellation (the bench's ``history`` run,
 against an empty decode, which the run holds to 8,000). With those the worst
-hop is 162 x 962 + 1,059 + 7,527 = 164,430 cycles plus gaps. A decode whose
+hop is 162 x 962 + 1,059 + 7,539 = 164,442 cycles plus gaps. A decode whose
 first candidate fails its start flag tries a second one, which adds about
 3,500 cycles (Decoder and canceller), so the tail item holds even that decode
 with a margin of about 900 cycles. The workload case, in which all 324 jobs
-run, measures 165,660 cycles.
+run, measures 165,672 cycles.
 
 The queue runs across streams and passes without a barrier. Pass p+1 of a
 stream waits only for its own decode, cancellation and FFT while the lanes
@@ -126,7 +126,7 @@ bound it: the first FFT and nine lane jobs (at most 12,039 cycles) and twelve
 decodes at the ``history`` run's 8,000 give 108,039 cycles plus gaps, below
 the lanes' 108 x 1,220 + 13,000 = 144,760, and twelve retried decodes of
 about 11,000 cycles each would still stay below it. The workload case
-measures 113,741 cycles at three lanes, 0.69 of its 165,660 at two.
+measures 113,754 cycles at three lanes, 0.69 of its 165,672 at two.
 
 Searching a block
 -----------------
@@ -488,7 +488,8 @@ message stream). The macros stand in three rows with two main channels:
      - ring banks 1 to 3, port 0 facing south, tied-off sides at the core edge
    * - channel A
      - capture and gain at the west end under the channelizer pins, ring
-       arbiter, FFT datapath on the spectrum banks' port 0, canceller
+       arbiter, FFT datapath on the spectrum banks' port 0, canceller and
+       decoder
    * - row M
      - ring bank 0 and spectrum banks 0 and 1 (port 0 facing north, port 1
        facing south)
@@ -498,7 +499,7 @@ message stream). The macros stand in three rows with two main channels:
    * - row S
      - reference and candidate bank (port 0 facing north), scratch banks
        (port 0 facing north, port 1 facing south), and the east region with
-       decoder, scheduler, registers, message output
+       scheduler, registers, message output
    * - south edge channel
      - no cells under the row S banks: the scratch banks' port 1 read data
        on its way round the banks; scan ports under the east region
@@ -611,10 +612,10 @@ At the planned area channel A (capture, ring arbiter, FFT and canceller,
 about 0.14 mm\ :sup:`2`) would need only 134 um, so the pins set it, and
 channel B is left with about 85 um. The lanes (about 0.13 mm\ :sup:`2`) then
 need the pockets at the east ends of rows N and M and share the east region
-with the decoder and the control units. The floorplan script takes ``LANES``
+with the control units, and the decoder is counted with channel A. The floorplan script takes ``LANES``
 and the measured area of each unit, places macros and pins by query, and fails
 when a row does not fit or a region's density passes 55%. The widths it chose
-for the first synthesis are in the physical section. At three lanes the
+for run 031 are in the physical section. At three lanes the
 scratch banks turn 90 degrees in row S and the core grows by the same rule.
 
 .. include:: units/physical.rst

@@ -207,10 +207,13 @@ is the estimate E, in 1/16 ring LSB, 23 bits signed.
 The canceller locates the burst with three such correlations, at the
 decoder's T and at T - 1 and T + 1, each with its own g(T). They share one
 pass over the ring. The pass reads from T - 1, the main pipeline correlates
-u(m) with x(T + m), and two trial correlators beside it take x(T - 1 + m) and
-x(T + 1 + m) with the same u(m). The start whose E has the largest power
+u(m) with x(T + m), and a trial correlator beside it takes x(T - 1 + m) and
+x(T + 1 + m) with the same u(m), one in the cycle that the sample enters and
+the other in the next. The start whose E has the largest power
 (real squared plus imaginary squared, in full, ties keeping T, then T - 1)
-wins. The sums S1 and S2 over samples 0..255 and 256..511 of that trial,
+wins. The amplitude multiplier forms the squares, each from three slices of
+the multiplier (9 unsigned bits, 9 unsigned bits and the signed top 5), so
+the powers take no multiplier of their own. The sums S1 and S2 over samples 0..255 and 256..511 of that trial,
 each >> 12 and saturated at +-8191 a component, lie 256 samples apart, and
 the step gains the correction c = (b2 - b1 as signed 16 bits, + 128) >> 8,
 with b1 and b2 their CORDIC angles. The complex amplitude is then
@@ -398,20 +401,20 @@ reads 640 and the lattice search 297. Jobs that step through the ring (the
 lattice search, the timing search and the detector) read the next word ahead
 while the cache serves the current one. A decode whose first start flag
 fails spends about 3,500 cycles more on it. In the bench's ``history`` run a
-decode with cancellation takes 7,527 cycles more than an empty decode, so the
+decode with cancellation takes 7,539 cycles more than an empty decode, so the
 tail of a hop (Hop and cycle budget) holds the first FFT and even a retried
 decode. A hop with twelve cancelled bursts uses about 23,000 ring port cycles
 for decoding and cancellation, 9% of the 256,000. Both derotators spend two cycles a sample on two multipliers, and the
 detector forms its two products on one multiplier, which costs about 700
-cycles a burst against four multipliers each. The two trial correlators of
-the location use four multipliers each. Every added detector stage costs 174
+cycles a burst against four multipliers each. The trial correlator of the
+location uses four multipliers for its two starts. Every added detector stage costs 174
 cycles a burst, while an added canceller stage costs only a few cycles,
 because the write-back register hides the pipeline depth.
 
 Size and timing
 ^^^^^^^^^^^^^^^
 
-The flow's synthesis in run 030 (Yosys on the sky130hd ss, 1.60 V, 100 C
+The flow's synthesis in run 031 (Yosys on the sky130hd ss, 1.60 V, 100 C
 library, with ``$lcu`` cells mapped by Yosys's Kogge-Stone file
 ``+/choices/kogge-stone.v``, ``synth`` with ``-noabc`` and ABC mapping to the
 library once at the end) gives each module, without its submodules:
@@ -429,13 +432,13 @@ library once at the end) gives each module, without its submodules:
      - 3,181
      - 190,518
    * - ``aisrx_canceller``
-     - 25,491
-     - 2,030
-     - 154,342
-   * - ``aisrx_canceller_trial`` (each of two)
-     - 5,707
-     - 231
-     - 30,723
+     - 23,430
+     - 2,065
+     - 143,162
+   * - ``aisrx_canceller_trial``
+     - 6,365
+     - 328
+     - 35,635
    * - ``aisrx_cordic`` (one in each unit)
      - 1,626
      - 65

@@ -107,9 +107,11 @@ Runs
    * - ``gain``
      - case ``gain``: automatic gain steps from 8 to 7 inside a burst. Then
        case ``saturate``: after a silence that climbs every word to 15, one
-       burst a stream eight times over full scale
+       burst a stream eight times over full scale. Then case ``moved``: one
+       burst a stream that starts between two samples
      - records (level), ``GAIN``. In ``saturate`` every time stamp is the
-       burst's first training sample
+       burst's first training sample. In ``moved`` the location moves each
+       decoder start back by one sample
      - review row 5
    * - ``doppler``
      - case ``doppler``: both ends of the span, both start levels, 150 Hz
@@ -225,15 +227,12 @@ and all that is left is a few ring reads after the decision, which no port
 shows.
 
 Seven of the 20 control mutants survive the bench, one more than the bar
-allows. Six of them cannot change an output, and each of the first four loads
+allows. Five of them cannot change an output, and each of the first three loads
 a register when it is not read:
 
 * the decoder's ``retried`` cleared on every idle cycle instead of at the
   wake-up, and the canceller's ``pass_time`` loaded on every idle cycle (in
   ``IDLE`` its start gain reads ``cancel_time``);
-* a trial correlator's input register left out of its clear, which can only
-  pick up one sample at a flush, and that sample is cleared again before the
-  next trial pass starts;
 * the decoder's returning read always written to the cache. A word read ahead
   returns two cycles after its grant, by which time the job, at two cycles a
   sample, has used the cached word, so the data always goes to the cache (the
@@ -246,9 +245,13 @@ lattice sum of the search is written in the cycles before its last boundary
 arrives, the last write comes after the real part of that boundary's sample
 is in place, and the last lattice turn (a half turn) needs only the real part.
 
+The sixth inverts a value in the logic of the detector's
+``previous_level`` under ``d3_valid``. It has not been analysed, so it stands
+as a survivor without a reason.
+
 The seventh is a weakness of the bench. The job picker's test of stream 2
 against pass 2, held true, lets stream 2's pass-3 jobs go before stream 3's
 pass-2 jobs when no earlier pass waits. That changes only the order of lane
 jobs, which the ports show through the hop's length and the order of records
 between streams, and no case of the bench meets that moment (the workload's
-hop is 165,660 cycles either way).
+hop is 165,672 cycles either way).

@@ -62,7 +62,7 @@ Hop timeline
 ^^^^^^^^^^^^
 
 The timeline below is the workload case at ``LANES`` = 2, where every stream
-runs three passes of 27 jobs, taken from an RTL simulation at 02f8615. Cycles count from
+runs three passes of 27 jobs, taken from an RTL simulation at 6b4870b. Cycles count from
 the rise of ``busy``.
 
 .. list-table::
@@ -79,16 +79,16 @@ the rise of ``busy``.
      - 965
      - first job on lane 0 from 1,062 to 2,027
    * - decode with cancellation
-     - 7,641 to 8,131
-     - stream 0 pass 1 from 14,601 to 22,731
+     - 7,653 to 8,143
+     - stream 0 pass 1 from 14,601 to 22,744
    * - last lane job ends
      -
      - 158,014
    * - last decode (stream 3, pass 3)
-     - 7,641
-     - 158,017 to 165,658
+     - 7,653
+     - 158,017 to 165,670
    * - hop (``HOP_LAST``)
-     - 165,660
+     - 165,672
      - against the budget of 230,000
 
 The lanes are busy almost without a break: 162 jobs a lane at 965 cycles is

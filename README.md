@@ -13,11 +13,13 @@ SRAM macros, built with OpenROAD-flow-scripts.
 The picture is run 029's GDS, drawn by `scripts/layout_gds_png.py` (`make picture`) with the kit's layer colours,
 metal and vias only.
 
-**Status: not signed off.** The RTL at 02f8615 mends overlapping pairs whose stronger burst the lanes find on a
+**Status: not signed off.** The RTL at 6b4870b mends overlapping pairs whose stronger burst the lanes find on a
 sidelobe of its training, the location of saturated bursts and the decoder's bound on the three-lane hop. It has no
-layout yet: run 030 (`runs/030_sidelobes.rst`) built it from an empty folder and was stopped in the global-route
-stage with 18,456 gcells of overflow, most of them on the grown canceller's and the decoder's nets in channel A. Its
-sign-off function checks pass except mutants, whose control group catches 13 of 20 against 14 (open). The layout of
+layout yet. Run 030 (`runs/030_sidelobes.rst`) overflowed in 18,456 gcells at global routing. Run 031
+(`runs/031_canceller_area.rst`) shares one trial correlator between the canceller's two outer starts, forms the
+trial powers on its amplitude multiplier and counts the decoder with channel A, and its global-route stage still
+overflows in 6,624 gcells on its first route and 7,111 on its second, so it was not routed. The sign-off function
+checks pass except mutants, whose control group catches 13 of 20 against 14 (open). The layout of
 record is still run 029 (flow at commit c95f222, whole sign-off at 220e3e8), of the RTL before this change. Its
 verdict was `SIGNOFF OPEN aisrx (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`, with timing met at every corner in both modes (func setup +0.044 ns at ss, hold +0.049 ns
 at ff) and electrical open on 77 slew pins at ss and two SRAM read data pins over their capacitance limit. Release
@@ -25,18 +27,18 @@ at ff) and electrical open on 77 slew pins at ss and two SRAM read data pins ove
 
 ## Targets and results
 
-The first seven rows are the RTL at 02f8615 (the bench, the model and run 030's synthesis); the layout rows below
+The first seven rows are the RTL at 6b4870b (the bench, the model and run 031's synthesis); the layout rows below
 them are run 029's, of the RTL before it. Figures on the SRAMs' typical-only models are estimates.
 
 | Target (specification) | Limit | Figure | Where measured |
 |---|---|---|---|
-| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 165,660 cycles at 02f8615 (budget bound 210,640); 113,741 at three lanes | sign-off bench |
+| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 165,672 cycles at 6b4870b (budget bound 210,640); 113,754 at three lanes | sign-off bench |
 | Overlapping pairs 6.5 to 9 dB apart, both recorded | every pair | in passes 1 and 2: 40 of 40, 40 of 40, 3 of 3 sidelobe cases, 300 of 300 at 6.5, 8 and 9 dB; bench `pairs` 8 of 8, `sidelobe` 6 of 6 | `model/test_overlap.py`, bench |
-| Bench on the RTL | all pass | 16 of 16 items at 02f8615 | sign-off bench |
-| Coverage, lines and branches | 90% each | lines 99.07%, branches 98.29% at 02f8615 | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 13 of 20 in control (65%, open) at 02f8615 | sign-off mutants |
-| Synthesized instances | planned 128,640, ceiling 257,000 | 168,624 at `LANES` = 2 (+31.1%), run 030 | `count_cells.py`, sign-off size |
-| Starting utilization | 46% of the placeable core | 40.1%, run 030 (listed miss, see RTL freeze and outline) | `check_floorplan.py` |
+| Bench on the RTL | all pass | 16 of 16 items at 6b4870b | sign-off bench |
+| Coverage, lines and branches | 90% each | lines 99.08%, branches 98.31% at 6b4870b | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 13 of 20 in control (65%, open) at 6b4870b | sign-off mutants |
+| Synthesized instances | planned 128,640, ceiling 257,000 | 159,258 at `LANES` = 2 (+23.8%), run 031 | `count_cells.py`, sign-off size |
+| Starting utilization | 46% of the placeable core | 38.1%, run 031 (listed miss, see RTL freeze and outline) | `check_floorplan.py` |
 | Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | floorplan |
 | Supply connectivity after the grid | no open | 651,598 supply pins on VDD and VSS, both grids in one piece | `make check-power` |
 | Placed setup WNS, ideal clocks (stage margin) | +0.35 ns | +0.461 ns, hold +0.059 ns | placement |
@@ -78,10 +80,10 @@ Closed:
   halves of its best correlation. `model/test_overlap.py` records both bursts in passes 1 and 2 in 40 of 40 draws of
   the carrier case and of the start case, in the three sidelobe cases and in 300 of 300 random pairs at 6.5, 8 and
   9 dB (39, 40, 0, 297, 299 and 299 before). The bench's `cancel`, `lags` and `gain` runs carry the `pairs`,
-  `sidelobe`, `edge` and `saturate` cases, each of which the RTL before its change failed. A decode with
-  cancellation takes 7,641 to 8,131 cycles in the workload case (11,100 to 11,600 before), so at three lanes the
-  lanes, not the decoder, bound the hop: 113,741 cycles against 165,660 at two (specification, Hop and cycle
-  budget).
+  `sidelobe`, `edge` and `saturate` cases, each of which the RTL before its change failed, and the `moved` case, in
+  which the location moves the decoder's start back by a sample. A decode with cancellation takes 7,653 to 8,143
+  cycles in the workload case (11,100 to 11,600 before), so at three lanes the lanes, not the decoder, bound the
+  hop: 113,754 cycles against 165,672 at two (specification, Hop and cycle budget).
 - Synthesis keeps every register of the RTL apart and under its RTL name; sign-off's structure, equiv and rtl
   checks pass on run 029 (rtl with 739 of 39,958 compare points resting on 20,000 random cycles rather than a
   proof).
@@ -105,14 +107,16 @@ Closed:
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
 Open (each with a row in `signoff/pending`, but the first):
-- A layout of the RTL at 02f8615. Run 030 placed it (setup -0.429 ns, the tree stage +0.190 ns) and overflowed in
-  18,456 gcells at global routing, against 437 in run 029. The canceller grew from 16,374 to 36,905 cells with its
-  two trial correlators, channel A's cells from 23.8% to 36.3% of its area, and the congested gcells lie in channel
-  A's east half and around row M. Detailed routing, the ECO and the whole sign-off of this RTL were not run.
-- Control mutants: 13 of 20 caught, one under the bar of 14. Six of the survivors cannot change an output (one of
-  them, a trial correlator's input register left out of its clear, is redundant logic of the new canceller), and
-  the seventh changes only the order of lane jobs at a moment that no bench case reaches (specification,
-  Verification, Not covered). The other group passes with 27 of 30.
+- A layout of the RTL at 6b4870b. Run 031 placed it (setup -0.091 ns, the tree stage +0.186 ns), and its
+  global-route stage overflows in 6,624 gcells on the first route and 7,111 on the second, against 18,456 in run
+  030 and 437 in run 029. The die is full (about 59% of the placeable area once placed and repaired), global
+  routing uses 57.8% of the met1 to met4 resources against 44.7% in run 029, and the overflow lies in a band over
+  spectrum bank 0 and in channel A above it. Detailed routing, the ECO and the whole sign-off of this RTL were not
+  run.
+- Control mutants: 13 of 20 caught, one under the bar of 14. Five of the survivors cannot change an output, one in
+  the detector's `previous_level` logic has not been analysed, and the seventh changes only the order of lane jobs
+  at a moment that no bench case reaches (specification, Verification, Not covered). The other group passes with 27
+  of 30.
 - Electrical. On run 029 after the ECO, 77 pins are over the 0.5 ns slew limit at ss (8 at tt, 6 at ff). 53 of
   them are on the clock tree, most on the last-level nets into the leaf buffers, which the tree stage builds long
   and the ECO does not touch (worst `clkbuf_leaf_67_clk/A`, 1.143 ns at ss); the rest are 4 antenna diodes and
@@ -127,8 +131,8 @@ Open (each with a row in `signoff/pending`, but the first):
   placement and the tree, each less its margin, are 0.066, 0.067 and 0.028 ns above the routed +0.044 ns. They are
   to be derived again from a run on the fitted RC, which run 029 now is.
 - Global routing still overflows: 437 gcells on run 029, most over the spectrum banks' north edge, which detailed
-  routing cleared, and 18,456 on run 030.
-- The starting utilization (40.1% at 02f8615, 34.9% in run 029, against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
+  routing cleared, 18,456 on run 030 and 7,111 on run 031.
+- The starting utilization (38.1% at 6b4870b, 34.9% in run 029, against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
 
 Weaknesses found and left as they are:
 - Three bursts on one stream (70, 34 and 18) are all recorded in 25 of 40 draws of the overlap test, and triples
@@ -150,7 +154,7 @@ with the tree and repair buffers), at 46% of the placeable area and 1.4:1, by `s
 
 By the plan's definition of utilization (synthesized cells with scan flops over the core less macros and
 keep-outs) the freeze netlist filled 36.2% of this outline, not 46%, and the synthesis that goes to sign-off
-fills 34.9% (run 029) and that of the RTL at 02f8615 40.1% (run 030). The outline stays as declared, because the requirements fix it at RTL freeze and because
+fills 34.9% (run 029) and that of the RTL at 6b4870b 38.1% (run 031). The outline stays as declared, because the requirements fix it at RTL freeze and because
 at 46% the three macro rows would leave channel B and the east region above the 55% density limit. The starting
 utilization is therefore a listed miss of the first release; `doc/plan.rst` (Floorplan, RTL freeze) gives the
 derivation.
@@ -185,7 +189,7 @@ margins`, `make correlation`, `make views`, `make views-check`, `make count`, `m
 check-power`, `make early`, `make bench`, `make model-test`, `make unit`. `python3 model/make_cases.py` regenerates the
 test cases.
 
-Layout figures in this file come from run 029 (flow at commit c95f222, sign-off at 220e3e8), and figures of the RTL from commit 02f8615 and run 030's synthesis, unless another run is named; `runs/runs.csv` and the run records give every run's commit.
+Layout figures in this file come from run 029 (flow at commit c95f222, sign-off at 220e3e8), and figures of the RTL from commit 6b4870b and run 031's synthesis, unless another run is named; `runs/runs.csv` and the run records give every run's commit.
 
 ## Release
 
