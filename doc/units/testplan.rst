@@ -245,9 +245,15 @@ lattice sum of the search is written in the cycles before its last boundary
 arrives, the last write comes after the real part of that boundary's sample
 is in place, and the last lattice turn (a half turn) needs only the real part.
 
-The sixth inverts a value in the logic of the detector's
-``previous_level`` under ``d3_valid``. It has not been analysed, so it stands
-as a survivor without a reason.
+The sixth inverts the next value of the detector's ``previous_level``
+outside its load at the start of demodulation, so the register toggles on
+every cycle without a decision and takes the inverted level at a decision.
+Decisions come 8 cycles apart, so seven toggles restore the level before
+each decision and no output changes. A temporary monitor of ``d3_valid``
+found that interval at every decision of the ``workload``, ``cancel``,
+``gain``, ``lags``, ``doppler``, ``margins`` and ``history`` runs (306 to
+4,423 a run). Only a decision an even number of cycles after the last one
+would show the mutant, and no run gave one.
 
 The seventh is a weakness of the bench. The job picker's test of stream 2
 against pass 2, held true, lets stream 2's pass-3 jobs go before stream 3's

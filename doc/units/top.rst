@@ -93,11 +93,11 @@ the rise of ``busy``.
 
 The lanes are busy almost without a break: 162 jobs a lane at 965 cycles is
 156,330 cycles, and the first FFT and the last decode add most of the rest.
-With three lanes the same case takes 113,741 cycles (a run at 02f8615 with
+With three lanes the same case takes 113,754 cycles (a run at 6b4870b with
 ``LANES`` set to 3 in a copy of ``rtl/aisrx.sv``), 0.69 of the two-lane hop.
 The 300-cycle stagger still keeps every lane fed, and the twelve decodes,
 about 8,000 cycles each and one at a time, keep up with the lanes, so the last
-lane job ends at 106,096 and the last decode at 113,739.
+lane job ends at 106,096 and the last decode at 113,752.
 
 Model structure
 ^^^^^^^^^^^^^^^

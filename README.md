@@ -114,9 +114,9 @@ Open (each with a row in `signoff/pending`, but the first):
   spectrum bank 0 and in channel A above it. Detailed routing, the ECO and the whole sign-off of this RTL were not
   run.
 - Control mutants: 13 of 20 caught, one under the bar of 14. Five of the survivors cannot change an output, one in
-  the detector's `previous_level` logic has not been analysed, and the seventh changes only the order of lane jobs
-  at a moment that no bench case reaches (specification, Verification, Not covered). The other group passes with 27
-  of 30.
+  the detector's `previous_level` changes none while decisions come 8 cycles apart, as they do in every bench run,
+  and the seventh changes only the order of lane jobs at a moment that no bench case reaches (specification,
+  Verification, Not covered). The other group passes with 27 of 30.
 - Electrical. On run 029 after the ECO, 77 pins are over the 0.5 ns slew limit at ss (8 at tt, 6 at ff). 53 of
   them are on the clock tree, most on the last-level nets into the leaf buffers, which the tree stage builds long
   and the ECO does not touch (worst `clkbuf_leaf_67_clk/A`, 1.143 ns at ss); the rest are 4 antenna diodes and
