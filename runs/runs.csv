@@ -34,7 +34,8 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 023b,8ff744d ECO design round on run 023's route,ECO design round (verdict failed),-1.401,-40.410,-0.017,,0,,"design repair held to the 222 nets over a limit on the kit's extraction; 49 resized and 135 repair buffers added (run 023's round: 146 and 160); slew pins 345 to 55; capacitance pins 64 to 66 (no band on this route); antenna nets 0 after three rounds; a resized nand3 moved 29 um and its input net was rerouted from 9 um to 354 um"
 025,213c517 (run 024's placement; tree again for 161a894); ECO at f2ce69d,ECO timing round (verdict passed),-0.353,-6.918,0.045,183,0,,"global-route stage end +0.062 ns; routed before the ECO on the kit's extraction: setup -0.507 ns, hold +0.004 ns at ff, 278 slew pins on 60 nets (3 clock nets), 0 capacitance pins; design round (passed): 42 resized, 71 added, slew pins to 19, setup -0.778 ns; timing round (passed): 65 resized, 16 added, setup -0.353 ns; finishing and sign-off not ended at the session's stop"
 026t,working copy of the global-route stage (last design repair at the stage's end) on run 025's tree,global route,-0.705,-18.970,0.014,,,,"last repair: 115 resized, 119 buffers in 110 nets; 31 slew pins at the stage's end; setup +0.062 to -0.705 ns with no setup repair after it; not committed, not routed"
-027,4caed2b (empty build folder); ECO timing round on the design round's failed database by hand; sign-off at fb31784,sign-off (SIGNOFF FAIL: equiv undecided, rtl; electrical open),0.004,0.000,0.035,408,0,,"decoder carrier turns over 64/256/512 samples; band buffers on the supplies; placed +0.243 ns, tree +0.137 ns, global-route stage -0.084 ns (hold -0.039 ns); route 0 violations in 1,984 s; kit extraction before the ECO -0.491 ns (hold -0.032 ns at ff), 299 slew pins, 0 capacitance; design round 42 resized, 79 added, 15 removed, slew 73, capacitance 1 (verdict failed on dout1[14] of spectrum bank 1); timing round 95 resized, 34 added, setup +0.004 ns, hold +0.035 ns at ff; sign-off slack passes every item (func setup +0.0037 ns at ss); correlation 494 of 500 within 0.4 ns; margins fail"
+027,4caed2b (empty build folder); ECO timing round on the design round's failed database by hand; sign-off at fb31784,"sign-off (SIGNOFF FAIL: equiv undecided, rtl; electrical open)",0.004,0.000,0.035,408,0,,"decoder carrier turns over 64/256/512 samples; band buffers on the supplies; placed +0.243 ns, tree +0.137 ns, global-route stage -0.084 ns (hold -0.039 ns); route 0 violations in 1,984 s; kit extraction before the ECO -0.491 ns (hold -0.032 ns at ff), 299 slew pins, 0 capacitance; design round 42 resized, 79 added, 15 removed, slew 73, capacitance 1 (verdict failed on dout1[14] of spectrum bank 1); timing round 95 resized, 34 added, setup +0.004 ns, hold +0.035 ns at ff; sign-off slack passes every item (func setup +0.0037 ns at ss); correlation 494 of 500 within 0.4 ns; margins fail"
 028,2f8ef98 (run 027's tree; synthesis held with make -o); fitted RC at global routing and in the ECO,sign-off timing group,-0.051,-0.224,0.042,,0,,"global-route stage -0.108 ns (hold +0.051 ns); route before the ECO -0.298 ns on the kit's extraction, 282 slew and 2 capacitance pins; design round -0.537 ns, 65 slew, 0 capacitance (verdict passed); timing round -0.051 ns, hold +0.042 ns at ff; sign-off slack func setup -0.0506 ns on 10 endpoints; 67 slew pins at ss, 9 at tt; correlation 499 of 500, median -0.051 ns; margins fail"
 029,c95f222 (empty build folder); ECO timing round on the design round's failed database by hand; sign-off at 26de9b6 and 220e3e8,sign-off (SIGNOFF OPEN: electrical open),0.044,0.000,0.049,437,0,,"overlap mend: lattice-half carrier correction, preamble-waveform timing, canceller location of start and carrier; 145149 instances; placed +0.461 ns, tree +0.272 ns, global-route stage +0.052 ns (hold -0.215 ns on one scan path); route 0 violations in 1 h 29 min beside a CI run; kit extraction before the ECO -0.294 ns (hold -0.058 ns at ff), 323 slew pins, 0 capacitance; design round 36 resized, 66 added, 22 removed, slew 79, capacitance 2 (verdict failed); timing round 49 resized, 10 added, setup +0.044 ns, hold +0.049 ns at ff; sign-off slack passes every item (func setup +0.0439 ns at ss); first sign-off FAIL on stale equiv and rtl rows, unlisted ff electrical items and the record; correlation 500 of 500, median -0.022 ns; margins fail as optimistic only"
 030,02f8615 (empty build folder; four earlier starts stopped on timing in the new canceller logic),global route (stopped in its repair),-1.994,-614.900,,18456,,,"sidelobe mend: lattice shifts of 8 and 16 samples, retry of the next candidate on a failed start flag, five taken candidates, shared trial pass with unsaturated powers, amplitude from the turned halves; 168624 instances (count_cells.py); utilization 40.1% (34.9% in run 029); channel A 36.3% (23.8% in run 029); placed -0.429 ns (gain_delay to the record exponent), tree +0.190 ns; global route 18,456 gcells of overflow, most on canceller and decoder nets in channel A's east half; stage repair from -5.034 to -1.994 ns on 908 endpoints when stopped; not routed, not signed off"
+031,3f5c1b6 (empty build folder; four trial starts before it from run 030's or this synthesis),global route,-2.504,-60.783,-0.623,7111,,,"one shared trial correlator, trial powers on the amplitude multiplier, decoder counted with channel A; 159258 instances (count_cells.py); utilization 38.1%; placed -0.091 ns, tree +0.186 ns; first global route 6,624 gcells of overflow (57.8% of resources used, 60.1% in run 030), second 7,111; stage repair to -1.808 ns, then 3,529 antenna diodes; trials without the placer's buffers (-12.594 ns placed) and in routability mode (-8.900 ns placed) stopped; not routed, not signed off"
