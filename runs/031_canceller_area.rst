@@ -130,7 +130,20 @@ violations, and the stage ended at::
     [INFO FLW-0962] grt: setup WNS -2.504 ns, TNS -60.783 ns, hold WNS -0.623 ns
 
 with the worst endpoints on ``u_msgout/slot_data``, the record's exponent
-path that was also worst in runs 029 and 030.
+path that was also worst in runs 029 and 030. It starts at the decoder's
+``cancel_time``, looks up the gain slot and reaches the message output in the
+east region through five wire buffers, because with the decoder in channel A
+the record crosses row M.
+
+A later trial start kept the canceller to the west end of channel A and the
+decoder to its east end and the north-east pocket, as inclusive regions of
+the placer. Global placement stopped on it::
+
+    [INFO GPL-0017] Fixed instances area:       429064.006 um^2
+    [ERROR GPL-0301] Utilization 255.341 % exceeds 100%.
+
+since the placer counts the same 429,064 um2 of fixed instances in every
+region, more than the canceller's region holds, and it was left out.
 
 Not done: detailed routing, which was not started on a route that overflows
 and misses setup by 2.5 ns, the ECO and the whole sign-off. Run 029 stays the
@@ -140,4 +153,6 @@ Next: global routing has to lose about another 5 points of resource use.
 The canceller still holds three second-half sums with their subtractors
 where only the best trial's is used, and three start-gain lookups. The
 floorplan puts the canceller and the decoder side by side in channel A, and
-the overflow lies where they meet. The exponent path needs a register.
+the overflow lies where they meet. The record path from the decoder to the
+message output needs a register, or the message output a place next to the
+decoder.
