@@ -135,6 +135,18 @@ path that was also worst in runs 029 and 030. It starts at the decoder's
 east region through five wire buffers, because with the decoder in channel A
 the record crosses row M.
 
+Two trial starts on run 031's synthesis raised channel A's minimum height.
+With at least 480 um (channel A 481.44 um, channel B 176.80 um) the start
+placed at +0.391 ns and met the tree stage at +0.108 ns, and its first global
+route overflowed in 11,832 gcells (59.2% used). Channel A was nearly clean,
+and the overflow moved into channel B over the lanes, between x = 1,300 and
+2,200 um. With at least 440 um (440.64 and 217.60 um) the start placed at
++0.090 ns, met the tree stage at +0.194 ns and overflowed in 6,078 gcells
+(58.0% used), against 6,624 at 405 um. Channel A then still overflows where
+the canceller and the decoder meet, at x = 1,100 to 1,400 um, and channel B
+over the lanes. Height traded between the channels gains little, so the
+floorplan was left as in run 031.
+
 A later trial start kept the canceller to the west end of channel A and the
 decoder to its east end and the north-east pocket, as inclusive regions of
 the placer. Global placement stopped on it::
