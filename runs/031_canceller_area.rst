@@ -8,9 +8,11 @@ an empty folder up to and through the global-route stage. Thread counts are
 the Makefile's (8 to placement, 12 from the tree on), and every timing figure
 is at the slow corner (ss).
 
-- Four trial starts at placement, each from run 030's or run 031's synthesis
-  and stopped at placement, the tree stage or the first global route, then
-  ``make grt`` at commit 3f5c1b6 from an empty folder (``/var/cache``).
+- Four trial starts, each from run 030's or run 031's synthesis and stopped
+  at placement, the tree stage or the first global route, then ``make grt``
+  at commit 3f5c1b6 from an empty folder (``/var/cache``). Three more trial
+  starts on run 031's synthesis followed it (placer regions, and channel A
+  at 440 and 480 um), with the changes made in a scratch copy of the tree.
 
 Cause
 -----
