@@ -15,6 +15,7 @@
     "rtl/aisrx_sched.sv",
     "rtl/aisrx_cordic.sv",
     "rtl/aisrx_decoder.sv",
+    "rtl/aisrx_canceller_trial.sv",
     "rtl/aisrx_canceller.sv",
     "rtl/aisrx_msgout.sv",
     "rtl/aisrx_regs.sv",

@@ -7,7 +7,7 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 OUT = ROOT / "build" / "unit" / "decoder"
-RTL = ["aisrx_cordic.sv", "aisrx_decoder.sv", "aisrx_canceller.sv", "aisrx_clock_gate.sv"]
+RTL = ["aisrx_cordic.sv", "aisrx_decoder.sv", "aisrx_canceller_trial.sv", "aisrx_canceller.sv", "aisrx_clock_gate.sv"]
 
 # Clock gate cell: latch transparent while the clock is low
 KIT_MODELS = """
