@@ -460,7 +460,8 @@ readable and cleared by a write of any data.
      - CRC_FAILS
      - ro
      - 0
-     - [31:0] candidates that failed the flag, stuffing or CRC check
+     - [31:0] decodes that ended without a record after a failed flag,
+       stuffing or CRC check (retries inside a decode count with it)
    * - 0x03C
      - IRQ_ENABLE
      - rw
@@ -538,7 +539,8 @@ on ``aclk``.
    * - 2
      - every record dropped at the FIFO
    * - 3
-     - every candidate that fails the flag, stuffing or CRC check
+     - every decode that ends without a record after a failed flag, stuffing
+       or CRC check (retries inside a decode count with it)
 
 Reference window
 ~~~~~~~~~~~~~~~~
