@@ -151,6 +151,7 @@ module aisrx_canceller (
     logic [10:0] late_sample;
     logic [10:0] pass_time;
     logic [10:0] burst_start;
+    logic [63:0] stream_gains;
 
     always_ff @(posedge clk) begin
         if (!core_rst_n) begin
@@ -170,11 +171,14 @@ module aisrx_canceller (
     assign early_sample = start_sample - 11'd1;
     assign late_sample = start_sample + 11'd1;
 
+    // The stream's gain slots are selected once for the three lookups.
+    assign stream_gains = gain_hist[{cancel_stream, 6'd0} +: 64];
+
     always_ff @(posedge clk) begin
         start_sample <= burst_start - {4'd0, gain_delay};
-        start_gain <= gain_hist[{cancel_stream, start_sample[10:7], 2'b00} +: 4];
-        start_gain_early <= gain_hist[{cancel_stream, early_sample[10:7], 2'b00} +: 4];
-        start_gain_late <= gain_hist[{cancel_stream, late_sample[10:7], 2'b00} +: 4];
+        start_gain <= stream_gains[{start_sample[10:7], 2'b00} +: 4];
+        start_gain_early <= stream_gains[{early_sample[10:7], 2'b00} +: 4];
+        start_gain_late <= stream_gains[{late_sample[10:7], 2'b00} +: 4];
     end
 
     aisrx_clock_gate u_clock_gate (
@@ -202,12 +206,6 @@ module aisrx_canceller (
     logic signed [35:0] trial_half_imag;
     logic signed [35:0] trial_second_real;
     logic signed [35:0] trial_second_imag;
-    logic signed [35:0] middle_second_real;
-    logic signed [35:0] middle_second_imag;
-    logic signed [35:0] early_second_real;
-    logic signed [35:0] early_second_imag;
-    logic signed [35:0] late_second_real;
-    logic signed [35:0] late_second_imag;
     logic [3:0]         power_step;
     logic signed [22:0] square_held;
     logic               square_issue;
@@ -279,27 +277,25 @@ module aisrx_canceller (
                 trial_sum_imag = sum_imag;
                 trial_half_real = half_real;
                 trial_half_imag = half_imag;
-                trial_second_real = middle_second_real;
-                trial_second_imag = middle_second_imag;
             end
             2'd1: begin
                 trial_sum_real = early_sum_real;
                 trial_sum_imag = early_sum_imag;
                 trial_half_real = early_half_real;
                 trial_half_imag = early_half_imag;
-                trial_second_real = early_second_real;
-                trial_second_imag = early_second_imag;
             end
             default: begin
                 trial_sum_real = late_sum_real;
                 trial_sum_imag = late_sum_imag;
                 trial_half_real = late_half_real;
                 trial_half_imag = late_half_imag;
-                trial_second_real = late_second_real;
-                trial_second_imag = late_second_imag;
             end
         endcase
     end
+
+    // Only the best trial's second half is needed, after the comparison.
+    assign trial_second_real = trial_sum_real - trial_half_real;
+    assign trial_second_imag = trial_sum_imag - trial_half_imag;
 
     // Amplitude terms: the first half turned by -128 x correction, the second by -384 x correction
     assign first_turn = -{correction[8:0], 7'd0};
@@ -442,7 +438,7 @@ module aisrx_canceller (
                       && !(state == ESTIMATE && pass_kind == PASS_TRIAL && mod_m == 10'd256 && !half_taken);
     assign active = state == ESTIMATE || state == SUBTRACT;
     assign wanted_address = job_hit ? cache_address + 9'd1 : job_sample[9:1];
-    assign job_gain = gain_hist[{cancel_stream, gain_sample[10:7], 2'b00} +: 4];
+    assign job_gain = stream_gains[{gain_sample[10:7], 2'b00} +: 4];
 
     assign job_shift = gain_shift(job_gain, start_gain);
     assign trial_clear = !core_rst_n || flush || (state == SETTLE && settled && pass_kind == PASS_TRIAL);
@@ -974,12 +970,6 @@ module aisrx_canceller (
                     if (drained) begin
                         trial <= 2'd0;
                         power_step <= 4'd0;
-                        middle_second_real <= sum_real - half_real;
-                        middle_second_imag <= sum_imag - half_imag;
-                        early_second_real <= early_sum_real - early_half_real;
-                        early_second_imag <= early_sum_imag - early_half_imag;
-                        late_second_real <= late_sum_real - late_half_real;
-                        late_second_imag <= late_sum_imag - late_half_imag;
                         state <= TRIAL_POWER;
                     end
                 end
@@ -1008,8 +998,6 @@ module aisrx_canceller (
                         best_shift <= trial_shift;
                         best_first_real <= saturate(trial_half_real >>> 12);
                         best_first_imag <= saturate(trial_half_imag >>> 12);
-                        best_second_real <= saturate(trial_second_real >>> 12);
-                        best_second_imag <= saturate(trial_second_imag >>> 12);
                     end
                     if (trial == 2'd2) begin
                         state <= LOCATE_LOAD;
@@ -1025,6 +1013,8 @@ module aisrx_canceller (
                     first_half_imag <= 31'(trial_half_imag >>> 5);
                     second_half_real <= 31'(trial_second_real >>> 5);
                     second_half_imag <= 31'(trial_second_imag >>> 5);
+                    best_second_real <= saturate(trial_second_real >>> 12);
+                    best_second_imag <= saturate(trial_second_imag >>> 12);
                     state <= LOCATE_FIRST;
                 end
 

@@ -811,6 +811,10 @@ module aisrx_decoder (
     logic [2:0]         fine;
     logic [3:0]         start_gain;
     logic [15:0]        demodulate_phase;
+    logic               record_ready;
+    logic [4:0]         record_doppler;
+    logic [2:0]         record_fine;
+    logic [3:0]         record_exponent;
 
     assign carrier_residual = (17'($signed(cordic_angle - {hypothesis[2:0], 13'd0})) + 17'sd8) >>> 4;
     assign turn_resolved = turn_total + 20'($signed(cordic_angle - turn_total[15:0]));
@@ -843,7 +847,7 @@ module aisrx_decoder (
     assign cancel_stream = stream;
     assign cancel_step = step;
     assign cancel_levels = levels;
-    assign rec_data[31:0] = {stream, pass, best_level, 3'b000, doppler, fine, 4'd15 - start_gain, cancel_amplitude};
+    assign rec_data[31:0] = {stream, pass, best_level, 3'b000, record_doppler, record_fine, record_exponent, cancel_amplitude};
     assign rec_data[63:32] = cancel_time;
     assign rec_data[95:64] = data[111:80];
     assign rec_data[127:96] = data[79:48];
@@ -860,6 +864,7 @@ module aisrx_decoder (
             ring_req <= 1'b0;
             cand_req <= 1'b0;
             rec_push <= 1'b0;
+            record_ready <= 1'b0;
             crc_fail <= 1'b0;
             cancel_start <= 1'b0;
             cache_valid <= 1'b0;
@@ -1547,7 +1552,7 @@ module aisrx_decoder (
                 // The record takes the start and carrier that the canceller located.
                 CANCEL_WAIT: begin
                     if (cancel_done) begin
-                        rec_push <= 1'b1;
+                        record_ready <= 1'b1;
                         cancel_time <= located_time;
                         step <= cancel_located_step;
                         for (int e = HISTORY_DEPTH - 1; e > 0; e--) begin
@@ -1562,7 +1567,14 @@ module aisrx_decoder (
                     end
                 end
 
+                // The record's computed fields are registered here, next to the decoder, and the
+                // record is pushed a cycle later, because the message output sits across the die.
                 FINISH: begin
+                    rec_push <= record_ready;
+                    record_ready <= 1'b0;
+                    record_doppler <= doppler;
+                    record_fine <= fine;
+                    record_exponent <= 4'd15 - start_gain;
                     dec_done <= 1'b1;
                     busy <= 1'b0;
                     state <= IDLE;
