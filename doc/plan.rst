@@ -229,8 +229,11 @@ samples N + 1 to N + 128 arrive and take the ring slots of N - 1023 to
 N - 896, so everything from B to N stays intact for the whole hop. A pass
 reads and writes as far back as B - 19 (a start moved back 16 samples by the
 lattice search, 2 by the timing search and 1 by the location, whose trial
-pass reads one sample before the decoder's start). Sample N + 110 takes that
-slot 220,000 cycles into the hop, after the worst hop of 210,640 cycles. A burst whose training starts at the last valid lag (B + 127 =
+pass reads one sample before the decoder's start). At the nominal rate sample
+N + 110 takes that slot 220,000 cycles into the hop, after the worst hop of
+210,640 cycles. Strobes may also come 64 cycles apart, and then samples N + 1
+to N + 127 take the slots of B - 128 to B - 2 within the first 8,128 cycles.
+A burst whose training starts at the last valid lag (B + 127 =
 N - 768) has 769 samples up to N. A message 27 burst from training to end
 flag is 24 + 8 + 112 + 8 = 152 symbols plus at most 22 stuffed bits, at most
 174 symbols or 696 samples, so it is whole in the ring.
@@ -260,8 +263,14 @@ An example with N = 10,239, where N + 1 = 80 x 128:
 A block placed 768 behind the newest sample would let a burst at lag 127 end
 54 samples after N, and the oldest block (from N - 1023) would lose up to 115
 samples to arrivals before its later passes. The canceller writes only
-inside a burst, which lies between B - 19 and N, so it never meets a capture
-write on the same word within the worst hop.
+inside a burst, which lies between B - 19 and N. When fast strobes have
+already put new samples into the slots below B, the ring drops the halves of
+a canceller write that fall on them (see Arbiters), so those slots keep the
+new samples, as they do in the model, which runs the hop at its boundary and
+lets later samples overwrite. The decoder and the canceller's trial pass
+still read the new samples there, so a decode that reaches before B, as that
+of a burst starting there does, can give another record than the model's, or
+none, when strobes come that fast.
 
 Decoding, residues and duplicates
 ---------------------------------

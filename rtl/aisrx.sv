@@ -211,6 +211,8 @@ module aisrx #(
     aisrx_ring u_ring (
         .clk        (clk),
         .core_rst_n (core_rst_n),
+        .sample_count (sample_count),
+        .block_start  (block_start),
         .cap_req    (cap_req),
         .cap_addr   (cap_addr),
         .cap_wmask  (cap_wmask),

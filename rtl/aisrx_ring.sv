@@ -2,9 +2,14 @@
 // (port 1 is tied off). Capture writes all four banks in one cycle and is
 // never stalled. Other clients are granted per bank in the order canceller,
 // decoder, FFT, and read data is steered back two cycles after the grant.
+// A canceller write never lands on a sample slot that the capture has
+// rewritten since the hop's boundary.
 module aisrx_ring (
     input  logic         clk,
     input  logic         core_rst_n,
+
+    input  logic [31:0]  sample_count,
+    input  logic [31:0]  block_start,
 
     input  logic         cap_req,
     input  logic [8:0]   cap_addr,
@@ -38,6 +43,29 @@ module aisrx_ring (
 
     logic [31:0] bank_rdata [4];
 
+    // Capture fence
+    // With strobes 64 cycles apart, samples N + 1 onward reach the slots just
+    // below the block start B long before the hop ends, while a pass may still
+    // cancel a burst there. A canceller write drops every half that already
+    // holds such a sample. The count leads the ring write by one cycle, in
+    // which the capture write holds every grant off.
+    logic [2:0]  fence_segment;
+    logic [10:0] fence_count;
+    logic [1:0]  fence_taken;
+    logic [3:0]  can_mask;
+
+    always_ff @(posedge clk) begin
+        fence_segment <= block_start[9:7] - 3'd1;
+        fence_count <= sample_count[10:0] - block_start[10:0] - 11'd896;
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_fence
+        assign fence_taken[h] = can_addr[8:6] == fence_segment
+                                && {4'd0, can_addr[5:0], 1'(h)} < fence_count;
+    end
+
+    assign can_mask = can_wmask & ~{{2{fence_taken[1]}}, {2{fence_taken[0]}}};
+
     // Grants
     assign can_gnt = can_req && !cap_req;
     assign dec_gnt = dec_req && !cap_req && !(can_req && can_stream == dec_stream);
@@ -62,7 +90,7 @@ module aisrx_ring (
 
         assign bank_cs = cap_req || can_here || dec_here || fft_here;
         assign bank_we = cap_req || (can_here && can_we);
-        assign bank_wmask = cap_req ? cap_wmask : can_wmask;
+        assign bank_wmask = cap_req ? cap_wmask : can_mask;
         assign bank_wdata = cap_req ? cap_wdata[32*s +: 32] : can_wdata;
 
         always_comb begin

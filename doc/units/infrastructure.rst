@@ -21,7 +21,7 @@ All of them run on ``clk`` and ``core_rst_n`` except the AXI4-Lite half of
        ``hop_tick``, gain loop, gain history
    * - ``aisrx_ring``
      - ``clk``, core
-     - four 512x32 banks and the port 0 arbiter
+     - four 512x32 banks, the port 0 arbiter and the capture fence
    * - ``aisrx_refcand``
      - ``clk``, core
      - one 512x32 (reference and candidate table) and its arbiter
@@ -208,6 +208,25 @@ two cycles later. A client holds its request steady until it is granted.
 Clients on different banks are granted in the same cycle. The schedule never
 runs the FFT, the decoder and the canceller of one stream together, so in
 practice each waits at most one cycle per strobe.
+
+The capture fence keeps canceller writes off slots that already hold samples
+of the next hop. A hop with block start B runs while samples N + 1 onward
+(N + 1 = B + 896) land in the 128 slots just below B, and a pass may cancel a
+burst that starts up to 19 samples before B. The ring registers the segment
+of those slots (B[9:7] - 1) and the number of samples since the boundary
+(``sample_count`` - B - 896, in 11 bits) every cycle. A canceller write
+loses the mask bits of each half whose slot lies in that segment below the
+count, in the cycle it is granted, and the rest of the word is written as
+usual. For example, with B = 128 and strobes 64 cycles apart, samples 1,024
+to 1,140 have taken slots 0 to 116 about 7,500 cycles into the hop. A
+canceller write to word 58 (samples 116 and 117) then writes only the half of
+sample 117.
+
+The count comes from ``sample_count``, which leads the ring write by one
+cycle. That cycle carries the capture write itself, which no other client is
+granted against, so the fence is exact. At an overrun the registers still
+describe the old hop in the cycle in which the flush reaches the canceller,
+so its last request cannot land on the new samples either.
 
 .. list-table:: Reference and candidate memory, port 0
    :header-rows: 1

@@ -3,8 +3,12 @@
 The capture path (channelizer gain, rounding, gain loop) runs over the whole record first, because it
 does not depend on what the hops do. Samples then enter the ring one by one, and every hop boundary
 after priming runs the passes of each stream on the ring as it stands: FFT, lane jobs, decode and
-cancellation. Samples that arrive during a hop only overwrite ring words no pass reads, so taking the
-hop at its boundary gives the same result as the RTL, which runs it while they arrive.
+cancellation, and later samples then overwrite it. The RTL runs the hop while they arrive. They take the
+slots below the block start B, which a pass reads back to B - 19 for a burst that starts early. At the
+nominal rate none of those reaches such a slot before the hop ends. With strobes 64 cycles apart they
+do. The RTL's ring then drops the canceller's writes to those slots, which end as here, but its decoder
+and canceller read the new samples there, so a decode that reaches before B can give another record and
+cancellation than here.
 """
 
 import numpy as np

@@ -35,6 +35,14 @@ module capture_tb;
 
     aisrx_capture dut (.*);
 
+    // Block start as the scheduler sets it after each boundary
+    logic [31:0] block_start = 0;
+    logic [31:0] block_seen = 0;
+    always @(posedge clk) begin
+        block_seen <= block_start;
+        if (hop_tick) block_start <= hop_newest - 32'd895;
+    end
+
     aisrx_ring u_ring (.*);
 
     int samples, delay, manual_from, manual_to, errors = 0;
@@ -104,7 +112,8 @@ module capture_tb;
         end
         fft_req = 0;
         repeat (5) @(negedge clk);
-        $display("N %0d", samples);
+        if (fenced_halves == 0) $display("E no canceller write met the capture fence");
+        $display("N %0d, %0d canceller halves fenced", samples, fenced_halves);
         $finish;
     end
 
@@ -131,6 +140,25 @@ module capture_tb;
     logic [3:0]  written [4][512];
     typedef struct { logic [31:0] data; logic [3:0] bytes; longint at; logic [1:0] s; logic [8:0] a; } expect_t;
     expect_t can_q[$], dec_q[$], fft_q[$];
+
+    // Capture fence: a slot holding a sample newer than the hop's newest keeps it
+    int slot_sample [1024];
+    int captured = 0;
+    int fenced_halves = 0;
+    initial foreach (slot_sample[i]) slot_sample[i] = -1;
+
+    function automatic logic [1:0] fence(logic [8:0] a);
+        for (int h = 0; h < 2; h++)
+            fence[h] = slot_sample[{a, 1'(h)}] >= 0 && 32'(slot_sample[{a, 1'(h)}]) >= block_seen + 32'd896;
+    endfunction
+
+    // Shadow data, with noise in the halves the fence must hold off
+    function automatic logic [31:0] cancel_data(logic [1:0] s, logic [8:0] a);
+        logic [1:0] held = fence(a);
+        cancel_data = shadow[s][a];
+        for (int h = 0; h < 2; h++)
+            if (held[h]) cancel_data[16*h +: 16] = ~cancel_data[16*h +: 16];
+    endfunction
 
     function automatic logic [31:0] byte_mask(logic [3:0] m);
         return {{8{m[3]}}, {8{m[2]}}, {8{m[1]}}, {8{m[0]}}};
@@ -163,13 +191,20 @@ module capture_tb;
         if (dec_gnt) dec_q.push_back('{shadow[dec_stream][dec_addr], written[dec_stream][dec_addr], cycle, dec_stream, dec_addr});
         if (fft_gnt) fft_q.push_back('{shadow[fft_stream][fft_addr], written[fft_stream][fft_addr], cycle, fft_stream, fft_addr});
         if (cap_req) begin
+            slot_sample[{cap_addr, cap_wmask[2]}] = captured++;
             for (int s = 0; s < 4; s++) begin
                 shadow[s][cap_addr] = (shadow[s][cap_addr] & ~byte_mask(cap_wmask)) | (cap_wdata[32*s +: 32] & byte_mask(cap_wmask));
                 written[s][cap_addr] = written[s][cap_addr] | cap_wmask;
             end
         end
-        if (can_gnt && can_we)
-            shadow[can_stream][can_addr] = (shadow[can_stream][can_addr] & ~byte_mask(can_wmask)) | (can_wdata & byte_mask(can_wmask));
+        if (can_gnt && can_we) begin
+            logic [1:0] held;
+            logic [3:0] lands;
+            held = fence(can_addr);
+            lands = can_wmask & ~{{2{held[1]}}, {2{held[0]}}};
+            fenced_halves += int'(held[0] && can_wmask[1:0] != 0) + int'(held[1] && can_wmask[3:2] != 0);
+            shadow[can_stream][can_addr] = (shadow[can_stream][can_addr] & ~byte_mask(lands)) | (can_wdata & byte_mask(lands));
+        end
     end
 
     // clients hold a request until granted, then pick a new one
@@ -181,9 +216,9 @@ module capture_tb;
                 can_addr = 9'($urandom);
                 can_we = written[can_stream][can_addr] == 4'hF && $urandom_range(0, 1) == 1;
                 can_wmask = 4'($urandom);
-                can_wdata = shadow[can_stream][can_addr];
+                can_wdata = cancel_data(can_stream, can_addr);
             end else if (can_we) begin
-                can_wdata = shadow[can_stream][can_addr];
+                can_wdata = cancel_data(can_stream, can_addr);
             end
             if (!dec_req || dec_gnt) begin
                 dec_req = $urandom_range(0, 2) == 0;
