@@ -283,8 +283,26 @@ def moved():
     return case
 
 
+def fast():
+    # Strobes 64 cycles apart while the hops run. The first hop records a strong burst 16 or 8 samples before
+    # its block and cancels it while samples 1,136 to 1,150 have already taken the ring slots of its first
+    # training samples. A weak burst 990 to 1,000 samples after the block start is alone in the hop of block
+    # 1,024 and must be recorded there in pass 1.
+    case = Case("fast", 1920, 25, MANUAL_GAIN + [(SPAN, 13), (PASSES, 3)])
+    plan = [
+        [(112.0, 100, -1200.0, 0), (1120.0, 34, -2400.0, 1)],
+        [(112.0, 90, -300.0, 1), (1123.0, 29, 1200.0, 0)],
+        [(120.0, 85, 600.0, 0), (1126.0, 38, 2700.0, 1)],
+        [(120.0, 105, 1500.0, 1), (1118.0, 31, -900.0, 0)],
+    ]
+    for stream, bursts in enumerate(plan):
+        for start, amplitude, freq_hz, level in bursts:
+            case.burst(stream, start, amplitude, freq_hz, start_level=level)
+    return case
+
+
 BUILDERS = [workload, lags, edge, cancel, gain, doppler, traffic, margins, overlap, pairs, sidelobe, saturate,
-            moved]
+            moved, fast]
 
 
 def simulate(case):

@@ -139,6 +139,15 @@ def check_features(case, result, errors):
         times = [f["time"] for s in range(4) for f in streams[s]]
         if times != [1369] * 4:
             errors.append("saturate: time stamps %s, want 1369 on every stream" % times)
+    elif name == "fast":
+        times = [[f["time"] for f in streams[s]] for s in range(4)]
+        if times != [[112, 1120], [112, 1123], [120, 1126], [120, 1118]]:
+            errors.append("fast: time stamps a stream %s, want the strong burst's, then the weak one's" % times)
+        last = result["hops"][-1]
+        passes = [record_fields(r)["pass"] for r in last["records"]]
+        if last["block_start"] != 1024 or passes != [1, 1, 1, 1]:
+            errors.append("fast: the hop of block %d records in passes %s, want four in pass 1 of block 1024"
+                          % (last["block_start"], passes))
     elif name == "moved":
         times = [f["time"] for s in range(4) for f in streams[s]]
         if times != [200] * 4:

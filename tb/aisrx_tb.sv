@@ -988,13 +988,112 @@ module aisrx_tb;
         run_case("sidelobe");
     endtask
 
+    // Case fast at 64 cycles a strobe throughout. The first hop cancels bursts that start 16 and 8 samples
+    // before its block after the capture has taken the ring slots of their first samples, and its decoder
+    // reads the new samples there, so its records are listed but not compared. Every weak burst of the hop
+    // of block 1,024 must arrive exactly as the model records it, in pass 1.
+    localparam int FAST_FIRST_END = 128 + 127 + 19;
+
+    task automatic run_fast();
+        int          first;
+        int          found;
+        int          later;
+        logic [31:0] data;
+        bit          same;
+        random_ready = 1'b1;
+        start_case("fast", 0);
+        record_mode = RECORDS_OFF;
+        first = records_received;
+        fork
+            begin
+                while (!feed_stop) begin
+                    next_clk();
+                    msg_ready <= ($urandom_range(0, 3) != 0);
+                end
+            end
+        join_none
+        feed(raw_count, 64, 1'b1);
+        wait_idle();
+        wait_quiet();
+        feed_stop = 1'b1;
+
+        // Model records of the last hop, each once
+        later = 0;
+        for (int e = 0; e < expected_count; e++) begin
+            if (int'(expected[e][1]) <= FAST_FIRST_END) begin
+                continue;
+            end
+            later++;
+            if (expected[e][0][29:28] != 2'd1) begin
+                fail($sformatf("fast: the model records %s in pass %0d", record_text(expected[e]),
+                               expected[e][0][29:28]));
+            end
+            found = 0;
+            for (int r = first; r < records_received; r++) begin
+                same = 1'b1;
+                for (int w = 0; w < 5; w++) begin
+                    same &= (arrived[r][w] == expected[e][w]);
+                end
+                found += int'(same);
+            end
+            if (found != 1) begin
+                fail($sformatf("fast: model record %s arrived %0d times", record_text(expected[e]), found));
+            end
+        end
+        if (later != 4) begin
+            fail($sformatf("fast: the model gives %0d records after the first hop, expected 4", later));
+        end
+
+        // Nothing else after the first hop
+        for (int r = first; r < records_received; r++) begin
+            if (int'(arrived[r][1]) <= FAST_FIRST_END) begin
+                $display("fast: first hop record %s", record_text(arrived[r]));
+                continue;
+            end
+            found = 0;
+            for (int e = 0; e < expected_count; e++) begin
+                same = 1'b1;
+                for (int w = 0; w < 5; w++) begin
+                    same &= (arrived[r][w] == expected[e][w]);
+                end
+                found += int'(same);
+            end
+            if (found == 0) begin
+                fail($sformatf("fast: record %s is not the model's", record_text(arrived[r])));
+            end
+        end
+        for (int e = 0; e < expected_count; e++) begin
+            if (int'(expected[e][1]) <= FAST_FIRST_END) begin
+                $display("fast: first hop model record %s", record_text(expected[e]));
+            end
+        end
+
+        // Registers, CRC_FAILS aside since it counts the first hop's decodes
+        for (int p = 0; p < 31 && expect_file[2*p] != 32'hFFFF_FFFF; p++) begin
+            reg_read(expect_file[2*p][11:0], data);
+            if (expect_file[2*p][11:0] == CRC_FAILS) begin
+                $display("fast: CRC_FAILS %0d, the model gives %0d", data, expect_file[2*p + 1]);
+            end else if (data != expect_file[2*p + 1]) begin
+                fail($sformatf("fast: register %03h reads %08h, the model gives %08h", expect_file[2*p][11:0],
+                               data, expect_file[2*p + 1]));
+            end
+        end
+        expect_read(DROPPED, 32'h0, "no record dropped");
+        expect_read(TIME, 32'(dut_count), "TIME");
+        $display("fast: %0d records, %0d from the last hop", records_received - first, later);
+    endtask
+
     // Bursts at lag 0, lag 127 and a half lag, then bursts 16 and 8 samples before the first block that
-    // the first hop must still record at their own starts
+    // the first hop must still record at their own starts, then the same with fast strobes and weak bursts
+    // later in the slots that those starts share
     task automatic run_lags();
         run_case("lags");
         wait_clk(8);
         feed_stop = 1'b0;
         run_case("edge");
+        wait_clk(8);
+        feed_stop = 1'b0;
+        run_fast();
     endtask
 
     // Automatic gain stepping down in the middle of a burst, then bursts that arrive at word 15 eight times
@@ -2086,6 +2185,7 @@ module aisrx_tb;
             "resets":   cycle_limit = 1_500_000;
             "flow":     cycle_limit = 1_500_000;
             "history":  cycle_limit = 1_500_000;
+            "lags":     cycle_limit = 2_000_000;
             "axi":      cycle_limit = 600_000;
             default:    cycle_limit = 1_200_000;
         endcase
@@ -2102,6 +2202,7 @@ module aisrx_tb;
             "cancel":   run_cancel();
             "gain":     run_gain();
             "lags":     run_lags();
+            "fast":     run_fast();
             "edge", "doppler", "traffic", "margins", "overlap", "pairs", "sidelobe", "saturate", "moved":
                         run_case(test_name);
             default:    fail($sformatf("unknown test %s", test_name));

@@ -86,10 +86,15 @@ Runs
    * - ``lags``
      - case ``lags``: stream 3 with bursts at lag 0, lag 127 and a half lag,
        three passes. Then case ``edge``: bursts 16 and 8 samples before the
-       first block, whose training sidelobes give the lanes lag 0
+       first block, whose training sidelobes give the lanes lag 0. Then case
+       ``fast``: the same kind of early burst, strong, and a weak burst alone
+       in the hop of block 1,024, whose samples 13 to 27 (stream 1) share
+       ring slots with the early burst's first ones
      - records, ``expect.hex``. In ``edge`` every burst is recorded at its
-       own start by the first hop
-     - review rows 3 and 18
+       own start by the first hop. In ``fast`` every weak burst gives exactly
+       the model's record, in pass 1, no other record comes after the first
+       hop, and ``expect.hex`` holds except ``CRC_FAILS``
+     - review rows 3 and 18, the capture fence
    * - ``cancel``
      - case ``cancel``: a strong burst with a residue, one burst on two
        streams, a second path 6 samples late that is decoded after another
@@ -203,6 +208,14 @@ The ``resets`` run has four parts:
    must, and after the sweep no reference word but the one written may have
    changed.
 
+In ``fast`` the first hop decodes and cancels the strong bursts after its
+lane jobs, tens of thousands of cycles into the hop, and samples 1,136 to
+1,150 hold the slots of their first samples from cycle 8,128 on. The ring's fence keeps those samples, which the weak bursts'
+records then show. The first hop's decoder reads the same new samples in
+place of the strong bursts' first ones, which the model never sees, so the
+bench prints the first hop's records next to the model's and compares
+neither them nor ``CRC_FAILS``.
+
 In ``history`` the burst at 1,023 is taken by pass 3 of hop 7. The overrun
 drops that decode before its cancellation, so the burst is still in the ring
 when hop 8 finds it across the block boundary. The first attempt shows that
@@ -214,7 +227,10 @@ Not covered
 ^^^^^^^^^^^
 
 The bench does not reach saturation of the 32-bit counters, and it runs no
-scan shift, which has its own simulation. The case ``traffic`` is generated
+scan shift, which has its own simulation. No run checks the records of a
+burst that starts before its block while strobes come fast, because the
+design then reads new samples in place of its first ones and the model
+does not. The case ``traffic`` is generated
 but run by no entry, because the twelve runs share 40 seconds.
 
 ``best_magnitude`` in the decoder's timing search cannot reach bit 17 on any
