@@ -998,6 +998,7 @@ module aisrx_tb;
         int          first;
         int          found;
         int          later;
+        int          arrived_later;
         logic [31:0] data;
         bit          same;
         random_ready = 1'b1;
@@ -1045,11 +1046,13 @@ module aisrx_tb;
         end
 
         // Nothing else after the first hop
+        arrived_later = 0;
         for (int r = first; r < records_received; r++) begin
             if (int'(arrived[r][1]) <= FAST_FIRST_END) begin
                 $display("fast: first hop record %s", record_text(arrived[r]));
                 continue;
             end
+            arrived_later++;
             found = 0;
             for (int e = 0; e < expected_count; e++) begin
                 same = 1'b1;
@@ -1080,7 +1083,8 @@ module aisrx_tb;
         end
         expect_read(DROPPED, 32'h0, "no record dropped");
         expect_read(TIME, 32'(dut_count), "TIME");
-        $display("fast: %0d records, %0d from the last hop", records_received - first, later);
+        $display("fast: %0d records, %0d after the first hop, where the model gives %0d", records_received - first,
+                 arrived_later, later);
     endtask
 
     // Bursts at lag 0, lag 127 and a half lag, then bursts 16 and 8 samples before the first block that
