@@ -81,6 +81,7 @@ module aisrx_decoder (
         SHAPE,
         DEMODULATE_SETUP,
         DEMODULATE,
+        RETIME,
         DUPLICATE,
         TURN_REAL_1,
         TURN_REAL_2,
@@ -551,15 +552,23 @@ module aisrx_decoder (
     logic [27:0]        shape_power;
     logic               shape_compare_valid;
     logic [2:0]         shape_offset_index;
+    logic signed [13:0] shape_reference_real;
+    logic signed [13:0] shape_reference_imag;
     logic [27:0]        shape_best_power;
-    logic signed [19:0] shape_best_real;
-    logic signed [19:0] shape_best_imag;
+    logic signed [13:0] shape_best_real;
+    logic signed [13:0] shape_best_imag;
+    logic [27:0]        second_power;
+    logic [2:0]         second_offset;
+    logic signed [13:0] second_real;
+    logic signed [13:0] second_imag;
+    logic               timing_retried;
 
     assign shape_scaled_real = 14'(shape_final_real >>> 6);
     assign shape_scaled_imag = 14'(shape_final_imag >>> 6);
     assign shape_product_real = shape_scaled_real * shape_scaled_real;
     assign shape_product_imag = shape_scaled_imag * shape_scaled_imag;
-    assign shape_power = 28'(shape_square_real) + 28'(shape_square_imag);
+    assign shape_reference_real = 14'(shape_final_real >>> 7);
+    assign shape_reference_imag = 14'(shape_final_imag >>> 7);
 
     assign lattice_turns = LATTICE[2 * search_boundary +: 2];
 
@@ -1131,16 +1140,29 @@ module aisrx_decoder (
                 end
             end
 
+            // The runner-up takes the old best when an offset beats it. It is set at offset index 1
+            // whatever the power, so its value after index 0 is never used.
             shape_square_valid <= shape_final_valid;
             shape_square_real <= 27'(shape_product_real);
             shape_square_imag <= 27'(shape_product_imag);
-            if (shape_square_valid) begin
+            shape_compare_valid <= shape_square_valid;
+            shape_power <= 28'(shape_square_real) + 28'(shape_square_imag);
+            if (shape_compare_valid) begin
                 shape_offset_index <= shape_offset_index + 3'd1;
                 if (shape_offset_index == 3'd0 || shape_power > shape_best_power) begin
                     shape_best_power <= shape_power;
                     best_offset <= shape_offset_index;
-                    shape_best_real <= shape_final_real;
-                    shape_best_imag <= shape_final_imag;
+                    shape_best_real <= shape_reference_real;
+                    shape_best_imag <= shape_reference_imag;
+                    second_power <= shape_best_power;
+                    second_offset <= best_offset;
+                    second_real <= shape_best_real;
+                    second_imag <= shape_best_imag;
+                end else if (shape_offset_index == 3'd1 || shape_power > second_power) begin
+                    second_power <= shape_power;
+                    second_offset <= shape_offset_index;
+                    second_real <= shape_reference_real;
+                    second_imag <= shape_reference_imag;
                 end
             end
 
@@ -1198,6 +1220,7 @@ module aisrx_decoder (
                         best_found <= 1'b0;
                         cand_final <= 1'b0;
                         retried <= 1'b0;
+                        timing_retried <= 1'b0;
                         if (start_pass == 2'd1) begin
                             for (int e = 0; e < TAKEN_DEPTH; e++) begin
                                 taken_valid[start_stream][e] <= 1'b0;
@@ -1369,7 +1392,7 @@ module aisrx_decoder (
                 end
 
                 SHAPE: begin
-                    if (shape_square_valid && shape_offset_index == 3'd4) begin
+                    if (shape_compare_valid && shape_offset_index == 3'd4) begin
                         state <= DEMODULATE_SETUP;
                     end
                 end
@@ -1381,8 +1404,8 @@ module aisrx_decoder (
                     job_boundary <= 6'd0;
                     job_count <= 8'd0;
                     cancel_time <= origin + 32'(best_offset) - 32'd2;
-                    reference_real <= 14'(shape_best_real >>> 7);
-                    reference_imag <= 14'(shape_best_imag >>> 7);
+                    reference_real <= shape_best_real;
+                    reference_imag <= shape_best_imag;
                     lattice <= 2'd0;
                     previous_level <= best_level;
                     symbol_sample <= 2'd0;
@@ -1455,14 +1478,22 @@ module aisrx_decoder (
                             end
                         endcase
                         // A start flag that fails means a wrong start, so the next candidate is decoded
-                        // once in the same pass.
-                        if (frame_bad && frame == FRAME_FLAG && !retried) begin
+                        // once in the same pass. A frame that fails later is decoded once more from the
+                        // runner-up timing offset, which then takes the place of the best.
+                        if (frame_bad && frame == FRAME_FLAG && !retried && !timing_retried) begin
                             jobs <= JOBS_NONE;
                             retried <= 1'b1;
                             cand_index <= 5'd13 - {1'b0, start_span};
                             best_found <= 1'b0;
                             cand_final <= 1'b0;
                             state <= CANDIDATES;
+                        end else if (frame_bad && frame != FRAME_FLAG && !timing_retried) begin
+                            jobs <= JOBS_NONE;
+                            timing_retried <= 1'b1;
+                            best_offset <= second_offset;
+                            shape_best_real <= second_real;
+                            shape_best_imag <= second_imag;
+                            state <= RETIME;
                         end else if (frame_bad) begin
                             jobs <= JOBS_NONE;
                             crc_fail <= 1'b1;
@@ -1472,6 +1503,13 @@ module aisrx_decoder (
                             cancel_symbols <= symbol_count + 8'd1;
                             state <= DUPLICATE;
                         end
+                    end
+                end
+
+                // Samples of the failed frame still in the derotator must not reach the new symbol sums.
+                RETIME: begin
+                    if (!p1_valid && !p2_real_valid && !p2_imag_valid && !p3_valid) begin
+                        state <= DEMODULATE_SETUP;
                     end
                 end
 

@@ -12,7 +12,9 @@ correlating the known lattice of training and start flag at each timing offset (
 the best of them 8 and 16 samples either way, where the lanes may give the lag of a sidelobe of the
 training. The turn between the two halves of the best correlation corrects the carrier. The timing is
 then the offset (-2..+2 from the chosen start) whose correlation with the whole known waveform of training
-and start flag is strongest. When the start flag fails, the next candidate is decoded in the same pass. An overlapping burst
+and start flag is strongest, and the offset of the second strongest is kept with its own phase reference.
+When the start flag fails, the next candidate is decoded in the same pass. When a frame fails after its
+start flag, the same candidate is demodulated once more from the runner-up offset. An overlapping burst
 adds to these estimates only through cross terms, where it adds its own lag-16 term to the coarse one.
 The burst is detected coherently against a decision-directed phase reference, NRZI decoded, destuffed and
 checked. The reference's turns over 64, 256 and 512 samples refine the carrier, and the canceller's
@@ -275,8 +277,8 @@ def decode(ring_words, candidates, stream, pass_, block_start, span, gain_hist, 
         turn = signed(cordic_angle(*halves[1]) - cordic_angle(*halves[0]), 16)
         step = signed(step + ((turn + 32) >> 6), 16)
 
-        # timing on the whole waveform of training and start flag
-        best_power = -1
+        # timing on the whole waveform of training and start flag, keeping the runner-up
+        best = second = None
         for offset in range(-2, 3):
             sum_i = sum_q = 0
             for m in range(PREAMBLE_SAMPLES):
@@ -284,19 +286,25 @@ def decode(ring_words, candidates, stream, pass_, block_start, span, gain_hist, 
                 y = derotate(sample(ring, start + offset + m), step * (offset + m) + shape)
                 sum_i += y[0]
                 sum_q += y[1]
-            power = (sum_i >> 6) ** 2 + (sum_q >> 6) ** 2
-            if power > best_power:
-                best_power = power
-                chosen = (offset, sum_i >> 7, sum_q >> 7)
-        offset, ref_i, ref_q = chosen
-        time = (start + offset) & 0xFFFFFFFF
+            timing = ((sum_i >> 6) ** 2 + (sum_q >> 6) ** 2, offset, (sum_i >> 7, sum_q >> 7))
+            if best is None or timing[0] > best[0]:
+                best, second = timing, best
+            elif second is None or timing[0] > second[0]:
+                second = timing
+        _, offset, reference = best
 
         # a start flag that fails means a wrong start: the next candidate is tried once in this pass
-        ok, levels, data, fcs, references = demodulate(ring, start, step, offset, start_level, (ref_i, ref_q))
+        ok, levels, data, fcs, references = demodulate(ring, start, step, offset, start_level, reference)
         if ok or len(levels) > TRAINING_FLAG_SYMBOLS:
             break
+
+    # a frame that fails after its start flag is demodulated once more at the runner-up timing
+    if not ok and len(levels) > TRAINING_FLAG_SYMBOLS:
+        _, offset, reference = second
+        ok, levels, data, fcs, references = demodulate(ring, start, step, offset, start_level, reference)
     if not ok:
         return None, None, history, 1, 1
+    time = (start + offset) & 0xFFFFFFFF
 
     # duplicate rule
     for old_fcs, old_time in history["records"][stream]:
