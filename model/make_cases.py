@@ -283,8 +283,21 @@ def moved():
     return case
 
 
+def timing():
+    # Stream 0 holds a pair 6.5 dB apart whose stronger burst the timing search on the whole preamble puts
+    # one sample early, at 185. That frame passes its start flag and fails, and the runner-up offset gives
+    # 186, so the stronger burst is recorded and cancelled in pass 1 and the weaker one recorded in pass 2.
+    case = Case("timing", 1024, 25, MANUAL_GAIN + [(THRESHOLD, 1000), (SPAN, 13), (PASSES, 3)])
+    plan = [(81.264, 3600.0, 186, 0, 5.5185, (0xD30C9C86, 0xF617BDE0, 0x7436EC67)),
+            (38.45, -1200.0, 202, 1, 0.6336, (0xB6976EC9, 0xA3DA6A54, 0xB55BE5F0))]
+    for amplitude, freq_hz, start, level, phase, words in plan:
+        phase -= 2.0 * np.pi * freq_hz * start / ais.SAMPLE_RATE
+        case.burst(0, float(start), amplitude, freq_hz, start_level=level, data=bits_of(words), phase=phase)
+    return case
+
+
 BUILDERS = [workload, lags, edge, cancel, gain, doppler, traffic, margins, overlap, pairs, sidelobe, saturate,
-            moved]
+            moved, timing]
 
 
 def simulate(case):

@@ -3,7 +3,8 @@
 the stronger one in pass 1 and the weaker one in pass 2.
 
 The three sidelobe cases put the lanes' best candidate for the stronger burst one polarity step or one
-period of the training away from its start, and run with PASSES = 2.
+period of the training away from its start, and run with PASSES = 2. In the timing case the whole-waveform
+timing search puts the stronger burst a sample early, and only the runner-up offset decodes it.
 """
 
 import os
@@ -19,7 +20,11 @@ from aisrx import receiver  # noqa: E402
 from aisrx.ais import SAMPLE_RATE  # noqa: E402
 
 PASSES = 0x00C
-DRAWS = 300
+DRAWS = 400
+LEVELS_DB = (6.5, 8.0, 9.0, 12.0, 15.0)
+
+# Seed bases of the random pairs' draws and of their cases' data, phases and levels
+SEED_BASES = ((20000, 30000), (50000, 60000))
 
 WORKERS = int(os.environ.get("WORKERS", "8"))
 HYPOTHESIS_HZ = 300.0
@@ -80,8 +85,8 @@ def correct(fields, amplitude, freq_hz, start):
             and abs(fields["mantissa"] - 16 * amplitude) <= 0.1 * 16 * amplitude)
 
 
-def random_pair(draw, below_db):
-    rng = np.random.default_rng(20000 + draw)
+def random_pair(draw, below_db, base=20000):
+    rng = np.random.default_rng(base + draw)
     strong = rng.uniform(75.0, 85.0)
     weak = strong * 10.0 ** (-below_db / 20.0)
     while True:
@@ -123,10 +128,17 @@ def main():
              [(0, 2.9063, (0x00DACDB9, 0x9F7D8C66, 0xBD66A577)),
               (1, 4.7297, (0xAC1879A1, 0xA7A5F953, 0xE16148E4))], 2),
         ]),
+        # The timing search puts A at sample 185, and the frame passes its start flag but fails
+        ("timing case", [
+            (60323, [(81.264, 3600.0, 186), (38.45, -1200.0, 202)],
+             [(0, 5.5185, (0xD30C9C86, 0xF617BDE0, 0x7436EC67)),
+              (1, 0.6336, (0xB6976EC9, 0xA3DA6A54, 0xB55BE5F0))], 3),
+        ]),
     ]
-    for below_db in (6.5, 8.0, 9.0):
-        groups.append(("random pairs %.1f dB" % below_db,
-                       [(30000 + d, random_pair(d, below_db), None, 3) for d in range(DRAWS)]))
+    for base, case_base in SEED_BASES:
+        for below_db in LEVELS_DB:
+            groups.append(("random pairs %.1f dB, %d" % (below_db, base),
+                           [(case_base + d, random_pair(d, below_db, base), None, 3) for d in range(DRAWS)]))
 
     failed = False
     with ProcessPoolExecutor(WORKERS) as pool:
@@ -134,7 +146,7 @@ def main():
             results = list(pool.map(job, items))
             both = sum(all(good) for good, _, _ in results)
             in_order = sum(order for _, order, _ in results)
-            print("%-22s both recorded %3d of %d, in passes 1 and 2 %3d" % (name, both, len(items), in_order))
+            print("%-29s both recorded %3d of %d, in passes 1 and 2 %3d" % (name, both, len(items), in_order))
             for (seed, bursts, _, _), (good, order, found) in zip(items, results):
                 if not order:
                     print("  %s: seed %d, bursts %s, records %s"

@@ -143,6 +143,11 @@ def check_features(case, result, errors):
         times = [f["time"] for s in range(4) for f in streams[s]]
         if times != [200] * 4:
             errors.append("moved: time stamps %s, want 200 on every stream" % times)
+    elif name == "timing":
+        found = [(f["pass"], f["hypothesis"], f["time"]) for f in streams[0]]
+        if found != [(1, 12, 186), (2, -4, 202)]:
+            errors.append("timing: stream 0 records (pass, hypothesis, time) %s, want (1, 12, 186) and (2, -4, 202)"
+                          % found)
 
 
 def check_threshold(errors):

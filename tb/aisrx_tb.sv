@@ -974,7 +974,8 @@ module aisrx_tb;
 
     // Cancellation of a lone strong burst, then of a strong burst with a weaker one 10 samples later, then
     // of pairs 6.5 and 8 dB apart whose weaker burst pulls the stronger one's carrier or start, then of
-    // pairs whose stronger burst the lanes place on a sidelobe of its training
+    // pairs whose stronger burst the lanes place on a sidelobe of its training, then of a pair whose
+    // stronger burst decodes only from the runner-up timing offset
     task automatic run_cancel();
         run_case("cancel");
         wait_clk(8);
@@ -986,6 +987,9 @@ module aisrx_tb;
         wait_clk(8);
         feed_stop = 1'b0;
         run_case("sidelobe");
+        wait_clk(8);
+        feed_stop = 1'b0;
+        run_case("timing");
     endtask
 
     // Bursts at lag 0, lag 127 and a half lag, then bursts 16 and 8 samples before the first block that
@@ -2086,6 +2090,7 @@ module aisrx_tb;
             "resets":   cycle_limit = 1_500_000;
             "flow":     cycle_limit = 1_500_000;
             "history":  cycle_limit = 1_500_000;
+            "cancel":   cycle_limit = 1_500_000;
             "axi":      cycle_limit = 600_000;
             default:    cycle_limit = 1_200_000;
         endcase
@@ -2102,7 +2107,8 @@ module aisrx_tb;
             "cancel":   run_cancel();
             "gain":     run_gain();
             "lags":     run_lags();
-            "edge", "doppler", "traffic", "margins", "overlap", "pairs", "sidelobe", "saturate", "moved":
+            "edge", "doppler", "traffic", "margins", "overlap", "pairs", "sidelobe", "saturate", "moved",
+            "timing":
                         run_case(test_name);
             default:    fail($sformatf("unknown test %s", test_name));
         endcase

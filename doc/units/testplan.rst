@@ -99,10 +99,13 @@ Runs
        the stronger one's coarse carrier, on streams 1 and 3 one 8 dB weaker
        that pulls its start. Then case ``sidelobe``: on streams 0 to 2 a pair
        whose stronger burst has its best lane candidate on a sidelobe of the
-       training, 9 to 16 samples from its start, with two passes
-     - records, ``CRC_FAILS`` from ``expect.hex``. In ``pairs`` and
-       ``sidelobe`` each stream records the stronger burst in pass 1 and the
-       weaker one in pass 2, at their own hypotheses, fine offset 0 and starts
+       training, 9 to 16 samples from its start, with two passes. Then case
+       ``timing``: on stream 0 a pair 6.5 dB apart whose stronger burst
+       decodes only from the runner-up offset of the timing search
+     - records, ``CRC_FAILS`` from ``expect.hex``. In ``pairs``,
+       ``sidelobe`` and ``timing`` every pair gives the stronger burst in
+       pass 1 and the weaker one in pass 2, at their own hypotheses, fine
+       offset 0 and starts
      - review rows 4 and 17, overlapping bursts
    * - ``gain``
      - case ``gain``: automatic gain steps from 8 to 7 inside a burst. Then
