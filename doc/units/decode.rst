@@ -67,7 +67,9 @@ T0 = B + 2 lag, and sample m = n - T0 is derotated by the phase step x m.
        (the canceller's modulator on those 32 levels) and s is +1 for level 1
        and -1 for level 0. The largest (sum >> 6) squared, real plus
        imaginary, wins, ties keeping the earlier d. The decoder's time stamp is
-       T = T1 + d and the phase reference starts at that sum >> 7.
+       T = T1 + d and the phase reference starts at that sum >> 7. The
+       second largest, by the same rule, is kept as the runner-up with its
+       own d and reference.
    * - Detector
      - 4k + d + 1 .. 4k + d + 4 from T1
      - for symbol k, the four samples are summed, turned back by the lattice
@@ -113,6 +115,14 @@ burst one sample off leaves about a tenth of its power in the ring, enough to
 lose the weaker burst in the next pass. The canceller's location below fixes
 the final start on the whole burst.
 
+Even the whole waveform can leave the two best offsets within a fraction of
+a percent of each other when the other burst is 6.5 dB below. In the bench's
+``timing`` case a burst starting at sample 186 gives a power of 7,163,848 at
+185 and 7,158,001 at 186. From 185 the frame passes its start flag and fails
+at symbol 151, and from 186 it decodes. For this reason the decoder keeps the
+runner-up offset and demodulates the frame once more from it when the first
+attempt fails after the start flag (see Frame checks).
+
 The turn over 512 samples alone is exact only within 37.5 Hz of the step it
 starts from. The turn over 64 samples covers 300 Hz, more than the 175 Hz of
 step error at which the detector still decodes a lone frame, and each step
@@ -146,11 +156,21 @@ zero after the last of them is dropped, then eight bits must give the end flag,
 and the CRC residue must be 0xF0B8. A start flag that fails for the first
 time in a call means a wrong start, so the decoder takes the best candidate
 left after the residue test (the failed one is now taken) and decodes it from
-the coarse carrier on. Any other failure (a second start flag, stuffing, CRC,
-or no end flag by symbol 173), and a retry that finds no candidate, ends the
-call with one ``crc_fail`` pulse, no record and no cancellation, and lets the
-next pass run. The channel levels of a good frame (152 to 174 symbols) go to
-the canceller.
+the coarse carrier on.
+
+A frame that fails after its start flag has passed (stuffing, end flag, CRC,
+or no end flag by symbol 173) is more likely a timing error of one sample.
+The detector then runs once more on the same candidate, start level and step,
+from the runner-up d of the timing search with the runner-up's reference. A
+frame that passes this time goes on exactly as any good frame (duplicate
+rule, carrier refinement, location and record), and T = T1 + d takes the
+runner-up's d. The timing retry is made at most once a call, also when the
+frame came from the retried candidate.
+
+Any other failure (a second start flag, a failed timing retry), and a
+candidate retry that finds no candidate, ends the call with one ``crc_fail``
+pulse, no record and no cancellation, and lets the next pass run. The channel
+levels of a good frame (152 to 174 symbols) go to the canceller.
 
 Amplitude estimate and cancellation
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -377,22 +397,22 @@ data two cycles after the grant.
      - Cycles
      - Ring port cycles
    * - no candidate left (27 words)
-     - 131 to 154
+     - 134 to 162
      - 0
    * - start flag failed, no candidate left for the retry
-     - 3,620 to 3,681
-     - 751 to 753
+     - 3,607 to 3,672
+     - 750 to 753
    * - start flag failed twice
      - 6,964
      - 1,502
-   * - CRC failed
-     - 4,547 to 4,593
-     - 1,011
+   * - CRC failed, also after the timing retry
+     - 5,865 to 5,867
+     - 1,325
    * - good frame, duplicate
-     - 4,535 to 4,579
+     - 4,538 to 4,572
      - 1,007 to 1,011
    * - good frame, recorded and cancelled
-     - 7,819 to 7,923
+     - 7,848 to 7,920
      - 1,880 to 1,905
 
 Of a recorded and cancelled burst, the location reads 514 samples and the
@@ -400,7 +420,8 @@ subtraction about 700, each at two cycles a sample, and the timing search
 reads 640 and the lattice search 297. Jobs that step through the ring (the
 lattice search, the timing search and the detector) read the next word ahead
 while the cache serves the current one. A decode whose first start flag
-fails spends about 3,500 cycles more on it. In the bench's ``history`` run a
+fails spends about 3,500 cycles more on it, and a frame that fails after its
+start flag about 1,300 more on the timing retry. In the bench's ``history`` run a
 decode with cancellation takes 7,539 cycles more than an empty decode, so the
 tail of a hop (Hop and cycle budget) holds the first FFT and even a retried
 decode. A hop with twelve cancelled bursts uses about 23,000 ring port cycles
@@ -464,6 +485,14 @@ slices with each carry one stage behind, so the amplitude is ready three
 cycles after the last product. Its multiplier operands are chosen when a
 sample enters the pipeline. The decoder registers each candidate word before
 the metric compare, which adds one cycle to the scan.
+
+The timing search registers the power of each offset before it is compared
+with the best and the runner-up, so the adder and the two comparators lie in
+separate stages. The runner-up holds its power, its d and its reference
+(sum >> 7, 14 bits), the same as the best. A timing retry copies the
+runner-up's d and reference over the best's and waits until the derotator is
+empty before the detector starts again, so no sample of the failed frame
+reaches the new symbol sums.
 
 The canceller adds its two products in 12-bit halves. The high half, with the
 carry of the low half, is formed one stage later. It also registers the
@@ -553,9 +582,12 @@ below at +1,200 Hz from sample 203, and the start case one at 75 and
 (40 draws each, random data, carrier phases and start levels). The three
 sidelobe cases run at ``PASSES`` = 2 with given data, phases and levels, and
 put the lanes' best candidate for the stronger burst 16 samples late, 15
-early and 9 early. Random pairs put the stronger burst at 75 to 85, the
-weaker 6.5, 8 or 9 dB below, their hypotheses at least 6 apart and both
-trainings 44 to 100 samples into the block (300 draws each). Every burst must
+early and 9 early. The timing case is the pair of the bench's ``timing``
+case. Random pairs put the stronger burst at 75 to 85, the weaker 6.5, 8, 9,
+12 or 15 dB below, their hypotheses at least 6 apart and both trainings 44
+to 100 samples into the block, 400 draws a level from each of two seed
+bases (20,000 and 50,000 plus the draw, with the case seeded at 30,000 and
+60,000 plus the draw). Every burst must
 be recorded at its hypothesis, fine offset 0, its first training sample and a
 level within 10% of 16 times its amplitude, the stronger in pass 1 and the
 weaker in pass 2.
@@ -566,30 +598,39 @@ weaker in pass 2.
 
    * - Draws
      - Now
-     - Before the lattice shifts and the retry
+     - Before the timing retry
    * - carrier case, 40
      - 40
-     - 39
+     - 40
    * - start case, 40
      - 40
      - 40
    * - sidelobe cases, 3
      - 3
+     - 3
+   * - timing case, 1
+     - 1
      - 0
-   * - random pairs, 6.5 dB, 300
-     - 300
-     - 297
-   * - random pairs, 8 dB, 300
-     - 300
-     - 299
-   * - random pairs, 9 dB, 300
-     - 300
-     - 299
+   * - random pairs, 6.5 dB, 400 + 400
+     - 400 + 400
+     - 400 + 399
+   * - random pairs, 8, 9 and 12 dB, 400 + 400 each
+     - 400 + 400
+     - 400 + 400
+   * - random pairs, 15 dB, 400 + 400
+     - 400 + 398
+     - 400 + 398
+
+The two pairs at 15 dB that still fail (draws 267 and 398 of the second
+base) lose the weaker burst, at a ring amplitude of 13.5 and 13.7, in pass 2.
+Alone it passes ``THRESHOLD`` with a lane metric of 1,602 and 1,497 and is
+recorded. With the pair, pass 1 records the stronger burst and pass 2 finds
+no candidate above ``THRESHOLD`` and no CRC failure.
 
 Three bursts on one stream are harder, and the test reports them without a
 limit. With bursts at 70, 34 and 18 (-900, +1,500 and -3,000 Hz, from samples
-180, 200 and 190) it recorded all three in 25 of 40 draws, the first in 34,
-the second in 27 and the third in 25.
+180, 200 and 190) it recorded all three in 29 of 40 draws, the first in 38,
+the second in 32 and the third in 30.
 
 .. list-table::
    :header-rows: 1
