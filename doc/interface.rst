@@ -245,7 +245,13 @@ stream on ``ch_i`` and ``ch_q``, nominally every 2,000 cycles (38.4 kS/s).
 Strobes must be at least 64 cycles apart, and they may come 64 cycles apart
 at any time. A hop that is still busy at the next boundary is then an
 overrun. A hop lasts 128 strobes, so a worst-case hop (230,000 cycles)
-overruns at an average below 1,800 cycles. Samples are numbered
+overruns at an average below 1,800 cycles. When strobes come much faster
+than the nominal rate, samples N + 110 to N + 127 of a hop (N is its newest
+sample at the boundary) can arrive before the hop decodes a burst that starts
+up to 19 samples before its block. The decoder then reads them in place of
+the burst's first samples, so that burst can be recorded with another level
+or carrier, or counted in ``CRC_FAILS``. The ring keeps the new samples, so
+later bursts are recorded as at the nominal rate. Samples are numbered
 n = 0, 1, ... from the first strobe after a core reset, and ``TIME`` holds the
 next n.
 

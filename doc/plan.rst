@@ -96,22 +96,24 @@ job to that.
    * - 162 jobs a lane at 1,220 cycles
      - 197,640
    * - first FFT, decoding and cancellation after the last pass, gaps
-     - at most 13,000
+     - at most 13,400
    * - worst hop
-     - at most 210,640
+     - at most 211,040
    * - specification limit (``FIGURE hop_cycles``)
      - 230,000
 
 The limit leaves 26,000 cycles (13 samples) before the next hop boundary
-would find the hop still busy, and the worst hop stays 19,360 cycles below
+would find the hop still busy, and the worst hop stays 18,960 cycles below
 it. The unit figures measured so far are 962 cycles a lane job, 1,059 for the
-FFT and 7,539 for a decode with cancellation (the bench's ``history`` run,
+FFT and 7,540 for a decode with cancellation (the bench's ``history`` run,
 against an empty decode, which the run holds to 8,000). With those the worst
-hop is 162 x 962 + 1,059 + 7,539 = 164,442 cycles plus gaps. A decode whose
+hop is 162 x 962 + 1,059 + 7,540 = 164,443 cycles plus gaps. A decode whose
 first candidate fails its start flag tries a second one, which adds about
-3,500 cycles (Decoder and canceller), so the tail item holds even that decode
-with a margin of about 900 cycles. The workload case, in which all 324 jobs
-run, measures 165,672 cycles.
+3,500 cycles, and a frame that fails after its start flag is demodulated once
+more from the runner-up timing offset, which adds about 1,300 cycles
+(Decoder and canceller). The tail item holds a last decode that needs both,
+about 7,540 + 3,500 + 1,300 + 1,059 = 13,399 cycles. The workload case, in
+which all 324 jobs run, measures 165,674 cycles.
 
 The queue runs across streams and passes without a barrier. Pass p+1 of a
 stream waits only for its own decode, cancellation and FFT while the lanes
@@ -124,9 +126,11 @@ falls as 1/``LANES`` until the single decoder, which takes the twelve decodes
 of a full hop one after another, bounds it. At three lanes the lanes still
 bound it: the first FFT and nine lane jobs (at most 12,039 cycles) and twelve
 decodes at the ``history`` run's 8,000 give 108,039 cycles plus gaps, below
-the lanes' 108 x 1,220 + 13,000 = 144,760, and twelve retried decodes of
-about 11,000 cycles each would still stay below it. The workload case
-measures 113,754 cycles at three lanes, 0.69 of its 165,672 at two.
+the lanes' 108 x 1,220 + 13,400 = 145,160, and twelve decodes with the
+candidate retry (about 11,000 cycles each) would still stay below it. Twelve
+that also need the timing retry (about 12,400 cycles each) would not, at about
+160,800 cycles. The workload case measures 113,754 cycles at three lanes,
+0.69 of its 165,674 at two.
 
 Searching a block
 -----------------
@@ -231,7 +235,7 @@ reads and writes as far back as B - 19 (a start moved back 16 samples by the
 lattice search, 2 by the timing search and 1 by the location, whose trial
 pass reads one sample before the decoder's start). At the nominal rate sample
 N + 110 takes that slot 220,000 cycles into the hop, after the worst hop of
-210,640 cycles. Strobes may also come 64 cycles apart, and then samples N + 1
+211,040 cycles. Strobes may also come 64 cycles apart, and then samples N + 1
 to N + 127 take the slots of B - 128 to B - 2 within the first 8,128 cycles.
 A burst whose training starts at the last valid lag (B + 127 =
 N - 768) has 769 samples up to N. A message 27 burst from training to end
