@@ -31,3 +31,4 @@ export SLEW_MARGIN = 20
 export DETAIL_PLACEMENT_ARGS = -max_displacement {700 450}
 export AISRX_FLOORPLAN_JSON = $(BUILD)/floorplan/floorplan.json
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW)/regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW)/regions_release.tcl
