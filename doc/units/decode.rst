@@ -4,7 +4,7 @@ Decoder and canceller
 ``aisrx_decoder`` takes one candidate of one stream a call, demodulates the
 burst from the ring, checks the frame and, for a new good frame, has
 ``aisrx_canceller`` locate the burst exactly, re-modulate it and subtract it
-from the ring before it pushes the record and pulses ``dec_done``. Both units are idle, with their
+from the ring, then pushes the record as it pulses ``dec_done``. Both units are idle, with their
 clocks gated, between calls. All arithmetic is integer, and the model
 (``model/aisrx/decoder.py`` and ``model/aisrx/canceller.py``) follows the RTL
 bit for bit, so this section gives the algorithm once for both.
@@ -435,7 +435,7 @@ because the write-back register hides the pipeline depth.
 Size and timing
 ^^^^^^^^^^^^^^^
 
-The flow's synthesis in run 031 (Yosys on the sky130hd ss, 1.60 V, 100 C
+The flow's synthesis in run 032 (Yosys on the sky130hd ss, 1.60 V, 100 C
 library, with ``$lcu`` cells mapped by Yosys's Kogge-Stone file
 ``+/choices/kogge-stone.v``, ``synth`` with ``-noabc`` and ABC mapping to the
 library once at the end) gives each module, without its submodules:
@@ -449,17 +449,17 @@ library once at the end) gives each module, without its submodules:
      - Flip-flops
      - Area (um2)
    * - ``aisrx_decoder``
-     - 29,546
-     - 3,181
-     - 190,518
+     - 30,631
+     - 3,285
+     - 196,951
    * - ``aisrx_canceller``
-     - 23,430
-     - 2,065
-     - 143,162
+     - 20,772
+     - 1,879
+     - 128,657
    * - ``aisrx_canceller_trial``
-     - 6,365
+     - 6,361
      - 328
-     - 35,635
+     - 35,231
    * - ``aisrx_cordic`` (one in each unit)
      - 1,626
      - 65
@@ -485,6 +485,9 @@ slices with each carry one stage behind, so the amplitude is ready three
 cycles after the last product. Its multiplier operands are chosen when a
 sample enters the pipeline. The decoder registers each candidate word before
 the metric compare, which adds one cycle to the scan.
+It also registers the record's Doppler, fine offset and exponent in its last
+state and pushes the record with ``dec_done``, a cycle after the canceller
+finishes, because the message output sits on the far side of row M.
 
 The timing search registers the power of each offset before it is compared
 with the best and the runner-up, so the adder and the two comparators lie in

@@ -246,7 +246,7 @@ and all that is left is a few ring reads after the decision, which no port
 shows.
 
 Seven of the 20 control mutants survive the bench, one more than the bar
-allows. Five of them cannot change an output, and each of the first three loads
+allows (the same seven at 6b4870b and at 1104bc6). Five of them cannot change an output, and each of the first three loads
 a register when it is not read:
 
 * the decoder's ``retried`` cleared on every idle cycle instead of at the
@@ -269,7 +269,7 @@ outside its load at the start of demodulation, so the register toggles on
 every cycle without a decision and takes the inverted level at a decision.
 Decisions come 8 cycles apart, so seven toggles restore the level before
 each decision and no output changes. A temporary monitor of ``d3_valid``
-found that interval at every decision of the ``workload``, ``cancel``,
+at 6b4870b, before the ``timing`` and ``fast`` cases, found that interval at every decision of the ``workload``, ``cancel``,
 ``gain``, ``lags``, ``doppler``, ``margins`` and ``history`` runs (306 to
 4,423 a run). Only a decision an even number of cycles after the last one
 would show the mutant, and no run gave one.
@@ -278,5 +278,5 @@ The seventh is a weakness of the bench. The job picker's test of stream 2
 against pass 2, held true, lets stream 2's pass-3 jobs go before stream 3's
 pass-2 jobs when no earlier pass waits. That changes only the order of lane
 jobs, which the ports show through the hop's length and the order of records
-between streams, and no case of the bench meets that moment (the workload's
-hop is 165,672 cycles either way).
+between streams, and no case of the bench meets that moment (at 6b4870b the
+workload's hop was 165,672 cycles either way).

@@ -27,18 +27,18 @@ at ff) and electrical open on 77 slew pins at ss and two SRAM read data pins ove
 
 ## Targets and results
 
-The first seven rows are the RTL at 6b4870b (the bench, the model and run 031's synthesis); the layout rows below
+The first seven rows are the RTL at 1104bc6 (the bench, the model and run 032's synthesis); the layout rows below
 them are run 029's, of the RTL before it. Figures on the SRAMs' typical-only models are estimates.
 
 | Target (specification) | Limit | Figure | Where measured |
 |---|---|---|---|
-| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 165,672 cycles at 6b4870b (budget bound 210,640); 113,754 at three lanes | sign-off bench |
-| Overlapping pairs 6.5 to 9 dB apart, both recorded | every pair | in passes 1 and 2: 40 of 40, 40 of 40, 3 of 3 sidelobe cases, 300 of 300 at 6.5, 8 and 9 dB; bench `pairs` 8 of 8, `sidelobe` 6 of 6 | `model/test_overlap.py`, bench |
-| Bench on the RTL | all pass | 16 of 16 items at 6b4870b | sign-off bench |
-| Coverage, lines and branches | 90% each | lines 99.08%, branches 98.31% at 6b4870b | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 13 of 20 in control (65%, open) at 6b4870b | sign-off mutants |
-| Synthesized instances | planned 128,640, ceiling 257,000 | 159,258 at `LANES` = 2 (+23.8%), run 031 | `count_cells.py`, sign-off size |
-| Starting utilization | 46% of the placeable core | 38.1%, run 031 (listed miss, see RTL freeze and outline) | `check_floorplan.py` |
+| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 165,674 cycles at 1104bc6 (budget bound 211,040); 113,754 at three lanes | sign-off bench |
+| Overlapping pairs 6.5 to 15 dB apart, both recorded | every pair | in passes 1 and 2: 40 of 40, 40 of 40, 3 of 3 sidelobe cases, the timing case, and 3,998 of 4,000 random pairs (400 a level at 6.5, 8, 9, 12 and 15 dB from two seed bases; two listed misses at 15 dB, open); bench `pairs` 8 of 8, `sidelobe` 6 of 6, `timing` 2 of 2 | `model/test_overlap.py`, bench |
+| Bench on the RTL | all pass | 16 of 16 items at 1104bc6 | sign-off bench |
+| Coverage, lines and branches | 90% each | lines 99.09%, branches 98.31% at 1104bc6 | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 13 of 20 in control (65%, open) at 1104bc6 | sign-off mutants |
+| Synthesized instances | planned 128,640, ceiling 257,000 | 157,997 at `LANES` = 2 (+22.8%), run 032 | `count_cells.py`, sign-off size |
+| Starting utilization | 46% of the placeable core | UTILIZATION_032, run 032 (listed miss, see RTL freeze and outline) | `check_floorplan.py` |
 | Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | floorplan |
 | Supply connectivity after the grid | no open | 651,598 supply pins on VDD and VSS, both grids in one piece | `make check-power` |
 | Placed setup WNS, ideal clocks (stage margin) | +0.35 ns | +0.461 ns, hold +0.059 ns | placement |
@@ -74,16 +74,21 @@ Closed:
 - Overlapping pairs on one stream, 6.5 to 15 dB and at least 1,800 Hz apart: the stronger is recorded in pass 1
   and the weaker in pass 2 (interface, Passes). The decoder corrects its coarse carrier from the two halves of the
   lattice correlation, tries the lattice 8 and 16 samples either way of its best offset, where a sidelobe of the
-  training can put the lanes' lag, takes the timing from the whole preamble waveform, and decodes the next candidate
-  once in the same pass when a start flag fails. The canceller locates each burst's start (one sample either side,
+  training can put the lanes' lag, takes the timing from the whole preamble waveform, decodes the next candidate
+  once in the same pass when a start flag fails, and demodulates a frame that fails after its start flag once more
+  from the runner-up timing offset. The canceller locates each burst's start (one sample either side,
   three correlations in one pass, powers compared unsaturated) and carrier, and takes the amplitude from the turned
   halves of its best correlation. `model/test_overlap.py` records both bursts in passes 1 and 2 in 40 of 40 draws of
-  the carrier case and of the start case, in the three sidelobe cases and in 300 of 300 random pairs at 6.5, 8 and
-  9 dB (39, 40, 0, 297, 299 and 299 before). The bench's `cancel`, `lags` and `gain` runs carry the `pairs`,
-  `sidelobe`, `edge` and `saturate` cases, each of which the RTL before its change failed, and the `moved` case, in
-  which the location moves the decoder's start back by a sample. A decode with cancellation takes 7,653 to 8,143
-  cycles in the workload case (11,100 to 11,600 before), so at three lanes the lanes, not the decoder, bound the
-  hop: 113,754 cycles against 165,672 at two (specification, Hop and cycle budget).
+  the carrier case and of the start case, in the three sidelobe cases, in the timing case and in 3,998 of 4,000
+  random pairs, 400 a level at 6.5, 8, 9, 12 and 15 dB from two seed bases (the two misses are listed under Open).
+  The bench's `cancel`, `lags` and `gain` runs carry the `pairs`, `sidelobe`, `timing`, `edge` and `saturate`
+  cases, each of which the RTL before its change failed, and the `moved` case, in which the location moves the
+  decoder's start back by a sample. At three lanes the lanes, not the decoder, bound the hop: 113,754 cycles
+  against 165,674 at two (specification, Hop and cycle budget).
+- Strobes 64 cycles apart: the ring drops every half of a canceller write that falls on a slot the capture has
+  rewritten since the hop's boundary (specification, The searched block in the ring). The bench's `lags` run plays
+  the `fast` case at 64-cycle strobes, in which weak bursts that share ring slots with a strong burst cancelled by
+  the hop before are recorded in pass 1 of their own hop, as the RTL before the change did not.
 - Synthesis keeps every register of the RTL apart and under its RTL name; sign-off's structure, equiv and rtl
   checks pass on run 029 (rtl with 739 of 39,958 compare points resting on 20,000 random cycles rather than a
   proof).
@@ -106,13 +111,17 @@ Closed:
 - Detailed routing to 0 violations; sign-off's routing, antenna, DRC, LVS, grid and IR checks pass on run 029.
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
-Open (each with a row in `signoff/pending`, but the first):
+Open (each with a row in `signoff/pending`, but the first two):
 - A layout of the RTL at 6b4870b. Run 031 placed it (setup -0.091 ns, the tree stage +0.186 ns), and its
   global-route stage overflows in 6,624 gcells on the first route and 7,111 on the second, against 18,456 in run
   030 and 437 in run 029. The die is full (about 59% of the placeable area once placed and repaired), global
   routing uses 57.8% of the met1 to met4 resources against 44.7% in run 029, and the overflow lies in a band over
   spectrum bank 0 and in channel A above it. Detailed routing, the ECO and the whole sign-off of this RTL were not
   run.
+- Two of the 4,000 random pairs of `model/test_overlap.py`, both 15 dB apart (seed base 50000, draws 267 and 398),
+  lose the weaker burst. It has a ring amplitude of about 13.5 and a lane metric of about 1,500 alone, and after the
+  stronger one is cancelled with an amplitude about 3% high it stays under `THRESHOLD` in pass 2. The test lists
+  them as misses and fails if they pass again.
 - Control mutants: 13 of 20 caught, one under the bar of 14. Five of the survivors cannot change an output, one in
   the detector's `previous_level` changes none while decisions come 8 cycles apart, as they do in every bench run,
   and the seventh changes only the order of lane jobs at a moment that no bench case reaches (specification,
@@ -135,7 +144,13 @@ Open (each with a row in `signoff/pending`, but the first):
 - The starting utilization (38.1% at 6b4870b, 34.9% in run 029, against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
 
 Weaknesses found and left as they are:
-- Three bursts on one stream (70, 34 and 18) are all recorded in 25 of 40 draws of the overlap test, and triples
+- With strobes far faster than nominal, a burst that starts up to 19 samples before its block is decoded from the
+  newer samples that have taken its first slots (interface, Channelizer port). In the `fast` case, one such burst
+  gets no record and three get a level 1 to 3% low, and the bench leaves that hop's records unchecked.
+- A last decode that needs both retries takes about 13,400 cycles, so the hop budget's bound is 211,040 cycles, and
+  twelve such decodes at three lanes would take about 160,800 cycles, above the lanes' bound of 145,160. No bench
+  case meets either.
+- Three bursts on one stream (70, 34 and 18) are all recorded in 29 of 40 draws of the overlap test, and triples
   of 85 to 100, 30 to 40 and 14 to 18 in 86 of 100 draws of the model; the interface does not promise them.
 - In run 029 the global-route stage ended with one scan path 0.215 ns short of hold at ff, whose capture clock runs
   through a last-level net of 0.68 pF; the ECO mended it.
