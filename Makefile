@@ -93,7 +93,7 @@ $(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 
 # Placement through detailed placement
-PLACE_INPUTS = flow/regions.tcl flow/regions_release.tcl flow/pins.tcl flow/padding.tcl flow/scan_stitch.tcl flow/place_resize.tcl flow/constants.tcl flow/place_report.tcl flow/stage_report.tcl flow/margins.tcl \
+PLACE_INPUTS = flow/pins.tcl flow/padding.tcl flow/scan_stitch.tcl flow/place_resize.tcl flow/constants.tcl flow/place_report.tcl flow/stage_report.tcl flow/margins.tcl \
 	flow/stages/place.mk
 
 $(STAMPS)/place: FORCE

@@ -29,6 +29,3 @@ export SLEW_MARGIN = 20
 # on the tied-off ports land beside SRAM pins in the blocked south channel, and the nearest
 # free row under the reference bank is 150 rows away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {700 450}
-export AISRX_FLOORPLAN_JSON = $(BUILD)/floorplan/floorplan.json
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW)/regions.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW)/regions_release.tcl
