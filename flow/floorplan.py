@@ -22,9 +22,10 @@ GAP_S = 90.0
 # Row M separates channel A from channel B, and every wire between them crosses it. Run 005
 # (60 um gaps) overflowed 23,304 gcells in global routing, most of them on vertical wires over
 # row M, so its gaps are wider and carry those wires. At 150 um, run 031's first global route
-# still put vertical wires over the middle bank where channel A's and B's wiring meet, and a trial at
-# 250 um took it from 6,624 to 4,275 gcells of overflow, so the gaps take most of the east pocket.
-GAP_M = 300.0
+# still put vertical wires over the middle bank where channel A's and B's wiring meet, and 250 um
+# took the same netlist's first global route from 6,624 to 4,275 gcells of overflow. At 300 um the
+# east pocket shrinks to 81 um and the east end overflowed more (run 032).
+GAP_M = 250.0
 # Channel A runs the width of the core between rows N and M, and carries the ring banks' buses
 # to the FFT and the canceller. At 171 um in run 005 its horizontal wires spilled over both
 # rows in global routing, so it is never shorter than this.
