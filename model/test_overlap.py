@@ -4,7 +4,10 @@ the stronger one in pass 1 and the weaker one in pass 2.
 
 The three sidelobe cases put the lanes' best candidate for the stronger burst one polarity step or one
 period of the training away from its start, and run with PASSES = 2. In the timing case the whole-waveform
-timing search puts the stronger burst a sample early, and only the runner-up offset decodes it.
+timing search puts the stronger burst a sample early, and only the runner-up offset decodes it. The residue
+pairs are two pairs 2,400 Hz apart, whose weaker burst starts 24 and 29 samples before the stronger one, at
+15, 9 and 6.5 dB, each at a THRESHOLD that the weaker burst passes alone. The margin pairs put THRESHOLD
+just under the weaker burst's own lane metric, measured with the weaker burst alone.
 """
 
 import os
@@ -16,7 +19,8 @@ import numpy as np
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from make_cases import MANUAL_GAIN, THRESHOLD, Case  # noqa: E402
-from aisrx import receiver  # noqa: E402
+from aisrx import lane, receiver  # noqa: E402
+from aisrx import ais  # noqa: E402
 from aisrx.ais import SAMPLE_RATE  # noqa: E402
 
 PASSES = 0x00C
@@ -30,11 +34,27 @@ WORKERS = int(os.environ.get("WORKERS", "8"))
 HYPOTHESIS_HZ = 300.0
 
 
-# Random pairs that still lose a burst, by (seed base, level, draw). In both, the weaker burst (ring
-# amplitude about 13.5, a lane metric of about 1,500 alone) falls under THRESHOLD in pass 2, once the
-# stronger one is cancelled with an amplitude about 3% high. They are printed as misses and kept apart
-# from the verdict; the test fails when one of them is recorded in passes 1 and 2 again.
-LISTED_MISSES = {(50000, 15.0, 267), (50000, 15.0, 398)}
+# Pairs that still lose a burst, by group and index. The weaker burst falls under THRESHOLD in pass 2,
+# because the stronger one's amplitude and carrier, estimated with the weaker one present, leave a residue
+# that takes more of the weaker burst's lane metric than its margin (25 to 30% in the residue pairs at
+# 9 and 6.5 dB, more than 10% in the margin pairs listed). They are printed as misses and kept apart from
+# the verdict; the test fails when one of them is recorded in passes 1 and 2.
+LISTED_MISSES = {"residue pairs": (1, 2, 4, 5), "margin pairs 15.0 dB, 20000": (34, 39, 66, 81)}
+
+# The residue pairs: (ring amplitude, Hz, first training sample) and (start level, carrier phase at the
+# first training sample, data words) of the stronger and the weaker burst; the weaker one's amplitude is
+# scaled for each level.
+RESIDUE_PAIRS = [
+    ((75.830, 900.0, 201), (1, 3.8887, (0x726A2D89, 0x75A2195D, 0x9989EEEE)),
+     (3300.0, 177), (1, 5.9228, (0xB4EED80D, 0xF72FCA29, 0xCC42B7BA))),
+    ((76.912, -1500.0, 207), (1, 1.5015, (0xD5515DDA, 0x2ABFF235, 0x1BD1070A)),
+     (-3900.0, 178), (0, 5.5716, (0xD75A1A77, 0xAA21D248, 0x7FF5D66A))),
+]
+RESIDUE_LEVELS = ((15.0, 1000), (9.0, 5000), (6.5, 9000))
+
+# Margin pairs: THRESHOLD at this fraction of the weaker burst's lane metric alone
+MARGIN_FRACTION = 0.9
+MARGIN_DRAWS = 100
 
 
 def signed(value, bits):
@@ -49,14 +69,14 @@ def words_to_bits(words):
     return bits
 
 
-def run_pair(seed, bursts, given=None, passes=3):
+def run_pair(seed, bursts, given=None, passes=3, threshold=1000):
     """Bursts (amplitude, Hz, first training sample) on stream 0. Without `given` their data, phases
     and levels are random; `given` holds (start level, carrier phase at the first training sample,
     three data words) for each burst.
 
     Returns, for each burst, the fields of its record or None.
     """
-    case = Case("pair", 1024, seed, MANUAL_GAIN + [(THRESHOLD, 1000), (PASSES, passes)])
+    case = Case("pair", 1024, seed, MANUAL_GAIN + [(THRESHOLD, threshold), (PASSES, passes)])
     for index, (amplitude, freq_hz, start) in enumerate(bursts):
         if given is None:
             case.burst(0, float(start), amplitude, freq_hz, start_level=int(case.rng.integers(2)))
@@ -104,9 +124,54 @@ def random_pair(draw, below_db, base=20000):
     return [(strong, HYPOTHESIS_HZ * first, int(starts[0])), (weak, HYPOTHESIS_HZ * second, int(starts[1]))]
 
 
+def lane_metric(seed, burst, given, index):
+    """Lane metric of one burst alone at lane job `index` in pass 1 of the first hop."""
+    metrics = []
+    job_of_lane = lane.lane_job
+
+    def recording(spectrum, ref_words, i, threshold):
+        word, extra = job_of_lane(spectrum, ref_words, i, threshold)
+        if i == index:
+            metrics.append(word & 0xFFFFFF)
+        return word, extra
+
+    lane.lane_job = recording
+    try:
+        run_pair(seed, [burst], [given])
+    finally:
+        lane.lane_job = job_of_lane
+    if not metrics:
+        raise RuntimeError("no lane job %d ran" % index)
+    return metrics[0]
+
+
+def margin_item(draw, base=20000, below_db=15.0):
+    """A random pair whose THRESHOLD sits at MARGIN_FRACTION of the weaker burst's metric alone."""
+    seed = base + 10000 + draw
+    bursts = random_pair(draw, below_db, base)
+    given = drawn(seed, bursts)
+    index = int(round(bursts[1][1] / HYPOTHESIS_HZ)) + 13
+    threshold = int(MARGIN_FRACTION * lane_metric(seed, bursts[1], given[1], index))
+    return seed, bursts, given, 3, threshold
+
+
+def drawn(seed, bursts):
+    """The (start level, carrier phase at the first training sample, data words) that run_pair draws."""
+    rng = np.random.default_rng(seed)
+    given = []
+    for _, freq_hz, start in bursts:
+        level = int(rng.integers(2))
+        bits = ais.message27(rng)
+        phase = rng.uniform(0.0, 2.0 * np.pi) + 2.0 * np.pi * freq_hz * start / SAMPLE_RATE
+        words = tuple(int("".join(str(b) for b in bits[32 * w:32 * w + 32]), 2) for w in range(3))
+        given.append((level, phase, words))
+    return given
+
+
 def job(item):
-    seed, bursts, given, passes = item
-    found = run_pair(seed, bursts, given, passes)
+    seed, bursts, given, passes = item[:4]
+    threshold = item[4] if len(item) > 4 else 1000
+    found = run_pair(seed, bursts, given, passes, threshold)
     good = [correct(fields, *burst) for fields, burst in zip(found, bursts)]
     in_order = all(good) and [fields["pass"] for fields in found] == [1, 2]
     return good, in_order, found
@@ -142,22 +207,31 @@ def main():
               (1, 0.6336, (0xB6976EC9, 0xA3DA6A54, 0xB55BE5F0))], 3),
         ]),
     ]
+    residue = []
+    for strong, strong_given, (weak_hz, weak_start), weak_given in RESIDUE_PAIRS:
+        for below_db, threshold in RESIDUE_LEVELS:
+            weak = (strong[0] * 10.0 ** (-below_db / 20.0), weak_hz, weak_start)
+            residue.append((1, [strong, weak], [strong_given, weak_given], 3, threshold))
+    groups.append(("residue pairs", residue))
     for base, case_base in SEED_BASES:
         for below_db in LEVELS_DB:
             groups.append(("random pairs %.1f dB, %d" % (below_db, base),
-                           [(case_base + d, random_pair(d, below_db, base), None, 3) for d in range(DRAWS)],
-                           [d for d in range(DRAWS) if (base, below_db, d) in LISTED_MISSES]))
+                           [(case_base + d, random_pair(d, below_db, base), None, 3) for d in range(DRAWS)]))
+    with ProcessPoolExecutor(WORKERS) as pool:
+        margin = list(pool.map(margin_item, range(MARGIN_DRAWS)))
+    groups.append(("margin pairs 15.0 dB, 20000", margin))
 
     failed = False
     with ProcessPoolExecutor(WORKERS) as pool:
         for group in groups:
-            name, items = group[:2]
-            listed = group[2] if len(group) > 2 else []
+            name, items = group
+            listed = LISTED_MISSES.get(name, ())
             results = list(pool.map(job, items))
             both = sum(all(good) for good, _, _ in results)
             in_order = sum(order for _, order, _ in results)
             print("%-29s both recorded %3d of %d, in passes 1 and 2 %3d" % (name, both, len(items), in_order))
-            for draw, ((seed, bursts, _, _), (good, order, found)) in enumerate(zip(items, results)):
+            for draw, (item, (good, order, found)) in enumerate(zip(items, results)):
+                seed, bursts = item[:2]
                 if draw in listed:
                     print("  listed %s: seed %d, bursts %s, records %s"
                           % ("miss" if not order else "draw now passes", seed, bursts, found))

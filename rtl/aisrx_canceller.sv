@@ -1,6 +1,6 @@
 // Burst canceller: re-modulates a decoded burst and subtracts it from its ring bank. One pass correlates
-// the first 512 samples with the unit burst at the decoder's start and one sample either side, and the
-// start with the most power is kept. The turn between the halves of its correlation corrects the carrier,
+// samples 96 to 607, from the end of the training sequence, with the unit burst at the decoder's start and
+// one sample either side, and the start with the most power is kept. The turn between the halves of its correlation corrects the carrier,
 // the halves turned back by that correction give the complex amplitude, and a last pass rewrites every
 // word of the burst (read, subtract, write back). The GMSK phase comes from a 12-entry phase-pulse table over a three-symbol
 // window plus a quarter turn for each older symbol, and every 128-sample gain segment is scaled by its
@@ -35,7 +35,12 @@ module aisrx_canceller (
     input  logic         can_rvalid
 );
 
+    // The estimate leaves out the training sequence (24 symbols), whose spectral lines every 2,400 Hz fall
+    // on those of another burst's training at a multiple of 2,400 Hz away.
+    localparam int ESTIMATE_START = 96;
     localparam int ESTIMATE_SAMPLES = 512;
+    localparam logic [9:0] WINDOW_M = 10'(ESTIMATE_START);
+    localparam logic [9:0] HALF_M = 10'(ESTIMATE_START + ESTIMATE_SAMPLES / 2);
 
     typedef enum logic [3:0] {
         IDLE,
@@ -194,6 +199,8 @@ module aisrx_canceller (
     logic [1:0]         trial;
     logic [1:0]         trial_shift;
     logic               half_taken;
+    logic               window_open;
+    logic               window_clear;
     logic signed [35:0] half_real;
     logic signed [35:0] half_imag;
     logic signed [35:0] early_half_real;
@@ -297,8 +304,8 @@ module aisrx_canceller (
     assign trial_second_real = trial_sum_real - trial_half_real;
     assign trial_second_imag = trial_sum_imag - trial_half_imag;
 
-    // Amplitude terms: the first half turned by -128 x correction, the second by -384 x correction
-    assign first_turn = -{correction[8:0], 7'd0};
+    // Amplitude terms: the first half turned by -224 x correction, the second by -480 x correction
+    assign first_turn = {correction[10:0], 5'd0} - {correction[7:0], 8'd0};
     assign second_turn = first_turn - {correction[7:0], 8'd0};
     assign first_rounded = first_turn + 16'd256;
     assign second_rounded = second_turn + 16'd256;
@@ -435,13 +442,16 @@ module aisrx_canceller (
     assign job_half = job_sample[0] ? cache_data[31:16] : cache_data[15:0];
     assign job_emit = (state == ESTIMATE || state == SUBTRACT) && job_hit && !(p1_valid && !p1_imag)
                       && !(state == SUBTRACT && word_begin && pending_words == 2'd3)
-                      && !(state == ESTIMATE && pass_kind == PASS_TRIAL && mod_m == 10'd256 && !half_taken);
+                      && !(state == ESTIMATE && pass_kind == PASS_TRIAL
+                           && ((mod_m == WINDOW_M && !window_open) || (mod_m == HALF_M && !half_taken)));
     assign active = state == ESTIMATE || state == SUBTRACT;
     assign wanted_address = job_hit ? cache_address + 9'd1 : job_sample[9:1];
     assign job_gain = stream_gains[{gain_sample[10:7], 2'b00} +: 4];
 
     assign job_shift = gain_shift(job_gain, start_gain);
-    assign trial_clear = !core_rst_n || flush || (state == SETTLE && settled && pass_kind == PASS_TRIAL);
+    // The sums restart once the samples before the window have left the pipelines.
+    assign window_clear = state == ESTIMATE && pass_kind == PASS_TRIAL && mod_m == WINDOW_M && !window_open && drained;
+    assign trial_clear = !core_rst_n || flush || (state == SETTLE && settled && pass_kind == PASS_TRIAL) || window_clear;
     assign mod_emit = job_emit && prime == 2'd0;
     assign trial_emit = mod_emit && pass_kind == PASS_TRIAL;
     assign early_shift = gain_shift(previous_gain[1], start_gain_early);
@@ -921,6 +931,7 @@ module aisrx_canceller (
                         estimating <= pass_kind == PASS_TRIAL;
                         cache_valid <= 1'b0;
                         half_taken <= 1'b0;
+                        window_open <= 1'b0;
                         for (int k = 0; k < 4; k++) begin
                             sum_slice_real[k] <= '0;
                             sum_slice_imag[k] <= '0;
@@ -937,7 +948,8 @@ module aisrx_canceller (
                             job_sample <= pass_time;
                             gain_sample <= start_sample;
                         end
-                        mod_last <= pass_kind == PASS_SUBTRACT ? {cancel_symbols, 2'b00} : 10'(ESTIMATE_SAMPLES - 1);
+                        mod_last <= pass_kind == PASS_SUBTRACT ? {cancel_symbols, 2'b00}
+                                                               : 10'(ESTIMATE_START + ESTIMATE_SAMPLES - 1);
                         mod_r <= 2'd0;
                         base <= 2'd0;
                         window[0] <= 2'b00;
@@ -949,10 +961,18 @@ module aisrx_canceller (
                     end
                 end
 
-                // The trial pass stops after 256 samples until the pipelines have drained, to take the
-                // sums of the first half.
+                // The trial pass stops at the window's first sample until the pipelines have drained, to
+                // clear the sums, and again after 256 samples of the window, to take the sums of the first
+                // half.
                 ESTIMATE: begin
-                    if (mod_m == 10'd256 && !half_taken && drained) begin
+                    if (window_clear) begin
+                        window_open <= 1'b1;
+                        for (int k = 0; k < 4; k++) begin
+                            sum_slice_real[k] <= '0;
+                            sum_slice_imag[k] <= '0;
+                        end
+                    end
+                    if (mod_m == HALF_M && !half_taken && drained) begin
                         half_taken <= 1'b1;
                         half_real <= sum_real;
                         half_imag <= sum_imag;

@@ -7,11 +7,11 @@ cancel(ring_words, burst, gain_hist, gain_delay) -> new ring_words (only burst["
 The burst is re-modulated from its NRZI levels with unit amplitude: the GMSK phase is the sum of a
 phase-pulse table over the three symbols around each sample plus pi/2 for every symbol before them, and
 the carrier adds step * m. The complex amplitude is the correlation of the ring with that unit burst
-over its first 512 samples, each 128-sample gain segment referred to the gain at the burst's start,
-in 1/16 ring LSB and saturated at +-8191 a component.
+over its samples 96 to 607, from the end of the training sequence, each 128-sample gain segment referred
+to the gain at the burst's start, in 1/16 ring LSB and saturated at +-8191 a component.
 Before the subtraction the burst is located: of the starts one sample either side of the decoder's and
-its own, the one with the most correlated power is kept, and the turn between the correlations over the
-first and second 256 samples corrects the carrier. The burst is then subtracted from the ring with each
+its own, the one with the most correlated power is kept, and the turn between the correlations over
+samples 96..351 and 352..607 corrects the carrier. The burst is then subtracted from the ring with each
 segment scaled back by its own gain.
 """
 
@@ -25,6 +25,9 @@ QUARTER = [int(math.floor(256.0 * math.sin(2.0 * math.pi * r / 128.0) + 0.5)) fo
 # GMSK BT 0.4 phase pulse at sample offsets -4..7 from the symbol start, 16384 = pi/2
 PHASE_PULSE = [2, 22, 156, 706, 2163, 4780, 8192, 11604, 14221, 15678, 16228, 16362]
 
+# The estimate leaves out the training sequence (24 symbols), whose spectral lines every 2,400 Hz fall on
+# those of another burst's training at a multiple of 2,400 Hz away.
+ESTIMATE_START = 96
 ESTIMATE_SAMPLES = 512
 
 
@@ -109,19 +112,19 @@ def saturate(value):
 
 
 def correlate(ring, burst, gain_hist, gain_delay):
-    """Correlation with the unit burst over samples 0..255 and 256..511 of the burst."""
+    """Correlation with the unit burst over samples 96..351 and 352..607 of the burst."""
     stream = burst["stream"]
     time = burst["time"]
     start_gain = gain_at(gain_hist, stream, gain_delay, time)
     sums = [[0, 0], [0, 0]]
-    for m in range(ESTIMATE_SAMPLES):
+    for m in range(ESTIMATE_START, ESTIMATE_START + ESTIMATE_SAMPLES):
         n = time + m
         x = sample(ring, n)
         u = unit_burst(burst, m)
         product_i = x[0] * u[0] + x[1] * u[1]
         product_q = x[1] * u[0] - x[0] * u[1]
         shift = gain_shift(gain_hist, stream, gain_delay, n, start_gain)
-        half = sums[m >> 8]
+        half = sums[(m - ESTIMATE_START) >> 8]
         if shift >= 0:
             half[0] += product_i >> shift
             half[1] += product_q >> shift
@@ -154,7 +157,7 @@ def locate(ring, burst, gain_hist, gain_delay):
 
     The three trial correlations share one pass over the ring. Their powers are compared unsaturated.
     The amplitude is the sum of the best trial's halves, each turned back by the carrier correction at
-    its middle sample (128 and 384).
+    its middle sample (224 and 480).
     """
     best = None
     for shift in (0, -1, 1):
@@ -173,8 +176,8 @@ def locate(ring, burst, gain_hist, gain_delay):
     correction = (turn + 128) >> 8
     step = burst["step"] + correction
     step = ((step + 32768) & 0xFFFF) - 32768
-    early = rotate_sum([value >> 5 for value in sums[0]], -128 * correction)
-    late = rotate_sum([value >> 5 for value in sums[1]], -384 * correction)
+    early = rotate_sum([value >> 5 for value in sums[0]], -(ESTIMATE_START + 128) * correction)
+    late = rotate_sum([value >> 5 for value in sums[1]], -(ESTIMATE_START + 384) * correction)
     amplitude_i = saturate((early[0] + late[0]) >> 16)
     amplitude_q = saturate((early[1] + late[1]) >> 16)
     return time, step, (amplitude_i, amplitude_q)
