@@ -199,8 +199,6 @@ module aisrx_canceller (
     logic [1:0]         trial;
     logic [1:0]         trial_shift;
     logic               half_taken;
-    logic               window_open;
-    logic               window_clear;
     logic signed [35:0] half_real;
     logic signed [35:0] half_imag;
     logic signed [35:0] early_half_real;
@@ -442,16 +440,13 @@ module aisrx_canceller (
     assign job_half = job_sample[0] ? cache_data[31:16] : cache_data[15:0];
     assign job_emit = (state == ESTIMATE || state == SUBTRACT) && job_hit && !(p1_valid && !p1_imag)
                       && !(state == SUBTRACT && word_begin && pending_words == 2'd3)
-                      && !(state == ESTIMATE && pass_kind == PASS_TRIAL
-                           && ((mod_m == WINDOW_M && !window_open) || (mod_m == HALF_M && !half_taken)));
+                      && !(state == ESTIMATE && pass_kind == PASS_TRIAL && mod_m == HALF_M && !half_taken);
     assign active = state == ESTIMATE || state == SUBTRACT;
     assign wanted_address = job_hit ? cache_address + 9'd1 : job_sample[9:1];
     assign job_gain = stream_gains[{gain_sample[10:7], 2'b00} +: 4];
 
     assign job_shift = gain_shift(job_gain, start_gain);
-    // The sums restart once the samples before the window have left the pipelines.
-    assign window_clear = state == ESTIMATE && pass_kind == PASS_TRIAL && mod_m == WINDOW_M && !window_open && drained;
-    assign trial_clear = !core_rst_n || flush || (state == SETTLE && settled && pass_kind == PASS_TRIAL) || window_clear;
+    assign trial_clear = !core_rst_n || flush || (state == SETTLE && settled && pass_kind == PASS_TRIAL);
     assign mod_emit = job_emit && prime == 2'd0;
     assign trial_emit = mod_emit && pass_kind == PASS_TRIAL;
     assign early_shift = gain_shift(previous_gain[1], start_gain_early);
@@ -931,47 +926,48 @@ module aisrx_canceller (
                         estimating <= pass_kind == PASS_TRIAL;
                         cache_valid <= 1'b0;
                         half_taken <= 1'b0;
-                        window_open <= 1'b0;
                         for (int k = 0; k < 4; k++) begin
                             sum_slice_real[k] <= '0;
                             sum_slice_imag[k] <= '0;
                         end
                         result_address <= pass_time[9:1];
                         result_mask <= 4'b0000;
-                        mod_m <= 10'd0;
+                        mod_r <= 2'd0;
                         if (pass_kind == PASS_TRIAL) begin
+                            // The modulator starts at sample 96 (symbol 24): the quarter turns of symbols
+                            // 0 to 22 sum to 2 p - 23, which is 1 or 3 modulo 4 as the number p of high
+                            // levels among them is even or odd, and the carrier has turned 96 steps.
+                            mod_m <= WINDOW_M;
                             prime <= 2'd2;
-                            job_sample <= pass_time - 11'd1;
-                            gain_sample <= start_sample - 11'd1;
+                            job_sample <= pass_time - 11'd1 + 11'(ESTIMATE_START);
+                            gain_sample <= start_sample - 11'd1 + 11'(ESTIMATE_START);
+                            base <= {^cancel_levels[22:0], 1'b1};
+                            window[0] <= cancel_levels[23] ? 2'b01 : 2'b11;
+                            window[1] <= cancel_levels[24] ? 2'b01 : 2'b11;
+                            window[2] <= cancel_levels[25] ? 2'b01 : 2'b11;
+                            incoming <= 8'd26;
+                            carrier_phase <= {pass_step[9:0], 6'd0} + {pass_step[10:0], 5'd0};
                         end else begin
+                            mod_m <= 10'd0;
                             prime <= 2'd0;
                             job_sample <= pass_time;
                             gain_sample <= start_sample;
+                            base <= 2'd0;
+                            window[0] <= 2'b00;
+                            window[1] <= cancel_levels[0] ? 2'b01 : 2'b11;
+                            window[2] <= cancel_levels[1] ? 2'b01 : 2'b11;
+                            incoming <= 8'd2;
+                            carrier_phase <= 16'd0;
                         end
                         mod_last <= pass_kind == PASS_SUBTRACT ? {cancel_symbols, 2'b00}
                                                                : 10'(ESTIMATE_START + ESTIMATE_SAMPLES - 1);
-                        mod_r <= 2'd0;
-                        base <= 2'd0;
-                        window[0] <= 2'b00;
-                        window[1] <= cancel_levels[0] ? 2'b01 : 2'b11;
-                        window[2] <= cancel_levels[1] ? 2'b01 : 2'b11;
-                        incoming <= 8'd2;
-                        carrier_phase <= 16'd0;
                         state <= pass_kind == PASS_SUBTRACT ? SUBTRACT : ESTIMATE;
                     end
                 end
 
-                // The trial pass stops at the window's first sample until the pipelines have drained, to
-                // clear the sums, and again after 256 samples of the window, to take the sums of the first
-                // half.
+                // The trial pass stops after 256 samples of the window until the pipelines have drained,
+                // to take the sums of the first half.
                 ESTIMATE: begin
-                    if (window_clear) begin
-                        window_open <= 1'b1;
-                        for (int k = 0; k < 4; k++) begin
-                            sum_slice_real[k] <= '0;
-                            sum_slice_imag[k] <= '0;
-                        end
-                    end
                     if (mod_m == HALF_M && !half_taken && drained) begin
                         half_taken <= 1'b1;
                         half_real <= sum_real;
