@@ -7,6 +7,11 @@ PIN_SPACING = 2
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
+# The Nesterov step is held to 1.02 of the last (the flow's default is 1.05). On the RTL at 59e4c4a the
+# second timing-driven round raised the target density to 0.66, after which the wirelength grew
+# step by step from 5.3 to 150 m over 560 iterations without tripping the placer's divergence check,
+# and placement repair then went on to twice the cell area.
+export MAX_PLACE_STEP_COEF = 1.02
 # Scan chains are stitched and constant nets split on the globally placed design, ahead of
 # repair_design
 export PRE_RESIZE_TCL = $(FLOW)/place_resize.tcl
