@@ -36,7 +36,7 @@ HYPOTHESIS_HZ = 300.0
 
 # Pairs that still lose a burst, by group and index. The weaker burst falls under THRESHOLD in pass 2,
 # because the stronger one's amplitude and carrier, estimated with the weaker one present, leave a residue
-# that takes more of the weaker burst's lane metric than its margin (25 to 30% in the residue pairs at
+# that takes more of the weaker burst's lane metric than its margin (24 to 28% in the residue pairs at
 # 9 and 6.5 dB, more than 10% in the margin pairs listed). They are printed as misses and kept apart from
 # the verdict; the test fails when one of them is recorded in passes 1 and 2.
 LISTED_MISSES = {"residue pairs": (1, 2, 4, 5), "margin pairs 15.0 dB, 20000": (34, 39, 66, 81)}

@@ -218,7 +218,11 @@ P is 0 before the table and 16384 after it (the error is 2 units at most), so
 only three symbols need the table and the older ones add a quarter turn each.
 The unit burst u(m) comes from the same sine table as the decoder's.
 
-The estimate correlates the first 512 samples of the burst with u. Each
+The estimate correlates samples 96 to 607 of the burst with u, the 512
+samples after the training sequence. The trial pass starts the modulator at
+sample 96: the quarter turns of symbols 0 to 22 sum to 2p - 23, which is 1 or
+3 modulo 4 as the number p of high levels among them is even or odd, and the
+carrier has turned 96 steps. Each
 product x conj(u) is scaled by 2^-(g(n) - g(T)), where g(n) is the gain history
 slot of sample n and the difference is limited to -7..7, so a burst that
 crosses a gain step is measured at the gain of its first sample. The sum >> 13
@@ -233,18 +237,37 @@ the other in the next. The start whose E has the largest power
 (real squared plus imaginary squared, in full, ties keeping T, then T - 1)
 wins. The amplitude multiplier forms the squares, each from three slices of
 the multiplier (9 unsigned bits, 9 unsigned bits and the signed top 5), so
-the powers take no multiplier of their own. The sums S1 and S2 over samples 0..255 and 256..511 of that trial,
+the powers take no multiplier of their own. The sums S1 and S2 over samples 96..351 and 352..607 of that trial,
 each >> 12 and saturated at +-8191 a component, lie 256 samples apart, and
 the step gains the correction c = (b2 - b1 as signed 16 bits, + 128) >> 8,
 with b1 and b2 their CORDIC angles. The complex amplitude is then
 
-  A = sat((R(S1 >> 5, -128 c) + R(S2 >> 5, -384 c)) >> 16)
+  A = sat((R(S1 >> 5, -224 c) + R(S2 >> 5, -480 c)) >> 16)
 
 where R(v, a) turns v by the phase a through the sine table (256 full scale),
 so each half is turned back by the correction at its middle sample, and sat
 limits each component to +-8191. Its magnitude (limited to 4095) is the
 record's mantissa. The subtraction uses the located start, step and A, and so
 does the record.
+
+The training sequence is left out because it repeats every 16 samples, so
+its spectrum is a set of lines 2,400 Hz apart, and another burst whose
+carrier lies a multiple of 2,400 Hz away has its training on the same lines.
+Where the two training sequences overlap, the other burst then adds a term of
+its own to the estimate of A and to the turn between the halves. In the
+bench's ``residue`` case (two pairs 15 dB and 2,400 Hz apart, the weaker burst
+starting 24 and 29 samples first) the estimate over samples 0 to 511 was 2.5%
+and 1.6% high and 5.8 and 4.7 degrees off, the carrier correction 2 units
+off, and the residue took 41% of the weaker burst's lane metric in pass 2.
+Without the training it takes 37% and 19%, and the weaker burst is recorded.
+The rest of the term comes from the data of both bursts, which no estimate of
+one burst alone removes. In floating-point trials on the model's rings, the
+same window with the stronger burst's carrier given exactly still took 6% to
+14% of the metric in the six residue pairs of ``model/test_overlap.py``, and a
+fit of both bursts at once, with the weaker burst's whole waveform given, took
+under 2%. The carrier correction's own error, 1 to 2 units (0.6 to 1.2 Hz) in
+these pairs, takes most of the rest once it is carried back over the 350
+samples between the window's middle and the other burst's training.
 
 The powers are compared unsaturated because the estimate of a burst whose
 gain falls inside it is scaled up by up to 2^7 after the step, and a
@@ -258,7 +281,8 @@ every snapshot. Over the 80 draws of the carrier and start cases of
 ``model/test_overlap.py``, its turns left the stronger burst up to 6.4 Hz off
 (2.1 Hz rms), which over 700 samples turns the re-modulated burst by up to
 0.7 rad and leaves a residue large enough to pull the next pass's estimates.
-The halves of the full correlation left at most 2.9 Hz (1.1 Hz rms), and the
+The halves of the full correlation (over samples 0 to 511, before the training
+was left out) left at most 2.9 Hz (1.1 Hz rms), and the
 location moved the decoder's start to the true one in the two draws where
 the timing search was a sample off.
 
@@ -385,7 +409,7 @@ before the end of a call still comes home.
 Cycle counts
 ^^^^^^^^^^^^
 
-Measured in the unit testbench (``tests/unit/run_decoder_tb.py``, first run),
+Measured in the unit testbench (``tests/unit/run_decoder_tb.py``, first run, at 59e4c4a),
 whose ring port refuses a grant in one cycle of eight at random and returns
 data two cycles after the grant.
 
@@ -397,23 +421,23 @@ data two cycles after the grant.
      - Cycles
      - Ring port cycles
    * - no candidate left (27 words)
-     - 134 to 162
+     - 127 to 164
      - 0
    * - start flag failed, no candidate left for the retry
-     - 3,607 to 3,672
-     - 750 to 753
-   * - start flag failed twice
-     - 6,964
-     - 1,502
+     - 3,622 to 3,682
+     - 751 to 759
    * - CRC failed, also after the timing retry
-     - 5,865 to 5,867
+     - 5,861 to 5,870
      - 1,325
    * - good frame, duplicate
-     - 4,538 to 4,572
+     - 4,544 to 4,565
      - 1,007 to 1,011
    * - good frame, recorded and cancelled
-     - 7,848 to 7,920
-     - 1,880 to 1,905
+     - 7,860 to 7,925
+     - 1,879 to 1,905
+
+The vectors of this run no longer hold a call whose start flag fails twice,
+which took 6,964 cycles (1,502 ring port cycles) at 1104bc6.
 
 Of a recorded and cancelled burst, the location reads 514 samples and the
 subtraction about 700, each at two cycles a sample, and the timing search
@@ -590,7 +614,11 @@ case. Random pairs put the stronger burst at 75 to 85, the weaker 6.5, 8, 9,
 12 or 15 dB below, their hypotheses at least 6 apart and both trainings 44
 to 100 samples into the block, 400 draws a level from each of two seed
 bases (20,000 and 50,000 plus the draw, with the case seeded at 30,000 and
-60,000 plus the draw). Every burst must
+60,000 plus the draw). The residue pairs are the bench's ``residue`` pairs
+with the weaker burst 15, 9 and 6.5 dB below, at ``THRESHOLD`` 1,000, 5,000
+and 9,000, which each weaker burst passes alone. The margin pairs are 100
+random pairs 15 dB apart (first seed base) with ``THRESHOLD`` at 0.9 of the
+weaker burst's lane metric measured with it alone. Every burst must
 be recorded at its hypothesis, fine offset 0, its first training sample and a
 level within 10% of 16 times its amplitude, the stronger in pass 1 and the
 weaker in pass 2.
@@ -601,7 +629,7 @@ weaker in pass 2.
 
    * - Draws
      - Now
-     - Before the timing retry
+     - With the training in the estimate
    * - carrier case, 40
      - 40
      - 40
@@ -613,27 +641,36 @@ weaker in pass 2.
      - 3
    * - timing case, 1
      - 1
+     - 1
+   * - residue pairs, 6
+     - 2 (both at 15 dB)
      - 0
-   * - random pairs, 6.5 dB, 400 + 400
-     - 400 + 400
-     - 400 + 399
-   * - random pairs, 8, 9 and 12 dB, 400 + 400 each
+   * - random pairs, 6.5, 8, 9 and 12 dB, 400 + 400 each
      - 400 + 400
      - 400 + 400
    * - random pairs, 15 dB, 400 + 400
+     - 400 + 400
      - 400 + 398
-     - 400 + 398
+   * - margin pairs, 100
+     - 96
+     - 96
 
-The two pairs at 15 dB that still fail (draws 267 and 398 of the second
-base) lose the weaker burst, at a ring amplitude of 13.5 and 13.7, in pass 2.
-Alone it passes ``THRESHOLD`` with a lane metric of 1,602 and 1,497 and is
-recorded. With the pair, pass 1 records the stronger burst and pass 2 finds
-no candidate above ``THRESHOLD`` and no CRC failure.
+The four residue pairs at 9 and 6.5 dB and four margin pairs (draws 34, 39,
+66 and 81) still lose the weaker burst in pass 2, and the test lists them as
+misses. In the residue pairs the stronger burst's residue takes 28% and 24% of
+the weaker one's lane metric at 9 dB and 28% and 25% at 6.5 dB, more than the
+margins of 23% and 17% (9 dB) and 22% and 16% (6.5 dB) that ``THRESHOLD``
+leaves it; in the margin pairs it takes more than 10%. The weaker burst is
+recorded when its margin over ``THRESHOLD`` exceeds what the residue takes,
+which reached 37% in the residue pairs. Over 300 random pairs (50 a level at
+15, 9 and 6.5 dB from each seed base) it took at most 13%, more than 7% in 5%
+of them and under 0.2% in half.
 
 Three bursts on one stream are harder, and the test reports them without a
 limit. With bursts at 70, 34 and 18 (-900, +1,500 and -3,000 Hz, from samples
-180, 200 and 190) it recorded all three in 29 of 40 draws, the first in 38,
-the second in 32 and the third in 30.
+180, 200 and 190) it recorded all three in 34 of 40 draws, the first in 39,
+the second in 35 and the third in 34 (29 of 40 with the training in the
+estimate).
 
 .. list-table::
    :header-rows: 1
