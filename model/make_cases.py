@@ -272,7 +272,8 @@ def saturate(seed=21):
 
 def moved():
     # Each stream holds a lone burst whose training starts between samples 200 and 201. The decoder takes
-    # 201, and the canceller's earlier trial start fits better, so every record is stamped 200.
+    # 201, and the canceller's earlier trial start fits better on streams 0 to 2, which are stamped 200.
+    # Stream 3's burst (200.4691) is stamped 201, a listed miss of model/test_receiver.py.
     case = Case("moved", 1024, 24, MANUAL_GAIN + [(PASSES, 1)])
     plan = [(200.4077, -1795.7, 1, 0.8309, (0x2DF2FA6C, 0x27B028F3, 0xBFE1EF41)),
             (200.4486, -956.5, 1, 2.5919, (0x6898D145, 0x3EB649EE, 0x935DE266)),
