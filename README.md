@@ -13,35 +13,37 @@ SRAM macros, built with OpenROAD-flow-scripts.
 The picture is run 029's GDS, drawn by `scripts/layout_gds_png.py` (`make picture`) with the kit's layer colours,
 metal and vias only.
 
-**Status: not signed off.** The RTL at 6b4870b mends overlapping pairs whose stronger burst the lanes find on a
-sidelobe of its training, the location of saturated bursts and the decoder's bound on the three-lane hop. It has no
-layout yet. Run 030 (`runs/030_sidelobes.rst`) overflowed in 18,456 gcells at global routing. Run 031
-(`runs/031_canceller_area.rst`) shares one trial correlator between the canceller's two outer starts, forms the
-trial powers on its amplitude multiplier and counts the decoder with channel A, and its global-route stage still
-overflows in 6,624 gcells on its first route and 7,111 on its second, so it was not routed. The sign-off function
-checks pass except mutants, whose control group catches 13 of 20 against 14 (open). The layout of
-record is still run 029 (flow at commit c95f222, whole sign-off at 220e3e8), of the RTL before this change. Its
-verdict was `SIGNOFF OPEN aisrx (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`, with timing met at every corner in both modes (func setup +0.044 ns at ss, hold +0.049 ns
-at ff) and electrical open on 77 slew pins at ss and two SRAM read data pins over their capacitance limit. Release
-1.0 (tag `v1.0`, run 015) is not signed off either.
+**Status: not signed off.** The RTL at 59e4c4a adds to run 029's RTL the timing retry after a frame that fails
+past its start flag, the ring's capture fence for fast strobes, the canceller's shared trial pass with unsaturated
+powers, the lattice shifts with the candidate retry, the registered record fields, and an amplitude and carrier
+estimate that leaves out the training sequence. It passes the sign-off function checks except mutants, whose
+control group catches 13 of 20 against 14 (open). Its layout, run 034 (`runs/033_034_residue_layout.rst`, flow at
+9cc9b04), ends its global-route stage with 149 gcells of overflow and setup +0.075 ns, hold +0.051 ns. Its
+detailed routing had not ended at this commit, so this RTL has no routed layout, ECO or whole sign-off yet. Overlapping pairs whose weaker burst passes
+`THRESHOLD` by a small margin can still lose it (open, below). The last finished layout is run 029 (flow at commit
+c95f222, whole sign-off at 220e3e8), of the RTL at c95f222, before these changes. Its verdict was `SIGNOFF OPEN aisrx
+(not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`, with
+timing met at every corner in both modes (func setup +0.044 ns at ss, hold +0.049 ns at ff) and electrical open on
+77 slew pins at ss and two SRAM read data pins over their capacitance limit. Release 1.0 (tag `v1.0`, run 015) is
+not signed off either.
 
 ## Targets and results
 
-The first seven rows are the RTL at 1104bc6 (the bench, the model and run 032's synthesis); the layout rows below
-them are run 029's, of the RTL before it. Figures on the SRAMs' typical-only models are estimates.
+The first seven rows are the RTL at 59e4c4a (the bench, the model and run 034's synthesis and placement); the
+layout rows below them are run 029's, of the RTL at c95f222. Figures on the SRAMs' typical-only models are estimates.
 
 | Target (specification) | Limit | Figure | Where measured |
 |---|---|---|---|
-| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 165,674 cycles at 1104bc6 (budget bound 211,040); 113,754 at three lanes | sign-off bench |
-| Overlapping pairs 6.5 to 15 dB apart, both recorded | every pair | in passes 1 and 2: 40 of 40, 40 of 40, 3 of 3 sidelobe cases, the timing case, and 3,998 of 4,000 random pairs (400 a level at 6.5, 8, 9, 12 and 15 dB from two seed bases; two listed misses at 15 dB, open); bench `pairs` 8 of 8, `sidelobe` 6 of 6, `timing` 2 of 2 | `model/test_overlap.py`, bench |
-| Bench on the RTL | all pass | 16 of 16 items at 1104bc6 | sign-off bench |
-| Coverage, lines and branches | 90% each | lines 99.09%, branches 98.31% at 1104bc6 | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 13 of 20 in control (65%, open) at 1104bc6 | sign-off mutants |
-| Synthesized instances | planned 128,640, ceiling 257,000 | 157,997 at `LANES` = 2 (+22.8%), run 032 | `count_cells.py`, sign-off size |
-| Starting utilization | 46% of the placeable core | UTILIZATION_032, run 032 (listed miss, see RTL freeze and outline) | `check_floorplan.py` |
+| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 165,674 cycles at 59e4c4a (budget bound 211,040); 113,754 at three lanes | sign-off bench |
+| Overlapping pairs 6.5 to 15 dB apart, both recorded | every pair | in passes 1 and 2: 40 of 40, 40 of 40, 3 of 3 sidelobe cases, the timing case, 4,000 of 4,000 random pairs (400 a level at 6.5, 8, 9, 12 and 15 dB from two seed bases), 2 of the 6 residue pairs and 96 of 100 margin pairs (eight listed misses, open); bench `pairs` 8 of 8, `sidelobe` 6 of 6, `timing` 2 of 2, `residue` 6 of 6 | `model/test_overlap.py`, bench |
+| Bench on the RTL | all pass | 16 of 16 items at 59e4c4a | sign-off bench |
+| Coverage, lines and branches | 90% each | lines 99.09%, branches 98.32% at 59e4c4a | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 13 of 20 in control (65%, open) at 59e4c4a | sign-off mutants |
+| Synthesized instances | planned 128,640, ceiling 257,000 | 157,883 at `LANES` = 2 (+22.7%), run 034 | `count_cells.py`, sign-off size |
+| Starting utilization | 46% of the placeable core | 38.0%, run 034 (45.3% once placed and repaired; listed miss, see RTL freeze and outline) | `check_floorplan.py` |
 | Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | floorplan |
 | Supply connectivity after the grid | no open | 651,598 supply pins on VDD and VSS, both grids in one piece | `make check-power` |
-| Placed setup WNS, ideal clocks (stage margin) | +0.35 ns | +0.461 ns, hold +0.059 ns | placement |
+| Placed setup WNS, ideal clocks (stage margin) | +0.35 ns | +0.461 ns, hold +0.059 ns; run 034: +0.338 ns, hold +0.043 ns | placement |
 | Setup after the clock tree, placement RC (stage margin) | +0.20 ns | +0.272 ns, hold +0.050 ns | tree stage |
 | `clk` insertion and skew at the tree stage, ss | port registers within 0.5 ns of the mean | mean 4.286 ns, 3.938 to 4.542 ns | tree report |
 | Global routing | no overflow | 437 gcells (listed) | global route |
@@ -78,13 +80,15 @@ Closed:
   once in the same pass when a start flag fails, and demodulates a frame that fails after its start flag once more
   from the runner-up timing offset. The canceller locates each burst's start (one sample either side,
   three correlations in one pass, powers compared unsaturated) and carrier, and takes the amplitude from the turned
-  halves of its best correlation. `model/test_overlap.py` records both bursts in passes 1 and 2 in 40 of 40 draws of
-  the carrier case and of the start case, in the three sidelobe cases, in the timing case and in 3,998 of 4,000
-  random pairs, 400 a level at 6.5, 8, 9, 12 and 15 dB from two seed bases (the two misses are listed under Open).
-  The bench's `cancel`, `lags` and `gain` runs carry the `pairs`, `sidelobe`, `timing`, `edge` and `saturate`
-  cases, each of which the RTL before its change failed, and the `moved` case, in which the location moves the
-  decoder's start back by a sample. At three lanes the lanes, not the decoder, bound the hop: 113,754 cycles
-  against 165,674 at two (specification, Hop and cycle budget).
+  halves of its best correlation over samples 96 to 607, leaving out the training sequence, whose spectral lines
+  fall on those of another burst's training at multiples of 2,400 Hz. `model/test_overlap.py` records both bursts
+  in passes 1 and 2 in 40 of 40 draws of the carrier case and of the start case, in the three sidelobe cases, in the
+  timing case, in 4,000 of 4,000 random pairs (400 a level at 6.5, 8, 9, 12 and 15 dB from two seed bases), in the
+  two residue pairs at 15 dB and in 96 of 100 margin pairs (the misses are listed under Open). The bench's
+  `cancel`, `lags` and `gain` runs carry the `pairs`, `sidelobe`, `timing`, `residue`, `edge` and `saturate` cases,
+  each of which the RTL before its change failed (`residue`: 2 of 6 records at 1104bc6), and the `moved` case, in
+  which the location moves the decoder's start back by a sample on three of its four streams (one listed miss). At three lanes the lanes, not the decoder, bound
+  the hop: 113,754 cycles against 165,674 at two (specification, Hop and cycle budget).
 - Strobes 64 cycles apart: the ring drops every half of a canceller write that falls on a slot the capture has
   rewritten since the hop's boundary (specification, The searched block in the ring). The bench's `lags` run plays
   the `fast` case at 64-cycle strobes, in which weak bursts that share ring slots with a strong burst cancelled by
@@ -112,16 +116,23 @@ Closed:
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
 Open (each with a row in `signoff/pending`, but the first two):
-- A layout of the RTL at 6b4870b. Run 031 placed it (setup -0.091 ns, the tree stage +0.186 ns), and its
-  global-route stage overflows in 6,624 gcells on the first route and 7,111 on the second, against 18,456 in run
-  030 and 437 in run 029. The die is full (about 59% of the placeable area once placed and repaired), global
-  routing uses 57.8% of the met1 to met4 resources against 44.7% in run 029, and the overflow lies in a band over
-  spectrum bank 0 and in channel A above it. Detailed routing, the ECO and the whole sign-off of this RTL were not
-  run.
-- Two of the 4,000 random pairs of `model/test_overlap.py`, both 15 dB apart (seed base 50000, draws 267 and 398),
-  lose the weaker burst. It has a ring amplitude of about 13.5 and a lane metric of about 1,500 alone, and after the
-  stronger one is cancelled with an amplitude about 3% high it stays under `THRESHOLD` in pass 2. The test lists
-  them as misses and fails if they pass again.
+- A layout of the RTL at 59e4c4a. Run 034 (flow at 9cc9b04) placed it at setup +0.338 ns, the tree stage ended at
+  +0.165 ns, and the global-route stage at +0.075 ns (hold +0.051 ns) with 149 gcells of overflow and 44.5% of the
+  met1 to met4 resources used. Detailed routing, the ECO and the whole sign-off of this RTL have not been run to
+  the end.
+- A weaker burst whose lane metric alone passes `THRESHOLD` by less than the stronger burst's residue takes from it
+  is lost in pass 2 (interface, Passes, promises every such pair). The stronger burst's amplitude and carrier are
+  estimated with the weaker one present, and the weaker burst's own term stays in the estimate; the training is
+  left out, but the data of both bursts still add a term that no estimate of one burst removes. In the six residue
+  pairs of `model/test_overlap.py` (two pairs 2,400 Hz apart at 15, 9 and 6.5 dB, with `THRESHOLD` at 1,000, 5,000
+  and 9,000) the residue takes 19% to 37% of the weaker burst's metric, and the four at 9 and 6.5 dB, whose margins
+  are 16% to 23%, lose it; so do four of 100 random pairs 15 dB apart with `THRESHOLD` at 0.9 of the weaker
+  burst's metric. The test lists these eight as misses and fails if one passes. In floating-point trials a fit of
+  both bursts at once left under 2% (specification, Decoder and canceller, Amplitude estimate and cancellation); that needs the weaker burst's
+  waveform before the stronger one is cancelled, which the design does not have.
+- Case `moved`: the burst of stream 3, which starts at 200.4691, 0.03 samples short of the midpoint, is stamped 201
+  since the estimate leaves out the training (200 before); streams 0 to 2 are stamped 200. `model/test_receiver.py`
+  lists it as a miss and fails if it is stamped 200 again.
 - Control mutants: 13 of 20 caught, one under the bar of 14. Five of the survivors cannot change an output, one in
   the detector's `previous_level` changes none while decisions come 8 cycles apart, as they do in every bench run,
   and the seventh changes only the order of lane jobs at a moment that no bench case reaches (specification,
@@ -140,8 +151,8 @@ Open (each with a row in `signoff/pending`, but the first two):
   placement and the tree, each less its margin, are 0.066, 0.067 and 0.028 ns above the routed +0.044 ns. They are
   to be derived again from a run on the fitted RC, which run 029 now is.
 - Global routing still overflows: 437 gcells on run 029, most over the spectrum banks' north edge, which detailed
-  routing cleared, 18,456 on run 030 and 7,111 on run 031.
-- The starting utilization (38.1% at 6b4870b, 34.9% in run 029, against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
+  routing cleared, 4,848 on run 033 (the RTL at 1104bc6) and 149 on run 034.
+- The starting utilization (38.0% at 59e4c4a, 34.9% in run 029, against 46%), a listed miss with its cause (`doc/plan.rst`, RTL freeze).
 
 Weaknesses found and left as they are:
 - With strobes far faster than nominal, a burst that starts up to 19 samples before its block is decoded from the
@@ -150,7 +161,7 @@ Weaknesses found and left as they are:
 - A last decode that needs both retries takes about 13,400 cycles, so the hop budget's bound is 211,040 cycles, and
   twelve such decodes at three lanes would take about 160,800 cycles, above the lanes' bound of 145,160. No bench
   case meets either.
-- Three bursts on one stream (70, 34 and 18) are all recorded in 29 of 40 draws of the overlap test, and triples
+- Three bursts on one stream (70, 34 and 18) are all recorded in 34 of 40 draws of the overlap test, and triples
   of 85 to 100, 30 to 40 and 14 to 18 in 86 of 100 draws of the model; the interface does not promise them.
 - In run 029 the global-route stage ended with one scan path 0.215 ns short of hold at ff, whose capture clock runs
   through a last-level net of 0.68 pF; the ECO mended it.
@@ -169,7 +180,7 @@ with the tree and repair buffers), at 46% of the placeable area and 1.4:1, by `s
 
 By the plan's definition of utilization (synthesized cells with scan flops over the core less macros and
 keep-outs) the freeze netlist filled 36.2% of this outline, not 46%, and the synthesis that goes to sign-off
-fills 34.9% (run 029) and that of the RTL at 6b4870b 38.1% (run 031). The outline stays as declared, because the requirements fix it at RTL freeze and because
+fills 34.9% (run 029) and that of the RTL at 59e4c4a 38.0% (run 034). The outline stays as declared, because the requirements fix it at RTL freeze and because
 at 46% the three macro rows would leave channel B and the east region above the 55% density limit. The starting
 utilization is therefore a listed miss of the first release; `doc/plan.rst` (Floorplan, RTL freeze) gives the
 derivation.
@@ -204,7 +215,7 @@ margins`, `make correlation`, `make views`, `make views-check`, `make count`, `m
 check-power`, `make early`, `make bench`, `make model-test`, `make unit`. `python3 model/make_cases.py` regenerates the
 test cases.
 
-Layout figures in this file come from run 029 (flow at commit c95f222, sign-off at 220e3e8), and figures of the RTL from commit 6b4870b and run 031's synthesis, unless another run is named; `runs/runs.csv` and the run records give every run's commit.
+Layout figures in this file come from run 029 (flow at commit c95f222, sign-off at 220e3e8), and figures of the RTL from commit 59e4c4a and run 034's synthesis and placement, unless another run is named; `runs/runs.csv` and the run records give every run's commit.
 
 ## Release
 
