@@ -437,7 +437,7 @@ data two cycles after the grant.
      - 1,879 to 1,905
 
 The vectors of this run no longer hold a call whose start flag fails twice,
-which took 6,964 cycles (1,502 ring port cycles) at 1104bc6.
+which took 6,964 cycles (1,502 ring port cycles) when the table was measured for 5afd1b0.
 
 Of a recorded and cancelled burst, the location reads 514 samples and the
 subtraction about 700, each at two cycles a sample, and the timing search
@@ -459,7 +459,7 @@ because the write-back register hides the pipeline depth.
 Size and timing
 ^^^^^^^^^^^^^^^
 
-The flow's synthesis in run 032 (Yosys on the sky130hd ss, 1.60 V, 100 C
+The flow's synthesis in run 034, of the RTL at 59e4c4a (Yosys on the sky130hd ss, 1.60 V, 100 C
 library, with ``$lcu`` cells mapped by Yosys's Kogge-Stone file
 ``+/choices/kogge-stone.v``, ``synth`` with ``-noabc`` and ABC mapping to the
 library once at the end) gives each module, without its submodules:
@@ -473,13 +473,13 @@ library once at the end) gives each module, without its submodules:
      - Flip-flops
      - Area (um2)
    * - ``aisrx_decoder``
-     - 30,631
+     - 30,652
      - 3,285
-     - 196,951
+     - 196,058
    * - ``aisrx_canceller``
-     - 20,772
+     - 20,896
      - 1,879
-     - 128,657
+     - 128,582
    * - ``aisrx_canceller_trial``
      - 6,361
      - 328
