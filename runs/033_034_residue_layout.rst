@@ -6,7 +6,7 @@ Run 033 takes the RTL at 1104bc6 with the floorplan of 2fea6d1 (row M gaps of
 the first global route of its global-route stage, to judge the 250 um gaps
 on that netlist. Run 034 takes the RTL at 59e4c4a, whose canceller leaves
 the training sequence out of its estimate, from an empty folder to the end
-of its global-route stage: its first start (flow at 59e4c4a) was stopped in
+of detailed routing: its first start (flow at 59e4c4a) was stopped in
 placement repair, and the second (flow at 9cc9b04) holds the placer's step.
 Thread counts are the Makefile's, and every timing figure is at the slow
 corner (ss).
@@ -98,10 +98,19 @@ run 029's 44.7%. The overflow is 149 gcells against run 029's 437, which
 detailed routing cleared. The setup at the stage's end (+0.075 ns) is above
 its margin of 0.05 ns, so detailed routing was started on this database.
 
+Detailed routing
+----------------
+
+Detailed routing of the global-route stage's database ended with 0
+violations (76,924 after the first round, 6,864 after the fourth, 0 after
+the ninth). Antenna repair found 111 violations, placed diodes and routed
+again to 0 violations, and the second check found 0 nets. The stage took
+3,934 s at 12 threads, the first 46 minutes of it beside a CI run.
+
 Not done
 --------
 
-Detailed routing had been started on the global-route stage's database and
-had not ended when this record was written; the ECO and the whole sign-off
-of the RTL at 59e4c4a were not run. Run 029 (flow at c95f222, sign-off at
+The ECO was started on the routed database; its rounds had not ended when
+this record was written. The ECO's figures, the final database, the GDS and
+the whole sign-off of the RTL at 59e4c4a do not exist yet. Run 029 (flow at c95f222, sign-off at
 220e3e8), of the RTL at c95f222, stays the last finished layout.

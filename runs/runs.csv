@@ -41,4 +41,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 031,3f5c1b6 (empty build folder; four trial starts before it from run 030's or this synthesis and three after it),global route,-2.504,-60.783,-0.623,7111,,,"one shared trial correlator, trial powers on the amplitude multiplier, decoder counted with channel A; 159258 instances (count_cells.py); utilization 38.1%; placed -0.091 ns, tree +0.186 ns; first global route 6,624 gcells of overflow (57.8% of resources used, 60.1% in run 030), second 7,111; stage repair to -1.808 ns, then 3,529 antenna diodes; trials without the placer's buffers (-12.594 ns placed) and in routability mode (-8.900 ns placed) stopped; placer regions stopped with GPL-0301; channel A at 440 and 480 um: 6,078 and 11,832 gcells on the first route; not routed, not signed off"
 032,156257e (empty build folder; two trial starts and a placement with regions stopped before it),global route (first route; stopped),,,,16387,,,"RTL at 1104bc6: timing retry, capture fence, registered record fields, canceller second halves formed once; 157997 instances (count_cells.py); utilization 38.0%; row M gaps 300 um; placed -0.269 ns, tree +0.170 ns; first global route 16,387 gcells of overflow (59.1% used); trial at 250 um on run 031's netlist 4,275 gcells (56.4%); placement regions: GPL-0301 with two units, legalization not finishing with every cell in a region; not routed, not signed off"
 033,aa2c8fe (empty build folder; RTL at 1104bc6),global route (first route; stopped),,,,4848,,,"row M gaps 250 um on run 032's netlist; 157997 instances; placed -0.492 ns, tree +0.197 ns; first global route 4,848 gcells of overflow (54.9% used), 2,056 of the 4,007 reported gcells over SRAMs (1,408 over spectrum bank 1); stopped for the new RTL"
-034,9cc9b04 (RTL at 59e4c4a; synthesis and floorplan from a start at 59e4c4a whose placement diverged and was stopped),global route (detailed routing started),0.075,0.000,0.051,149,,,"estimate without the training; 157883 instances; utilization 38.0%, 45.3% placed and repaired; Nesterov step held to 1.02; placed +0.338 ns (4.53 m legalized), tree +0.165 ns; first route 115 gcells (44.4% used), stage's route 149 (44.5%); antenna 107 to 0; not signed off"
+034,9cc9b04 (RTL at 59e4c4a; synthesis and floorplan from a start at 59e4c4a whose placement diverged and was stopped),detailed route (ECO started),0.075,0.000,0.051,149,0,,"estimate without the training; 157883 instances; utilization 38.0%, 45.3% placed and repaired; Nesterov step held to 1.02; placed +0.338 ns (4.53 m legalized), tree +0.165 ns; first route 115 gcells (44.4% used), stage's route 149 (44.5%); antenna 107 to 0; detailed routing 0 violations in 3,934 s, antenna 111 to 0 after one repair; ECO not ended; not signed off"

@@ -18,8 +18,9 @@ past its start flag, the ring's capture fence for fast strobes, the canceller's 
 powers, the lattice shifts with the candidate retry, the registered record fields, and an amplitude and carrier
 estimate that leaves out the training sequence. It passes the sign-off function checks except mutants, whose
 control group catches 13 of 20 against 14 (open). Its layout, run 034 (`runs/033_034_residue_layout.rst`, flow at
-9cc9b04), ends its global-route stage with 149 gcells of overflow and setup +0.075 ns, hold +0.051 ns. Its
-detailed routing had not ended at this commit, so this RTL has no routed layout, ECO or whole sign-off yet. Overlapping pairs whose weaker burst passes
+9cc9b04), ends its global-route stage with 149 gcells of overflow and setup +0.075 ns, hold +0.051 ns, and its detailed
+routing with 0 violations. Its ECO had not ended at this commit, so this RTL has no final database, GDS or whole
+sign-off yet. Overlapping pairs whose weaker burst passes
 `THRESHOLD` by a small margin can still lose it (open, below). The last finished layout is run 029 (flow at commit
 c95f222, whole sign-off at 220e3e8), of the RTL at c95f222, before these changes. Its verdict was `SIGNOFF OPEN aisrx
 (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`, with
@@ -44,13 +45,13 @@ layout rows below them are run 029's, of the RTL at c95f222. Figures on the SRAM
 | Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | floorplan |
 | Supply connectivity after the grid | no open | 651,598 supply pins on VDD and VSS, both grids in one piece | `make check-power` |
 | Placed setup WNS, ideal clocks (stage margin) | +0.35 ns | +0.461 ns, hold +0.059 ns; run 034: +0.338 ns, hold +0.043 ns | placement |
-| Setup after the clock tree, placement RC (stage margin) | +0.20 ns | +0.272 ns, hold +0.050 ns | tree stage |
+| Setup after the clock tree, placement RC (stage margin) | +0.20 ns | +0.272 ns, hold +0.050 ns; run 034: +0.165 ns, hold +0.049 ns | tree stage |
 | `clk` insertion and skew at the tree stage, ss | port registers within 0.5 ns of the mean | mean 4.286 ns, 3.938 to 4.542 ns | tree report |
-| Global routing | no overflow | 437 gcells (listed) | global route |
-| Setup at global routing (stage margin) | +0.05 ns | +0.052 ns; hold -0.215 ns on one scan path | global route |
+| Global routing | no overflow | 437 gcells (listed); run 034: 149 | global route |
+| Setup at global routing (stage margin) | +0.05 ns | +0.052 ns; hold -0.215 ns on one scan path; run 034: +0.075 ns, hold +0.051 ns | global route |
 | Global-route against routed slack on the kit's extraction, 500 worst endpoints | 90% within 0.4 ns | 500 of 500, median -0.022 ns | `make correlation` |
 | Stage margins on the kit's extraction | no stage below its margin, none less its margin above the routed WNS | fail: no stage below its margin; synthesis, placement and the tree less their margins +0.110, +0.111 and +0.072 ns, above the routed +0.044 ns | `make margins` |
-| Detailed routing | no violation | 0 violations (1 h 29 min) and five antenna rounds | detailed route |
+| Detailed routing | no violation | 0 violations (1 h 29 min) and five antenna rounds; run 034: 0 violations (3,934 s) and one antenna round | detailed route |
 | Routed setup and hold, kit's extraction | 0 or better | -0.294 ns and -0.058 ns at ff before the ECO; +0.044 ns and +0.049 ns at ff after | ECO |
 | Routed setup and hold, sign-off | 0 or better | every slack item passes: func setup +0.044 ns at ss, hold +0.049 ns at ff; shift met | sign-off slack |
 | Clock tree at sign-off | port registers near the mean; clock pin slew at typical at most 150 ps | 16 of 16 items pass | sign-off clocks |
@@ -118,8 +119,8 @@ Closed:
 Open (each with a row in `signoff/pending`, but the first two):
 - A layout of the RTL at 59e4c4a. Run 034 (flow at 9cc9b04) placed it at setup +0.338 ns, the tree stage ended at
   +0.165 ns, and the global-route stage at +0.075 ns (hold +0.051 ns) with 149 gcells of overflow and 44.5% of the
-  met1 to met4 resources used. Detailed routing, the ECO and the whole sign-off of this RTL have not been run to
-  the end.
+  met1 to met4 resources used. Detailed routing ended with 0 violations. The ECO, the final database, the GDS and
+  the whole sign-off of this RTL have not been run to the end.
 - A weaker burst whose lane metric alone passes `THRESHOLD` by less than the stronger burst's residue takes from it
   is lost in pass 2 (interface, Passes, promises every such pair). The stronger burst's amplitude and carrier are
   estimated with the weaker one present, and the weaker burst's own term stays in the estimate; the training is
