@@ -107,10 +107,22 @@ the ninth). Antenna repair found 111 violations, placed diodes and routed
 again to 0 violations, and the second check found 0 nets. The stage took
 3,934 s at 12 threads, the first 46 minutes of it beside a CI run.
 
+ECO
+---
+
+On the kit's extraction the routed block read, before the ECO, setup
+-0.254 ns (TNS -0.832 ns) and hold +0.205 ns at ss, and setup +3.086 ns and
+hold -0.040 ns at ff, with 319 pins over their slew limit and 2 over their
+capacitance limit; 2 clock nets were over 0.5 ns of slew (run 029: -0.294 ns
+setup, -0.058 ns hold at ff, 323 slew pins, 0 capacitance pins). The design
+round buffered 6 macro outputs, repaired 109 nets over a limit on the
+extraction (60 cells resized, 95 added, 22 removed) and unrouted 12 nets for
+its reroute.
+
 Not done
 --------
 
-The ECO was started on the routed database; its rounds had not ended when
-this record was written. The ECO's figures, the final database, the GDS and
+The ECO's design round was rerouting and its timing round had not started
+when this record was written. The ECO's figures, the final database, the GDS and
 the whole sign-off of the RTL at 59e4c4a do not exist yet. Run 029 (flow at c95f222, sign-off at
 220e3e8), of the RTL at c95f222, stays the last finished layout.
