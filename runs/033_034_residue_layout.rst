@@ -117,12 +117,15 @@ capacitance limit; 2 clock nets were over 0.5 ns of slew (run 029: -0.294 ns
 setup, -0.058 ns hold at ff, 323 slew pins, 0 capacitance pins). The design
 round buffered 6 macro outputs, repaired 109 nets over a limit on the
 extraction (60 cells resized, 95 added, 22 removed) and unrouted 12 nets for
-its reroute.
+its reroute. After its reroute and extraction: 0 routing and 0 antenna
+violations, setup -0.128 ns (TNS -0.590 ns) at ss, hold -0.041 ns at ff, 11
+pins over their slew limit and 1 over its capacitance limit, and its verdict
+passed (``5_2_eco_design.odb``), unlike run 029's.
 
 Not done
 --------
 
-The ECO's design round was rerouting and its timing round had not started
-when this record was written. The ECO's figures, the final database, the GDS and
+The ECO's timing round had started and not ended when this record was
+written. The ECO's figures, the final database, the GDS and
 the whole sign-off of the RTL at 59e4c4a do not exist yet. Run 029 (flow at c95f222, sign-off at
 220e3e8), of the RTL at c95f222, stays the last finished layout.
