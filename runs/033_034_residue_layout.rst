@@ -122,10 +122,16 @@ violations, setup -0.128 ns (TNS -0.590 ns) at ss, hold -0.041 ns at ff, 11
 pins over their slew limit and 1 over its capacitance limit, and its verdict
 passed (``5_2_eco_design.odb``), unlike run 029's.
 
+The timing round, rerouted and extracted again, left 0 routing and 0
+antenna violations, setup -0.000 ns (under 0.5 ps, TNS -0.000 ns) at ss and
+hold +0.052 ns at ff, with the same 11 slew pins and 1 capacitance pin. It
+warned that setup is still negative (``FLW-0980``), and its verdict and
+database had not been written when this record was.
+
 Not done
 --------
 
-The ECO's timing round had started and not ended when this record was
-written. The ECO's figures, the final database, the GDS and
+The end of the ECO's timing round, the final database, the GDS and the
+whole sign-off of the RTL at 59e4c4a. The ECO's figures, the final database, the GDS and
 the whole sign-off of the RTL at 59e4c4a do not exist yet. Run 029 (flow at c95f222, sign-off at
 220e3e8), of the RTL at c95f222, stays the last finished layout.

@@ -21,7 +21,8 @@ control group catches 13 of 20 against 14 (open). Its layout, run 034 (`runs/033
 9cc9b04), ends its global-route stage with 149 gcells of overflow and setup +0.075 ns, hold +0.051 ns, and its detailed
 routing with 0 violations; on the kit's extraction the routed block read setup -0.254 ns at ss and hold -0.040 ns
 at ff before the ECO, and -0.128 ns and -0.041 ns after its design round (11 slew pins and 1 capacitance pin left
-of 319 and 2). The ECO's timing round had not ended at this commit, so this RTL has no final database, GDS or whole
+of 319 and 2), and -0.000 ns (under 0.5 ps) and +0.052 ns after its timing round, whose verdict had not been
+written at this commit, so this RTL has no final database, GDS or whole
 sign-off yet. Overlapping pairs whose weaker burst passes
 `THRESHOLD` by a small margin can still lose it (open, below). The last finished layout is run 029 (flow at commit
 c95f222, whole sign-off at 220e3e8), of the RTL at c95f222, before these changes. Its verdict was `SIGNOFF OPEN aisrx
@@ -54,7 +55,7 @@ layout rows below them are run 029's, of the RTL at c95f222. Figures on the SRAM
 | Global-route against routed slack on the kit's extraction, 500 worst endpoints | 90% within 0.4 ns | 500 of 500, median -0.022 ns | `make correlation` |
 | Stage margins on the kit's extraction | no stage below its margin, none less its margin above the routed WNS | fail: no stage below its margin; synthesis, placement and the tree less their margins +0.110, +0.111 and +0.072 ns, above the routed +0.044 ns | `make margins` |
 | Detailed routing | no violation | 0 violations (1 h 29 min) and five antenna rounds; run 034: 0 violations (3,934 s) and one antenna round | detailed route |
-| Routed setup and hold, kit's extraction | 0 or better | -0.294 ns and -0.058 ns at ff before the ECO; +0.044 ns and +0.049 ns at ff after; run 034 before the ECO: -0.254 ns, -0.040 ns at ff; after its design round -0.128 ns, -0.041 ns at ff | ECO |
+| Routed setup and hold, kit's extraction | 0 or better | -0.294 ns and -0.058 ns at ff before the ECO; +0.044 ns and +0.049 ns at ff after; run 034 before the ECO: -0.254 ns, -0.040 ns at ff; after its design round -0.128 ns, -0.041 ns at ff; after its timing round -0.000 ns, +0.052 ns at ff | ECO |
 | Routed setup and hold, sign-off | 0 or better | every slack item passes: func setup +0.044 ns at ss, hold +0.049 ns at ff; shift met | sign-off slack |
 | Clock tree at sign-off | port registers near the mean; clock pin slew at typical at most 150 ps | 16 of 16 items pass | sign-off clocks |
 | Design rules, sign-off electrical | 0.5 ns slew, pin capacitance limits | 77 slew pins at ss, 8 at tt, 6 at ff; `dout1[3]` of spectrum bank 1 at 39.87 fF and `dout0[20]` of ring bank 3 at 31.55 fF against 27.56 fF (open) | sign-off electrical |
