@@ -1,9 +1,10 @@
-# ECO on the routed block, in two rounds, each with repair, legalization, incremental routing
-# and extraction
+# ECO on the routed block, in up to three rounds, each with repair, legalization, incremental
+# routing and extraction
 #
 # AISRX_ECO_ROUND=design repairs slew, capacitance and fanout on 5_2_drt.odb and writes
 # 5_2_eco_design.odb; AISRX_ECO_ROUND=timing repairs setup and hold on that and writes
-# 5_2_route.odb. The timing repair needs extracted parasitics on every net it reads. A net that
+# 5_2_eco_timing.odb; AISRX_ECO_ROUND=close repeats the timing repair on that where setup or
+# hold is still negative on the extraction, and writes 5_2_route.odb. The timing repair needs extracted parasitics on every net it reads. A net that
 # the design repair splits keeps its old extracted network under its old name, now behind the
 # last new buffer: on run 019 a clkbuf_1 repeater in the decoder then drove the whole 162 fF
 # of the old wire, setup read -6.840 ns where it had read -0.137 ns before the repair, and
@@ -11,12 +12,12 @@
 # timing repair reads the route as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
 if {![env_var_exists_and_non_empty AISRX_ECO_ROUND]
-    || $::env(AISRX_ECO_ROUND) ni {design timing}} {
-    utl::error FLW 903 "ECO: AISRX_ECO_ROUND must be design or timing"
+    || $::env(AISRX_ECO_ROUND) ni {design timing close}} {
+    utl::error FLW 903 "ECO: AISRX_ECO_ROUND must be design, timing or close"
 }
 set round $::env(AISRX_ECO_ROUND)
-set inputs [dict create design 5_2_drt.odb timing 5_2_eco_design.odb]
-set outputs [dict create design 5_2_eco_design.odb timing 5_2_route.odb]
+set inputs [dict create design 5_2_drt.odb timing 5_2_eco_design.odb close 5_2_eco_timing.odb]
+set outputs [dict create design 5_2_eco_design.odb timing 5_2_eco_timing.odb close 5_2_route.odb]
 load_design [dict get $inputs $round] 5_1_grt.sdc
 set block [ord::get_db_block]
 source [file join $::env(AISRX_SCRIPTS) router_wires.tcl]
@@ -192,11 +193,13 @@ proc worst_of {timing check} {
 
 # Routing checks before the round
 # The router's own report holds the violations it left, which the ECO must not add to: the
-# stage's router for the design round, the design round's for the timing round.
+# stage's router for the design round, the design round's for the timing round, the timing
+# round's for the closing round.
 if {$round eq "design"} {
     set drc_before [count_markers $::env(REPORTS_DIR)/5_route_drc.rpt 5_2_route.log]
 } else {
-    set drc_before [count_markers $::env(REPORTS_DIR)/5_2_eco_design_drc.rpt 5_2_eco_design.log]
+    set previous [dict get {timing design close timing} $round]
+    set drc_before [count_markers $::env(REPORTS_DIR)/5_2_eco_${previous}_drc.rpt 5_2_eco_${previous}.log]
 }
 set antennas_before [check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_${round}_antennas_before.log]
 
@@ -301,6 +304,18 @@ foreach check {setup hold} {
     if {![dict exists $timing_start $check]} {
         utl::error FLW 904 "ECO: $start_file gives no $check figure"
     }
+}
+
+# Closing round: only where the timing round left a negative slack
+# The timing round repairs to a margin of 0.05 ns, but its own reroute moves the slack of the
+# paths it sized: run 034's ended with one setup endpoint at -0.000128 ns at the slow corner.
+# The closing round repeats that repair on the timing round's extraction. With setup and hold
+# both met it changes nothing and writes the timing round's database under the stage's name.
+if {$round eq "close"
+    && [worst_of $timing_before setup] >= 0 && [worst_of $timing_before hold] >= 0} {
+    utl::info FLW 908 "ECO: setup and hold are met after the timing round, so the closing round changes nothing"
+    write_db $::env(RESULTS_DIR)/[dict get $outputs $round]
+    exit
 }
 
 # Repair set-up
@@ -432,7 +447,7 @@ if {$round eq "design"} {
     est::set_parasitics_src detailed_routing
     log_cmd global_route -start_incremental -allow_congestion
 } else {
-    # Setup repair, sizing first (timing round)
+    # Setup repair, sizing first (timing and closing rounds)
     # The kit's extraction read run 019's route at -0.137 ns, where sign-off read -0.136 ns. The
     # margin of 0.05 ns covers spread between endpoints and the router's moves around resized
     # cells. Sizing changes no net, so every net keeps its extracted parasitics. Buffering splits
@@ -617,7 +632,7 @@ foreach check {setup hold} {
     set start [dict get $timing_start $check]
     utl::info FLW 905 [format "ECO %s round: %s WNS %.3f ns before the round, %.3f after, %.3f at the ECO's start" \
         $round $check $before $after $start]
-    if {$round eq "timing"} {
+    if {$round ne "design"} {
         if {$after < $before} {
             lappend failures [format "%s WNS went from %.3f to %.3f ns in the round" $check $before $after]
         }
