@@ -308,9 +308,9 @@ foreach check {setup hold} {
 
 # Closing round: only where the timing round left a negative slack
 # The timing round repairs to a margin of 0.05 ns, but its own reroute moves the slack of the
-# paths it sized: run 034's ended with one setup endpoint at -0.000128 ns at the slow corner.
-# The closing round repeats that repair on the timing round's extraction. With setup and hold
-# both met it changes nothing and writes the timing round's database under the stage's name.
+# paths it sized and can leave an endpoint just below zero. The closing round repeats that
+# repair on the timing round's extraction. With setup and hold both met it changes nothing
+# and writes the timing round's database under the stage's name.
 if {$round eq "close"
     && [worst_of $timing_before setup] >= 0 && [worst_of $timing_before hold] >= 0} {
     utl::info FLW 908 "ECO: setup and hold are met after the timing round, so the closing round changes nothing"
