@@ -17,24 +17,18 @@ metal and vias only.
 past its start flag, the ring's capture fence for fast strobes, the canceller's shared trial pass with unsaturated
 powers, the lattice shifts with the candidate retry, the registered record fields, and an amplitude and carrier
 estimate that leaves out the training sequence. It passes the sign-off function checks except mutants, whose
-control group catches 13 of 20 against 14 (open). Its layout, run 034 (`runs/033_034_residue_layout.rst`, flow at
-9cc9b04), ends its global-route stage with 149 gcells of overflow and setup +0.075 ns, hold +0.051 ns, and its detailed
-routing with 0 violations; on the kit's extraction the routed block read setup -0.254 ns at ss and hold -0.040 ns
-at ff before the ECO, and -0.128 ns and -0.041 ns after its design round (11 slew pins and 1 capacitance pin left
-of 319 and 2), and -0.000 ns (under 0.5 ps) and +0.052 ns after its timing round, whose verdict had not been
-written at this commit, so this RTL has no final database, GDS or whole
-sign-off yet. Overlapping pairs whose weaker burst passes
-`THRESHOLD` by a small margin can still lose it (open, below). The last finished layout is run 029 (flow at commit
-c95f222, whole sign-off at 220e3e8), of the RTL at c95f222, before these changes. Its verdict was `SIGNOFF OPEN aisrx
-(not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record`, with
-timing met at every corner in both modes (func setup +0.044 ns at ss, hold +0.049 ns at ff) and electrical open on
-77 slew pins at ss and two SRAM read data pins over their capacitance limit. Release 1.0 (tag `v1.0`, run 015) is
-not signed off either.
+control group catches 13 of 20 against 14 (open). Its layout is run 035 (`runs/035_eco_close.rst`, flow at
+9046a29): 149 gcells of overflow after the global-route stage, 0 violations after detailed routing, and after the
+ECO's design, timing and closing rounds setup +0.053 ns at ss and hold +0.052 ns at ff on the kit's extraction,
+with 0 routing and antenna violations. Its whole sign-off had not ended at this commit. Overlapping pairs whose
+weaker burst passes `THRESHOLD` by a small margin can still lose it (open, below). Release 1.0 (tag `v1.0`, run
+015) is not signed off either.
 
 ## Targets and results
 
-The first seven rows are the RTL at 59e4c4a (the bench, the model and run 034's synthesis and placement); the
-layout rows below them are run 029's, of the RTL at c95f222. Figures on the SRAMs' typical-only models are estimates.
+Every row is the RTL at 59e4c4a: the bench and the model at that commit, and the layout rows run 035's (flow at
+9046a29), except the rows that name run 029 (the RTL at c95f222). Figures on the SRAMs' typical-only models are
+estimates.
 
 | Target (specification) | Limit | Figure | Where measured |
 |---|---|---|---|
@@ -47,15 +41,15 @@ layout rows below them are run 029's, of the RTL at c95f222. Figures on the SRAM
 | Starting utilization | 46% of the placeable core | 38.0%, run 034 (45.3% once placed and repaired; listed miss, see RTL freeze and outline) | `check_floorplan.py` |
 | Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | floorplan |
 | Supply connectivity after the grid | no open | 651,598 supply pins on VDD and VSS, both grids in one piece | `make check-power` |
-| Placed setup WNS, ideal clocks (stage margin) | +0.35 ns | +0.461 ns, hold +0.059 ns; run 034: +0.338 ns, hold +0.043 ns | placement |
-| Setup after the clock tree, placement RC (stage margin) | +0.20 ns | +0.272 ns, hold +0.050 ns; run 034: +0.165 ns, hold +0.049 ns | tree stage |
+| Placed setup WNS, ideal clocks (stage margin) | +0.35 ns | +0.338 ns, hold +0.043 ns (below the margin) | placement |
+| Setup after the clock tree, placement RC (stage margin) | +0.20 ns | +0.165 ns, hold +0.049 ns (below the margin) | tree stage |
 | `clk` insertion and skew at the tree stage, ss | port registers within 0.5 ns of the mean | mean 4.286 ns, 3.938 to 4.542 ns | tree report |
-| Global routing | no overflow | 437 gcells (listed); run 034: 149 | global route |
-| Setup at global routing (stage margin) | +0.05 ns | +0.052 ns; hold -0.215 ns on one scan path; run 034: +0.075 ns, hold +0.051 ns | global route |
+| Global routing | no overflow | 149 gcells after the stage's route, 44.5% of met1 to met4 used (listed) | global route |
+| Setup at global routing (stage margin) | +0.05 ns | +0.075 ns, hold +0.051 ns | global route |
 | Global-route against routed slack on the kit's extraction, 500 worst endpoints | 90% within 0.4 ns | 500 of 500, median -0.022 ns | `make correlation` |
 | Stage margins on the kit's extraction | no stage below its margin, none less its margin above the routed WNS | fail: no stage below its margin; synthesis, placement and the tree less their margins +0.110, +0.111 and +0.072 ns, above the routed +0.044 ns | `make margins` |
-| Detailed routing | no violation | 0 violations (1 h 29 min) and five antenna rounds; run 034: 0 violations (3,934 s) and one antenna round | detailed route |
-| Routed setup and hold, kit's extraction | 0 or better | -0.294 ns and -0.058 ns at ff before the ECO; +0.044 ns and +0.049 ns at ff after; run 034 before the ECO: -0.254 ns, -0.040 ns at ff; after its design round -0.128 ns, -0.041 ns at ff; after its timing round -0.000 ns, +0.052 ns at ff | ECO |
+| Detailed routing | no violation | 0 violations (1 h 18 min) and one antenna round | detailed route |
+| Routed setup and hold, kit's extraction | 0 or better | -0.254 ns at ss and -0.040 ns at ff before the ECO; -0.128 and -0.041 ns after its design round, -0.000 and +0.052 ns after its timing round, +0.053 and +0.052 ns after its closing round | ECO |
 | Routed setup and hold, sign-off | 0 or better | every slack item passes: func setup +0.044 ns at ss, hold +0.049 ns at ff; shift met | sign-off slack |
 | Clock tree at sign-off | port registers near the mean; clock pin slew at typical at most 150 ps | 16 of 16 items pass | sign-off clocks |
 | Design rules, sign-off electrical | 0.5 ns slew, pin capacitance limits | 77 slew pins at ss, 8 at tt, 6 at ff; `dout1[3]` of spectrum bank 1 at 39.87 fF and `dout0[20]` of ring bank 3 at 31.55 fF against 27.56 fF (open) | sign-off electrical |
@@ -120,10 +114,7 @@ Closed:
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
 Open (each with a row in `signoff/pending`, but the first two):
-- A layout of the RTL at 59e4c4a. Run 034 (flow at 9cc9b04) placed it at setup +0.338 ns, the tree stage ended at
-  +0.165 ns, and the global-route stage at +0.075 ns (hold +0.051 ns) with 149 gcells of overflow and 44.5% of the
-  met1 to met4 resources used. Detailed routing ended with 0 violations. The ECO, the final database, the GDS and
-  the whole sign-off of this RTL have not been run to the end.
+- The whole sign-off of run 035, the layout of the RTL at 59e4c4a, had not ended at this commit.
 - A weaker burst whose lane metric alone passes `THRESHOLD` by less than the stronger burst's residue takes from it
   is lost in pass 2 (interface, Passes, promises every such pair). The stronger burst's amplitude and carrier are
   estimated with the weaker one present, and the weaker burst's own term stays in the estimate; the training is
