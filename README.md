@@ -50,9 +50,9 @@ estimates.
 | Stage margins on the kit's extraction | no stage below its margin, none less its margin above the routed WNS | fail: no stage below its margin; synthesis, placement and the tree less their margins +0.110, +0.111 and +0.072 ns, above the routed +0.044 ns | `make margins` |
 | Detailed routing | no violation | 0 violations (1 h 18 min) and one antenna round | detailed route |
 | Routed setup and hold, kit's extraction | 0 or better | -0.254 ns at ss and -0.040 ns at ff before the ECO; -0.128 and -0.041 ns after its design round, -0.000 and +0.052 ns after its timing round, +0.053 and +0.052 ns after its closing round | ECO |
-| Routed setup and hold, sign-off | 0 or better | every slack item passes: func setup +0.044 ns at ss, hold +0.049 ns at ff; shift met | sign-off slack |
+| Routed setup and hold, sign-off | 0 or better | 36 of 36 slack items pass: func setup +0.053 ns at ss, hold +0.052 ns at ff; shift setup +7.205 ns at ss, hold +0.052 ns at ff | sign-off slack |
 | Clock tree at sign-off | port registers near the mean; clock pin slew at typical at most 150 ps | 16 of 16 items pass | sign-off clocks |
-| Design rules, sign-off electrical | 0.5 ns slew, pin capacitance limits | 77 slew pins at ss, 8 at tt, 6 at ff; `dout1[3]` of spectrum bank 1 at 39.87 fF and `dout0[20]` of ring bank 3 at 31.55 fF against 27.56 fF (open) | sign-off electrical |
+| Design rules, sign-off electrical | 0.5 ns slew, pin capacitance limits | 11 slew pins at ss, none at tt and ff; `dout0[2]` of ring bank 0 at 33.28 fF against 27.56 fF (open) | sign-off electrical |
 | GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open electrical | `signoff run signoff/aisrx.toml` |
 | Macro area | at least 2,373,000 um2 | 2,373,194 um2 | LEF sizes, nine macros |
 | Static IR drop a rail | at most 3% | estimate 0.34% (6.05 mV) on VSS, 0.33% on VDD | sign-off ir |
@@ -105,11 +105,12 @@ Closed:
 - Wire RC fitted to the kit's extraction of run 027 (`flow/rc_fitted.tcl`, `flow/rc_grt.tcl`,
   `flow/rc_grt_pins.tcl`), used at every stage from global routing on in run 029, where the slack correlation
   passes with 500 of 500 endpoints and the global-route stage reads the route within 0.4 ns.
-- The ECO on the routed database in a design round and a timing round, each routed and extracted with the kit's
-  rules: on run 029 it took setup from -0.294 to +0.044 ns and hold at ff from -0.058 to +0.049 ns, with no
-  routing or antenna violation added.
-- Timing at sign-off on run 029: every slack item passes in both modes at every corner (func setup +0.044 ns at ss,
-  hold +0.049 ns at ff).
+- The ECO on the routed database in a design round, a timing round and a closing round that repeats the timing
+  repair where a slack is still negative, each routed and extracted with the kit's rules: on run 035 it took setup
+  from -0.254 to +0.053 ns at ss and hold at ff from -0.040 to +0.052 ns, with no routing or antenna violation
+  added.
+- Timing at sign-off on run 035: all 36 slack items pass in both modes at every corner (func setup +0.053 ns at
+  ss, hold +0.052 ns at ff).
 - Detailed routing to 0 violations; sign-off's routing, antenna, DRC, LVS, grid and IR checks pass on run 029.
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
@@ -132,15 +133,11 @@ Open (each with a row in `signoff/pending`, but the first two):
   the detector's `previous_level` changes none while decisions come 8 cycles apart, as they do in every bench run,
   and the seventh changes only the order of lane jobs at a moment that no bench case reaches (specification,
   Verification, Not covered). The other group passes with 27 of 30.
-- Electrical. On run 029 after the ECO, 77 pins are over the 0.5 ns slew limit at ss (8 at tt, 6 at ff). 53 of
-  them are on the clock tree, most on the last-level nets into the leaf buffers, which the tree stage builds long
-  and the ECO does not touch (worst `clkbuf_leaf_67_clk/A`, 1.143 ns at ss); the rest are 4 antenna diodes and
-  about 20 data pins up to 0.59 ns. Two SRAM read data pins are over their capacitance limit of 27.56 fF after the
-  ECO's design round rerouted around them: `dout1[3]` of spectrum bank 1 (39.87 fF) and `dout0[20]` of ring bank 3
-  (31.55 fF). The `csb1` pins of run 027 are no longer over.
-- The ECO's design round failed its own verdict on run 029 on those two capacitance pins (0 before, 2 after), as
-  on one pin in run 027, and its database was taken on to the timing round by hand. The round has no second pass
-  for a pin that its reroute pushes over a limit.
+- Electrical. On run 035 after the ECO, 11 pins are over the 0.5 ns slew limit at ss in both modes, none at tt
+  and ff: 5 on the clock tree's upper levels, which the ECO does not edit (worst the root's `clkbuf_0_clk/A`,
+  0.617 ns), and 6 data pins up to 0.529 ns. One SRAM read data pin, `dout0[2]` of ring bank 0, is over its
+  capacitance limit of 27.56 fF (33.28 fF at ss); the ECO's design round took the pins over from 2 to 1.
+- The ECO's design round has no second pass for a pin that its reroute leaves over a limit.
 - Stage margins (`flow/margins.tcl`: 3.15, 0.35, 0.20 and 0.05 ns, derived from run 010 on the flow's own
   extraction). On run 029, measured on the kit's extraction, no stage ends below its margin, but synthesis,
   placement and the tree, each less its margin, are 0.066, 0.067 and 0.028 ns above the routed +0.044 ns. They are
