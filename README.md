@@ -20,7 +20,11 @@ estimate that leaves out the training sequence. It passes the sign-off function 
 control group catches 13 of 20 against 14 (open). Its layout is run 035 (`runs/035_eco_close.rst`, flow at
 9046a29): 149 gcells of overflow after the global-route stage, 0 violations after detailed routing, and after the
 ECO's design, timing and closing rounds setup +0.053 ns at ss and hold +0.052 ns at ff on the kit's extraction,
-with 0 routing and antenna violations. Its whole sign-off had not ended at this commit. Overlapping pairs whose
+with 0 routing and antenna violations. Its whole sign-off in both modes (`make signoff RECORD=1` at 0046a08, the
+results below) passes timing at every corner (func setup +0.053 ns at ss, hold +0.052 ns at ff), DRC, LVS,
+antenna, grid, gate-level bench, clocks and power, and leaves open electrical (11 slew pins at ss, one SRAM read
+data pin over its capacitance limit), mutants (control), and equiv and rtl, which find the four clock-gate copies
+that clock the two lanes' scratch SRAMs without a partner in the synthesized netlist (cause not found). Overlapping pairs whose
 weaker burst passes `THRESHOLD` by a small margin can still lose it (open, below). Release 1.0 (tag `v1.0`, run
 015) is not signed off either.
 
@@ -53,7 +57,7 @@ estimates.
 | Routed setup and hold, sign-off | 0 or better | 36 of 36 slack items pass: func setup +0.053 ns at ss, hold +0.052 ns at ff; shift setup +7.205 ns at ss, hold +0.052 ns at ff | sign-off slack |
 | Clock tree at sign-off | port registers near the mean; clock pin slew at typical at most 150 ps | 16 of 16 items pass | sign-off clocks |
 | Design rules, sign-off electrical | 0.5 ns slew, pin capacitance limits | 11 slew pins at ss, none at tt and ff; `dout0[2]` of ring bank 0 at 33.28 fF against 27.56 fF (open) | sign-off electrical |
-| GDS, full sign-off in both modes | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open electrical | `signoff run signoff/aisrx.toml` |
+| GDS, full sign-off in both modes | SIGNOFF PASS | not signed off: electrical, mutants, equiv and rtl open (see Status) | `signoff run signoff/aisrx.toml` |
 | Macro area | at least 2,373,000 um2 | 2,373,194 um2 | LEF sizes, nine macros |
 | Static IR drop a rail | at most 3% | estimate 0.34% (6.05 mV) on VSS, 0.33% on VDD | sign-off ir |
 | Power on the workload | reported | estimate 163.50 mW at tt (83.69 mW of it in the macros) | sign-off power |
@@ -115,7 +119,11 @@ Closed:
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
 Open (each with a row in `signoff/pending`, but the first two):
-- The whole sign-off of run 035, the layout of the RTL at 59e4c4a, had not ended at this commit.
+- Equivalence of run 035's final netlist with the synthesized netlist (equiv) and with the RTL (rtl): 4 of 527
+  macro inputs differ, `clk0` and `clk1` of both lanes' scratch SRAMs, because the four clock-gate copies that
+  `flow/cts_pre.tcl` gives those pins (`u_clock_gate/u_cell_529` and `u_cell_530` in lane 0, `u_cell_532` and
+  `u_cell_533` in lane 1) have no partner, while the other copies of the same gates do; rtl also finds 18 of
+  14,238 registers' next states different, all through those copies. The cause has not been found.
 - A weaker burst whose lane metric alone passes `THRESHOLD` by less than the stronger burst's residue takes from it
   is lost in pass 2 (interface, Passes, promises every such pair). The stronger burst's amplitude and carrier are
   estimated with the weaker one present, and the weaker burst's own term stays in the estimate; the training is
