@@ -84,13 +84,32 @@ reads setup +0.147 ns and hold +0.042 ns.
 Sign-off
 --------
 
-The whole sign-off in both modes (``make signoff RECORD=1``) had passed
-lock, design, size, structure, bench (16 of 16), coverage, placement, grid
-and LVS, with mutants open on the control group, when this record was
-written; the other checks had not ended.
+The whole sign-off in both modes (``make signoff RECORD=1``, at 9046a29):
+
+- passed: lock, design, size, structure, bench (16 of 16), coverage,
+  placement, grid, LVS (11 of 11), antenna, crossings, parasitics, slack
+  (36 of 36: func setup +0.053 ns at ss, hold +0.052 ns at ff; shift setup
+  +7.205 ns at ss, hold +0.052 ns at ff), corners, gatesim (24 of 24),
+  power, macros, DRC, exceptions, clocks, constrained, sdc and IR;
+- open on pending rows: mutants (control group, 13 of 20) and electrical at
+  ss: 11 pins over the 0.5 ns slew limit in both modes (5 on the clock
+  tree's upper levels, worst the root's ``clkbuf_0_clk/A`` at 0.617 ns, and
+  6 data pins up to 0.529 ns) and ``dout0[2]`` of ring bank 0 at 33.28 fF
+  against 27.56 fF (33.18 fF at tt, 30.46 fF at ff);
+- failed: electrical, on the pending rows for slew at tt and ff, under
+  which nothing fails any more (the rows are removed); equiv (5 of 6) and
+  rtl (4 of 6), which find 4 of 527 macro inputs different, ``clk0`` and
+  ``clk1`` of both lanes' scratch SRAMs, because the four clock-gate copies
+  that drive them (``u_clock_gate/u_cell_529`` and ``u_cell_530`` in lane 0,
+  ``u_cell_532`` and ``u_cell_533`` in lane 1) have no partner in the
+  synthesized netlist, while the other copies of the same gates do; rtl
+  also finds 18 of 14,238 registers' next states different, all through
+  those copies. The cause has not been found, and these items are pending
+  rows with their figures.
 
 Not done
 --------
 
-The rest of the whole sign-off, and the netlist simulations, stage margins,
-slack correlation and hand-off views of ``make signoff``.
+The cause of the equiv and rtl differences. The netlist simulations, stage
+margins, slack correlation and hand-off views of ``make signoff`` had not
+ended when this record was written.

@@ -20,7 +20,7 @@ estimate that leaves out the training sequence. It passes the sign-off function 
 control group catches 13 of 20 against 14 (open). Its layout is run 035 (`runs/035_eco_close.rst`, flow at
 9046a29): 149 gcells of overflow after the global-route stage, 0 violations after detailed routing, and after the
 ECO's design, timing and closing rounds setup +0.053 ns at ss and hold +0.052 ns at ff on the kit's extraction,
-with 0 routing and antenna violations. Its whole sign-off in both modes (`make signoff RECORD=1` at 0046a08, the
+with 0 routing and antenna violations. Its whole sign-off in both modes (`make signoff RECORD=1` at 9046a29, the
 results below) passes timing at every corner (func setup +0.053 ns at ss, hold +0.052 ns at ff), DRC, LVS,
 antenna, grid, gate-level bench, clocks and power, and leaves open electrical (11 slew pins at ss, one SRAM read
 data pin over its capacitance limit), mutants (control), and equiv and rtl, which find the four clock-gate copies
