@@ -47,21 +47,21 @@ estimates.
 | Supply connectivity after the grid | no open | 651,598 supply pins on VDD and VSS, both grids in one piece | `make check-power` |
 | Placed setup WNS, ideal clocks (stage margin) | +0.35 ns | +0.338 ns, hold +0.043 ns (below the margin) | placement |
 | Setup after the clock tree, placement RC (stage margin) | +0.20 ns | +0.165 ns, hold +0.049 ns (below the margin) | tree stage |
-| `clk` insertion and skew at the tree stage, ss | port registers within 0.5 ns of the mean | mean 4.286 ns, 3.938 to 4.542 ns | tree report |
+| `clk` insertion and skew at the tree stage, ss | port registers within 0.5 ns of the mean | run 029: mean 4.286 ns, 3.938 to 4.542 ns | tree report |
 | Global routing | no overflow | 149 gcells after the stage's route, 44.5% of met1 to met4 used (listed) | global route |
 | Setup at global routing (stage margin) | +0.05 ns | +0.075 ns, hold +0.051 ns | global route |
-| Global-route against routed slack on the kit's extraction, 500 worst endpoints | 90% within 0.4 ns | 500 of 500, median -0.022 ns | `make correlation` |
-| Stage margins on the kit's extraction | no stage below its margin, none less its margin above the routed WNS | fail: no stage below its margin; synthesis, placement and the tree less their margins +0.110, +0.111 and +0.072 ns, above the routed +0.044 ns | `make margins` |
+| Global-route against routed slack on the kit's extraction, 500 worst endpoints | 90% within 0.4 ns | run 029: 500 of 500, median -0.022 ns; not yet run on run 035 | `make correlation` |
+| Stage margins on the kit's extraction | no stage below its margin, none less its margin above the routed WNS | run 029: fail: no stage below its margin; synthesis, placement and the tree less their margins +0.110, +0.111 and +0.072 ns, above the routed +0.044 ns; not yet run on run 035, where placement and the tree end below their margins | `make margins` |
 | Detailed routing | no violation | 0 violations (1 h 18 min) and one antenna round | detailed route |
 | Routed setup and hold, kit's extraction | 0 or better | -0.254 ns at ss and -0.040 ns at ff before the ECO; -0.128 and -0.041 ns after its design round, -0.000 and +0.052 ns after its timing round, +0.053 and +0.052 ns after its closing round | ECO |
 | Routed setup and hold, sign-off | 0 or better | 36 of 36 slack items pass: func setup +0.053 ns at ss, hold +0.052 ns at ff; shift setup +7.205 ns at ss, hold +0.052 ns at ff | sign-off slack |
-| Clock tree at sign-off | port registers near the mean; clock pin slew at typical at most 150 ps | 16 of 16 items pass | sign-off clocks |
+| Clock tree at sign-off | port registers near the mean; clock pin slew at typical at most 150 ps | all items pass: `clk` port skew 0.159 ns at ss (mean 5.936 ns), clock pin slew 119.45 ps at tt | sign-off clocks |
 | Design rules, sign-off electrical | 0.5 ns slew, pin capacitance limits | 11 slew pins at ss, none at tt and ff; `dout0[2]` of ring bank 0 at 33.28 fF against 27.56 fF (open) | sign-off electrical |
 | GDS, full sign-off in both modes | SIGNOFF PASS | not signed off: electrical, mutants, equiv and rtl open (see Status) | `signoff run signoff/aisrx.toml` |
 | Macro area | at least 2,373,000 um2 | 2,373,194 um2 | LEF sizes, nine macros |
-| Static IR drop a rail | at most 3% | estimate 0.34% (6.05 mV) on VSS, 0.33% on VDD | sign-off ir |
-| Power on the workload | reported | estimate 163.50 mW at tt (83.69 mW of it in the macros) | sign-off power |
-| Hand-off views | checks pass | not built from run 029; release 1.0's views are run 015's | `make views-check` |
+| Static IR drop a rail | at most 3% | estimate 0.334% (6.01 mV) on VDD, 0.331% on VSS | sign-off ir |
+| Power on the workload | reported | estimate 160.95 mW at tt (83.75 mW of it in the macros) | sign-off power |
+| Hand-off views | checks pass | not built from run 035; release 1.0's views are run 015's | `make views-check` |
 
 ## What is closed and what is open
 
@@ -215,7 +215,7 @@ margins`, `make correlation`, `make views`, `make views-check`, `make count`, `m
 check-power`, `make early`, `make bench`, `make model-test`, `make unit`. `python3 model/make_cases.py` regenerates the
 test cases.
 
-Layout figures in this file come from run 029 (flow at commit c95f222, sign-off at 220e3e8), and figures of the RTL from commit 59e4c4a and run 034's synthesis and placement, unless another run is named; `runs/runs.csv` and the run records give every run's commit.
+Layout figures in this file come from run 035 (RTL at 59e4c4a, flow and whole sign-off at 9046a29), and figures of the RTL from commit 59e4c4a, unless another run is named; `runs/runs.csv` and the run records give every run's commit.
 
 ## Release
 
