@@ -107,9 +107,15 @@ The whole sign-off in both modes (``make signoff RECORD=1``, at 9046a29):
   those copies. The cause has not been found, and these items are pending
   rows with their figures.
 
+The scan flush (8 chains, 14,202 flops) and the four-state run (600 ``clk``
+cycles, 11 control outputs free of X and Z) of ``make signoff`` pass on the
+final netlist. The whole sign-off's ``--record`` wrote ``runs/signoff.csv``
+(bench_hop_cycles 165,674, cell_area_um2 1.39138e+06, excepted_endpoints
+13,293).
+
 Not done
 --------
 
-The cause of the equiv and rtl differences. The netlist simulations, stage
-margins, slack correlation and hand-off views of ``make signoff`` had not
-ended when this record was written.
+The cause of the equiv and rtl differences. The stage margins, slack
+correlation and hand-off views of ``make signoff`` had not ended when this
+record was written.

@@ -100,7 +100,7 @@ Closed:
   proof).
 - Scan: eight chains stitched by location after global placement, with one lockup latch where chain 7 passes to the
   `aclk` flops. The shift mode times `scan_en` against half the test clock. The scan flush and the four-state
-  netlist simulations pass on run 029's final netlist.
+  netlist simulations pass on run 035's final netlist (8 chains, 14,202 flops; 600 `clk` cycles free of X and Z).
 - Floorplan: the scratch banks face their write side to the lanes and their read data to a south channel, with a
   band of fixed buffers beside each read data pin; the grid step connects those do-not-touch buffers to the
   supplies, which `make check-power` checks in CI.
