@@ -207,7 +207,7 @@ both modes, every corner) with the scan flush and four-state runs on the final n
 slack correlation on the kit's extraction of the final database, the clock report and the hand-off views with their
 checks. `make signoff RECORD=1` also passes `--record`, which writes the run's figures to `runs/signoff.csv`. Run 029's
 stages from synthesis to GDS took 3 h 13 min at the pinned thread counts, with a CI run beside its detailed routing
-and one restart of the ECO by hand (its record gives each stage), and its whole sign-off took 56 min with nothing beside it. Detailed routing is followed by the ECO stage, in a design round and a timing round (`make eco`). `make fit-rc
+and one restart of the ECO by hand (its record gives each stage), and its whole sign-off took 56 min with nothing beside it. Detailed routing is followed by the ECO stage, in a design round, a timing round and a closing round that repeats the timing repair where a slack is still negative (`make eco`). `make fit-rc
 RUN=NNN` fits the wire RC to the kit's extraction of a routed run and writes candidate files to `build/rc_fit`.
 `make picture` draws the README's layout picture from the GDS. Other targets: `make synth`, `make floorplan`, `make
 place`, `make cts`, `make grt`, `make eco`, `make route`, `make final`, `make gds`, `make routed-timing`, `make
