@@ -315,20 +315,17 @@ def timing():
     return case
 
 
-def residue():
-    # Streams 0 and 1 hold a pair 15 dB apart and 2,400 Hz apart whose weaker burst starts 24 and 29 samples
-    # before the stronger one, so that the two training sequences overlap. The stronger burst is recorded and
+def residue_pairs(name, seed, weak_amplitudes, threshold):
+    # Streams 0 and 1 hold a pair 2,400 Hz apart whose weaker burst starts 24 and 29 samples before the
+    # stronger one, so that the two training sequences overlap. The stronger burst is recorded and
     # cancelled in pass 1 and the weaker one recorded in pass 2. Streams 2 and 3 hold each weaker burst
     # alone, recorded in pass 1.
-    case = Case("residue", 1024, 26, MANUAL_GAIN + [(THRESHOLD, 1000), (SPAN, 13), (PASSES, 3)])
-    weak_p = (13.485, 3300.0, 177, 1, 5.9228, (0xB4EED80D, 0xF72FCA29, 0xCC42B7BA))
-    weak_q = (13.677, -3900.0, 178, 0, 5.5716, (0xD75A1A77, 0xAA21D248, 0x7FF5D66A))
-    plan = [
-        [(75.830, 900.0, 201, 1, 3.8887, (0x726A2D89, 0x75A2195D, 0x9989EEEE)), weak_p],
-        [(76.912, -1500.0, 207, 1, 1.5015, (0xD5515DDA, 0x2ABFF235, 0x1BD1070A)), weak_q],
-        [weak_p],
-        [weak_q],
-    ]
+    case = Case(name, 1024, seed, MANUAL_GAIN + [(THRESHOLD, threshold), (SPAN, 13), (PASSES, 3)])
+    strong_p = (75.830, 900.0, 201, 1, 3.8887, (0x726A2D89, 0x75A2195D, 0x9989EEEE))
+    strong_q = (76.912, -1500.0, 207, 1, 1.5015, (0xD5515DDA, 0x2ABFF235, 0x1BD1070A))
+    weak_p = (weak_amplitudes[0], 3300.0, 177, 1, 5.9228, (0xB4EED80D, 0xF72FCA29, 0xCC42B7BA))
+    weak_q = (weak_amplitudes[1], -3900.0, 178, 0, 5.5716, (0xD75A1A77, 0xAA21D248, 0x7FF5D66A))
+    plan = [[strong_p, weak_p], [strong_q, weak_q], [weak_p], [weak_q]]
     for stream, bursts in enumerate(plan):
         for amplitude, freq_hz, start, level, phase, words in bursts:
             phase -= 2.0 * np.pi * freq_hz * start / ais.SAMPLE_RATE
@@ -337,8 +334,23 @@ def residue():
     return case
 
 
+def residue():
+    # The weaker bursts 15 dB down
+    return residue_pairs("residue", 26, (13.485, 13.677), 1000)
+
+
+def residue9():
+    # The weaker bursts 9 dB down, whose lane metrics alone are 29% and 21% above THRESHOLD
+    return residue_pairs("residue9", 27, (26.905, 27.289), 5000)
+
+
+def residue6():
+    # The weaker bursts 6.5 dB down, whose lane metrics alone are 29% and 19% above THRESHOLD
+    return residue_pairs("residue6", 28, (35.879, 36.391), 9000)
+
+
 BUILDERS = [workload, lags, edge, cancel, gain, doppler, traffic, margins, overlap, pairs, sidelobe, saturate,
-            moved, fast, timing, residue]
+            moved, fast, timing, residue, residue9, residue6]
 
 
 def simulate(case):

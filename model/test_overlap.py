@@ -28,18 +28,18 @@ DRAWS = 400
 LEVELS_DB = (6.5, 8.0, 9.0, 12.0, 15.0)
 
 # Seed bases of the random pairs' draws and of their cases' data, phases and levels
-SEED_BASES = ((20000, 30000), (50000, 60000))
+SEED_BASES = ((20000, 30000), (50000, 60000), (80000, 90000))
 
 WORKERS = int(os.environ.get("WORKERS", "8"))
 HYPOTHESIS_HZ = 300.0
 
 
-# Pairs that still lose a burst, by group and index. The weaker burst falls under THRESHOLD in pass 2,
-# because the stronger one's amplitude and carrier, estimated with the weaker one present, leave a residue
-# that takes more of the weaker burst's lane metric than its margin (24 to 28% in the residue pairs at
-# 9 and 6.5 dB, more than 10% in the margin pairs listed). They are printed as misses and kept apart from
-# the verdict; the test fails when one of them is recorded in passes 1 and 2.
-LISTED_MISSES = {"residue pairs": (1, 2, 4, 5), "margin pairs 15.0 dB, 20000": (34, 39, 66, 81)}
+# Draws that still miss, by group and draw. In random pair 234 at 6.5 dB of the third seed base the
+# decoder fails the stronger burst in pass 1, from the lanes' best candidate (lag 38, two samples before
+# its start, h = +3) and from the candidate retry, so both bursts are recorded one pass late (passes 2
+# and 3). Nothing is cancelled before that decode, so the canceller plays no part. Each is printed and
+# kept out of the verdict, and the test fails when one of them passes.
+LISTED_MISSES = {"random pairs 6.5 dB, 80000": (234,)}
 
 # The residue pairs: (ring amplitude, Hz, first training sample) and (start level, carrier phase at the
 # first training sample, data words) of the stronger and the weaker burst; the weaker one's amplitude is
@@ -52,9 +52,10 @@ RESIDUE_PAIRS = [
 ]
 RESIDUE_LEVELS = ((15.0, 1000), (9.0, 5000), (6.5, 9000))
 
-# Margin pairs: THRESHOLD at this fraction of the weaker burst's lane metric alone
+# Margin pairs: THRESHOLD at this fraction of the weaker burst's lane metric alone, by level and seed base
 MARGIN_FRACTION = 0.9
 MARGIN_DRAWS = 100
+MARGIN_GROUPS = ((15.0, 20000), (9.0, 50000), (6.5, 80000))
 
 
 def signed(value, bits):
@@ -218,18 +219,20 @@ def main():
             groups.append(("random pairs %.1f dB, %d" % (below_db, base),
                            [(case_base + d, random_pair(d, below_db, base), None, 3) for d in range(DRAWS)]))
     with ProcessPoolExecutor(WORKERS) as pool:
-        margin = list(pool.map(margin_item, range(MARGIN_DRAWS)))
-    groups.append(("margin pairs 15.0 dB, 20000", margin))
+        for below_db, base in MARGIN_GROUPS:
+            margin = list(pool.map(margin_item, range(MARGIN_DRAWS), [base] * MARGIN_DRAWS,
+                                   [below_db] * MARGIN_DRAWS))
+            groups.append(("margin pairs %.1f dB, %d" % (below_db, base), margin))
 
     failed = False
     with ProcessPoolExecutor(WORKERS) as pool:
         for group in groups:
             name, items = group
-            listed = LISTED_MISSES.get(name, ())
             results = list(pool.map(job, items))
             both = sum(all(good) for good, _, _ in results)
             in_order = sum(order for _, order, _ in results)
             print("%-29s both recorded %3d of %d, in passes 1 and 2 %3d" % (name, both, len(items), in_order))
+            listed = LISTED_MISSES.get(name, ())
             for draw, (item, (good, order, found)) in enumerate(zip(items, results)):
                 seed, bursts = item[:2]
                 if draw in listed:

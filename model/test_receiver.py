@@ -171,11 +171,11 @@ def check_features(case, result, errors):
         if found != [(1, 12, 186), (2, -4, 202)]:
             errors.append("timing: stream 0 records (pass, hypothesis, time) %s, want (1, 12, 186) and (2, -4, 202)"
                           % found)
-    elif name == "residue":
+    elif name in ("residue", "residue9", "residue6"):
         found = [[(f["pass"], f["hypothesis"], f["time"]) for f in streams[s]] for s in range(4)]
         want = [[(1, 3, 201), (2, 11, 177)], [(1, -5, 207), (2, -13, 178)], [(1, 11, 177)], [(1, -13, 178)]]
         if found != want:
-            errors.append("residue: records (pass, hypothesis, time) a stream %s, want %s" % (found, want))
+            errors.append("%s: records (pass, hypothesis, time) a stream %s, want %s" % (name, found, want))
 
 
 def check_threshold(errors):

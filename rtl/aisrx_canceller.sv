@@ -1,10 +1,12 @@
 // Burst canceller: re-modulates a decoded burst and subtracts it from its ring bank. One pass correlates
 // samples 96 to 607, from the end of the training sequence, with the unit burst at the decoder's start and
-// one sample either side, and the start with the most power is kept. The turn between the halves of its correlation corrects the carrier,
-// the halves turned back by that correction give the complex amplitude, and a last pass rewrites every
-// word of the burst (read, subtract, write back). The GMSK phase comes from a 12-entry phase-pulse table over a three-symbol
-// window plus a quarter turn for each older symbol, and every 128-sample gain segment is scaled by its
-// gain relative to the gain at the burst's start.
+// one sample either side, keeps the start with the most power, and sums every trial's moments over each
+// half; each half of the kept trial is then moved by the least-squares fit of its residual power, which
+// corrects the pull of a second burst of constant envelope. The turn between the refined halves corrects
+// the carrier, the halves turned back by that correction give the complex amplitude, and a last pass
+// rewrites every word of the burst (read, subtract, write back). The GMSK phase comes from a 12-entry
+// phase-pulse table over a three-symbol window plus a quarter turn for each older symbol, and every
+// 128-sample gain segment is scaled by its gain relative to the gain at the burst's start.
 module aisrx_canceller (
     input  logic         clk,
     input  logic         core_rst_n,
@@ -48,7 +50,6 @@ module aisrx_canceller (
         ESTIMATE,
         TRIAL_WAIT,
         TRIAL_POWER,
-        TRIAL_COMPARE,
         LOCATE_LOAD,
         LOCATE_FIRST,
         LOCATE_SECOND,
@@ -197,8 +198,14 @@ module aisrx_canceller (
     // Location: trial starts at shifts 0, -1 and +1, their power and the halves of the best
     logic [15:0]        pass_step;
     logic [1:0]         trial;
-    logic [1:0]         trial_shift;
     logic               half_taken;
+    logic               half_split;
+    logic signed [35:0] sum_real;
+    logic signed [35:0] sum_imag;
+    logic signed [35:0] early_sum_real;
+    logic signed [35:0] early_sum_imag;
+    logic signed [35:0] late_sum_real;
+    logic signed [35:0] late_sum_imag;
     logic signed [35:0] half_real;
     logic signed [35:0] half_imag;
     logic signed [35:0] early_half_real;
@@ -212,14 +219,19 @@ module aisrx_canceller (
     logic signed [35:0] trial_second_real;
     logic signed [35:0] trial_second_imag;
     logic [3:0]         power_step;
-    logic signed [22:0] square_held;
+    logic [1:0]         compare_trial;
+    logic [1:0]         compare_shift;
+    logic               compare_wins;
+    logic signed [22:0] square_held_real;
+    logic signed [22:0] square_held_imag;
     logic               square_issue;
     logic [1:0]         square_slice;
     logic               square_held_valid;
     logic [1:0]         square_held_slice;
     logic               square_product_valid;
     logic [1:0]         square_product_slice;
-    logic signed [46:0] square_term;
+    logic signed [46:0] square_term_real;
+    logic signed [46:0] square_term_imag;
     logic [46:0]        trial_power;
     logic signed [22:0] estimate_real;
     logic signed [22:0] estimate_imag;
@@ -230,7 +242,14 @@ module aisrx_canceller (
     logic signed [13:0] best_first_imag;
     logic signed [13:0] best_second_real;
     logic signed [13:0] best_second_imag;
+    logic signed [35:0] first_refined_real;
+    logic signed [35:0] first_refined_imag;
+    logic signed [35:0] second_base_real;
+    logic signed [35:0] second_base_imag;
+    logic signed [35:0] second_refined_real;
+    logic signed [35:0] second_refined_imag;
     logic               cordic_load;
+    logic               cordic_loaded;
     logic               cordic_busy;
     logic [15:0]        cordic_angle;
     logic signed [19:0] cordic_in_x;
@@ -252,28 +271,160 @@ module aisrx_canceller (
     logic signed [30:0] first_half_imag;
     logic signed [30:0] second_half_real;
     logic signed [30:0] second_half_imag;
-    logic [2:0]         rotate_index;
+    logic [1:0]         rotate_index;
     logic signed [30:0] rotate_operand;
-    logic signed [9:0]  rotate_factor;
-    logic signed [30:0] rotate_operand_held;
-    logic signed [9:0]  rotate_factor_held;
-    logic signed [40:0] rotate_product;
-    logic signed [40:0] rotate_term;
     logic               rotate_held_valid;
     logic               rotate_held_subtract;
-    logic               rotate_held_target;
     logic               rotate_product_valid;
     logic               rotate_subtract;
-    logic               rotate_target;
+    logic signed [41:0] rotate_term;
     logic signed [41:0] rotate_real;
     logic signed [41:0] rotate_imag;
+
+    // Real and imaginary multipliers, shared by the trial powers, the refinement and the amplitude
+    logic signed [30:0] real_operand;
+    logic signed [10:0] real_factor;
+    logic signed [30:0] imag_operand;
+    logic signed [10:0] imag_factor;
+    logic signed [30:0] real_operand_held;
+    logic signed [10:0] real_factor_held;
+    logic signed [30:0] imag_operand_held;
+    logic signed [10:0] imag_factor_held;
+    logic signed [41:0] real_product;
+    logic signed [41:0] imag_product;
+
+    // Refinement of one trial half: its moments, Y and Q, and the division
+    localparam logic [4:0] REFINE_LOAD = 5'd13;
+    localparam logic [4:0] REFINE_DONE = 5'd26;
+
+    logic               refine_active;
+    logic [4:0]         refine_step;
+    logic [1:0]         refine_trial;
+    logic               refine_second;
+    logic               refine_issue;
+    logic [2:0]         refine_term;
+    logic               refine_held_valid;
+    logic [2:0]         refine_held_term;
+    logic               refine_held_slice;
+    logic               refine_product_valid;
+    logic [2:0]         refine_product_term;
+    logic               refine_product_slice;
+    logic               refine_fold_valid;
+    logic [2:0]         refine_fold_term;
+    logic signed [49:0] refine_part_real;
+    logic signed [49:0] refine_part_imag;
+    logic signed [49:0] refine_start_real;
+    logic signed [49:0] refine_start_imag;
+    logic signed [49:0] refine_acc_real;
+    logic signed [49:0] refine_acc_imag;
+    logic [28:0]        magnitude_n;
+    logic signed [29:0] refine_q;
+    logic [30:0]        refine_q3;
+    logic               refine_skip;
+    logic signed [43:0] refine_y_real;
+    logic signed [43:0] refine_y_imag;
+    logic [43:0]        refine_abs_real;
+    logic [43:0]        refine_abs_imag;
+    logic [28:0]        remainder_real;
+    logic [28:0]        remainder_imag;
+    logic [9:0]         dividend_real;
+    logic [9:0]         dividend_imag;
+    logic [23:0]        quotient_real;
+    logic [23:0]        quotient_imag;
+    logic [30:0]        step_real;
+    logic [30:0]        step_imag;
+    logic               over_real;
+    logic               over_imag;
+    logic               saturated_real;
+    logic               saturated_imag;
+    logic               negative_real;
+    logic               negative_imag;
+    logic [23:0]        refine_magnitude_real;
+    logic [23:0]        refine_magnitude_imag;
+    logic signed [24:0] refine_correction_real;
+    logic signed [24:0] refine_correction_imag;
+    logic signed [24:0] first_correction_real [3];
+    logic signed [24:0] first_correction_imag [3];
+
+    // Moments of the middle trial, summed by the main pipeline
+    logic signed [18:0] middle_m1_real;
+    logic signed [18:0] middle_m1_imag;
+    logic [23:0]        middle_m2;
+    logic signed [34:0] middle_m3_real;
+    logic signed [34:0] middle_m3_imag;
+    logic [27:0]        middle_energy_real;
+    logic [27:0]        middle_energy_imag;
+    logic signed [28:0] middle_energy_cross;
+    logic signed [18:0] middle_first_m1_real;
+    logic signed [18:0] middle_first_m1_imag;
+    logic [23:0]        middle_first_m2;
+    logic signed [34:0] middle_first_m3_real;
+    logic signed [34:0] middle_first_m3_imag;
+    logic [27:0]        middle_first_energy_real;
+    logic [27:0]        middle_first_energy_imag;
+    logic signed [28:0] middle_first_energy_cross;
+
+    // Moment set of the refined half: the middle trial's own, or the trial correlator's
+    logic signed [18:0] set_m1_real;
+    logic signed [18:0] set_m1_imag;
+    logic [23:0]        set_m2;
+    logic signed [34:0] set_m3_real;
+    logic signed [34:0] set_m3_imag;
+    logic [27:0]        set_energy_real;
+    logic [27:0]        set_energy_imag;
+    logic signed [28:0] set_energy_cross;
+    logic [28:0]        set_m5;
+    logic signed [28:0] set_m4_real;
+    logic signed [29:0] set_m4_imag;
+    logic [29:0]        set_a;
+    logic signed [18:0] outer_m1_real;
+    logic signed [18:0] outer_m1_imag;
+    logic [23:0]        outer_m2;
+    logic signed [34:0] outer_m3_real;
+    logic signed [34:0] outer_m3_imag;
+    logic [27:0]        outer_energy_real;
+    logic [27:0]        outer_energy_imag;
+    logic signed [28:0] outer_energy_cross;
+
+    function automatic logic signed [10:0] square_factor(input logic signed [22:0] value, input logic [1:0] slice);
+        case (slice)
+            2'd0: square_factor = {2'b00, value[8:0]};
+            2'd1: square_factor = {2'b00, value[17:9]};
+            default: square_factor = 11'($signed(value[22:18]));
+        endcase
+    endfunction
+
+    function automatic logic signed [10:0] moment_factor(input logic signed [18:0] value, input logic slice);
+        moment_factor = slice ? 11'($signed(value[18:10])) : {1'b0, value[9:0]};
+    endfunction
+
+    // One radix-4 step of the restoring division: the digit and the new remainder
+    function automatic logic [30:0] divide_step(input logic [28:0] remainder, input logic [1:0] bits,
+                                                input logic [28:0] divisor, input logic [30:0] divisor3);
+        logic [30:0] shifted;
+        logic [31:0] less1;
+        logic [31:0] less2;
+        logic [31:0] less3;
+        shifted = {remainder, bits};
+        less1 = {1'b0, shifted} - {3'b000, divisor};
+        less2 = {1'b0, shifted} - {2'b00, divisor, 1'b0};
+        less3 = {1'b0, shifted} - {1'b0, divisor3};
+        if (!less3[31]) begin
+            divide_step = {2'd3, less3[28:0]};
+        end else if (!less2[31]) begin
+            divide_step = {2'd2, less2[28:0]};
+        end else if (!less1[31]) begin
+            divide_step = {2'd1, less1[28:0]};
+        end else begin
+            divide_step = {2'd0, shifted[28:0]};
+        end
+    endfunction
 
     function automatic logic signed [13:0] saturate(input logic signed [35:0] value);
         saturate = value > 36'sd8191 ? 14'sd8191 : value < -36'sd8191 ? -14'sd8191 : 14'(value);
     endfunction
 
-    assign trial_shift = trial == 2'd0 ? 2'b00 : trial == 2'd1 ? 2'b11 : 2'b01;
-    assign trial_select = state == TRIAL_POWER || state == TRIAL_COMPARE ? trial : best_trial;
+    assign trial_select = state == TRIAL_POWER ? trial : best_trial;
 
     always_comb begin
         case (trial_select)
@@ -302,6 +453,12 @@ module aisrx_canceller (
     assign trial_second_real = trial_sum_real - trial_half_real;
     assign trial_second_imag = trial_sum_imag - trial_half_imag;
 
+    // Refined halves of the best trial
+    assign first_refined_real = trial_half_real + 36'(first_correction_real[best_trial]);
+    assign first_refined_imag = trial_half_imag + 36'(first_correction_imag[best_trial]);
+    assign second_refined_real = second_base_real + 36'(refine_correction_real);
+    assign second_refined_imag = second_base_imag + 36'(refine_correction_imag);
+
     // Amplitude terms: the first half turned by -224 x correction, the second by -480 x correction
     assign first_turn = {correction[10:0], 5'd0} - {correction[7:0], 8'd0};
     assign second_turn = first_turn - {correction[7:0], 8'd0};
@@ -311,45 +468,154 @@ module aisrx_canceller (
     assign first_sin = sine(first_rounded[15:9]);
     assign second_cos = sine(second_rounded[15:9] + 7'd32);
     assign second_sin = sine(second_rounded[15:9]);
-    assign rotate_term = rotate_subtract ? -rotate_product : rotate_product;
+    assign rotate_term = rotate_subtract ? -real_product : real_product;
 
-    // The amplitude multiplier also takes the trial powers, each square in three 9-bit slices of
-    // the multiplier: two unsigned and the signed top 5 bits.
-    assign square_issue = state == TRIAL_POWER && power_step >= 4'd1 && power_step <= 4'd6;
-    assign square_slice = power_step == 4'd1 || power_step == 4'd4 ? 2'd0
-                        : power_step == 4'd2 || power_step == 4'd5 ? 2'd1 : 2'd2;
-    assign square_term = 47'(rotate_product) <<< (square_product_slice == 2'd0 ? 0 : square_product_slice == 2'd1 ? 9 : 18);
+    // The trial powers: trial k's estimate is loaded at step 3 k, its three slices issue at steps 3 k + 1
+    // to 3 k + 3, real part and imaginary part side by side, and its power is compared at step 3 k + 6.
+    // Each square comes from three slices: two unsigned 9-bit and the signed top 5 bits.
+    assign square_issue = state == TRIAL_POWER && power_step >= 4'd1 && power_step <= 4'd9;
+    assign square_slice = power_step == 4'd1 || power_step == 4'd4 || power_step == 4'd7 ? 2'd0
+                        : power_step == 4'd2 || power_step == 4'd5 || power_step == 4'd8 ? 2'd1 : 2'd2;
+    assign square_term_real = 47'(real_product) <<< (square_product_slice == 2'd0 ? 0 : square_product_slice == 2'd1 ? 9 : 18);
+    assign square_term_imag = 47'(imag_product) <<< (square_product_slice == 2'd0 ? 0 : square_product_slice == 2'd1 ? 9 : 18);
+    assign compare_trial = power_step == 4'd6 ? 2'd0 : power_step == 4'd9 ? 2'd1 : 2'd2;
+    assign compare_shift = compare_trial == 2'd0 ? 2'b00 : compare_trial == 2'd1 ? 2'b11 : 2'b01;
+    assign compare_wins = compare_trial == 2'd0 || trial_power > best_power;
 
+    // Moment set: trial 0 from the main pipeline, the outer trials from the trial correlator
     always_comb begin
-        case (rotate_index)
-            3'd0, 3'd4: rotate_operand = first_half_real;
-            3'd1, 3'd5: rotate_operand = first_half_imag;
-            3'd2, 3'd6: rotate_operand = second_half_real;
-            default: rotate_operand = second_half_imag;
-        endcase
-        case (rotate_index)
-            3'd0, 3'd5: rotate_factor = first_cos;
-            3'd1, 3'd4: rotate_factor = first_sin;
-            3'd2, 3'd7: rotate_factor = second_cos;
-            default: rotate_factor = second_sin;
-        endcase
-        if (state == TRIAL_POWER) begin
-            rotate_operand = 31'(square_held);
-            case (square_slice)
-                2'd0: rotate_factor = {1'b0, square_held[8:0]};
-                2'd1: rotate_factor = {1'b0, square_held[17:9]};
-                default: rotate_factor = 10'($signed(square_held[22:18]));
-            endcase
+        if (refine_trial == 2'd0 && refine_second) begin
+            set_m1_real = middle_m1_real;
+            set_m1_imag = middle_m1_imag;
+            set_m2 = middle_m2;
+            set_m3_real = middle_m3_real;
+            set_m3_imag = middle_m3_imag;
+            set_energy_real = middle_energy_real;
+            set_energy_imag = middle_energy_imag;
+            set_energy_cross = middle_energy_cross;
+        end else if (refine_trial == 2'd0) begin
+            set_m1_real = middle_first_m1_real;
+            set_m1_imag = middle_first_m1_imag;
+            set_m2 = middle_first_m2;
+            set_m3_real = middle_first_m3_real;
+            set_m3_imag = middle_first_m3_imag;
+            set_energy_real = middle_first_energy_real;
+            set_energy_imag = middle_first_energy_imag;
+            set_energy_cross = middle_first_energy_cross;
+        end else begin
+            set_m1_real = outer_m1_real;
+            set_m1_imag = outer_m1_imag;
+            set_m2 = outer_m2;
+            set_m3_real = outer_m3_real;
+            set_m3_imag = outer_m3_imag;
+            set_energy_real = outer_energy_real;
+            set_energy_imag = outer_energy_imag;
+            set_energy_cross = outer_energy_cross;
         end
     end
+
+    // M4 and M5 from the sums of pr^2, pi^2 and pr pi, and A = 16 M2 + M5
+    assign set_m5 = 29'(set_energy_real) + 29'(set_energy_imag);
+    assign set_m4_real = $signed(29'(set_energy_real) - 29'(set_energy_imag));
+    assign set_m4_imag = {set_energy_cross, 1'b0};
+    assign set_a = 30'({set_m2, 4'd0}) + 30'(set_m5);
+
+    // Refinement products, two slices of M1 each, by step:
+    //   0-1  M1r M1r + M1i M1i, giving |M1|^2 / N
+    //   2-3  M1r A and M1i A
+    //   4-5  M1r M4r + M1i M4i
+    //   6-7  M1r M4i - M1i M4r
+    //   8-9  M1r |M1|^2 / N and M1i |M1|^2 / N
+    // Each product is summed two cycles after its step and folded into Y a cycle later.
+    assign refine_issue = refine_active && refine_step <= 5'd9;
+    assign refine_term = refine_step[3:1];
+    assign refine_part_real = refine_product_slice ? 50'(real_product) <<< 10 : 50'(real_product);
+    assign refine_part_imag = refine_product_slice ? 50'(imag_product) <<< 10 : 50'(imag_product);
+    assign refine_start_real = refine_product_slice ? refine_acc_real : 50'sd0;
+    assign refine_start_imag = refine_product_slice ? refine_acc_imag : 50'sd0;
+    assign refine_abs_real = refine_y_real[43] ? 44'(-refine_y_real) : 44'(refine_y_real);
+    assign refine_abs_imag = refine_y_imag[43] ? 44'(-refine_y_imag) : 44'(refine_y_imag);
+    assign step_real = divide_step(remainder_real, dividend_real[9:8], refine_q[28:0], refine_q3);
+    assign step_imag = divide_step(remainder_imag, dividend_imag[9:8], refine_q[28:0], refine_q3);
+
+    // No correction when Q <= 0 or 64 Q < |M1|^2 / N
+    assign refine_magnitude_real = refine_skip ? 24'd0 : saturated_real ? 24'hFFFFFF : quotient_real;
+    assign refine_magnitude_imag = refine_skip ? 24'd0 : saturated_imag ? 24'hFFFFFF : quotient_imag;
+    assign refine_correction_real = negative_real ? -$signed({1'b0, refine_magnitude_real})
+                                                  : $signed({1'b0, refine_magnitude_real});
+    assign refine_correction_imag = negative_imag ? -$signed({1'b0, refine_magnitude_imag})
+                                                  : $signed({1'b0, refine_magnitude_imag});
+
+    // Multiplier operands: the amplitude's unless a trial power or a refinement product issues
+    always_comb begin
+        case (rotate_index)
+            2'd0: rotate_operand = first_half_real;
+            2'd1: rotate_operand = first_half_imag;
+            2'd2: rotate_operand = second_half_real;
+            default: rotate_operand = second_half_imag;
+        endcase
+        real_operand = rotate_operand;
+        imag_operand = rotate_operand;
+        case (rotate_index)
+            2'd0: begin
+                real_factor = 11'(first_cos);
+                imag_factor = 11'(first_sin);
+            end
+            2'd1: begin
+                real_factor = 11'(first_sin);
+                imag_factor = 11'(first_cos);
+            end
+            2'd2: begin
+                real_factor = 11'(second_cos);
+                imag_factor = 11'(second_sin);
+            end
+            default: begin
+                real_factor = 11'(second_sin);
+                imag_factor = 11'(second_cos);
+            end
+        endcase
+        if (state == TRIAL_POWER) begin
+            real_operand = 31'(square_held_real);
+            imag_operand = 31'(square_held_imag);
+            real_factor = square_factor(square_held_real, square_slice);
+            imag_factor = square_factor(square_held_imag, square_slice);
+        end
+        if (refine_issue) begin
+            case (refine_term)
+                3'd0: begin
+                    real_operand = 31'(set_m1_real);
+                    imag_operand = 31'(set_m1_imag);
+                end
+                3'd1: begin
+                    real_operand = 31'(set_a);
+                    imag_operand = 31'(set_a);
+                end
+                3'd2: begin
+                    real_operand = 31'(set_m4_real);
+                    imag_operand = 31'(set_m4_imag);
+                end
+                3'd3: begin
+                    real_operand = 31'(set_m4_imag);
+                    imag_operand = 31'(set_m4_real);
+                end
+                default: begin
+                    real_operand = 31'(magnitude_n);
+                    imag_operand = 31'(magnitude_n);
+                end
+            endcase
+            real_factor = moment_factor(set_m1_real, refine_step[0]);
+            imag_factor = moment_factor(set_m1_imag, refine_step[0]);
+        end
+    end
+
     assign estimate_real = 23'(trial_sum_real >>> 13);
     assign estimate_imag = 23'(trial_sum_imag >>> 13);
     assign locate_turn = $signed(cordic_angle - first_angle);
     assign locate_rounded = (17'(locate_turn) + 17'sd128) >>> 8;
 
-    assign cordic_load = state == LOCATE_LOAD || (state == LOCATE_FIRST && !cordic_busy);
-    assign cordic_in_x = state == LOCATE_LOAD ? 20'(best_first_real) : 20'(best_second_real);
-    assign cordic_in_y = state == LOCATE_LOAD ? 20'(best_first_imag) : 20'(best_second_imag);
+    assign cordic_load = !cordic_loaded && (state == LOCATE_FIRST || (state == LOCATE_SECOND && !refine_active));
+    assign cordic_in_x = state == LOCATE_FIRST ? 20'(best_first_real) : 20'(best_second_real);
+    assign cordic_in_y = state == LOCATE_FIRST ? 20'(best_first_imag) : 20'(best_second_imag);
 
     aisrx_cordic u_cordic (
         .clk(gclk),
@@ -424,10 +690,6 @@ module aisrx_canceller (
     logic signed [9:0]  emit_cos;
     logic signed [9:0]  emit_sin;
     logic               trials_busy;
-    logic signed [35:0] early_sum_real;
-    logic signed [35:0] early_sum_imag;
-    logic signed [35:0] late_sum_real;
-    logic signed [35:0] late_sum_imag;
     logic               trial_clear;
 
     function automatic logic signed [4:0] gain_shift(input logic [3:0] gain, input logic [3:0] reference);
@@ -442,6 +704,7 @@ module aisrx_canceller (
                       && !(state == SUBTRACT && word_begin && pending_words == 2'd3)
                       && !(state == ESTIMATE && pass_kind == PASS_TRIAL && mod_m == HALF_M && !half_taken);
     assign active = state == ESTIMATE || state == SUBTRACT;
+    assign half_split = state == ESTIMATE && mod_m == HALF_M && !half_taken && drained;
     assign wanted_address = job_hit ? cache_address + 9'd1 : job_sample[9:1];
     assign job_gain = stream_gains[{gain_sample[10:7], 2'b00} +: 4];
 
@@ -460,6 +723,7 @@ module aisrx_canceller (
         .clk(gclk),
         .clear(trial_clear),
         .valid(trial_emit),
+        .split(half_split),
         .early_real(previous_half[1][7:0]),
         .early_imag(previous_half[1][15:8]),
         .early_shift(early_shift),
@@ -468,11 +732,21 @@ module aisrx_canceller (
         .late_shift(late_shift),
         .model_cos(emit_cos),
         .model_sin(emit_sin),
+        .select_late(refine_trial == 2'd2),
+        .select_second(refine_second),
         .busy(trials_busy),
         .early_sum_real(early_sum_real),
         .early_sum_imag(early_sum_imag),
         .late_sum_real(late_sum_real),
-        .late_sum_imag(late_sum_imag)
+        .late_sum_imag(late_sum_imag),
+        .m1_real(outer_m1_real),
+        .m1_imag(outer_m1_imag),
+        .m2(outer_m2),
+        .m3_real(outer_m3_real),
+        .m3_imag(outer_m3_imag),
+        .energy_real(outer_energy_real),
+        .energy_imag(outer_energy_imag),
+        .energy_cross(outer_energy_cross)
     );
 
     // Pipeline
@@ -545,6 +819,53 @@ module aisrx_canceller (
     logic [8:0]         p7_rest_real;
     logic [8:0]         p7_rest_imag;
 
+    // Moment terms of the middle trial: |x|^2 from the p1 operands, p and the scaled power at p4. The
+    // products are shared over p4 and p5, which never hold samples at once.
+    logic [15:0]        p1_real_square;
+    logic [15:0]        p1_imag_square;
+    logic [15:0]        p2_square;
+    logic [15:0]        split_square;
+    logic [15:0]        p3_square;
+    logic signed [10:0] p4_term_real;
+    logic signed [10:0] p4_term_imag;
+    logic [15:0]        p4_power;
+    logic signed [10:0] p5_term_real;
+    logic signed [10:0] p5_term_imag;
+    logic [15:0]        p5_power;
+    logic [15:0]        middle_power;
+    logic signed [10:0] middle_left;
+    logic signed [10:0] middle_right;
+    logic signed [26:0] middle_power_product;
+    logic signed [20:0] middle_term_product;
+    logic [19:0]        middle_imag_square;
+
+    function automatic logic signed [10:0] limit_term(input logic signed [35:0] value);
+        logic signed [35:0] quarter;
+        quarter = value >>> 6;
+        limit_term = quarter > 36'sd1023 ? 11'sd1023 : quarter < -36'sd1023 ? -11'sd1023 : 11'(quarter);
+    endfunction
+
+    function automatic logic [15:0] scale_power(input logic [15:0] power, input logic signed [4:0] shift);
+        logic [3:0]  up;
+        logic [29:0] raised;
+        up = 4'(-shift);
+        raised = {14'd0, power} << {up, 1'b0};
+        if (shift >= 0) begin
+            scale_power = power >> {shift[2:0], 1'b0};
+        end else begin
+            scale_power = raised > 30'd65535 ? 16'd65535 : raised[15:0];
+        end
+    endfunction
+
+    assign p1_real_square = $signed(p1_operand_real[7:0]) * $signed(p1_operand_real[7:0]);
+    assign p1_imag_square = $signed(p1_operand_imag[7:0]) * $signed(p1_operand_imag[7:0]);
+    assign middle_power = p5_valid ? p5_power : p4_power;
+    assign middle_left = p5_valid ? p5_term_real : p4_term_real;
+    assign middle_right = p5_valid ? p5_term_imag : p4_term_real;
+    assign middle_power_product = $signed({1'b0, middle_power}) * middle_right;
+    assign middle_term_product = middle_left * middle_right;
+    assign middle_imag_square = p4_term_imag * p4_term_imag;
+
     assign drained = !p1_valid && !p2_real_valid && !p2_imag_valid && !split_real_valid && !split_imag_valid
                      && !p3_valid && !p4_valid && !p5_valid && !p6_valid && !p7_valid && !trials_busy;
 
@@ -567,8 +888,6 @@ module aisrx_canceller (
     logic [8:0]         sum_slice_imag [4];
     logic [2:0]         carry_real;
     logic [2:0]         carry_imag;
-    logic signed [35:0] sum_real;
-    logic signed [35:0] sum_imag;
     logic signed [35:0] scaled_real;
     logic signed [35:0] scaled_imag;
 
@@ -668,6 +987,11 @@ module aisrx_canceller (
             rotate_product_valid <= 1'b0;
             square_held_valid <= 1'b0;
             square_product_valid <= 1'b0;
+            refine_active <= 1'b0;
+            refine_held_valid <= 1'b0;
+            refine_product_valid <= 1'b0;
+            refine_fold_valid <= 1'b0;
+            cordic_loaded <= 1'b0;
             pending_words <= 2'd0;
             result_full <= 1'b0;
             writeback_valid <= 1'b0;
@@ -774,6 +1098,7 @@ module aisrx_canceller (
             p2_i <= p1_i;
             p2_q <= p1_q;
             p2_shift <= p1_shift;
+            p2_square <= p1_real_square + p1_imag_square;
             p2_cos_product <= cos_operand * p1_cos;
             p2_sin_product <= sin_operand * p1_sin;
 
@@ -784,6 +1109,7 @@ module aisrx_canceller (
             split_i <= p2_i;
             split_q <= p2_q;
             split_shift <= p2_shift;
+            split_square <= p2_square;
             split_low <= {1'b0, p2_cos_product[11:0]} + {1'b0, sin_term[11:0]} + 13'(subtract_sin);
             split_cos_high <= p2_cos_product[23:12];
             split_sin_high <= sin_term[23:12];
@@ -794,6 +1120,7 @@ module aisrx_canceller (
             p3_i <= split_i;
             p3_q <= split_q;
             p3_shift <= split_shift;
+            p3_square <= split_square;
             if (split_real_valid) begin
                 p3_real <= {high_sum, split_low[11:0]};
             end
@@ -808,6 +1135,13 @@ module aisrx_canceller (
             p4_q <= p3_q;
             p4_real <= estimating ? scaled_real : halved_real;
             p4_imag <= estimating ? scaled_imag : halved_imag;
+            p4_term_real <= limit_term(scaled_real);
+            p4_term_imag <= limit_term(scaled_imag);
+            p4_power <= scale_power(p3_square, p3_shift);
+
+            p5_term_real <= p4_term_real;
+            p5_term_imag <= p4_term_imag;
+            p5_power <= p4_power;
 
             p5_valid <= p4_valid;
             p5_half <= p4_half;
@@ -880,27 +1214,155 @@ module aisrx_canceller (
                 end
             end
 
-            // Trial power and amplitude datapaths
-            rotate_operand_held <= rotate_operand;
-            rotate_factor_held <= rotate_factor;
-            rotate_held_valid <= state == AMPLITUDE;
-            rotate_held_subtract <= rotate_index == 3'd1 || rotate_index == 3'd3;
-            rotate_held_target <= rotate_index[2];
-            rotate_product <= rotate_operand_held * rotate_factor_held;
-            rotate_product_valid <= rotate_held_valid;
-            rotate_subtract <= rotate_held_subtract;
-            rotate_target <= rotate_held_target;
+            // Middle trial's moments
+            if (p4_valid && estimating) begin
+                middle_m1_real <= middle_m1_real + 19'(p4_term_real);
+                middle_m1_imag <= middle_m1_imag + 19'(p4_term_imag);
+                middle_m2 <= middle_m2 + 24'(p4_power);
+                middle_m3_real <= middle_m3_real + 35'(middle_power_product);
+                middle_energy_real <= middle_energy_real + 28'(middle_term_product);
+                middle_energy_imag <= middle_energy_imag + 28'(middle_imag_square);
+            end
+            if (p5_valid && estimating) begin
+                middle_m3_imag <= middle_m3_imag + 35'(middle_power_product);
+                middle_energy_cross <= middle_energy_cross + 29'(middle_term_product);
+            end
+
+            // Shared multipliers
+            real_operand_held <= real_operand;
+            real_factor_held <= real_factor;
+            imag_operand_held <= imag_operand;
+            imag_factor_held <= imag_factor;
+            real_product <= real_operand_held * real_factor_held;
+            imag_product <= imag_operand_held * imag_factor_held;
+
+            // Trial powers, a slice of each part per cycle
             square_held_valid <= square_issue;
             square_held_slice <= square_slice;
             square_product_valid <= square_held_valid;
             square_product_slice <= square_held_slice;
             if (square_product_valid) begin
-                trial_power <= trial_power + square_term;
+                trial_power <= (square_product_slice == 2'd0 ? 47'd0 : trial_power)
+                               + 47'(square_term_real) + 47'(square_term_imag);
             end
-            if (rotate_product_valid && rotate_target) begin
-                rotate_imag <= rotate_imag + 42'(rotate_term);
-            end else if (rotate_product_valid) begin
-                rotate_real <= rotate_real + 42'(rotate_term);
+
+            // Amplitude, real part on the real multiplier and imaginary part on the other
+            rotate_held_valid <= state == AMPLITUDE;
+            rotate_held_subtract <= rotate_index[0];
+            rotate_product_valid <= rotate_held_valid;
+            rotate_subtract <= rotate_held_subtract;
+            if (rotate_product_valid) begin
+                rotate_real <= rotate_real + rotate_term;
+                rotate_imag <= rotate_imag + imag_product;
+            end
+
+            // Refinement products and their sums
+            refine_held_valid <= refine_issue;
+            refine_held_term <= refine_term;
+            refine_held_slice <= refine_step[0];
+            refine_product_valid <= refine_held_valid;
+            refine_product_term <= refine_held_term;
+            refine_product_slice <= refine_held_slice;
+            refine_fold_valid <= refine_product_valid && refine_product_slice;
+            refine_fold_term <= refine_product_term;
+            if (refine_product_valid) begin
+                case (refine_product_term)
+                    3'd1, 3'd4: begin
+                        refine_acc_real <= refine_start_real + refine_part_real;
+                        refine_acc_imag <= refine_start_imag + refine_part_imag;
+                    end
+                    3'd3: refine_acc_real <= refine_start_real + refine_part_real - refine_part_imag;
+                    default: refine_acc_real <= refine_start_real + refine_part_real + refine_part_imag;
+                endcase
+            end
+
+            // Y = 16 M3 - M1 A / N - conj(M1) M4 / N + 2 |M1|^2 M1 / N^2, each quotient floored
+            if (refine_active && refine_step == 5'd0) begin
+                refine_y_real <= 44'(set_m3_real) <<< 4;
+                refine_y_imag <= 44'(set_m3_imag) <<< 4;
+            end
+            if (refine_fold_valid) begin
+                case (refine_fold_term)
+                    3'd0: magnitude_n <= 29'(refine_acc_real >>> 8);
+                    3'd1: begin
+                        refine_y_real <= refine_y_real - 44'(refine_acc_real >>> 8);
+                        refine_y_imag <= refine_y_imag - 44'(refine_acc_imag >>> 8);
+                    end
+                    3'd2: refine_y_real <= refine_y_real - 44'(refine_acc_real >>> 8);
+                    3'd3: refine_y_imag <= refine_y_imag - 44'(refine_acc_real >>> 8);
+                    default: begin
+                        refine_y_real <= refine_y_real + 44'(refine_acc_real >>> 7);
+                        refine_y_imag <= refine_y_imag + 44'(refine_acc_imag >>> 7);
+                    end
+                endcase
+            end
+
+            // Q = M5 - |M1|^2 / N, its multiples for the divider and the skip test
+            if (refine_active && refine_step == 5'd5) begin
+                refine_q <= $signed(30'(set_m5) - 30'(magnitude_n));
+            end
+            if (refine_active && refine_step == 5'd6) begin
+                refine_q3 <= 31'(refine_q) + {refine_q, 1'b0};
+                refine_skip <= refine_q <= 30'sd0 || $signed({refine_q, 6'd0}) < $signed({7'd0, magnitude_n});
+            end
+
+            // |Y| << 14 / Q, two quotient bits a cycle. |Y| >> 10 at or above Q saturates the quotient.
+            if (refine_active && refine_step == REFINE_LOAD) begin
+                remainder_real <= refine_abs_real[38:10];
+                remainder_imag <= refine_abs_imag[38:10];
+                dividend_real <= refine_abs_real[9:0];
+                dividend_imag <= refine_abs_imag[9:0];
+                over_real <= |refine_abs_real[43:39];
+                over_imag <= |refine_abs_imag[43:39];
+                negative_real <= refine_y_real[43];
+                negative_imag <= refine_y_imag[43];
+            end
+            if (refine_active && refine_step > REFINE_LOAD && refine_step < REFINE_DONE) begin
+                remainder_real <= step_real[28:0];
+                remainder_imag <= step_imag[28:0];
+                dividend_real <= {dividend_real[7:0], 2'b00};
+                dividend_imag <= {dividend_imag[7:0], 2'b00};
+                quotient_real <= {quotient_real[21:0], step_real[30:29]};
+                quotient_imag <= {quotient_imag[21:0], step_imag[30:29]};
+            end
+            if (refine_active && refine_step == REFINE_LOAD + 5'd1) begin
+                saturated_real <= over_real || {1'b0, remainder_real} >= refine_q;
+                saturated_imag <= over_imag || {1'b0, remainder_imag} >= refine_q;
+            end
+
+            // Refinement jobs: the first halves of the three trials during the pass, then the best
+            // trial's second half
+            if (refine_active) begin
+                refine_step <= refine_step + 5'd1;
+            end
+            if (refine_active && refine_step == REFINE_DONE) begin
+                if (refine_second) begin
+                    best_second_real <= saturate(second_refined_real >>> 12);
+                    best_second_imag <= saturate(second_refined_imag >>> 12);
+                    second_half_real <= 31'(second_refined_real >>> 5);
+                    second_half_imag <= 31'(second_refined_imag >>> 5);
+                    refine_active <= 1'b0;
+                end else begin
+                    first_correction_real[refine_trial] <= refine_correction_real;
+                    first_correction_imag[refine_trial] <= refine_correction_imag;
+                    refine_trial <= refine_trial + 2'd1;
+                    refine_step <= 5'd0;
+                    if (refine_trial == 2'd2) begin
+                        refine_active <= 1'b0;
+                    end
+                end
+            end
+            if (half_split) begin
+                refine_active <= 1'b1;
+                refine_trial <= 2'd0;
+                refine_second <= 1'b0;
+                refine_step <= 5'd0;
+            end
+            if (state == TRIAL_POWER && power_step == 4'd12) begin
+                refine_active <= 1'b1;
+                refine_trial <= compare_wins ? 2'd2 : best_trial;
+                refine_second <= 1'b1;
+                refine_step <= 5'd0;
             end
 
             case (state)
@@ -930,6 +1392,14 @@ module aisrx_canceller (
                             sum_slice_real[k] <= '0;
                             sum_slice_imag[k] <= '0;
                         end
+                        middle_m1_real <= '0;
+                        middle_m1_imag <= '0;
+                        middle_m2 <= '0;
+                        middle_m3_real <= '0;
+                        middle_m3_imag <= '0;
+                        middle_energy_real <= '0;
+                        middle_energy_imag <= '0;
+                        middle_energy_cross <= '0;
                         result_address <= pass_time[9:1];
                         result_mask <= 4'b0000;
                         mod_r <= 2'd0;
@@ -961,14 +1431,18 @@ module aisrx_canceller (
                         end
                         mod_last <= pass_kind == PASS_SUBTRACT ? {cancel_symbols, 2'b00}
                                                                : 10'(ESTIMATE_START + ESTIMATE_SAMPLES - 1);
-                        state <= pass_kind == PASS_SUBTRACT ? SUBTRACT : ESTIMATE;
+                        if (pass_kind == PASS_SUBTRACT) begin
+                            state <= SUBTRACT;
+                        end else begin
+                            state <= ESTIMATE;
+                        end
                     end
                 end
 
                 // The trial pass stops after 256 samples of the window until the pipelines have drained,
-                // to take the sums of the first half.
+                // to take the sums and moments of the first half.
                 ESTIMATE: begin
-                    if (mod_m == HALF_M && !half_taken && drained) begin
+                    if (half_split) begin
                         half_taken <= 1'b1;
                         half_real <= sum_real;
                         half_imag <= sum_imag;
@@ -976,88 +1450,97 @@ module aisrx_canceller (
                         early_half_imag <= early_sum_imag;
                         late_half_real <= late_sum_real;
                         late_half_imag <= late_sum_imag;
+                        middle_first_m1_real <= middle_m1_real;
+                        middle_first_m1_imag <= middle_m1_imag;
+                        middle_first_m2 <= middle_m2;
+                        middle_first_m3_real <= middle_m3_real;
+                        middle_first_m3_imag <= middle_m3_imag;
+                        middle_first_energy_real <= middle_energy_real;
+                        middle_first_energy_imag <= middle_energy_imag;
+                        middle_first_energy_cross <= middle_energy_cross;
+                        middle_m1_real <= '0;
+                        middle_m1_imag <= '0;
+                        middle_m2 <= '0;
+                        middle_m3_real <= '0;
+                        middle_m3_imag <= '0;
+                        middle_energy_real <= '0;
+                        middle_energy_imag <= '0;
+                        middle_energy_cross <= '0;
                     end
                     if (mod_emit && mod_m == mod_last) begin
                         state <= TRIAL_WAIT;
                     end
                 end
 
+                // The first halves' refinements finish long before the pass does.
                 TRIAL_WAIT: begin
-                    if (drained) begin
+                    if (drained && !refine_active) begin
                         trial <= 2'd0;
                         power_step <= 4'd0;
                         state <= TRIAL_POWER;
                     end
                 end
 
-                // Power of the unsaturated estimate: three slices of the real part, three of the
-                // imaginary part, and two cycles until the last product is summed
+                // Powers of the unsaturated estimates. Ties keep the earlier trial, the decoder's start
+                // first. The best trial's second half starts its refinement with the last comparison.
                 TRIAL_POWER: begin
                     power_step <= power_step + 4'd1;
-                    case (power_step)
-                        4'd0: begin
-                            square_held <= estimate_real;
-                            trial_power <= '0;
-                        end
-                        4'd3: square_held <= estimate_imag;
-                        4'd8: state <= TRIAL_COMPARE;
-                        default: ;
-                    endcase
-                end
-
-                // Ties keep the earlier trial, the decoder's start first.
-                TRIAL_COMPARE: begin
-                    power_step <= 4'd0;
-                    if (trial == 2'd0 || trial_power > best_power) begin
-                        best_power <= trial_power;
-                        best_trial <= trial;
-                        best_shift <= trial_shift;
-                        best_first_real <= saturate(trial_half_real >>> 12);
-                        best_first_imag <= saturate(trial_half_imag >>> 12);
-                    end
-                    if (trial == 2'd2) begin
-                        state <= LOCATE_LOAD;
-                    end else begin
+                    if (power_step == 4'd0 || power_step == 4'd3 || power_step == 4'd6) begin
+                        square_held_real <= estimate_real;
+                        square_held_imag <= estimate_imag;
                         trial <= trial + 2'd1;
-                        state <= TRIAL_POWER;
+                    end
+                    if ((power_step == 4'd6 || power_step == 4'd9 || power_step == 4'd12) && compare_wins) begin
+                        best_power <= trial_power;
+                        best_trial <= compare_trial;
+                        best_shift <= compare_shift;
+                    end
+                    if (power_step == 4'd12) begin
+                        state <= LOCATE_LOAD;
                     end
                 end
 
-                // Carrier correction from the turn between the halves, 256 samples apart
                 LOCATE_LOAD: begin
-                    first_half_real <= 31'(trial_half_real >>> 5);
-                    first_half_imag <= 31'(trial_half_imag >>> 5);
-                    second_half_real <= 31'(trial_second_real >>> 5);
-                    second_half_imag <= 31'(trial_second_imag >>> 5);
-                    best_second_real <= saturate(trial_second_real >>> 12);
-                    best_second_imag <= saturate(trial_second_imag >>> 12);
+                    first_half_real <= 31'(first_refined_real >>> 5);
+                    first_half_imag <= 31'(first_refined_imag >>> 5);
+                    best_first_real <= saturate(first_refined_real >>> 12);
+                    best_first_imag <= saturate(first_refined_imag >>> 12);
+                    second_base_real <= trial_second_real;
+                    second_base_imag <= trial_second_imag;
                     state <= LOCATE_FIRST;
                 end
 
+                // Carrier correction from the turn between the refined halves, 256 samples apart
                 LOCATE_FIRST: begin
-                    if (!cordic_busy) begin
+                    if (!cordic_loaded) begin
+                        cordic_loaded <= 1'b1;
+                    end else if (!cordic_busy) begin
                         first_angle <= cordic_angle;
+                        cordic_loaded <= 1'b0;
                         state <= LOCATE_SECOND;
                     end
                 end
 
                 LOCATE_SECOND: begin
-                    if (!cordic_busy) begin
+                    if (!cordic_loaded) begin
+                        cordic_loaded <= !refine_active;
+                    end else if (!cordic_busy) begin
+                        cordic_loaded <= 1'b0;
                         correction <= 16'(locate_rounded);
                         pass_step <= cancel_step + 16'(locate_rounded);
                         pass_time <= cancel_time[10:0] + {{9{best_shift[1]}}, best_shift};
-                        rotate_index <= 3'd0;
+                        rotate_index <= 2'd0;
                         rotate_real <= '0;
                         rotate_imag <= '0;
                         state <= AMPLITUDE;
                     end
                 end
 
-                // The amplitude: each half turned back by the correction at its middle sample, eight
-                // products through one multiplier
+                // The amplitude: each half turned back by the correction at its middle sample, four
+                // products on each multiplier
                 AMPLITUDE: begin
-                    rotate_index <= rotate_index + 3'd1;
-                    if (rotate_index == 3'd7) begin
+                    rotate_index <= rotate_index + 2'd1;
+                    if (rotate_index == 2'd3) begin
                         state <= AMPLITUDE_SUM;
                     end
                 end

@@ -1,10 +1,12 @@
 // Correlations of the two outer trial starts with the unit burst: x conj(u), each product scaled by its
 // gain shift and summed over the pass. A trial sample comes at most every other cycle, so one datapath
-// takes the early trial's sample in that cycle and the late trial's in the next.
+// takes the early trial's sample in that cycle and the late trial's in the next. Beside the sums it keeps
+// each trial's refinement moments, the first half's copied out when split arrives.
 module aisrx_canceller_trial (
     input  logic               clk,
     input  logic               clear,
     input  logic               valid,
+    input  logic               split,
     input  logic signed [7:0]  early_real,
     input  logic signed [7:0]  early_imag,
     input  logic signed [4:0]  early_shift,
@@ -13,11 +15,21 @@ module aisrx_canceller_trial (
     input  logic signed [4:0]  late_shift,
     input  logic signed [9:0]  model_cos,
     input  logic signed [9:0]  model_sin,
+    input  logic               select_late,
+    input  logic               select_second,
     output logic               busy,
     output logic signed [35:0] early_sum_real,
     output logic signed [35:0] early_sum_imag,
     output logic signed [35:0] late_sum_real,
-    output logic signed [35:0] late_sum_imag
+    output logic signed [35:0] late_sum_imag,
+    output logic signed [18:0] m1_real,
+    output logic signed [18:0] m1_imag,
+    output logic [23:0]        m2,
+    output logic signed [34:0] m3_real,
+    output logic signed [34:0] m3_imag,
+    output logic [27:0]        energy_real,
+    output logic [27:0]        energy_imag,
+    output logic signed [28:0] energy_cross
 );
 
     logic               held_valid;
@@ -42,6 +54,11 @@ module aisrx_canceller_trial (
     logic signed [18:0] product_real;
     logic signed [18:0] product_imag;
     logic signed [4:0]  product_shift;
+    logic [15:0]        product_square;
+    logic [15:0]        input_real_square;
+    logic [15:0]        input_imag_square;
+    logic signed [35:0] shifted_real;
+    logic signed [35:0] shifted_imag;
 
     logic               scaled_valid;
     logic               scaled_late;
@@ -50,13 +67,87 @@ module aisrx_canceller_trial (
     logic signed [35:0] total_real;
     logic signed [35:0] total_imag;
 
+    // Moment terms of the scaled sample and the sums of both trials (0 early, 1 late)
+    logic signed [10:0] term_real;
+    logic signed [10:0] term_imag;
+    logic [15:0]        term_power;
+    logic signed [26:0] power_real;
+    logic signed [26:0] power_imag;
+    logic [19:0]        square_real;
+    logic [19:0]        square_imag;
+    logic signed [20:0] square_cross;
+
+    logic signed [18:0] m1_real_sum [2];
+    logic signed [18:0] m1_imag_sum [2];
+    logic [23:0]        m2_sum [2];
+    logic signed [34:0] m3_real_sum [2];
+    logic signed [34:0] m3_imag_sum [2];
+    logic [27:0]        energy_real_sum [2];
+    logic [27:0]        energy_imag_sum [2];
+    logic signed [28:0] energy_cross_sum [2];
+
+    logic signed [18:0] m1_real_first [2];
+    logic signed [18:0] m1_imag_first [2];
+    logic [23:0]        m2_first [2];
+    logic signed [34:0] m3_real_first [2];
+    logic signed [34:0] m3_imag_first [2];
+    logic [27:0]        energy_real_first [2];
+    logic [27:0]        energy_imag_first [2];
+    logic signed [28:0] energy_cross_first [2];
+
+    function automatic logic signed [10:0] limit_term(input logic signed [35:0] value);
+        logic signed [35:0] quarter;
+        quarter = value >>> 6;
+        limit_term = quarter > 36'sd1023 ? 11'sd1023 : quarter < -36'sd1023 ? -11'sd1023 : 11'(quarter);
+    endfunction
+
+    function automatic logic [15:0] scale_power(input logic [15:0] power, input logic signed [4:0] shift);
+        logic [3:0]  up;
+        logic [29:0] raised;
+        up = 4'(-shift);
+        raised = {14'd0, power} << {up, 1'b0};
+        if (shift >= 0) begin
+            scale_power = power >> {shift[2:0], 1'b0};
+        end else begin
+            scale_power = raised > 30'd65535 ? 16'd65535 : raised[15:0];
+        end
+    endfunction
+
     assign busy = held_valid || input_valid || product_valid || scaled_valid;
     assign real_cos = input_real * input_cos;
     assign imag_sin = input_imag * input_sin;
     assign imag_cos = input_imag * input_cos;
     assign real_sin = input_real * input_sin;
+    assign input_real_square = input_real * input_real;
+    assign input_imag_square = input_imag * input_imag;
     assign total_real = (scaled_late ? late_sum_real : early_sum_real) + scaled_real;
     assign total_imag = (scaled_late ? late_sum_imag : early_sum_imag) + scaled_imag;
+
+    always_comb begin
+        if (product_shift >= 0) begin
+            shifted_real = 36'(product_real) >>> product_shift;
+            shifted_imag = 36'(product_imag) >>> product_shift;
+        end else begin
+            shifted_real = 36'(product_real) <<< (-product_shift);
+            shifted_imag = 36'(product_imag) <<< (-product_shift);
+        end
+    end
+
+    assign power_real = $signed({1'b0, term_power}) * term_real;
+    assign power_imag = $signed({1'b0, term_power}) * term_imag;
+    assign square_real = term_real * term_real;
+    assign square_imag = term_imag * term_imag;
+    assign square_cross = term_real * term_imag;
+
+    // Selected moment set
+    assign m1_real = select_second ? m1_real_sum[select_late] : m1_real_first[select_late];
+    assign m1_imag = select_second ? m1_imag_sum[select_late] : m1_imag_first[select_late];
+    assign m2 = select_second ? m2_sum[select_late] : m2_first[select_late];
+    assign m3_real = select_second ? m3_real_sum[select_late] : m3_real_first[select_late];
+    assign m3_imag = select_second ? m3_imag_sum[select_late] : m3_imag_first[select_late];
+    assign energy_real = select_second ? energy_real_sum[select_late] : energy_real_first[select_late];
+    assign energy_imag = select_second ? energy_imag_sum[select_late] : energy_imag_first[select_late];
+    assign energy_cross = select_second ? energy_cross_sum[select_late] : energy_cross_first[select_late];
 
     always_ff @(posedge clk) begin
         if (clear) begin
@@ -68,6 +159,16 @@ module aisrx_canceller_trial (
             early_sum_imag <= '0;
             late_sum_real <= '0;
             late_sum_imag <= '0;
+            for (int k = 0; k < 2; k++) begin
+                m1_real_sum[k] <= '0;
+                m1_imag_sum[k] <= '0;
+                m2_sum[k] <= '0;
+                m3_real_sum[k] <= '0;
+                m3_imag_sum[k] <= '0;
+                energy_real_sum[k] <= '0;
+                energy_imag_sum[k] <= '0;
+                energy_cross_sum[k] <= '0;
+            end
         end else begin
             // Early sample now, late sample held for the next cycle
             held_valid <= valid;
@@ -93,16 +194,15 @@ module aisrx_canceller_trial (
             product_real <= 19'(real_cos) + 19'(imag_sin);
             product_imag <= 19'(imag_cos) - 19'(real_sin);
             product_shift <= input_shift;
+            product_square <= input_real_square + input_imag_square;
 
             scaled_valid <= product_valid;
             scaled_late <= product_late;
-            if (product_shift >= 0) begin
-                scaled_real <= 36'(product_real) >>> product_shift;
-                scaled_imag <= 36'(product_imag) >>> product_shift;
-            end else begin
-                scaled_real <= 36'(product_real) <<< (-product_shift);
-                scaled_imag <= 36'(product_imag) <<< (-product_shift);
-            end
+            scaled_real <= shifted_real;
+            scaled_imag <= shifted_imag;
+            term_real <= limit_term(shifted_real);
+            term_imag <= limit_term(shifted_imag);
+            term_power <= scale_power(product_square, product_shift);
 
             if (scaled_valid && scaled_late) begin
                 late_sum_real <= total_real;
@@ -110,6 +210,39 @@ module aisrx_canceller_trial (
             end else if (scaled_valid) begin
                 early_sum_real <= total_real;
                 early_sum_imag <= total_imag;
+            end
+
+            if (scaled_valid) begin
+                m1_real_sum[scaled_late] <= m1_real_sum[scaled_late] + 19'(term_real);
+                m1_imag_sum[scaled_late] <= m1_imag_sum[scaled_late] + 19'(term_imag);
+                m2_sum[scaled_late] <= m2_sum[scaled_late] + 24'(term_power);
+                m3_real_sum[scaled_late] <= m3_real_sum[scaled_late] + 35'(power_real);
+                m3_imag_sum[scaled_late] <= m3_imag_sum[scaled_late] + 35'(power_imag);
+                energy_real_sum[scaled_late] <= energy_real_sum[scaled_late] + 28'(square_real);
+                energy_imag_sum[scaled_late] <= energy_imag_sum[scaled_late] + 28'(square_imag);
+                energy_cross_sum[scaled_late] <= energy_cross_sum[scaled_late] + 29'(square_cross);
+            end
+
+            // The first half's moments move out and the sums restart for the second.
+            if (split) begin
+                for (int k = 0; k < 2; k++) begin
+                    m1_real_first[k] <= m1_real_sum[k];
+                    m1_imag_first[k] <= m1_imag_sum[k];
+                    m2_first[k] <= m2_sum[k];
+                    m3_real_first[k] <= m3_real_sum[k];
+                    m3_imag_first[k] <= m3_imag_sum[k];
+                    energy_real_first[k] <= energy_real_sum[k];
+                    energy_imag_first[k] <= energy_imag_sum[k];
+                    energy_cross_first[k] <= energy_cross_sum[k];
+                    m1_real_sum[k] <= '0;
+                    m1_imag_sum[k] <= '0;
+                    m2_sum[k] <= '0;
+                    m3_real_sum[k] <= '0;
+                    m3_imag_sum[k] <= '0;
+                    energy_real_sum[k] <= '0;
+                    energy_imag_sum[k] <= '0;
+                    energy_cross_sum[k] <= '0;
+                end
             end
         end
     end

@@ -975,8 +975,8 @@ module aisrx_tb;
     // Cancellation of a lone strong burst, then of a strong burst with a weaker one 10 samples later, then
     // of pairs 6.5 and 8 dB apart whose weaker burst pulls the stronger one's carrier or start, then of
     // pairs whose stronger burst the lanes place on a sidelobe of its training, then of a pair whose
-    // stronger burst decodes only from the runner-up timing offset, then of pairs 15 dB apart whose
-    // training sequences overlap 2,400 Hz apart
+    // stronger burst decodes only from the runner-up timing offset, then of pairs 15, 9 and 6.5 dB apart
+    // whose training sequences overlap 2,400 Hz apart
     task automatic run_cancel();
         run_case("cancel");
         wait_clk(8);
@@ -994,6 +994,12 @@ module aisrx_tb;
         wait_clk(8);
         feed_stop = 1'b0;
         run_case("residue");
+        wait_clk(8);
+        feed_stop = 1'b0;
+        run_case("residue9");
+        wait_clk(8);
+        feed_stop = 1'b0;
+        run_case("residue6");
     endtask
 
     // Case fast at 64 cycles a strobe throughout. The first hop cancels bursts that start 16 and 8 samples
@@ -2198,7 +2204,7 @@ module aisrx_tb;
             "flow":     cycle_limit = 1_500_000;
             "history":  cycle_limit = 1_500_000;
             "lags":     cycle_limit = 2_000_000;
-            "cancel":   cycle_limit = 1_500_000;
+            "cancel":   cycle_limit = 2_200_000;
             "axi":      cycle_limit = 600_000;
             default:    cycle_limit = 1_200_000;
         endcase
@@ -2217,7 +2223,7 @@ module aisrx_tb;
             "lags":     run_lags();
             "fast":     run_fast();
             "edge", "doppler", "traffic", "margins", "overlap", "pairs", "sidelobe", "saturate", "moved",
-            "timing", "residue":
+            "timing", "residue", "residue9", "residue6":
                         run_case(test_name);
             default:    fail($sformatf("unknown test %s", test_name));
         endcase

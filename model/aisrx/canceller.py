@@ -30,6 +30,11 @@ PHASE_PULSE = [2, 22, 156, 706, 2163, 4780, 8192, 11604, 14221, 15678, 16228, 16
 ESTIMATE_START = 96
 ESTIMATE_SAMPLES = 512
 
+# Refinement terms: p saturates at +-1023 (1/4 ring LSB), the power at 65535, the correction at 2^24 - 1
+P_LIMIT = 1023
+XX_LIMIT = 65535
+CORRECTION_LIMIT = (1 << 24) - 1
+
 
 def sine(index):
     quadrant = (index >> 5) & 3
@@ -111,12 +116,30 @@ def saturate(value):
     return max(-8191, min(8191, value))
 
 
-def correlate(ring, burst, gain_hist, gain_delay):
-    """Correlation with the unit burst over samples 96..351 and 352..607 of the burst."""
+def moment_terms(x, product, shift):
+    """The refinement's terms of one sample: its product scaled to the start gain in 1/4 ring LSB
+    (p, saturated to +-1023) and its power scaled likewise in ring LSB squared (saturated to 65535)."""
+    p = []
+    for value in product:
+        scaled = value >> shift if shift >= 0 else value << -shift
+        p.append(max(-P_LIMIT, min(P_LIMIT, scaled >> 6)))
+    power = x[0] * x[0] + x[1] * x[1]
+    power = power >> (2 * shift) if shift >= 0 else min(XX_LIMIT, power << (-2 * shift))
+    return p, power
+
+
+def correlate(ring, burst, gain_hist, gain_delay, moments=None):
+    """Correlation with the unit burst over samples 96..351 and 352..607 of the burst.
+
+    With a list for `moments`, the refinement's sums of each half are appended to it as
+    [M1 real, M1 imag, M2, M3 real, M3 imag, M4 real, M4 imag, M5]: the sums of p, of the power, of
+    the power times p, of p squared and of |p| squared.
+    """
     stream = burst["stream"]
     time = burst["time"]
     start_gain = gain_at(gain_hist, stream, gain_delay, time)
     sums = [[0, 0], [0, 0]]
+    halves = [[0] * 8, [0] * 8]
     for m in range(ESTIMATE_START, ESTIMATE_START + ESTIMATE_SAMPLES):
         n = time + m
         x = sample(ring, n)
@@ -131,7 +154,53 @@ def correlate(ring, burst, gain_hist, gain_delay):
         else:
             half[0] += product_i << -shift
             half[1] += product_q << -shift
+        (pr, pi), power = moment_terms(x, (product_i, product_q), shift)
+        h = halves[(m - ESTIMATE_START) >> 8]
+        h[0] += pr
+        h[1] += pi
+        h[2] += power
+        h[3] += power * pr
+        h[4] += power * pi
+        h[5] += pr * pr - pi * pi
+        h[6] += 2 * pr * pi
+        h[7] += pr * pr + pi * pi
+    if moments is not None:
+        moments.extend(halves)
     return sums
+
+
+def refine(half_sums, m):
+    """The half's sums moved by the constant-envelope correction of its amplitude.
+
+    In 1/4 ring LSB the half's least-squares amplitude is c = M1 / N (N = 256 samples), and each
+    sample leaves w = p - c and, with |u| taken as 1, a residual power e = |x|^2 - 2 Re(conj(c) p) + |c|^2.
+    A second burst of constant envelope under this one makes e swing with Re(conj(delta) w) when c is
+    off by delta, so the least-squares fit of e - mean(e) on w, Y / Q with Y = sum(e w) and
+    Q = sum(|w|^2), is the correction. In moments, with c = M1 / N:
+        Y = 16 M3 - M1 (16 M2 + M5) / N - conj(M1) M4 / N + 2 |M1|^2 M1 / N^2
+        Q = M5 - |M1|^2 / N
+    Each division by a power of two floors. The correction in the sums' units (16,384 per 1/4 ring
+    LSB) is 16,384 Y / Q, rounded toward zero and saturated to +-(2^24 - 1).
+
+    None is made unless the residual carries at least 1/64 of the half's power (64 Q >= |M1|^2 / N, and
+    Q > 0), that is unless a second signal lies within about 18 dB. Below that the residual of a lone
+    burst is mostly the re-modulation's own error (phase steps of 1/128 cycle, the sine table's
+    rounding), which is not circular, and the fit would move the amplitude by 2 to 5%.
+    """
+    m1r, m1i, m2, m3r, m3i, m4r, m4i, m5 = m
+    a = 16 * m2 + m5
+    magnitude_n = (m1r * m1r + m1i * m1i) >> 8
+    y = [16 * m3r - ((m1r * a) >> 8) - ((m1r * m4r + m1i * m4i) >> 8) + ((magnitude_n * m1r) >> 7),
+         16 * m3i - ((m1i * a) >> 8) - ((m1r * m4i - m1i * m4r) >> 8) + ((magnitude_n * m1i) >> 7)]
+    q = m5 - magnitude_n
+    if 64 * q < magnitude_n or q <= 0:
+        return list(half_sums)
+    result = []
+    for value, total in zip(y, half_sums):
+        quotient = (abs(value) << 14) // q
+        quotient = min(quotient, CORRECTION_LIMIT)
+        result.append(total + (-quotient if value < 0 else quotient))
+    return result
 
 
 def amplitude_of(sums):
@@ -162,13 +231,15 @@ def locate(ring, burst, gain_hist, gain_delay):
     best = None
     for shift in (0, -1, 1):
         time = (burst["time"] + shift) & 0xFFFFFFFF
-        sums = correlate(ring, dict(burst, time=time), gain_hist, gain_delay)
+        moments = []
+        sums = correlate(ring, dict(burst, time=time), gain_hist, gain_delay, moments)
         real = (sums[0][0] + sums[1][0]) >> 13
         imag = (sums[0][1] + sums[1][1]) >> 13
         power = real * real + imag * imag
         if best is None or power > best[0]:
-            best = (power, time, sums)
-    _, time, sums = best
+            best = (power, time, sums, moments)
+    _, time, sums, moments = best
+    sums = [refine(sums[h], moments[h]) for h in range(2)]
     first = [saturate(value >> 12) for value in sums[0]]
     second = [saturate(value >> 12) for value in sums[1]]
     turn = cordic_angle(*second) - cordic_angle(*first)
