@@ -186,7 +186,7 @@ early: $(RESULTS)/3_place.odb
 
 # Sign-off of the routed block: the netlist simulations, the whole sign-off in both modes and
 # the flow's own results. Each runs even when another fails, and any failure fails the target.
-SIGNOFF_CHECKS = signoff-run scan-flush-final four-state-final margins correlation clock-report views views-check
+SIGNOFF_CHECKS = signoff-run scan-flush-final four-state-final gate-copies margins correlation clock-report views views-check
 
 .PHONY: signoff $(SIGNOFF_CHECKS)
 signoff: $(RESULTS)/6_final.gds
@@ -206,6 +206,11 @@ scan-flush-final: $(RESULTS)/6_final.odb
 
 four-state-final: $(RESULTS)/6_final.odb
 	python3 tests/netlist/run_four_state.py --netlist $(RESULTS)/6_final.v
+
+# Stands in for sign-off's equiv and rtl at the clock-gate copies, whose match by behaviour can
+# run out of time in a whole sign-off run (signoff/pending)
+gate-copies: $(RESULTS)/6_final.odb
+	python3 scripts/check_gate_copies.py $(RESULTS)/6_final.v
 
 # Routed timing on the kit's extraction, which the ECO and sign-off use, for the stage margins,
 # the slack correlation and the RC fit. The finishing stage's own report reads the platform's
