@@ -43,3 +43,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 033,aa2c8fe (empty build folder; RTL at 1104bc6),global route (first route; stopped),,,,4848,,,"row M gaps 250 um on run 032's netlist; 157997 instances; placed -0.492 ns, tree +0.197 ns; first global route 4,848 gcells of overflow (54.9% used), 2,056 of the 4,007 reported gcells over SRAMs (1,408 over spectrum bank 1); stopped for the new RTL"
 034,9cc9b04 (RTL at 59e4c4a; synthesis and floorplan from a start at 59e4c4a whose placement diverged and was stopped),detailed route (ECO started),0.075,0.000,0.051,149,0,,"estimate without the training; 157883 instances; utilization 38.0%, 45.3% placed and repaired; Nesterov step held to 1.02; placed +0.338 ns (4.53 m legalized), tree +0.165 ns; first route 115 gcells (44.4% used), stage's route 149 (44.5%); antenna 107 to 0; detailed routing 0 violations in 3,934 s, antenna 111 to 0 after one repair; ECO not ended; not signed off"
 035,9046a29 (empty build folder; RTL at 59e4c4a),sign-off,0.053,0.000,0.052,149,0,,"ECO closing round; stages to the ECO timing round as run 034 (placed +0.338 ns, tree +0.165 ns, global route +0.075 ns, 149 gcells, detailed routing 0 violations); ECO -0.254 to -0.128 (design), -0.000 (timing), +0.053 ns (closing, 2 cells resized); sign-off func setup +0.053 ns at ss, hold +0.052 ns at ff; electrical open (11 slew pins at ss, 1 SRAM read data pin over its capacitance limit)"
+036,5efec5d,global placement (stopped),,,,,,1184254,"canceller refinement from moment sums; 191360 instances; synthesis WNS -0.048 ns against the margin of 3.15 ns (refine_q, operand and moment sums in the canceller); minimum feasible density 0.61; stopped for the canceller's timing"

@@ -237,10 +237,42 @@ the other in the next. The start whose E has the largest power
 (real squared plus imaginary squared, in full, ties keeping T, then T - 1)
 wins. The amplitude multiplier forms the squares, each from three slices of
 the multiplier (9 unsigned bits, 9 unsigned bits and the signed top 5), so
-the powers take no multiplier of their own. The sums S1 and S2 over samples 96..351 and 352..607 of that trial,
-each >> 12 and saturated at +-8191 a component, lie 256 samples apart, and
-the step gains the correction c = (b2 - b1 as signed 16 bits, + 128) >> 8,
-with b1 and b2 their CORDIC angles. The complex amplitude is then
+the powers take no multiplier of their own.
+
+The sums S1 and S2 over samples 96..351 and 352..607 of that trial are each
+refined before use. A second burst under this one adds to each sum a term
+that no correlation with this burst alone removes. Its envelope is constant,
+though. With the right amplitude a, the residual power e = |x - a u|^2 then
+varies only as the second burst allows, while an error d in a makes it swing
+with Re(conj(d) w), where w = x conj(u) - a is the residual seen through the
+model. The refinement fits e - mean(e) on w over the half's 256 samples by
+least squares, taking the real and imaginary parts of w as uncorrelated and
+of equal power, and moves a by the result. It needs five sums a half, which
+the trial pass gathers for all three starts from p = x conj(u) in 1/4 ring
+LSB (the product scaled by its gain shift, >> 6, saturated at +-1,023) and
+the sample power |x|^2 in ring LSB squared (scaled by twice the gain shift,
+saturated at 65,535):
+
+  M1 = sum p, M2 = sum |x|^2, M3 = sum |x|^2 p, M4 = sum p^2, M5 = sum |p|^2
+
+With a = M1 / 256, and each division by a power of two flooring,
+
+  Y = 16 M3 - M1 (16 M2 + M5) / 256 - conj(M1) M4 / 256 + 2 |M1|^2 M1 / 2^16
+
+  Q = M5 - |M1|^2 / 256
+
+and the half's sum moves by 16,384 Y / Q a component, rounded toward zero
+and saturated at +-(2^24 - 1). The refinement is skipped unless
+64 Q >= |M1|^2 / 256, that is unless the residual holds at least 1/64 of the
+half's power (a second signal within about 18 dB). The residual of a lone
+burst is mostly the re-modulation's own error (phase steps of 1/128 cycle and
+the sine table's rounding), which is not circular, so the fit would move its
+amplitude by 2 to 5%.
+
+The refined sums, each >> 12 and saturated at +-8191 a component, lie 256
+samples apart, and the step gains the correction c = (b2 - b1 as signed 16
+bits, + 128) >> 8, with b1 and b2 their CORDIC angles. The complex amplitude
+is then
 
   A = sat((R(S1 >> 5, -224 c) + R(S2 >> 5, -480 c)) >> 16)
 
@@ -250,41 +282,29 @@ limits each component to +-8191. Its magnitude (limited to 4095) is the
 record's mantissa. The subtraction uses the located start, step and A, and so
 does the record.
 
-The training sequence is left out because it repeats every 16 samples, so
+The window leaves out the training sequence. It repeats every 16 samples, so
 its spectrum is a set of lines 2,400 Hz apart, and another burst whose
-carrier lies a multiple of 2,400 Hz away has its training on the same lines.
-Where the two training sequences overlap, the other burst then adds a term of
-its own to the estimate of A and to the turn between the halves. In the
-bench's ``residue`` case (two pairs 15 dB and 2,400 Hz apart, the weaker burst
-starting 24 and 29 samples first) the estimate over samples 0 to 511 was 2.5%
-and 1.6% high and 5.8 and 4.7 degrees off, the carrier correction 2 units
-off, and the residue took 41% of the weaker burst's lane metric in pass 2.
-Without the training it takes 37% and 19%, and the weaker burst is recorded.
-The rest of the term comes from the data of both bursts, which no estimate of
-one burst alone removes. In floating-point trials on the model's rings, the
-same window with the stronger burst's carrier given exactly still took 6% to
-14% of the metric in the six residue pairs of ``model/test_overlap.py``, and a
-fit of both bursts at once, with the weaker burst's whole waveform given, took
-under 2%. The carrier correction's own error, 1 to 2 units (0.6 to 1.2 Hz) in
-these pairs, takes most of the rest once it is carried back over the 350
-samples between the window's middle and the other burst's training.
+carrier lies a multiple of 2,400 Hz away has its training on the same lines,
+where no fit of one burst can tell the two apart. The error that remains
+matters most there, because the stronger burst's residue in its own training
+lies on the weaker burst's training lines and takes from the weaker burst's
+lane metric in the next pass. In the residue pairs of ``model/test_overlap.py``
+(2,400 Hz apart, the weaker burst starting 24 and 29 samples first, 15 to
+6.5 dB down) the refined A of the stronger burst lies within 0.2 to 1.5% of
+its A alone, at the same step. The least-squares sums alone left 10 to 20%
+and a step 2 to 4 units off.
+
+The carrier correction is needed because the detector's decision-directed
+reference is pulled by the other burst at every snapshot. In the 80 draws of
+the carrier and start cases of ``model/test_overlap.py`` its turns left the
+stronger burst up to 6.4 Hz off (2.1 Hz rms), which over 700 samples turns the
+re-modulated burst by up to 0.7 rad.
 
 The powers are compared unsaturated because the estimate of a burst whose
 gain falls inside it is scaled up by up to 2^7 after the step, and a
 saturated component makes the comparison follow the carrier phase rather than
-the fit. Turning the halves back costs only the droop of the correction inside each
-half. Over 120 bursts located in random pairs of ``model/test_overlap.py``,
-with corrections of -8 to +9, the magnitude of A stayed within 0.25% of a
-second correlation with the corrected step. The
-decision-directed reference of the detector is pulled by the other burst at
-every snapshot. Over the 80 draws of the carrier and start cases of
-``model/test_overlap.py``, its turns left the stronger burst up to 6.4 Hz off
-(2.1 Hz rms), which over 700 samples turns the re-modulated burst by up to
-0.7 rad and leaves a residue large enough to pull the next pass's estimates.
-The halves of the full correlation (over samples 0 to 511, before the training
-was left out) left at most 2.9 Hz (1.1 Hz rms), and the
-location moved the decoder's start to the true one in the two draws where
-the timing search was a sample off.
+the fit. Turning the halves back costs only the droop of the correction
+inside each half.
 
 The subtraction rewrites every word from T to T + 4K (K symbols), reading the
 word, replacing the halves that lie in the burst and writing it back with the
@@ -612,65 +632,50 @@ put the lanes' best candidate for the stronger burst 16 samples late, 15
 early and 9 early. The timing case is the pair of the bench's ``timing``
 case. Random pairs put the stronger burst at 75 to 85, the weaker 6.5, 8, 9,
 12 or 15 dB below, their hypotheses at least 6 apart and both trainings 44
-to 100 samples into the block, 400 draws a level from each of two seed
-bases (20,000 and 50,000 plus the draw, with the case seeded at 30,000 and
-60,000 plus the draw). The residue pairs are the bench's ``residue`` pairs
-with the weaker burst 15, 9 and 6.5 dB below, at ``THRESHOLD`` 1,000, 5,000
-and 9,000, which each weaker burst passes alone. The margin pairs are 100
-random pairs 15 dB apart (first seed base) with ``THRESHOLD`` at 0.9 of the
-weaker burst's lane metric measured with it alone. Every burst must
-be recorded at its hypothesis, fine offset 0, its first training sample and a
-level within 10% of 16 times its amplitude, the stronger in pass 1 and the
-weaker in pass 2.
+to 100 samples into the block, 400 draws a level from each of three seed
+bases (20,000, 50,000 and 80,000 plus the draw, with the case seeded at
+30,000, 60,000 and 90,000 plus the draw). The residue pairs are the bench's
+``residue`` pairs with the weaker burst 15, 9 and 6.5 dB below, at
+``THRESHOLD`` 1,000, 5,000 and 9,000, which each weaker burst passes alone.
+The margin pairs are 100 random pairs at each of 15, 9 and 6.5 dB (first,
+second and third seed base) with ``THRESHOLD`` at 0.9 of the weaker burst's
+lane metric measured with it alone. Every burst must be recorded at its
+hypothesis, fine offset 0, its first training sample and a level within 10%
+of 16 times its amplitude, the stronger in pass 1 and the weaker in pass 2.
 
-.. list-table:: ``model/test_overlap.py``, in passes 1 and 2
+.. list-table:: ``model/test_overlap.py`` at 5efec5d, in passes 1 and 2
    :header-rows: 1
-   :widths: 40 20 20
+   :widths: 60 40
 
    * - Draws
-     - Now
-     - With the training in the estimate
+     - Both recorded
    * - carrier case, 40
-     - 40
      - 40
    * - start case, 40
      - 40
-     - 40
    * - sidelobe cases, 3
-     - 3
      - 3
    * - timing case, 1
      - 1
-     - 1
    * - residue pairs, 6
-     - 2 (both at 15 dB)
-     - 0
-   * - random pairs, 6.5, 8, 9 and 12 dB, 400 + 400 each
-     - 400 + 400
-     - 400 + 400
-   * - random pairs, 15 dB, 400 + 400
-     - 400 + 400
-     - 400 + 398
-   * - margin pairs, 100
-     - 96
-     - 96
+     - 6
+   * - random pairs, 6.5 to 15 dB, 400 a level from each of three seed bases
+     - 5,999 of 6,000
+   * - margin pairs, 100 at each of 15, 9 and 6.5 dB
+     - 300
 
-The four residue pairs at 9 and 6.5 dB and four margin pairs (draws 34, 39,
-66 and 81) still lose the weaker burst in pass 2, and the test lists them as
-misses. In the residue pairs the stronger burst's residue takes 28% and 24% of
-the weaker one's lane metric at 9 dB and 28% and 25% at 6.5 dB, more than the
-margins of 23% and 17% (9 dB) and 22% and 16% (6.5 dB) that ``THRESHOLD``
-leaves it; in the margin pairs it takes more than 10%. The weaker burst is
-recorded when its margin over ``THRESHOLD`` exceeds what the residue takes,
-which reached 37% in the residue pairs. Over 300 random pairs (50 a level at
-15, 9 and 6.5 dB from each seed base) it took at most 13%, more than 7% in 5%
-of them and under 0.2% in half.
+The one random pair that misses is draw 234 at 6.5 dB of the third seed
+base, and the test lists it. The decoder fails its stronger burst in pass 1,
+from the lanes' best candidate (two samples before the start) and from the
+candidate retry, so both bursts are recorded one pass late. Nothing has been
+cancelled by then. In the residue pairs the stronger burst's residue changes
+the weaker burst's lane metric in pass 2 by -1.4% to +3.3% of its metric
+alone.
 
 Three bursts on one stream are harder, and the test reports them without a
 limit. With bursts at 70, 34 and 18 (-900, +1,500 and -3,000 Hz, from samples
-180, 200 and 190) it recorded all three in 34 of 40 draws, the first in 39,
-the second in 35 and the third in 34 (29 of 40 with the training in the
-estimate).
+180, 200 and 190) it recorded all three in 37 of 40 draws, the first in 39,
+the second in 38 and the third in 37.
 
 .. list-table::
    :header-rows: 1
@@ -680,29 +685,32 @@ estimate).
      - Estimated residual
      - Residue
    * - start level 1, h = 0, on grid
-     - 0.6 Hz
-     - -32.0 dB
+     - 0.0 Hz
+     - -35.5 dB
    * - h = +5, +150 Hz
      - 150.0 Hz
-     - -35.4 dB
+     - -35.3 dB
    * - h = -7, -150 Hz
-     - -150.6 Hz
-     - -32.4 dB
+     - -150.0 Hz
+     - -33.4 dB
    * - h = +13, +80 Hz, candidate 2 samples late
      - 80.3 Hz
+     - -34.9 dB
+   * - h = -13, -120 Hz
+     - -120.1 Hz
      - -34.8 dB
    * - gain step of -6 dB inside the burst
-     - 60.4 Hz
-     - -33.7 dB
+     - 59.8 Hz
+     - -34.0 dB
    * - gain step of +6 dB inside the burst
      - -39.8 Hz
      - -35.2 dB
    * - start half a sample off the grid
-     - 21.7 Hz
-     - -15.9 dB
+     - 19.3 Hz
+     - -15.3 dB
    * - noise at 23 dB SNR
      - -100.2 Hz
-     - -23.0 dB
+     - -23.1 dB
 
 The test requires -15 dB for bursts on the sample grid without noise and
 -10 dB otherwise. A start between samples is the weak case, because the

@@ -107,11 +107,12 @@ Runs
        training, 9 to 16 samples from its start, with two passes. Then case
        ``timing``: on stream 0 a pair 6.5 dB apart whose stronger burst
        decodes only from the runner-up offset of the timing search. Then
-       case ``residue``: on streams 0 and 1 a pair 15 dB and 2,400 Hz apart
-       whose training sequences overlap, on streams 2 and 3 each weaker
-       burst alone
+       cases ``residue``, ``residue9`` and ``residue6``: on streams 0 and 1
+       a pair 15, 9 and 6.5 dB and 2,400 Hz apart whose training sequences
+       overlap, at ``THRESHOLD`` 1,000, 5,000 and 9,000, on streams 2 and 3
+       each weaker burst alone
      - records, ``CRC_FAILS`` from ``expect.hex``. In ``pairs``,
-       ``sidelobe``, ``timing`` and ``residue`` every pair gives the stronger
+       ``sidelobe``, ``timing`` and the residue cases every pair gives the stronger
        burst in pass 1 and the weaker one in pass 2, at their own
        hypotheses, fine offset 0 and starts
      - review rows 4 and 17, overlapping bursts
