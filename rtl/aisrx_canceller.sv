@@ -51,6 +51,8 @@ module aisrx_canceller (
         TRIAL_WAIT,
         TRIAL_POWER,
         LOCATE_LOAD,
+        LOCATE_SUM,
+        LOCATE_SCALE,
         LOCATE_FIRST,
         LOCATE_SECOND,
         AMPLITUDE,
@@ -216,8 +218,12 @@ module aisrx_canceller (
     logic signed [35:0] trial_sum_imag;
     logic signed [35:0] trial_half_real;
     logic signed [35:0] trial_half_imag;
-    logic signed [35:0] trial_second_real;
-    logic signed [35:0] trial_second_imag;
+    logic signed [35:0] best_sum_real;
+    logic signed [35:0] best_sum_imag;
+    logic signed [35:0] best_half_real;
+    logic signed [35:0] best_half_imag;
+    logic signed [24:0] best_correction_real;
+    logic signed [24:0] best_correction_imag;
     logic [3:0]         power_step;
     logic [1:0]         compare_trial;
     logic [1:0]         compare_shift;
@@ -283,19 +289,19 @@ module aisrx_canceller (
 
     // Real and imaginary multipliers, shared by the trial powers, the refinement and the amplitude
     logic signed [30:0] real_operand;
-    logic signed [10:0] real_factor;
+    logic signed [9:0]  real_factor;
     logic signed [30:0] imag_operand;
-    logic signed [10:0] imag_factor;
+    logic signed [9:0]  imag_factor;
     logic signed [30:0] real_operand_held;
-    logic signed [10:0] real_factor_held;
+    logic signed [9:0]  real_factor_held;
     logic signed [30:0] imag_operand_held;
-    logic signed [10:0] imag_factor_held;
-    logic signed [41:0] real_product;
-    logic signed [41:0] imag_product;
+    logic signed [9:0]  imag_factor_held;
+    logic signed [40:0] real_product;
+    logic signed [40:0] imag_product;
 
     // Refinement of one trial half: its moments, Y and Q, and the division
-    localparam logic [4:0] REFINE_LOAD = 5'd13;
-    localparam logic [4:0] REFINE_DONE = 5'd26;
+    localparam logic [4:0] REFINE_LOAD = 5'd14;
+    localparam logic [4:0] REFINE_DONE = 5'd27;
 
     logic               refine_active;
     logic [4:0]         refine_step;
@@ -309,14 +315,18 @@ module aisrx_canceller (
     logic               refine_product_valid;
     logic [2:0]         refine_product_term;
     logic               refine_product_slice;
-    logic               refine_fold_valid;
-    logic [2:0]         refine_fold_term;
-    logic signed [49:0] refine_part_real;
-    logic signed [49:0] refine_part_imag;
-    logic signed [49:0] refine_start_real;
-    logic signed [49:0] refine_start_imag;
-    logic signed [49:0] refine_acc_real;
-    logic signed [49:0] refine_acc_imag;
+    logic signed [43:0] wide_real;
+    logic signed [43:0] wide_imag;
+    logic [8:0]         pair_low;
+    logic [8:0]         difference_low;
+    logic [43:0]        y_real_first;
+    logic [43:0]        y_real_second;
+    logic [1:0]         y_real_constant;
+    logic [43:0]        y_imag_first;
+    logic [43:0]        y_imag_second;
+    logic [1:0]         y_imag_constant;
+    logic [3:0]         y_carry_real;
+    logic [3:0]         y_carry_imag;
     logic [28:0]        magnitude_n;
     logic signed [29:0] refine_q;
     logic [30:0]        refine_q3;
@@ -373,10 +383,18 @@ module aisrx_canceller (
     logic [27:0]        set_energy_real;
     logic [27:0]        set_energy_imag;
     logic signed [28:0] set_energy_cross;
-    logic [28:0]        set_m5;
-    logic signed [28:0] set_m4_real;
-    logic signed [29:0] set_m4_imag;
-    logic [29:0]        set_a;
+    logic signed [18:0] refine_m1_real;
+    logic signed [18:0] refine_m1_imag;
+    logic [23:0]        refine_m2;
+    logic [27:0]        refine_energy_real;
+    logic [27:0]        refine_energy_imag;
+    logic signed [28:0] refine_energy_cross;
+    logic signed [18:0] operand_m1_real;
+    logic signed [18:0] operand_m1_imag;
+    logic [28:0]        refine_m5;
+    logic signed [28:0] refine_m4_real;
+    logic signed [29:0] refine_m4_imag;
+    logic [29:0]        refine_a;
     logic signed [18:0] outer_m1_real;
     logic signed [18:0] outer_m1_imag;
     logic [23:0]        outer_m2;
@@ -386,16 +404,16 @@ module aisrx_canceller (
     logic [27:0]        outer_energy_imag;
     logic signed [28:0] outer_energy_cross;
 
-    function automatic logic signed [10:0] square_factor(input logic signed [22:0] value, input logic [1:0] slice);
+    function automatic logic signed [9:0] square_factor(input logic signed [22:0] value, input logic [1:0] slice);
         case (slice)
-            2'd0: square_factor = {2'b00, value[8:0]};
-            2'd1: square_factor = {2'b00, value[17:9]};
-            default: square_factor = 11'($signed(value[22:18]));
+            2'd0: square_factor = {1'b0, value[8:0]};
+            2'd1: square_factor = {1'b0, value[17:9]};
+            default: square_factor = 10'($signed(value[22:18]));
         endcase
     endfunction
 
-    function automatic logic signed [10:0] moment_factor(input logic signed [18:0] value, input logic slice);
-        moment_factor = slice ? 11'($signed(value[18:10])) : {1'b0, value[9:0]};
+    function automatic logic signed [9:0] moment_factor(input logic signed [18:0] value, input logic slice);
+        moment_factor = slice ? value[18:9] : {1'b0, value[8:0]};
     endfunction
 
     // One radix-4 step of the restoring division: the digit and the new remainder
@@ -420,8 +438,27 @@ module aisrx_canceller (
         end
     endfunction
 
+    // Y + first + second + constant in three slices, each slice's carry added a cycle later. The sum
+    // is whole two cycles after the last term.
+    function automatic logic [47:0] y_add(input logic [43:0] y, input logic [43:0] first,
+                                          input logic [43:0] second, input logic [1:0] constant,
+                                          input logic [3:0] carry);
+        logic [16:0] low;
+        logic [16:0] middle;
+        logic [13:0] high;
+        low = 17'(y[14:0]) + 17'(first[14:0]) + 17'(second[14:0]) + 17'(constant);
+        middle = 17'(y[29:15]) + 17'(first[29:15]) + 17'(second[29:15]) + 17'(carry[1:0]);
+        high = y[43:30] + first[43:30] + second[43:30] + 14'(carry[3:2]);
+        y_add = {middle[16:15], low[16:15], high, middle[14:0], low[14:0]};
+    endfunction
+
+    // Clamp to +-8191 from the top bits alone, without a comparator
     function automatic logic signed [13:0] saturate(input logic signed [35:0] value);
-        saturate = value > 36'sd8191 ? 14'sd8191 : value < -36'sd8191 ? -14'sd8191 : 14'(value);
+        logic high;
+        logic low;
+        high = !value[35] && |value[34:13];
+        low = value[35] && (!(&value[34:13]) || value[12:0] == 13'd0);
+        saturate = high ? 14'sd8191 : low ? -14'sd8191 : 14'(value);
     endfunction
 
     assign trial_select = state == TRIAL_POWER ? trial : best_trial;
@@ -448,16 +485,6 @@ module aisrx_canceller (
             end
         endcase
     end
-
-    // Only the best trial's second half is needed, after the comparison.
-    assign trial_second_real = trial_sum_real - trial_half_real;
-    assign trial_second_imag = trial_sum_imag - trial_half_imag;
-
-    // Refined halves of the best trial
-    assign first_refined_real = trial_half_real + 36'(first_correction_real[best_trial]);
-    assign first_refined_imag = trial_half_imag + 36'(first_correction_imag[best_trial]);
-    assign second_refined_real = second_base_real + 36'(refine_correction_real);
-    assign second_refined_imag = second_base_imag + 36'(refine_correction_imag);
 
     // Amplitude terms: the first half turned by -224 x correction, the second by -480 x correction
     assign first_turn = {correction[10:0], 5'd0} - {correction[7:0], 8'd0};
@@ -514,11 +541,10 @@ module aisrx_canceller (
         end
     end
 
-    // M4 and M5 from the sums of pr^2, pi^2 and pr pi, and A = 16 M2 + M5
-    assign set_m5 = 29'(set_energy_real) + 29'(set_energy_imag);
-    assign set_m4_real = $signed(29'(set_energy_real) - 29'(set_energy_imag));
-    assign set_m4_imag = {set_energy_cross, 1'b0};
-    assign set_a = 30'({set_m2, 4'd0}) + 30'(set_m5);
+    // The set is held at step 0, and M4, M5 and A = 16 M2 + M5 are formed from it at step 1. Only M1
+    // is needed before step 2, so step 0 issues it straight from the set.
+    assign operand_m1_real = refine_step == 5'd0 ? set_m1_real : refine_m1_real;
+    assign operand_m1_imag = refine_step == 5'd0 ? set_m1_imag : refine_m1_imag;
 
     // Refinement products, two slices of M1 each, by step:
     //   0-1  M1r M1r + M1i M1i, giving |M1|^2 / N
@@ -526,13 +552,50 @@ module aisrx_canceller (
     //   4-5  M1r M4r + M1i M4i
     //   6-7  M1r M4i - M1i M4r
     //   8-9  M1r |M1|^2 / N and M1i |M1|^2 / N
-    // Each product is summed two cycles after its step and folded into Y a cycle later.
+    // Each product goes into Y two cycles after its step. With X = P0 + 512 P1 from the two slices,
+    // floor(X / 256) = floor(P0 / 256) + 2 P1, so only the low slice's pair needs its low bits summed
+    // for the floor. Each term enters Y as Y + first + second + constant.
     assign refine_issue = refine_active && refine_step <= 5'd9;
     assign refine_term = refine_step[3:1];
-    assign refine_part_real = refine_product_slice ? 50'(real_product) <<< 10 : 50'(real_product);
-    assign refine_part_imag = refine_product_slice ? 50'(imag_product) <<< 10 : 50'(imag_product);
-    assign refine_start_real = refine_product_slice ? refine_acc_real : 50'sd0;
-    assign refine_start_imag = refine_product_slice ? refine_acc_imag : 50'sd0;
+    assign wide_real = 44'(real_product);
+    assign wide_imag = 44'(imag_product);
+    assign pair_low = {1'b0, wide_real[7:0]} + {1'b0, wide_imag[7:0]};
+    assign difference_low = {1'b0, wide_real[7:0]} + {1'b0, ~wide_imag[7:0]} + 9'd1;
+
+    always_comb begin
+        y_real_first = '0;
+        y_real_second = '0;
+        y_real_constant = 2'd0;
+        y_imag_first = '0;
+        y_imag_second = '0;
+        y_imag_constant = 2'd0;
+        if (refine_product_valid) begin
+            case (refine_product_term)
+                3'd1: begin
+                    y_real_first = refine_product_slice ? ~(wide_real <<< 1) : ~(wide_real >>> 8);
+                    y_imag_first = refine_product_slice ? ~(wide_imag <<< 1) : ~(wide_imag >>> 8);
+                    y_real_constant = 2'd1;
+                    y_imag_constant = 2'd1;
+                end
+                3'd2: begin
+                    y_real_first = refine_product_slice ? ~(wide_real <<< 1) : ~(wide_real >>> 8);
+                    y_real_second = refine_product_slice ? ~(wide_imag <<< 1) : ~(wide_imag >>> 8);
+                    y_real_constant = refine_product_slice ? 2'd2 : 2'd2 - 2'(pair_low[8]);
+                end
+                3'd3: begin
+                    y_imag_first = refine_product_slice ? ~(wide_real <<< 1) : ~(wide_real >>> 8);
+                    y_imag_second = refine_product_slice ? wide_imag <<< 1 : wide_imag >>> 8;
+                    y_imag_constant = refine_product_slice ? 2'd1 : 2'd2 - 2'(difference_low[8]);
+                end
+                3'd4: begin
+                    y_real_first = refine_product_slice ? wide_real <<< 2 : wide_real >>> 7;
+                    y_imag_first = refine_product_slice ? wide_imag <<< 2 : wide_imag >>> 7;
+                end
+                default: ;
+            endcase
+        end
+    end
+
     assign refine_abs_real = refine_y_real[43] ? 44'(-refine_y_real) : 44'(refine_y_real);
     assign refine_abs_imag = refine_y_imag[43] ? 44'(-refine_y_imag) : 44'(refine_y_imag);
     assign step_real = divide_step(remainder_real, dividend_real[9:8], refine_q[28:0], refine_q3);
@@ -558,20 +621,20 @@ module aisrx_canceller (
         imag_operand = rotate_operand;
         case (rotate_index)
             2'd0: begin
-                real_factor = 11'(first_cos);
-                imag_factor = 11'(first_sin);
+                real_factor = first_cos;
+                imag_factor = first_sin;
             end
             2'd1: begin
-                real_factor = 11'(first_sin);
-                imag_factor = 11'(first_cos);
+                real_factor = first_sin;
+                imag_factor = first_cos;
             end
             2'd2: begin
-                real_factor = 11'(second_cos);
-                imag_factor = 11'(second_sin);
+                real_factor = second_cos;
+                imag_factor = second_sin;
             end
             default: begin
-                real_factor = 11'(second_sin);
-                imag_factor = 11'(second_cos);
+                real_factor = second_sin;
+                imag_factor = second_cos;
             end
         endcase
         if (state == TRIAL_POWER) begin
@@ -583,28 +646,28 @@ module aisrx_canceller (
         if (refine_issue) begin
             case (refine_term)
                 3'd0: begin
-                    real_operand = 31'(set_m1_real);
-                    imag_operand = 31'(set_m1_imag);
+                    real_operand = 31'(operand_m1_real);
+                    imag_operand = 31'(operand_m1_imag);
                 end
                 3'd1: begin
-                    real_operand = 31'(set_a);
-                    imag_operand = 31'(set_a);
+                    real_operand = 31'(refine_a);
+                    imag_operand = 31'(refine_a);
                 end
                 3'd2: begin
-                    real_operand = 31'(set_m4_real);
-                    imag_operand = 31'(set_m4_imag);
+                    real_operand = 31'(refine_m4_real);
+                    imag_operand = 31'(refine_m4_imag);
                 end
                 3'd3: begin
-                    real_operand = 31'(set_m4_imag);
-                    imag_operand = 31'(set_m4_real);
+                    real_operand = 31'(refine_m4_imag);
+                    imag_operand = 31'(refine_m4_real);
                 end
                 default: begin
                     real_operand = 31'(magnitude_n);
                     imag_operand = 31'(magnitude_n);
                 end
             endcase
-            real_factor = moment_factor(set_m1_real, refine_step[0]);
-            imag_factor = moment_factor(set_m1_imag, refine_step[0]);
+            real_factor = moment_factor(operand_m1_real, refine_step[0]);
+            imag_factor = moment_factor(operand_m1_imag, refine_step[0]);
         end
     end
 
@@ -838,6 +901,11 @@ module aisrx_canceller (
     logic signed [26:0] middle_power_product;
     logic signed [20:0] middle_term_product;
     logic [19:0]        middle_imag_square;
+    logic               moment_real_valid;
+    logic               moment_imag_valid;
+    logic signed [26:0] moment_power_product;
+    logic signed [20:0] moment_term_product;
+    logic [19:0]        moment_imag_square;
 
     function automatic logic signed [10:0] limit_term(input logic signed [35:0] value);
         logic signed [35:0] quarter;
@@ -867,7 +935,8 @@ module aisrx_canceller (
     assign middle_imag_square = p4_term_imag * p4_term_imag;
 
     assign drained = !p1_valid && !p2_real_valid && !p2_imag_valid && !split_real_valid && !split_imag_valid
-                     && !p3_valid && !p4_valid && !p5_valid && !p6_valid && !p7_valid && !trials_busy;
+                     && !p3_valid && !p4_valid && !p5_valid && !p6_valid && !p7_valid && !trials_busy
+                     && !moment_real_valid && !moment_imag_valid;
 
     // Product sum in two 12-bit halves, the high half one stage later. The estimate takes x conj(u) and
     // the subtraction x u, so the sine product is subtracted in the real part of one and the imaginary
@@ -983,6 +1052,8 @@ module aisrx_canceller (
             p5_valid <= 1'b0;
             p6_valid <= 1'b0;
             p7_valid <= 1'b0;
+            moment_real_valid <= 1'b0;
+            moment_imag_valid <= 1'b0;
             rotate_held_valid <= 1'b0;
             rotate_product_valid <= 1'b0;
             square_held_valid <= 1'b0;
@@ -990,7 +1061,6 @@ module aisrx_canceller (
             refine_active <= 1'b0;
             refine_held_valid <= 1'b0;
             refine_product_valid <= 1'b0;
-            refine_fold_valid <= 1'b0;
             cordic_loaded <= 1'b0;
             pending_words <= 2'd0;
             result_full <= 1'b0;
@@ -1214,18 +1284,25 @@ module aisrx_canceller (
                 end
             end
 
-            // Middle trial's moments
+            // Middle trial's moments, the products summed a cycle after they are formed
+            moment_real_valid <= p4_valid && estimating;
+            moment_imag_valid <= p5_valid && estimating;
+            moment_power_product <= middle_power_product;
+            moment_term_product <= middle_term_product;
+            moment_imag_square <= middle_imag_square;
             if (p4_valid && estimating) begin
                 middle_m1_real <= middle_m1_real + 19'(p4_term_real);
                 middle_m1_imag <= middle_m1_imag + 19'(p4_term_imag);
                 middle_m2 <= middle_m2 + 24'(p4_power);
-                middle_m3_real <= middle_m3_real + 35'(middle_power_product);
-                middle_energy_real <= middle_energy_real + 28'(middle_term_product);
-                middle_energy_imag <= middle_energy_imag + 28'(middle_imag_square);
             end
-            if (p5_valid && estimating) begin
-                middle_m3_imag <= middle_m3_imag + 35'(middle_power_product);
-                middle_energy_cross <= middle_energy_cross + 29'(middle_term_product);
+            if (moment_real_valid) begin
+                middle_m3_real <= middle_m3_real + 35'(moment_power_product);
+                middle_energy_real <= middle_energy_real + 28'(moment_term_product);
+                middle_energy_imag <= middle_energy_imag + 28'(moment_imag_square);
+            end
+            if (moment_imag_valid) begin
+                middle_m3_imag <= middle_m3_imag + 35'(moment_power_product);
+                middle_energy_cross <= middle_energy_cross + 29'(moment_term_product);
             end
 
             // Shared multipliers
@@ -1263,43 +1340,48 @@ module aisrx_canceller (
             refine_product_valid <= refine_held_valid;
             refine_product_term <= refine_held_term;
             refine_product_slice <= refine_held_slice;
-            refine_fold_valid <= refine_product_valid && refine_product_slice;
-            refine_fold_term <= refine_product_term;
-            if (refine_product_valid) begin
-                case (refine_product_term)
-                    3'd1, 3'd4: begin
-                        refine_acc_real <= refine_start_real + refine_part_real;
-                        refine_acc_imag <= refine_start_imag + refine_part_imag;
-                    end
-                    3'd3: refine_acc_real <= refine_start_real + refine_part_real - refine_part_imag;
-                    default: refine_acc_real <= refine_start_real + refine_part_real + refine_part_imag;
-                endcase
+
+            // Moment set of the job
+            if (refine_active && refine_step == 5'd0) begin
+                refine_m1_real <= set_m1_real;
+                refine_m1_imag <= set_m1_imag;
+                refine_m2 <= set_m2;
+                refine_energy_real <= set_energy_real;
+                refine_energy_imag <= set_energy_imag;
+                refine_energy_cross <= set_energy_cross;
+            end
+            if (refine_active && refine_step == 5'd1) begin
+                refine_m5 <= 29'(refine_energy_real) + 29'(refine_energy_imag);
+                refine_m4_real <= $signed(29'(refine_energy_real) - 29'(refine_energy_imag));
+                refine_m4_imag <= {refine_energy_cross, 1'b0};
+                refine_a <= 30'({refine_m2, 4'd0}) + 30'(refine_energy_real) + 30'(refine_energy_imag);
+            end
+
+            // |M1|^2 / N from the first pair of products
+            if (refine_product_valid && refine_product_term == 3'd0) begin
+                if (refine_product_slice) begin
+                    magnitude_n <= magnitude_n + 29'(wide_real <<< 1) + 29'(wide_imag <<< 1);
+                end else begin
+                    magnitude_n <= 29'(wide_real >>> 8) + 29'(wide_imag >>> 8) + 29'(pair_low[8]);
+                end
             end
 
             // Y = 16 M3 - M1 A / N - conj(M1) M4 / N + 2 |M1|^2 M1 / N^2, each quotient floored
             if (refine_active && refine_step == 5'd0) begin
                 refine_y_real <= 44'(set_m3_real) <<< 4;
                 refine_y_imag <= 44'(set_m3_imag) <<< 4;
-            end
-            if (refine_fold_valid) begin
-                case (refine_fold_term)
-                    3'd0: magnitude_n <= 29'(refine_acc_real >>> 8);
-                    3'd1: begin
-                        refine_y_real <= refine_y_real - 44'(refine_acc_real >>> 8);
-                        refine_y_imag <= refine_y_imag - 44'(refine_acc_imag >>> 8);
-                    end
-                    3'd2: refine_y_real <= refine_y_real - 44'(refine_acc_real >>> 8);
-                    3'd3: refine_y_imag <= refine_y_imag - 44'(refine_acc_real >>> 8);
-                    default: begin
-                        refine_y_real <= refine_y_real + 44'(refine_acc_real >>> 7);
-                        refine_y_imag <= refine_y_imag + 44'(refine_acc_imag >>> 7);
-                    end
-                endcase
+                y_carry_real <= 4'd0;
+                y_carry_imag <= 4'd0;
+            end else if (refine_active) begin
+                {y_carry_real, refine_y_real} <= y_add(refine_y_real, y_real_first, y_real_second,
+                                                       y_real_constant, y_carry_real);
+                {y_carry_imag, refine_y_imag} <= y_add(refine_y_imag, y_imag_first, y_imag_second,
+                                                       y_imag_constant, y_carry_imag);
             end
 
             // Q = M5 - |M1|^2 / N, its multiples for the divider and the skip test
             if (refine_active && refine_step == 5'd5) begin
-                refine_q <= $signed(30'(set_m5) - 30'(magnitude_n));
+                refine_q <= $signed(30'(refine_m5) - 30'(magnitude_n));
             end
             if (refine_active && refine_step == 5'd6) begin
                 refine_q3 <= 31'(refine_q) + {refine_q, 1'b0};
@@ -1335,21 +1417,26 @@ module aisrx_canceller (
             if (refine_active) begin
                 refine_step <= refine_step + 5'd1;
             end
-            if (refine_active && refine_step == REFINE_DONE) begin
-                if (refine_second) begin
-                    best_second_real <= saturate(second_refined_real >>> 12);
-                    best_second_imag <= saturate(second_refined_imag >>> 12);
-                    second_half_real <= 31'(second_refined_real >>> 5);
-                    second_half_imag <= 31'(second_refined_imag >>> 5);
+
+            // The second half's sum is refined at the last step and scaled a step later.
+            if (refine_active && refine_second && refine_step == REFINE_DONE) begin
+                second_refined_real <= second_base_real + 36'(refine_correction_real);
+                second_refined_imag <= second_base_imag + 36'(refine_correction_imag);
+            end
+            if (refine_active && refine_second && refine_step == REFINE_DONE + 5'd1) begin
+                best_second_real <= saturate(second_refined_real >>> 12);
+                best_second_imag <= saturate(second_refined_imag >>> 12);
+                second_half_real <= 31'(second_refined_real >>> 5);
+                second_half_imag <= 31'(second_refined_imag >>> 5);
+                refine_active <= 1'b0;
+            end
+            if (refine_active && !refine_second && refine_step == REFINE_DONE) begin
+                first_correction_real[refine_trial] <= refine_correction_real;
+                first_correction_imag[refine_trial] <= refine_correction_imag;
+                refine_trial <= refine_trial + 2'd1;
+                refine_step <= 5'd0;
+                if (refine_trial == 2'd2) begin
                     refine_active <= 1'b0;
-                end else begin
-                    first_correction_real[refine_trial] <= refine_correction_real;
-                    first_correction_imag[refine_trial] <= refine_correction_imag;
-                    refine_trial <= refine_trial + 2'd1;
-                    refine_step <= 5'd0;
-                    if (refine_trial == 2'd2) begin
-                        refine_active <= 1'b0;
-                    end
                 end
             end
             if (half_split) begin
@@ -1500,13 +1587,31 @@ module aisrx_canceller (
                     end
                 end
 
+                // The best trial's sums in three steps: taken, refined and split, then scaled. The second
+                // half's refinement takes longer than these and the first turn together.
                 LOCATE_LOAD: begin
+                    best_sum_real <= trial_sum_real;
+                    best_sum_imag <= trial_sum_imag;
+                    best_half_real <= trial_half_real;
+                    best_half_imag <= trial_half_imag;
+                    best_correction_real <= first_correction_real[best_trial];
+                    best_correction_imag <= first_correction_imag[best_trial];
+                    state <= LOCATE_SUM;
+                end
+
+                LOCATE_SUM: begin
+                    first_refined_real <= best_half_real + 36'(best_correction_real);
+                    first_refined_imag <= best_half_imag + 36'(best_correction_imag);
+                    second_base_real <= best_sum_real - best_half_real;
+                    second_base_imag <= best_sum_imag - best_half_imag;
+                    state <= LOCATE_SCALE;
+                end
+
+                LOCATE_SCALE: begin
                     first_half_real <= 31'(first_refined_real >>> 5);
                     first_half_imag <= 31'(first_refined_imag >>> 5);
                     best_first_real <= saturate(first_refined_real >>> 12);
                     best_first_imag <= saturate(first_refined_imag >>> 12);
-                    second_base_real <= trial_second_real;
-                    second_base_imag <= trial_second_imag;
                     state <= LOCATE_FIRST;
                 end
 
@@ -1527,7 +1632,6 @@ module aisrx_canceller (
                     end else if (!cordic_busy) begin
                         cordic_loaded <= 1'b0;
                         correction <= 16'(locate_rounded);
-                        pass_step <= cancel_step + 16'(locate_rounded);
                         pass_time <= cancel_time[10:0] + {{9{best_shift[1]}}, best_shift};
                         rotate_index <= 2'd0;
                         rotate_real <= '0;
@@ -1540,6 +1644,9 @@ module aisrx_canceller (
                 // products on each multiplier
                 AMPLITUDE: begin
                     rotate_index <= rotate_index + 2'd1;
+                    if (rotate_index == 2'd0) begin
+                        pass_step <= cancel_step + correction;
+                    end
                     if (rotate_index == 2'd3) begin
                         state <= AMPLITUDE_SUM;
                     end

@@ -49,6 +49,16 @@ module aisrx_canceller_trial (
     logic signed [17:0] imag_cos;
     logic signed [17:0] real_sin;
 
+    logic               part_valid;
+    logic               part_late;
+    logic signed [4:0]  part_shift;
+    logic signed [17:0] part_real_cos;
+    logic signed [17:0] part_imag_sin;
+    logic signed [17:0] part_imag_cos;
+    logic signed [17:0] part_real_sin;
+    logic [15:0]        part_real_square;
+    logic [15:0]        part_imag_square;
+
     logic               product_valid;
     logic               product_late;
     logic signed [18:0] product_real;
@@ -76,6 +86,13 @@ module aisrx_canceller_trial (
     logic [19:0]        square_real;
     logic [19:0]        square_imag;
     logic signed [20:0] square_cross;
+    logic               moment_valid;
+    logic               moment_late;
+    logic signed [26:0] moment_power_real;
+    logic signed [26:0] moment_power_imag;
+    logic [19:0]        moment_square_real;
+    logic [19:0]        moment_square_imag;
+    logic signed [20:0] moment_square_cross;
 
     logic signed [18:0] m1_real_sum [2];
     logic signed [18:0] m1_imag_sum [2];
@@ -113,7 +130,7 @@ module aisrx_canceller_trial (
         end
     endfunction
 
-    assign busy = held_valid || input_valid || product_valid || scaled_valid;
+    assign busy = held_valid || input_valid || part_valid || product_valid || scaled_valid || moment_valid;
     assign real_cos = input_real * input_cos;
     assign imag_sin = input_imag * input_sin;
     assign imag_cos = input_imag * input_cos;
@@ -153,8 +170,10 @@ module aisrx_canceller_trial (
         if (clear) begin
             held_valid <= 1'b0;
             input_valid <= 1'b0;
+            part_valid <= 1'b0;
             product_valid <= 1'b0;
             scaled_valid <= 1'b0;
+            moment_valid <= 1'b0;
             early_sum_real <= '0;
             early_sum_imag <= '0;
             late_sum_real <= '0;
@@ -189,12 +208,22 @@ module aisrx_canceller_trial (
             input_valid <= valid || held_valid;
             input_late <= !valid;
 
-            product_valid <= input_valid;
-            product_late <= input_late;
-            product_real <= 19'(real_cos) + 19'(imag_sin);
-            product_imag <= 19'(imag_cos) - 19'(real_sin);
-            product_shift <= input_shift;
-            product_square <= input_real_square + input_imag_square;
+            part_valid <= input_valid;
+            part_late <= input_late;
+            part_shift <= input_shift;
+            part_real_cos <= real_cos;
+            part_imag_sin <= imag_sin;
+            part_imag_cos <= imag_cos;
+            part_real_sin <= real_sin;
+            part_real_square <= input_real_square;
+            part_imag_square <= input_imag_square;
+
+            product_valid <= part_valid;
+            product_late <= part_late;
+            product_real <= 19'(part_real_cos) + 19'(part_imag_sin);
+            product_imag <= 19'(part_imag_cos) - 19'(part_real_sin);
+            product_shift <= part_shift;
+            product_square <= part_real_square + part_imag_square;
 
             scaled_valid <= product_valid;
             scaled_late <= product_late;
@@ -212,15 +241,24 @@ module aisrx_canceller_trial (
                 early_sum_imag <= total_imag;
             end
 
+            moment_valid <= scaled_valid;
+            moment_late <= scaled_late;
+            moment_power_real <= power_real;
+            moment_power_imag <= power_imag;
+            moment_square_real <= square_real;
+            moment_square_imag <= square_imag;
+            moment_square_cross <= square_cross;
             if (scaled_valid) begin
                 m1_real_sum[scaled_late] <= m1_real_sum[scaled_late] + 19'(term_real);
                 m1_imag_sum[scaled_late] <= m1_imag_sum[scaled_late] + 19'(term_imag);
                 m2_sum[scaled_late] <= m2_sum[scaled_late] + 24'(term_power);
-                m3_real_sum[scaled_late] <= m3_real_sum[scaled_late] + 35'(power_real);
-                m3_imag_sum[scaled_late] <= m3_imag_sum[scaled_late] + 35'(power_imag);
-                energy_real_sum[scaled_late] <= energy_real_sum[scaled_late] + 28'(square_real);
-                energy_imag_sum[scaled_late] <= energy_imag_sum[scaled_late] + 28'(square_imag);
-                energy_cross_sum[scaled_late] <= energy_cross_sum[scaled_late] + 29'(square_cross);
+            end
+            if (moment_valid) begin
+                m3_real_sum[moment_late] <= m3_real_sum[moment_late] + 35'(moment_power_real);
+                m3_imag_sum[moment_late] <= m3_imag_sum[moment_late] + 35'(moment_power_imag);
+                energy_real_sum[moment_late] <= energy_real_sum[moment_late] + 28'(moment_square_real);
+                energy_imag_sum[moment_late] <= energy_imag_sum[moment_late] + 28'(moment_square_imag);
+                energy_cross_sum[moment_late] <= energy_cross_sum[moment_late] + 29'(moment_square_cross);
             end
 
             // The first half's moments move out and the sums restart for the second.
