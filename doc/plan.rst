@@ -105,15 +105,15 @@ job to that.
 The limit leaves 26,000 cycles (13 samples) before the next hop boundary
 would find the hop still busy, and the worst hop stays 18,960 cycles below
 it. The unit figures measured so far are 962 cycles a lane job, 1,059 for the
-FFT and 7,540 for a decode with cancellation (the bench's ``history`` run,
+FFT and 7,533 for a decode with cancellation (the bench's ``history`` run,
 against an empty decode, which the run holds to 8,000). With those the worst
-hop is 162 x 962 + 1,059 + 7,540 = 164,443 cycles plus gaps. A decode whose
+hop is 162 x 962 + 1,059 + 7,533 = 164,436 cycles plus gaps. A decode whose
 first candidate fails its start flag tries a second one, which adds about
 3,500 cycles, and a frame that fails after its start flag is demodulated once
 more from the runner-up timing offset, which adds about 1,300 cycles
 (Decoder and canceller). The tail item holds a last decode that needs both,
-about 7,540 + 3,500 + 1,300 + 1,059 = 13,399 cycles. The workload case, in
-which all 324 jobs run, measures 165,674 cycles.
+about 7,533 + 3,500 + 1,300 + 1,059 = 13,392 cycles. The workload case, in
+which all 324 jobs run, measures 165,666 cycles.
 
 The queue runs across streams and passes without a barrier. Pass p+1 of a
 stream waits only for its own decode, cancellation and FFT while the lanes
@@ -130,7 +130,7 @@ the lanes' 108 x 1,220 + 13,400 = 145,160, and twelve decodes with the
 candidate retry (about 11,000 cycles each) would still stay below it. Twelve
 that also need the timing retry (about 12,400 cycles each) would not, at about
 160,800 cycles. The workload case measures 113,754 cycles at three lanes,
-0.69 of its 165,674 at two.
+0.69 of its 165,674 at two (at 59e4c4a).
 
 Searching a block
 -----------------

@@ -235,9 +235,9 @@ u(m) with x(T + m), and a trial correlator beside it takes x(T - 1 + m) and
 x(T + 1 + m) with the same u(m), one in the cycle that the sample enters and
 the other in the next. The start whose E has the largest power
 (real squared plus imaginary squared, in full, ties keeping T, then T - 1)
-wins. The amplitude multiplier forms the squares, each from three slices of
-the multiplier (9 unsigned bits, 9 unsigned bits and the signed top 5), so
-the powers take no multiplier of their own.
+wins. The amplitude multiplier and the refinement's multiplier beside it
+form the squares, each from three slices (9 unsigned bits, 9 unsigned bits
+and the signed top 5), so the powers take no multiplier of their own.
 
 The sums S1 and S2 over samples 96..351 and 352..607 of that trial are each
 refined before use. A second burst under this one adds to each sum a term
@@ -268,6 +268,19 @@ half's power (a second signal within about 18 dB). The residual of a lone
 burst is mostly the re-modulation's own error (phase steps of 1/128 cycle and
 the sine table's rounding), which is not circular, so the fit would move its
 amplitude by 2 to 5%.
+
+In the RTL the main pipeline sums the middle trial's moments and the trial
+correlator those of the two outer trials, in the same cycles as their
+correlations, with every product registered before its sum. At the middle of
+the window each trial's first-half moments are copied out and its sums
+restart. The refinement engine then works through the three first halves
+while the pass covers the second half, and through the winning trial's second
+half once the powers are compared, beside the first CORDIC. It uses the
+amplitude multiplier and a second one of the same size (31 by 10 bits), sums
+Y in three 15-bit slices with each carry a cycle behind, and divides with a
+radix-4 divider (two quotient bits a cycle). The two steps that the trial
+powers and the amplitude gained by sharing both multipliers pay for it, so a
+cancellation takes 7 cycles fewer than before the refinement.
 
 The refined sums, each >> 12 and saturated at +-8191 a component, lie 256
 samples apart, and the step gains the correction c = (b2 - b1 as signed 16
@@ -466,7 +479,7 @@ lattice search, the timing search and the detector) read the next word ahead
 while the cache serves the current one. A decode whose first start flag
 fails spends about 3,500 cycles more on it, and a frame that fails after its
 start flag about 1,300 more on the timing retry. In the bench's ``history`` run a
-decode with cancellation takes 7,539 cycles more than an empty decode, so the
+decode with cancellation takes 7,533 cycles more than an empty decode (at ee2dd2f), so the
 tail of a hop (Hop and cycle budget) holds the first FFT and even a retried
 decode. A hop with twelve cancelled bursts uses about 23,000 ring port cycles
 for decoding and cancellation, 9% of the 256,000. Both derotators spend two cycles a sample on two multipliers, and the

@@ -13,35 +13,39 @@ SRAM macros, built with OpenROAD-flow-scripts.
 The picture is run 029's GDS, drawn by `scripts/layout_gds_png.py` (`make picture`) with the kit's layer colours,
 metal and vias only.
 
-**Status: not signed off.** The RTL at 59e4c4a adds to run 029's RTL the timing retry after a frame that fails
-past its start flag, the ring's capture fence for fast strobes, the canceller's shared trial pass with unsaturated
-powers, the lattice shifts with the candidate retry, the registered record fields, and an amplitude and carrier
-estimate that leaves out the training sequence. It passes the sign-off function checks except mutants, whose
-control group catches 13 of 20 against 14 (open). Its layout is run 035 (`runs/035_eco_close.rst`, flow at
-9046a29): 149 gcells of overflow after the global-route stage, 0 violations after detailed routing, and after the
-ECO's design, timing and closing rounds setup +0.053 ns at ss and hold +0.052 ns at ff on the kit's extraction,
-with 0 routing and antenna violations. Its whole sign-off in both modes (`make signoff RECORD=1` at 9046a29, the
-results below) passes timing at every corner (func setup +0.053 ns at ss, hold +0.052 ns at ff), DRC, LVS,
-antenna, grid, gate-level bench, clocks and power, and leaves open electrical (11 slew pins at ss, one SRAM read
-data pin over its capacitance limit), mutants (control), and equiv and rtl, which find the four clock-gate copies
-that clock the two lanes' scratch SRAMs without a partner in the synthesized netlist (cause not found; rtl run alone afterwards on the same database passes). Overlapping pairs whose
-weaker burst passes `THRESHOLD` by a small margin can still lose it (open, below). Release 1.0 (tag `v1.0`, run
-015) is not signed off either.
+**Status: not signed off.** The RTL at ee2dd2f adds to the RTL at 59e4c4a a refinement of the canceller's
+amplitude estimate, which fits each half's residual power so that a weaker burst under the one being cancelled no
+longer pulls it; every overlapping pair that the interface promises is now recorded in passes 1 and 2 in the
+model's overlap test, but for one listed draw whose stronger burst the decoder fails in pass 1. The RTL passes the
+sign-off function checks except mutants, whose control group catches 13 of 20 against 14 (open). Its layout (run
+037) was started from an empty folder and is not finished; see Layout in progress. The last finished layout is run
+035, of the RTL at 59e4c4a (`runs/035_eco_close.rst`, flow at 9046a29): after the ECO, setup +0.053 ns at ss and
+hold +0.052 ns at ff on the kit's extraction, 0 routing and antenna violations, and a whole sign-off in both modes
+that passed timing at every corner, DRC, LVS, antenna, grid, gate-level bench, clocks and power, and left open
+electrical, mutants, and equiv and rtl, whose misses the tool's own time limit causes (`signoff/pending`, rows
+starting `tool:`). Release 1.0 (tag `v1.0`, run 015) is not signed off either.
+
+### Layout in progress
+
+Run 037 takes the RTL and flow at ee2dd2f from an empty folder. Its synthesis has 192,941 instances (+22% on
+run 035) and setup +2.845 ns at synthesis on ideal clocks, below the stage margin of 3.15 ns, in the decoder's
+CORDIC. It had reached global placement when this file was written. Run 036, of the RTL at 5efec5d, was stopped
+in placement because its synthesis missed that margin by 3.2 ns in the canceller (`runs/036_refine_synthesis.rst`).
 
 ## Targets and results
 
-Every row is the RTL at 59e4c4a: the bench and the model at that commit, and the layout rows run 035's (flow at
-9046a29), except the rows that name run 029 (the RTL at c95f222). Figures on the SRAMs' typical-only models are
-estimates.
+The function rows are the RTL at ee2dd2f (its bench, model and synthesis, the latter from run 037). The layout
+rows are run 035's, of the RTL at 59e4c4a (flow at 9046a29), except the rows that name run 029 (the RTL at
+c95f222). Figures on the SRAMs' typical-only models are estimates.
 
 | Target (specification) | Limit | Figure | Where measured |
 |---|---|---|---|
-| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 165,674 cycles at 59e4c4a (budget bound 211,040); 113,754 at three lanes | sign-off bench |
-| Overlapping pairs 6.5 to 15 dB apart, both recorded | every pair | in passes 1 and 2: 40 of 40, 40 of 40, 3 of 3 sidelobe cases, the timing case, 4,000 of 4,000 random pairs (400 a level at 6.5, 8, 9, 12 and 15 dB from two seed bases), 2 of the 6 residue pairs and 96 of 100 margin pairs (eight listed misses, open); bench `pairs` 8 of 8, `sidelobe` 6 of 6, `timing` 2 of 2, `residue` 6 of 6 | `model/test_overlap.py`, bench |
-| Bench on the RTL | all pass | 16 of 16 items at 59e4c4a | sign-off bench |
-| Coverage, lines and branches | 90% each | lines 99.09%, branches 98.32% at 59e4c4a | sign-off coverage |
+| Worst hop, all 324 jobs (`FIGURE hop_cycles`) | at most 230,000 cycles | 165,666 cycles at ee2dd2f (budget bound 211,040); 113,754 at three lanes at 59e4c4a | sign-off bench |
+| Overlapping pairs 6.5 to 15 dB apart, both recorded | every pair | in passes 1 and 2: 40 of 40, 40 of 40, 3 of 3 sidelobe cases, the timing case, the 6 residue pairs, 5,999 of 6,000 random pairs (400 a level at 6.5, 8, 9, 12 and 15 dB from three seed bases; one listed miss, open) and 300 of 300 margin pairs (15, 9 and 6.5 dB); bench `pairs` 8 of 8, `sidelobe` 6 of 6, `timing` 2 of 2, `residue`, `residue9` and `residue6` 6 of 6 each | `model/test_overlap.py`, bench |
+| Bench on the RTL | all pass | 16 of 16 items at ee2dd2f | sign-off bench |
+| Coverage, lines and branches | 90% each | lines 99.28%, branches 98.51% at ee2dd2f | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 13 of 20 in control (65%, open) at 59e4c4a | sign-off mutants |
-| Synthesized instances | planned 128,640, ceiling 257,000 | 157,883 at `LANES` = 2 (+22.7%), run 034 | `count_cells.py`, sign-off size |
+| Synthesized instances | planned 128,640, ceiling 257,000 | 192,941 at `LANES` = 2 (+50.0%), run 037 (ee2dd2f); 157,883 in run 035 | `count_cells.py`, sign-off size |
 | Starting utilization | 46% of the placeable core | 38.0%, run 034 (45.3% once placed and repaired; listed miss, see RTL freeze and outline) | `check_floorplan.py` |
 | Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | floorplan |
 | Supply connectivity after the grid | no open | 651,598 supply pins on VDD and VSS, both grids in one piece | `make check-power` |
@@ -81,16 +85,20 @@ Closed:
   training can put the lanes' lag, takes the timing from the whole preamble waveform, decodes the next candidate
   once in the same pass when a start flag fails, and demodulates a frame that fails after its start flag once more
   from the runner-up timing offset. The canceller locates each burst's start (one sample either side,
-  three correlations in one pass, powers compared unsaturated) and carrier, and takes the amplitude from the turned
-  halves of its best correlation over samples 96 to 607, leaving out the training sequence, whose spectral lines
-  fall on those of another burst's training at multiples of 2,400 Hz. `model/test_overlap.py` records both bursts
-  in passes 1 and 2 in 40 of 40 draws of the carrier case and of the start case, in the three sidelobe cases, in the
-  timing case, in 4,000 of 4,000 random pairs (400 a level at 6.5, 8, 9, 12 and 15 dB from two seed bases), in the
-  two residue pairs at 15 dB and in 96 of 100 margin pairs (the misses are listed under Open). The bench's
-  `cancel`, `lags` and `gain` runs carry the `pairs`, `sidelobe`, `timing`, `residue`, `edge` and `saturate` cases,
-  each of which the RTL before its change failed (`residue`: 2 of 6 records at 1104bc6), and the `moved` case, in
-  which the location moves the decoder's start back by a sample on three of its four streams (one listed miss). At three lanes the lanes, not the decoder, bound
-  the hop: 113,754 cycles against 165,674 at two (specification, Hop and cycle budget).
+  three correlations in one pass, powers compared unsaturated) and carrier from its best correlation over samples
+  96 to 607, leaving out the training sequence, whose spectral lines fall on those of another burst's training at
+  multiples of 2,400 Hz. Before the carrier correction it refines each half of that correlation by a
+  least-squares fit of the residual power's swing, which removes the pull of a second burst of constant envelope
+  (specification, Decoder and canceller). `model/test_overlap.py` records both bursts in passes 1 and 2 in 40 of
+  40 draws of the carrier case and of the start case, in the three sidelobe cases, in the timing case, in the six
+  residue pairs (15, 9 and 6.5 dB), in 5,999 of 6,000 random pairs (400 a level at 6.5, 8, 9, 12 and 15 dB from
+  three seed bases; the miss is listed under Open) and in 300 of 300 margin pairs with `THRESHOLD` at 0.9 of the
+  weaker burst's metric alone. The bench's `cancel`, `lags` and `gain` runs carry the `pairs`, `sidelobe`,
+  `timing`, `residue`, `residue9`, `residue6`, `edge` and `saturate` cases, each of which the RTL before its
+  change failed (`residue9` and `residue6`: 2 of 6 records at 59e4c4a), and the `moved` case, in which the
+  location moves the decoder's start back by a sample on three of its four streams (one listed miss). At three
+  lanes the lanes, not the decoder, bound
+  the hop: 113,754 cycles against 165,674 at two at 59e4c4a (specification, Hop and cycle budget).
 - Strobes 64 cycles apart: the ring drops every half of a canceller write that falls on a slot the capture has
   rewritten since the hop's boundary (specification, The searched block in the ring). The bench's `lags` run plays
   the `fast` case at 64-cycle strobes, in which weak bursts that share ring slots with a strong burst cancelled by
@@ -118,25 +126,18 @@ Closed:
 - Detailed routing to 0 violations; sign-off's routing, antenna, DRC, LVS, grid and IR checks pass on run 029.
 - The thread count of every stage is pinned in the Makefile (8 to placement, 12 from the tree on).
 
-Open (each with a row in `signoff/pending`, but the first two):
-- Equivalence in run 035's whole sign-off, of its final netlist with the synthesized netlist (equiv) and with the RTL (rtl): 4 of 527
-  macro inputs differ, `clk0` and `clk1` of both lanes' scratch SRAMs, because the four clock-gate copies that
-  `flow/cts_pre.tcl` gives those pins (`u_clock_gate/u_cell_529` and `u_cell_530` in lane 0, `u_cell_532` and
-  `u_cell_533` in lane 1) have no partner, while the other copies of the same gates do; rtl also finds 18 of
-  14,238 registers' next states different, all through those copies. Run alone on the same database afterwards,
-  rtl passed 7 of 7 (1,009 of 43,316 compare points resting on 20,000 random cycles); equiv was not run alone.
-  The whole runs of the same layout on other machines did not fail either check. The cause has not been
-  found, and the items have no pending row, since the check passes alone.
-- A weaker burst whose lane metric alone passes `THRESHOLD` by less than the stronger burst's residue takes from it
-  is lost in pass 2 (interface, Passes, promises every such pair). The stronger burst's amplitude and carrier are
-  estimated with the weaker one present, and the weaker burst's own term stays in the estimate; the training is
-  left out, but the data of both bursts still add a term that no estimate of one burst removes. In the six residue
-  pairs of `model/test_overlap.py` (two pairs 2,400 Hz apart at 15, 9 and 6.5 dB, with `THRESHOLD` at 1,000, 5,000
-  and 9,000) the residue takes 19% to 37% of the weaker burst's metric, and the four at 9 and 6.5 dB, whose margins
-  are 16% to 23%, lose it; so do four of 100 random pairs 15 dB apart with `THRESHOLD` at 0.9 of the weaker
-  burst's metric. The test lists these eight as misses and fails if one passes. In floating-point trials a fit of
-  both bursts at once left under 2% (specification, Decoder and canceller, Amplitude estimate and cancellation); that needs the weaker burst's
-  waveform before the stronger one is cancelled, which the design does not have.
+Open (each with a row in `signoff/pending`, but the listed test misses):
+- Equivalence in a whole sign-off run (rows starting `tool:`). Run 035's whole run failed equiv and rtl at the
+  four clock-gate copies that `flow/cts_pre.tcl` gives the lane scratch SRAMs' `clk0` and `clk1`: 4 of 527 macro
+  inputs differ, and rtl finds 18 of 14,238 registers' next states different through them. The same checks pass
+  alone on the same database (equiv in 233 to 249 s, three runs; rtl in 28 min). signoff runs every check as a
+  thread of one process, and its match of registers by behaviour, the only way to pair a copy, gives up after a
+  fixed 30 minutes of wall time, which the whole run's equiv (6,124 s) and rtl (5,535 s) exceeded. `make
+  gate-copies` (`scripts/check_gate_copies.py`) stands in: every copy reaches its gate's enable, test enable and
+  clock through buffers only (2,224 copies of 5 gates on run 035).
+- Random pair 234 at 6.5 dB of the overlap test's third seed base: the decoder fails the stronger burst in pass 1,
+  from the lanes' best candidate and from the candidate retry, so both bursts are recorded one pass late. Nothing
+  is cancelled before that decode. The test lists it and fails if it passes.
 - Case `moved`: the burst of stream 3, which starts at 200.4691, 0.03 samples short of the midpoint, is stamped 201
   since the estimate leaves out the training (200 before); streams 0 to 2 are stamped 200. `model/test_receiver.py`
   lists it as a miss and fails if it is stamped 200 again.
@@ -164,7 +165,7 @@ Weaknesses found and left as they are:
 - A last decode that needs both retries takes about 13,400 cycles, so the hop budget's bound is 211,040 cycles, and
   twelve such decodes at three lanes would take about 160,800 cycles, above the lanes' bound of 145,160. No bench
   case meets either.
-- Three bursts on one stream (70, 34 and 18) are all recorded in 34 of 40 draws of the overlap test, and triples
+- Three bursts on one stream (70, 34 and 18) are all recorded in 37 of 40 draws of the overlap test, and triples
   of 85 to 100, 30 to 40 and 14 to 18 in 86 of 100 draws of the model; the interface does not promise them.
 - In run 029 the global-route stage ended with one scan path 0.215 ns short of hold at ff, whose capture clock runs
   through a last-level net of 0.68 pF; the ECO mended it.
@@ -218,7 +219,7 @@ margins`, `make correlation`, `make views`, `make views-check`, `make count`, `m
 check-power`, `make early`, `make bench`, `make model-test`, `make unit`. `python3 model/make_cases.py` regenerates the
 test cases.
 
-Layout figures in this file come from run 035 (RTL at 59e4c4a, flow and whole sign-off at 9046a29), and figures of the RTL from commit 59e4c4a, unless another run is named; `runs/runs.csv` and the run records give every run's commit.
+Layout figures in this file come from run 035 (RTL at 59e4c4a, flow and whole sign-off at 9046a29), and figures of the RTL from commit ee2dd2f, unless another run or commit is named; `runs/runs.csv` and the run records give every run's commit.
 
 ## Release
 
