@@ -44,7 +44,7 @@ c95f222). Figures on the SRAMs' typical-only models are estimates.
 | Overlapping pairs 6.5 to 15 dB apart, both recorded | every pair | in passes 1 and 2: 40 of 40, 40 of 40, 3 of 3 sidelobe cases, the timing case, the 6 residue pairs, 5,999 of 6,000 random pairs (400 a level at 6.5, 8, 9, 12 and 15 dB from three seed bases; one listed miss, open) and 300 of 300 margin pairs (15, 9 and 6.5 dB); bench `pairs` 8 of 8, `sidelobe` 6 of 6, `timing` 2 of 2, `residue`, `residue9` and `residue6` 6 of 6 each | `model/test_overlap.py`, bench |
 | Bench on the RTL | all pass | 16 of 16 items at ee2dd2f | sign-off bench |
 | Coverage, lines and branches | 90% each | lines 99.28%, branches 98.51% at ee2dd2f | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 13 of 20 in control (65%, open) at 59e4c4a | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 (86.7%), 13 of 20 in control (65%, open) at ee2dd2f | sign-off mutants |
 | Synthesized instances | planned 128,640, ceiling 257,000 | 192,941 at `LANES` = 2 (+50.0%), run 037 (ee2dd2f); 157,883 in run 035 | `count_cells.py`, sign-off size |
 | Starting utilization | 46% of the placeable core | 38.0%, run 034 (45.3% once placed and repaired; listed miss, see RTL freeze and outline) | `check_floorplan.py` |
 | Die area (goal) | at most 5,424,578 um2 | 5,424,578 um2 (2,750.80 x 1,972.00 um) | floorplan |
@@ -144,7 +144,7 @@ Open (each with a row in `signoff/pending`, but the listed test misses):
 - Control mutants: 13 of 20 caught, one under the bar of 14. Five of the survivors cannot change an output, one in
   the detector's `previous_level` changes none while decisions come 8 cycles apart, as they do in every bench run,
   and the seventh changes only the order of lane jobs at a moment that no bench case reaches (specification,
-  Verification, Not covered). The other group passes with 27 of 30.
+  Verification, Not covered). The other group passes with 26 of 30 at ee2dd2f.
 - Electrical. On run 035 after the ECO, 11 pins are over the 0.5 ns slew limit at ss in both modes, none at tt
   and ff: 5 on the clock tree's upper levels, which the ECO does not edit (worst the root's `clkbuf_0_clk/A`,
   0.617 ns), and 6 data pins up to 0.529 ns. One SRAM read data pin, `dout0[2]` of ring bank 0, is over its
@@ -165,6 +165,10 @@ Weaknesses found and left as they are:
 - A last decode that needs both retries takes about 13,400 cycles, so the hop budget's bound is 211,040 cycles, and
   twelve such decodes at three lanes would take about 160,800 cycles, above the lanes' bound of 145,160. No bench
   case meets either.
+- Mutant 4 of sign-off's general group at ee2dd2f survives: bit 0 of the trial correlator's square of the
+  imaginary part held at 0, which moves the outer trials' power moments by at most one LSB a sample. No bench case
+  has an outer trial win with the refinement applied, and the unit bench, which does not run under sign-off's
+  mutants, has none either; the group passes with 26 of 30.
 - Three bursts on one stream (70, 34 and 18) are all recorded in 37 of 40 draws of the overlap test, and triples
   of 85 to 100, 30 to 40 and 14 to 18 in 86 of 100 draws of the model; the interface does not promise them.
 - In run 029 the global-route stage ended with one scan path 0.215 ns short of hold at ff, whose capture clock runs
