@@ -595,11 +595,12 @@ outline stays as declared, because the requirements fix it at RTL freeze,
 and because at 46% the three macro rows would leave channel B and the east
 region above the 55% density limit, with about 53% average routing usage
 where runs 006 and 007 already overflowed at 40% to 49%. The starting
-utilization is a listed miss of the first release with this cause. The
+utilization was a listed miss of the first release with this cause. The
 floorplan check judges it against 46% within 0.5 points (the rounding of the
 core to whole rows and sites moves it by less than 0.3 points) and reports it
-as open while ``signoff/pending`` lists it. A 46% outline needs another macro
-arrangement and is work for a later derivative.
+as open while ``signoff/pending`` lists it. The canceller's amplitude
+refinement added about 218,000 um\ :sup:`2` of cells, and the RTL at ee2dd2f
+fills 46.3% of the outline (run 037), which meets the target.
 
 Channel widths
 ~~~~~~~~~~~~~~
