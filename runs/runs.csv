@@ -44,3 +44,4 @@ run,commit,stage reached,WNS ns,TNS ns,hold WNS ns,overflow,DRC count,area um2,n
 034,9cc9b04 (RTL at 59e4c4a; synthesis and floorplan from a start at 59e4c4a whose placement diverged and was stopped),detailed route (ECO started),0.075,0.000,0.051,149,0,,"estimate without the training; 157883 instances; utilization 38.0%, 45.3% placed and repaired; Nesterov step held to 1.02; placed +0.338 ns (4.53 m legalized), tree +0.165 ns; first route 115 gcells (44.4% used), stage's route 149 (44.5%); antenna 107 to 0; detailed routing 0 violations in 3,934 s, antenna 111 to 0 after one repair; ECO not ended; not signed off"
 035,9046a29 (empty build folder; RTL at 59e4c4a),sign-off,0.053,0.000,0.052,149,0,,"ECO closing round; stages to the ECO timing round as run 034 (placed +0.338 ns, tree +0.165 ns, global route +0.075 ns, 149 gcells, detailed routing 0 violations); ECO -0.254 to -0.128 (design), -0.000 (timing), +0.053 ns (closing, 2 cells resized); sign-off func setup +0.053 ns at ss, hold +0.052 ns at ff; electrical open (11 slew pins at ss, 1 SRAM read data pin over its capacitance limit)"
 036,5efec5d,global placement (stopped),,,,,,1184254,"canceller refinement from moment sums; 191360 instances; synthesis WNS -0.048 ns against the margin of 3.15 ns (refine_q, operand and moment sums in the canceller); minimum feasible density 0.61; stopped for the canceller's timing"
+037,ee2dd2f (empty build folder),global route (first route; stopped),,,,9654,,1202587,"canceller refinement in registered slices; 192941 instances; utilization 46.3% (met); synthesis +2.845 ns; placed -0.039 ns (decoder vector_y), tree +0.180 ns; first global route 9,654 gcells of overflow (57.5% used), the canceller's nets the largest share in 3,903 of 7,711 congested gcells, mid channel A; stopped in the stage's repair"

@@ -18,7 +18,8 @@ amplitude estimate, which fits each half's residual power so that a weaker burst
 longer pulls it; every overlapping pair that the interface promises is now recorded in passes 1 and 2 in the
 model's overlap test, but for one listed draw whose stronger burst the decoder fails in pass 1. The RTL passes the
 sign-off function checks except mutants, whose control group catches 13 of 20 against 14 (open). Its layout (run
-037) was started from an empty folder and is not finished; see Layout in progress. The last finished layout is run
+037) stopped at global routing with 9,654 gcells of overflow in channel A, where the refinement's cells are; see
+Layout in progress. The last finished layout is run
 035, of the RTL at 59e4c4a (`runs/035_eco_close.rst`, flow at 9046a29): after the ECO, setup +0.053 ns at ss and
 hold +0.052 ns at ff on the kit's extraction, 0 routing and antenna violations, and a whole sign-off in both modes
 that passed timing at every corner, DRC, LVS, antenna, grid, gate-level bench, clocks and power, and left open
@@ -27,10 +28,16 @@ starting `tool:`). Release 1.0 (tag `v1.0`, run 015) is not signed off either.
 
 ### Layout in progress
 
-Run 037 takes the RTL and flow at ee2dd2f from an empty folder. Its synthesis has 192,941 instances (+22% on
-run 035) and setup +2.845 ns at synthesis on ideal clocks, below the stage margin of 3.15 ns, in the decoder's
-CORDIC. It had reached global placement when this file was written. Run 036, of the RTL at 5efec5d, was stopped
-in placement because its synthesis missed that margin by 3.2 ns in the canceller (`runs/036_refine_synthesis.rst`).
+Run 037 took the RTL and flow at ee2dd2f from an empty folder (`runs/037_refine_layout.rst`). Its synthesis has
+192,941 instances (+22% on run 035) and setup +2.845 ns on ideal clocks, below the stage margin of 3.15 ns, in the
+decoder's CORDIC. Placement ended at -0.039 ns on the same path (the canceller's worst +0.43 ns) and the tree stage
+at +0.180 ns. The first global route overflowed 9,654 gcells at 57.5% of met1 to met4 used (115 at 44.4% in run
+035), most in the middle of channel A on the canceller's nets, and the run was stopped there. The canceller with
+its trial correlator and CORDIC takes 391,000 um2 of synthesized area against 173,000 before the refinement, so
+channel A's cells grew from 552,614 to 788,098 um2. That hardware is to be made smaller, or given more room,
+before the next layout. Run 036, of the RTL at 5efec5d, was stopped in placement because its synthesis missed the
+stage margin by 3.2 ns in the canceller (`runs/036_refine_synthesis.rst`). The last finished layout remains run
+035 of the RTL at 59e4c4a.
 
 ## Targets and results
 
