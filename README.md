@@ -8,9 +8,9 @@ and subtracted from the ring, and the block is searched again, up to three passe
 spectra and the counters sit behind an AXI4-Lite slave. The block is one flat level on sky130hd at 76.8 MHz with nine
 SRAM macros, built with OpenROAD-flow-scripts.
 
-![aisrx after the ECO (run 029): metal 1 to 5 of the GDS, ring banks in the top row, ring bank 0 and the spectrum banks in the middle row, the reference bank and the two lane scratch banks in the bottom row over the south channel, logic in the channels](doc/img/aisrx_route.png)
+![aisrx after the ECO (run 035, the RTL at 59e4c4a): metal 1 to 5 of the GDS, ring banks in the top row, ring bank 0 and the spectrum banks in the middle row, the reference bank and the two lane scratch banks in the bottom row over the south channel, logic in the channels](doc/img/aisrx_route.png)
 
-The picture is run 029's GDS, drawn by `scripts/layout_gds_png.py` (`make picture`) with the kit's layer colours,
+The picture is run 035's GDS, drawn by `scripts/layout_gds_png.py` (`make picture`) with the kit's layer colours,
 metal and vias only.
 
 **Status: not signed off.** The RTL at ee2dd2f adds to the RTL at 59e4c4a a refinement of the canceller's
