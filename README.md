@@ -217,7 +217,8 @@ the supply check on the floorplan's grid (`make check-power`), `signoff run --ea
 synthesized one.
 
 `make signoff` builds from a clean checkout to GDS and runs the whole sign-off (`signoff run signoff/aisrx.toml`,
-both modes, every corner) with the scan flush and four-state runs on the final netlist, the stage-margin check and the
+both modes, every corner) with the scan flush and four-state runs on the final netlist, the clock-gate copy check
+(`make gate-copies`, which stands in for equiv and rtl at those copies), the stage-margin check and the
 slack correlation on the kit's extraction of the final database, the clock report and the hand-off views with their
 checks. `make signoff RECORD=1` also passes `--record`, which writes the run's figures to `runs/signoff.csv`. Run 029's
 stages from synthesis to GDS took 3 h 13 min at the pinned thread counts, with a CI run beside its detailed routing
